@@ -1,0 +1,27 @@
+# sre_lane: the specification's limits for the lane partition
+
+kind = "block"
+kit = "asap7"
+cells = 42000                        # one lane partition, about 21,000 cells planned
+
+[limits]
+ir_drop_pct = 1.5                    # 3% per rail, shared with the top
+
+[routing]
+top_layer = "M6"
+
+[timing]
+max_delay_ns = 0.470                 # each Gray pointer bit, and every other bounded crossing
+
+# Clocks
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
