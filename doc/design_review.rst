@@ -1,0 +1,210 @@
+.. ============================================================================
+.. design_review.rst   Findings of the design reviews and their fixes
+.. ============================================================================
+
+=================
+SRE Design Review
+=================
+
+Before design work the architecture plan was reviewed independently of its
+authors, with only the requirements and the plan at hand. The review worked
+concrete cases through the plan step by step and kept only faults that it
+could show with a failing case. The plan was then fixed as below, and no
+requirement was eased. Sections cited are those of the SRE Host-Link Restore
+Engine Specification.
+
+In the state column, planned means that the fix is specified and not yet
+built or tested. No run named here has been made yet.
+
+1. First review
+===============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R1
+     - high
+     - 20 blocks of skew at a depth of 24, with the early lane at -100 ppm
+       and the late lane at +100 ppm. The early lane's deskew buffer needed
+       the skew, a pop loop of three cycles and an elastic level spread of 2
+       to 8, that is 25 to 31 entries, so blocks were lost and the readback
+       was wrong.
+     - The four spare entries are allotted, two to a two-cycle pop loop
+       (decision from registered counts with the pop in flight, pop register
+       in the partition) and two to an elastic band set by one set point
+       with one entry of hysteresis. A nearly full deskew buffer stops its
+       elastic read side. The depth is derived in section 7.3.
+     - Alignment model at this worst case. Skew run at depth minus 4, early
+       lane slow and late lane fast, asserting that no buffer overflows.
+     - planned
+   * - R2
+     - high
+     - The acceptance run could not show 100 ppm. A core period of 0.941 ns
+       is 187 ppm fast, so no lane was faster than the core. 100 ppm of
+       941 ps is 0.094 ps, lost at a 1 ps timescale, and a short restore
+       never reached a watermark.
+     - The testbench runs ``core_clk`` at 0.941176 ns and the rx clocks at
+       +100 and -100 ppm from it with femtosecond resolution, and starts the
+       restore after all elastic buffers have reached their band. The
+       constraints keep 0.941 ns.
+     - Skew run, asserting that idles were deleted and inserted during it.
+     - planned
+   * - R3
+     - high
+     - A core reset alone cleared the elastic read pointer and kept the
+       write pointer. With write 9 and read 7 the read side replayed entries
+       0 to 6, and with write 21 and read 19 the level read 21 of 16 and the
+       watermarks stopped working.
+     - Either reset clears both pointers through the reset-busy handshake,
+       and both busy flags fall only after both sides are out of reset and
+       have seen each other's acknowledge (FIFO Generator usage guide,
+       sections 9.1 and 9.3). Minimum reset lengths are derived in section
+       14.4.
+     - Reset runs with a core reset alone and a lane reset alone in
+       mid-traffic at each pointer value, then a restore read back bit-exact.
+     - planned
+   * - R4
+     - high
+     - Alignment was checked only at start-up. A lane that lost lock in a
+       restore, or gained or lost one block, stayed misaligned until a reset
+       and wrong columns reached the chains. Skew one block beyond the limit
+       aligned on an idle link and overflowed only in mid-restore.
+     - Each marker slot must carry markers with one sequence number on all
+       lanes. A partial marker slot, lost lock, an overflow or a dropped slot
+       stops the restore, is reported, and all lanes are flushed and
+       realigned. Skew beyond the limit now waits in the elastic buffer and
+       is reported when that overflows (section 7.3).
+     - Error run with lost lock, one missing block and one extra block, each
+       reported with the restore stopped. Skew limit run at depth minus 3,
+       which must either read back bit-exact or be stopped and reported.
+     - planned
+   * - R5
+     - medium
+     - Two lanes' configuration packets wrote different map words in one
+       slot, and the single-port map took only one. An 8-bit map entry would
+       also have needed a read before its write.
+     - Each lane writes only its dictionary and force memory. The map and
+       the global registers are written only from lane 0, the map as whole
+       64-bit words.
+     - Configuration run with writes from all lanes in one slot, a lane 0
+       map write, and a map write from another lane that is rejected and
+       reported. Configuration ordering model.
+     - planned
+   * - R6
+     - medium
+     - The strip's 1,600 wires cross into the memory field over the first
+       force SRAM column, where only M6 runs east and west, about 1,410
+       tracks at 70% use.
+     - The first memory column keeps an SRAM-free band of at least 16 um in
+       line with the strip, and the crossing is part of the 70% check
+       (section 17.3). Lane 0's memories sit nearest the bend.
+     - First global route of the top, with the congestion map and the
+       overflow at the crossing kept in the run records.
+     - planned
+   * - R7
+     - medium
+     - A literal column popped its first half at cycle 0 and reached the
+       chain outputs at cycle 7, so the spare stage held only for dictionary
+       columns, and a stall between the halves made it 8.
+     - Latency counts from the first block of a column. The second half
+       skips the SRAM stage and meets the first at the merge, and a pair is
+       released only when each lane holds both halves, so no slot falls
+       between them (sections 7.1 and 10).
+     - Latency assertion for both kinds of column in the testbench.
+     - planned
+   * - R8
+     - low
+     - A lane reset at shift 300 of a readback stopped the readback and left
+       the array rotated by 300 positions.
+     - A lane that goes down stops restores and configuration loads only. A
+       readback runs to its end.
+     - Reset run with a lane reset during a readback, then a check of its
+       signatures.
+     - planned
+   * - R9
+     - low
+     - The top's estimate had no port, hold or tree buffers. Sign-off wants a
+       buffer at each switching port (about 2,600 top ports), and ASAP7
+       needed about 0.28 hold buffers per flop.
+     - About 3,500 cells added, 18,500 in all, which the first synthesis
+       corrects. A row of top cells runs along the south edge under the lane
+       row for the rx port buffers.
+     - Cell count of the first synthesis, kept in the run records.
+     - planned
+
+The review also noted, without a fault, that one shift per cycle is reached
+only less the host's marker and idle slots and the rate of a slow lane. The
+specification states the host's minimum rates and the bound that follows
+(section 15.2).
+
+2. Second review
+================
+
+A second review of the fixed plan found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 16 7
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - high
+     - Minimum idle rates keep each elastic buffer in its band but do not
+       stop lanes drifting apart. At +100 and -100 ppm a lane gains one
+       block every 5,000 blocks. The skew run makes the early lane the slow
+       one, so the drift shrinks the skew and hides the fault.
+     - The host pads faster lanes with extra idles, so that corresponding
+       non-idle blocks stay within the skew limit at all times (section
+       15.3).
+     - Drift run with an early fast lane over more than 200,000 blocks.
+     - planned
+   * - S2
+     - high
+     - Readback through the capture and output registers makes a loop of
+       1,026 positions. 1,024 shifts leave the array rotated by two.
+     - Readback takes 1,026 shifts, with both loop registers advancing only
+       on shifts. The signature covers the first 1,024 captures (section
+       12).
+     - Readback run comparing the whole array after the readback.
+     - planned
+   * - S3
+     - high
+     - After an error stop, commands already in flight run on an incomplete
+       configuration.
+     - Configuration and column slots are discarded until a RESUME quotes
+       the number of the stop event (section 13).
+     - Error run with configuration writes, a RESTORE command and columns
+       in flight after a stop, and a RESUME with a stale number.
+     - planned
+   * - S4
+     - medium
+     - The top cannot know that a block is a literal half before it pops it,
+       and an inserted idle can fall between the halves.
+     - The partition classifies blocks as they are written and reports a
+       releasable count in which a first half counts only once its second
+       half is stored (section 7.1).
+     - Literal run with idles inserted between halves. Alignment model.
+     - planned
+   * - S5
+     - medium
+     - Columns that arrive during a readback have no defined outcome.
+     - A RESTORE command or a column slot during a readback is rejected and
+       reported without disturbing the readback. The host waits for
+       READBACK_DONE.
+     - Readback run with a column slot and a RESTORE command sent during
+       the readback.
+     - planned
