@@ -1,0 +1,220 @@
+// ============================================================================
+// top_align.sv   Deskew alignment, pop control and lane monitoring
+// ============================================================================
+
+module top_align #(
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [LANES-1:0][4:0] dsk_count,
+  input  logic [LANES-1:0]      dsk_marker,
+  input  logic [LANES-1:0][3:0] lane_status,
+  output logic                  dsk_pop,
+  output logic                  dsk_align,
+  output logic                  slot_arrive,
+
+  input  logic                  marker_accept,
+  input  logic [LANES-1:0][7:0] marker_seq,
+  output logic                  marker_error,
+  output logic [7:0]            marker_cause,
+  output logic [7:0]            marker_detail,
+  output logic                  marker_first,
+
+  input  logic                  slot_stop,
+  output logic                  lane_stop,
+  output logic [LANES-1:0]      lane_down,
+  output logic [LANES-1:0][3:0] lane_down_status,
+  output logic [LANES-1:0]      lane_error,
+  output logic [LANES-1:0][1:0] lane_error_flags
+);
+
+  localparam logic [7:0] CAUSE_UNEQUAL  = 8'd2;
+  localparam logic [7:0] CAUSE_SEQUENCE = 8'd3;
+
+  typedef enum logic [1:0] {
+    WAIT_UP,
+    HOLD,
+    HUNT,
+    ALIGNED
+  } align_state_t;
+
+  // ---------------------------------------------------------------------------
+  // Partition view, registered once
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0][4:0] count_q;
+  logic [LANES-1:0]      marker_q;
+  logic [LANES-1:0][3:0] status_q;
+  logic [LANES-1:0][3:0] status_prev_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q       <= '0;
+      marker_q      <= '0;
+      status_q      <= '0;
+      status_prev_q <= '0;
+    end else begin
+      count_q       <= dsk_count;
+      marker_q      <= dsk_marker;
+      status_q      <= lane_status;
+      status_prev_q <= status_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane down and lane error detection
+  // ---------------------------------------------------------------------------
+  align_state_t state_q;
+  logic         all_up;
+
+  always_comb begin
+    all_up = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      all_up = all_up && status_q[lane][3];
+    end
+  end
+
+  // Overflow flags are ignored while a lane is down, because the lanes that
+  // stay up fill their deskew buffers until the flush that follows.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_down[lane]        = status_prev_q[lane][3] && !status_q[lane][3];
+      lane_down_status[lane] = status_q[lane];
+      lane_error_flags[lane] = status_q[lane][1:0] & ~status_prev_q[lane][1:0];
+      lane_error[lane]       = all_up && state_q != WAIT_UP && |lane_error_flags[lane];
+    end
+    lane_stop = |lane_down || |lane_error;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Alignment states
+  // ---------------------------------------------------------------------------
+  // After the flush pulse the partition registers dsk_align and empties its
+  // buffer one edge later, and count_q follows one edge after that, so the
+  // hunt waits three cycles before it trusts count_q and marker_q.
+  logic       stop_any;
+  logic       flush;
+  logic [1:0] hold_q;
+  logic       align_q;
+
+  assign stop_any = slot_stop || lane_stop;
+  assign flush    = (stop_any || state_q == WAIT_UP) && all_up;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= WAIT_UP;
+      hold_q  <= '0;
+      align_q <= 1'b0;
+    end else begin
+      align_q <= flush;
+      if (flush) begin
+        state_q <= HOLD;
+        hold_q  <= 2'd2;
+      end else if (stop_any) begin
+        state_q <= WAIT_UP;
+      end else begin
+        case (state_q)
+          HOLD: begin
+            if (hold_q == 2'd0) begin
+              state_q <= HUNT;
+            end
+            hold_q <= hold_q - 2'd1;
+          end
+          HUNT: begin
+            if (dsk_pop) begin
+              state_q <= ALIGNED;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  assign dsk_align = align_q;
+
+  // ---------------------------------------------------------------------------
+  // Pop decision
+  // ---------------------------------------------------------------------------
+  // One pop is in flight at most, because count_q is one edge behind the
+  // partition's count. The decision uses registers only.
+  logic             pop_q;
+  logic [LANES-1:0] room;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      room[lane] = pop_q ? count_q[lane] > 5'd1 : count_q[lane] != 5'd0;
+    end
+  end
+
+  assign dsk_pop = (state_q == ALIGNED && &room) || (state_q == HUNT && &marker_q);
+
+  // ---------------------------------------------------------------------------
+  // Slot tracking
+  // ---------------------------------------------------------------------------
+  // Slots popped before a stop are dropped on their way to stage 1, so the
+  // partial contents of a flushed buffer raise no further errors.
+  logic stop_q;
+  logic popped_q;
+  logic kill;
+
+  assign kill = stop_any || stop_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_q    <= 1'b0;
+      popped_q <= 1'b0;
+      stop_q   <= 1'b0;
+    end else begin
+      pop_q    <= dsk_pop;
+      popped_q <= pop_q && !kill;
+      stop_q   <= stop_any;
+    end
+  end
+
+  assign slot_arrive = popped_q && !kill;
+
+  // ---------------------------------------------------------------------------
+  // Marker slot checks
+  // ---------------------------------------------------------------------------
+  logic             seq_valid_q;
+  logic [7:0]       last_seq_q;
+  logic [7:0]       seq_next;
+  logic [LANES-1:0] seq_diff;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      seq_diff[lane] = marker_seq[lane] != marker_seq[0];
+    end
+    seq_next = last_seq_q + 8'd1;
+    marker_first = !seq_valid_q;
+    if (|seq_diff) begin
+      marker_error  = 1'b1;
+      marker_cause  = CAUSE_UNEQUAL;
+      marker_detail = 8'(seq_diff);
+    end else if (seq_valid_q && marker_seq[0] != seq_next) begin
+      marker_error  = 1'b1;
+      marker_cause  = CAUSE_SEQUENCE;
+      marker_detail = marker_seq[0];
+    end else begin
+      marker_error  = 1'b0;
+      marker_cause  = '0;
+      marker_detail = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_valid_q <= 1'b0;
+      last_seq_q  <= '0;
+    end else if (flush || stop_any) begin
+      seq_valid_q <= 1'b0;
+    end else if (marker_accept) begin
+      seq_valid_q <= 1'b1;
+      last_seq_q  <= marker_seq[0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+// ============================================================================
+// top_config.sv   Configuration packets into registers and memories
+// ============================================================================
+
+module top_config #(
+  parameter int LANES = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic [LANES-1:0][63:0]  s1_payload,
+  input  logic [LANES-1:0][63:0]  s2_payload,
+  input  logic [LANES-1:0]        blk_config,
+  input  logic                    cfg_accept,
+
+  output logic                    cfg_error,
+  output logic [2:0]              cfg_error_lane,
+  output logic [7:0]              cfg_error_cause,
+  output logic [7:0]              cfg_error_detail,
+  output logic                    cmd_valid,
+  output logic [3:0]              cmd_code,
+  output logic [7:0]              cmd_number,
+
+  output logic                    map_we,
+  output logic [6:0]              map_waddr,
+  output logic [63:0]             map_wdata,
+  output logic [LANES-1:0]        dict_we,
+  output logic [LANES-1:0][7:0]   dict_waddr,
+  output logic [LANES-1:0][127:0] dict_wdata,
+  output logic [LANES-1:0]        force_we,
+  output logic [LANES-1:0][5:0]   force_waddr,
+  output logic [LANES-1:0][255:0] force_wdata,
+  output logic [LANES-1:0][31:0]  lane_sig_data,
+  output logic [LANES-1:0][1:0]   lane_sig_we
+);
+
+  localparam logic [3:0] SPACE_GLOBAL = 4'd0;
+  localparam logic [3:0] SPACE_MAP    = 4'd1;
+  localparam logic [3:0] SPACE_DICT   = 4'd2;
+  localparam logic [3:0] SPACE_FORCE  = 4'd3;
+  localparam logic [3:0] SPACE_LANE   = 4'd4;
+
+  localparam logic [7:0] CAUSE_SPACE   = 8'd4;
+  localparam logic [7:0] CAUSE_ADDRESS = 8'd5;
+  localparam logic [7:0] CAUSE_CHUNK   = 8'd6;
+
+  // ---------------------------------------------------------------------------
+  // Field checks per lane
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0][3:0]  space;
+  logic [LANES-1:0][3:0]  chunk;
+  logic [LANES-1:0][11:0] addr;
+  logic [LANES-1:0][31:0] data;
+  logic [LANES-1:0][3:0]  last_chunk;
+  logic [LANES-1:0]       space_ok;
+  logic [LANES-1:0]       addr_ok;
+  logic [LANES-1:0]       lane_bad;
+  logic [LANES-1:0][7:0]  lane_cause;
+  logic [LANES-1:0]       commit;
+  logic [LANES-1:0]       stage;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      space[lane] = s1_payload[lane][11:8];
+      chunk[lane] = s1_payload[lane][15:12];
+      addr[lane]  = s1_payload[lane][27:16];
+      data[lane]  = s1_payload[lane][63:32];
+
+      case (space[lane])
+        SPACE_GLOBAL: begin
+          space_ok[lane]   = lane == 0;
+          addr_ok[lane]    = addr[lane] == 12'd0;
+          last_chunk[lane] = 4'd0;
+        end
+        SPACE_MAP: begin
+          space_ok[lane]   = lane == 0;
+          addr_ok[lane]    = addr[lane] < 12'd128;
+          last_chunk[lane] = 4'd1;
+        end
+        SPACE_DICT: begin
+          space_ok[lane]   = 1'b1;
+          addr_ok[lane]    = addr[lane] < 12'd256;
+          last_chunk[lane] = 4'd3;
+        end
+        SPACE_FORCE: begin
+          space_ok[lane]   = 1'b1;
+          addr_ok[lane]    = addr[lane] < 12'd64;
+          last_chunk[lane] = 4'd7;
+        end
+        SPACE_LANE: begin
+          space_ok[lane]   = 1'b1;
+          addr_ok[lane]    = addr[lane] == 12'd0;
+          last_chunk[lane] = 4'd1;
+        end
+        default: begin
+          space_ok[lane]   = 1'b0;
+          addr_ok[lane]    = 1'b0;
+          last_chunk[lane] = 4'd0;
+        end
+      endcase
+
+      if (!space_ok[lane]) begin
+        lane_cause[lane] = CAUSE_SPACE;
+      end else if (!addr_ok[lane]) begin
+        lane_cause[lane] = CAUSE_ADDRESS;
+      end else begin
+        lane_cause[lane] = CAUSE_CHUNK;
+      end
+      lane_bad[lane] = blk_config[lane] && !(space_ok[lane] && addr_ok[lane] && chunk[lane] <= last_chunk[lane]);
+      commit[lane]   = blk_config[lane] && chunk[lane] == last_chunk[lane];
+      stage[lane]    = blk_config[lane] && chunk[lane] < last_chunk[lane];
+    end
+  end
+
+  // Lowest lane in error
+  always_comb begin
+    cfg_error        = |lane_bad;
+    cfg_error_lane   = '0;
+    cfg_error_cause  = '0;
+    cfg_error_detail = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_bad[lane]) begin
+        cfg_error_lane   = 3'(lane);
+        cfg_error_cause  = lane_cause[lane];
+        cfg_error_detail = {space[lane], chunk[lane]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Global register (COMMAND)
+  // ---------------------------------------------------------------------------
+  assign cmd_valid  = commit[0] && space[0] == SPACE_GLOBAL && addr_ok[0];
+  assign cmd_code   = data[0][3:0];
+  assign cmd_number = data[0][15:8];
+
+  // ---------------------------------------------------------------------------
+  // Staging registers, written at stage 2
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0][6:0][31:0] staging_q;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 7; index++) begin
+        if (cfg_accept && stage[lane] && chunk[lane] == 4'(index)) begin
+          staging_q[lane][index] <= data[lane];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Map write at stage 2
+  // ---------------------------------------------------------------------------
+  assign map_we    = cfg_accept && commit[0] && space[0] == SPACE_MAP;
+  assign map_waddr = addr[0][6:0];
+  assign map_wdata = {data[0], staging_q[0][0]};
+
+  // ---------------------------------------------------------------------------
+  // Dictionary and force writes at stage 3
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0] dict_commit_q;
+  logic [LANES-1:0] force_commit_q;
+  logic [LANES-1:0] sig_commit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dict_commit_q  <= '0;
+      force_commit_q <= '0;
+      sig_commit_q   <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        dict_commit_q[lane]  <= cfg_accept && commit[lane] && space[lane] == SPACE_DICT;
+        force_commit_q[lane] <= cfg_accept && commit[lane] && space[lane] == SPACE_FORCE;
+        sig_commit_q[lane]   <= cfg_accept && commit[lane] && space[lane] == SPACE_LANE;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      dict_we[lane]     = dict_commit_q[lane];
+      dict_waddr[lane]  = s2_payload[lane][23:16];
+      dict_wdata[lane]  = {s2_payload[lane][63:32], staging_q[lane][2:0]};
+      force_we[lane]    = force_commit_q[lane];
+      force_waddr[lane] = s2_payload[lane][21:16];
+      force_wdata[lane] = {s2_payload[lane][63:32], staging_q[lane]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Expected signature, low word at stage 2 and high word at stage 3
+  // ---------------------------------------------------------------------------
+  // Two commits in a row on one lane ask for the port at the same edge. The
+  // older high word wins and the younger low word is dropped. Nothing is lost,
+  // because no chunk lies between the two commits and that low word equals
+  // the one already written.
+  logic [LANES-1:0][31:0] sig_data_q;
+  logic [LANES-1:0][1:0]  sig_we_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sig_data_q <= '0;
+      sig_we_q   <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (sig_commit_q[lane]) begin
+          sig_we_q[lane]   <= 2'b10;
+          sig_data_q[lane] <= s2_payload[lane][63:32];
+        end else if (cfg_accept && commit[lane] && space[lane] == SPACE_LANE) begin
+          sig_we_q[lane]   <= 2'b01;
+          sig_data_q[lane] <= staging_q[lane][0];
+        end else begin
+          sig_we_q[lane]   <= 2'b00;
+        end
+      end
+    end
+  end
+
+  assign lane_sig_data = sig_data_q;
+  assign lane_sig_we   = sig_we_q;
+
+endmodule
