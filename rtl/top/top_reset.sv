@@ -24,21 +24,22 @@ module top_reset #(
   // ---------------------------------------------------------------------------
   // Distribution pipelines
   // ---------------------------------------------------------------------------
-  // Every partition and the top logic get their own three flops, so the
-  // release reaches all of them at the same edge.
-  logic [LANES-1:0][2:0] lane_pipe_q;
+  // The top logic gets three flops and each partition two, because the
+  // partition registers its core_rst_n once more on entry. The release then
+  // reaches every register at the same edge.
+  logic [LANES-1:0][1:0] lane_pipe_q;
   logic [2:0]            top_pipe_q;
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_pipe_q[lane] <= {lane_pipe_q[lane][1:0], sync_rst_n};
+      lane_pipe_q[lane] <= {lane_pipe_q[lane][0], sync_rst_n};
     end
     top_pipe_q <= {top_pipe_q[1:0], sync_rst_n};
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_rst_n[lane] = lane_pipe_q[lane][2];
+      lane_rst_n[lane] = lane_pipe_q[lane][1];
     end
   end
 
