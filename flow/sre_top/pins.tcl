@@ -1,0 +1,71 @@
+# ============================================================================
+# pins.tcl   Top pins by interface and edge
+# ============================================================================
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+    }
+    return $names
+}
+
+proc edge_span {edge from to} {
+    format "%s:%.3f-%.3f" $edge $from $to
+}
+
+set constrained {}
+proc pin_region {names region} {
+    set_io_pin_constraint -pin_names $names -region $region
+    lappend ::constrained {*}$names
+}
+
+# ---------------------------------------------------------------------------
+# Lane ports, south edge under each partition
+# ---------------------------------------------------------------------------
+dict for {lane name} $lane_insts {
+    set box [[$block findInst $name] getBBox]
+    set names [port_names [list rx_clk_$lane rx_rst_n_$lane rx_data_${lane}*]]
+    pin_region $names [edge_span bottom [um [$box xMin]] [um [$box xMax]]]
+}
+
+# ---------------------------------------------------------------------------
+# Chain ports, north edge above each partition
+# ---------------------------------------------------------------------------
+dict for {lane name} $lane_insts {
+    set box [[$block findInst $name] getBBox]
+    set names {}
+    for {set bit [expr {128 * $lane}]} {$bit < 128 * ($lane + 1)} {incr bit} {
+        lappend names "chain_out\[$bit\]" "chain_in\[$bit\]"
+    }
+    lappend names "chain_shift\[$lane\]"
+    pin_region $names [edge_span top [um [$box xMin]] [um [$box xMax]]]
+}
+
+# ---------------------------------------------------------------------------
+# Status and test ports, west edge beside the strip
+# ---------------------------------------------------------------------------
+set strip_bottom [expr {$lane_y0 + $lane_height}]
+set strip_top    [expr {$height - $edge_rows}]
+pin_region [port_names {status_data* status_valid status_ready}] \
+    [edge_span left [expr {($strip_bottom + $strip_top) / 2}] $strip_top]
+pin_region [port_names {scan_en test_mode scan_in* scan_out*}] \
+    [edge_span left $strip_bottom [expr {($strip_bottom + $strip_top) / 2}]]
+
+# ---------------------------------------------------------------------------
+# Core clock and reset, north edge of the notch at the bend
+# ---------------------------------------------------------------------------
+# Both enter under the first force channel, where the first top cells stand.
+# The notch edge faces south, so each pin's shape lies just above it.
+lassign [lindex $field_channels 0] channel_west channel_east
+set clock_x [expr {($channel_west + $channel_east) / 2}]
+set notch_pin_y [expr {$half_y + 0.042}]
+place_pin -pin_name core_clk   -layer M5 -pin_size {0.024 0.084} -location [list $clock_x $notch_pin_y]
+place_pin -pin_name core_rst_n -layer M5 -pin_size {0.024 0.084} -location [list [expr {$clock_x + 1.008}] $notch_pin_y]
+lappend constrained core_clk core_rst_n
+
+foreach port [port_names *] {
+    if {$port ni $constrained} { error "port $port has no edge" }
+}
+
+place_pins -hor_layers M4 -ver_layers M5
