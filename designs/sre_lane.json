@@ -1,0 +1,91 @@
+{
+  "top": "sre_lane",
+  "files": [
+    "rtl/common/sync_bit.sv",
+    "rtl/common/sync_reset.sv",
+    "rtl/lane/lane_rx_align.sv",
+    "rtl/lane/lane_descramble.sv",
+    "rtl/lane/lane_elastic.sv",
+    "rtl/lane/lane_deskew.sv",
+    "rtl/lane/lane_chain.sv",
+    "rtl/lane/lane_signature.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/sre_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sre_tb",
+    "files": [
+      "rtl/top/sram_dict.sv",
+      "rtl/top/sram_force.sv",
+      "rtl/top/sram_map.sv",
+      "rtl/top/top_reset.sv",
+      "rtl/top/top_align.sv",
+      "rtl/top/top_decode.sv",
+      "rtl/top/top_config.sv",
+      "rtl/top/top_sequencer.sv",
+      "rtl/top/top_force.sv",
+      "rtl/top/top_merge.sv",
+      "rtl/top/top_status.sv",
+      "rtl/top/sre_top.sv",
+      "tb/models/DFFASRHQNx1_ASAP7_75t_R.v",
+      "tb/models/fakeram7_128x64.v",
+      "tb/models/fakeram7_64x256.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/sre_tb_pkg.sv",
+      "tb/sre_link.sv",
+      "tb/sre_host.sv",
+      "tb/sre_scoreboard.sv",
+      "tb/sre_array.sv",
+      "tb/sre_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "timescale": "1ns/1fs",
+    "plusargs": []
+  },
+  "spec": null,
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sre_lane_drive.sdc",
+      "constraints/sre_lane_func.sdc",
+      "constraints/sre_lane_budgets.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,60 @@
+# ============================================================================
+# place.tcl   Lane placement, scan stitching and repair
+# ============================================================================
+
+source flow/common/setup.tcl
+
+read_db $::env(LANE_BUILD)/floorplan.odb
+read_constraints
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+# The density leaves the cells some room over the 58% that the outline is
+# sized for. The seed is pinned so that runs repeat.
+global_placement -timing_driven -density 0.68 -random_seed 1
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+source flow/sre_lane/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ---------------------------------------------------------------------------
+# scan_en and test_mode stand under case analysis, which port buffering
+# passes over. repair_design -case_ports gives them their trees.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -case_ports
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Checks, reports and views
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+check_supplies
+check_macros
+check_constrained
+check_exceptions
+source flow/sre_lane/reports.tcl
+
+write_db      $::env(LANE_BUILD)/placed.odb
+write_def     $::env(LANE_BUILD)/placed.def
+write_verilog $::env(LANE_BUILD)/placed.v
+
+# ---------------------------------------------------------------------------
+# Netlist for the equivalence check
+# ---------------------------------------------------------------------------
+# The chains rewire the scan outputs, which the RTL ties low, so this copy
+# leaves them out. It is written last, after the database.
+foreach port [get_ports scan_out*] {
+    odb::dbBTerm_destroy [[ord::get_db_block] findBTerm [get_full_name $port]]
+}
+write_verilog $::env(LANE_BUILD)/placed_noscan.v
