@@ -1,0 +1,46 @@
+# ============================================================================
+# synth.tcl   Partition synthesis at the slow corner
+# ============================================================================
+# Words: top NAME out FOLDER sdc {FILES} rtl {FILES} [include {FOLDERS}]
+
+array set run {include {}}
+array set run $argv
+source flow/common/kit.tcl
+
+set_thread_count 6
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+read_liberty -dont_use $kit_dont_use {*}[kit_liberty SS]
+read_lef $kit_tech_lef {*}$kit_cell_lefs
+
+# ---------------------------------------------------------------------------
+# Design rules
+# ---------------------------------------------------------------------------
+# Registers pair by name with the RTL, so equivalence and the register checks
+# can follow every flop, constant and duplicate ones included.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ---------------------------------------------------------------------------
+# Sources and constraints
+# ---------------------------------------------------------------------------
+set include_options {}
+foreach folder $run(include) { lappend include_options -include $folder }
+read_rtl -top $run(top) {*}$include_options {*}$run(rtl)
+foreach sdc $run(sdc) {
+    read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
+}
+
+# ---------------------------------------------------------------------------
+# Build and reports
+# ---------------------------------------------------------------------------
+file delete -force $run(out)/stages
+synthesize -stages $run(out)/stages
+report_results
+report_results > $run(out)/synth_results.txt
+report_cell_usage -flat > $run(out)/synth_cells.txt
+report_checks -path_count 20 > $run(out)/synth_paths.txt
+write_netlist $run(out)/synth.v
