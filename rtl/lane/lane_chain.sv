@@ -102,7 +102,9 @@ module lane_chain #(
   end
 
   always_ff @(posedge clk) begin
-    if (shift_edge) begin
+    if (!rst_n) begin
+      chain_out <= '0;
+    end else if (shift_edge) begin
       chain_out <= capture;
     end else if (column_valid_q) begin
       chain_out <= column_q;
@@ -110,7 +112,9 @@ module lane_chain #(
   end
 
   always_ff @(posedge clk) begin
-    if (shift_edge) begin
+    if (!rst_n) begin
+      capture <= '0;
+    end else if (shift_edge) begin
       capture <= chain_in;
     end
   end

@@ -101,13 +101,16 @@ module top_align #(
   assign stop_any = slot_stop || lane_stop;
   assign flush    = (stop_any || state_q == WAIT_UP) && all_up;
 
+  // While a lane is down every partition is held in flush, so the lanes that
+  // stay up keep reading their elastic buffers and never overflow while the
+  // top waits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= WAIT_UP;
       hold_q  <= '0;
       align_q <= 1'b0;
     end else begin
-      align_q <= flush;
+      align_q <= flush || (state_q == WAIT_UP) || stop_any;
       if (flush) begin
         state_q <= HOLD;
         hold_q  <= 2'd2;
