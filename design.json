@@ -135,7 +135,23 @@
     ],
     "inc": [],
     "timescale": "1ns/1fs",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=literal",
+      "+test=config",
+      "+test=skew",
+      "+test=resets",
+      "+test=errors",
+      "+test=readback_reset",
+      "+test=readback_reject",
+      "+test=drift",
+      "+test=model_case"
+    ],
+    "data": [
+      "tests/cases/model_case.blocks.hex",
+      "tests/cases/model_case.array.hex",
+      "tests/cases/model_case.events.hex"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sre_model.py",

@@ -66,7 +66,23 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1fs",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=literal",
+      "+test=config",
+      "+test=skew",
+      "+test=resets",
+      "+test=errors",
+      "+test=readback_reset",
+      "+test=readback_reject",
+      "+test=drift",
+      "+test=model_case"
+    ],
+    "data": [
+      "tests/cases/model_case.blocks.hex",
+      "tests/cases/model_case.array.hex",
+      "tests/cases/model_case.events.hex"
+    ]
   },
   "spec": null,
   "model": null,

@@ -1,0 +1,1164 @@
+// ============================================================================
+// sre_tb.sv   Self-checking testbench of sre_top
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module sre_tb;
+  import sre_tb_pkg::*;
+  import sre_link_pkg::*;
+  import sre_scoreboard_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Design and models
+  // ---------------------------------------------------------------------------
+  bit                     core_clk     = 1'b0;
+  bit                     core_rst_n   = 1'b0;
+  bit   [LANES-1:0]       rx_rst_n     = '0;
+  bit                     status_ready = 1'b0;
+  bit                     scan_en      = 1'b0;
+  bit                     test_mode    = 1'b0;
+  bit   [35:0]            scan_in      = '0;
+
+  wire  [LANES-1:0]       rx_clk;
+  wire  [LANES-1:0][65:0] rx_data;
+  wire  [COLUMN_BITS-1:0] chain_out;
+  wire  [LANES-1:0]       chain_shift;
+  wire  [COLUMN_BITS-1:0] chain_in;
+  wire  [31:0]            status_data;
+  wire                    status_valid;
+  wire  [35:0]            scan_out;
+
+  sre_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk_0     (rx_clk[0]),
+    .rx_clk_1     (rx_clk[1]),
+    .rx_clk_2     (rx_clk[2]),
+    .rx_clk_3     (rx_clk[3]),
+    .rx_clk_4     (rx_clk[4]),
+    .rx_clk_5     (rx_clk[5]),
+    .rx_clk_6     (rx_clk[6]),
+    .rx_clk_7     (rx_clk[7]),
+    .rx_rst_n_0   (rx_rst_n[0]),
+    .rx_rst_n_1   (rx_rst_n[1]),
+    .rx_rst_n_2   (rx_rst_n[2]),
+    .rx_rst_n_3   (rx_rst_n[3]),
+    .rx_rst_n_4   (rx_rst_n[4]),
+    .rx_rst_n_5   (rx_rst_n[5]),
+    .rx_rst_n_6   (rx_rst_n[6]),
+    .rx_rst_n_7   (rx_rst_n[7]),
+    .rx_data_0    (rx_data[0]),
+    .rx_data_1    (rx_data[1]),
+    .rx_data_2    (rx_data[2]),
+    .rx_data_3    (rx_data[3]),
+    .rx_data_4    (rx_data[4]),
+    .rx_data_5    (rx_data[5]),
+    .rx_data_6    (rx_data[6]),
+    .rx_data_7    (rx_data[7]),
+    .chain_out    (chain_out),
+    .chain_shift  (chain_shift),
+    .chain_in     (chain_in),
+    .status_data  (status_data),
+    .status_valid (status_valid),
+    .status_ready (status_ready),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  sre_host u_host (
+    .rx_clk  (rx_clk),
+    .rx_data (rx_data)
+  );
+
+  sre_array u_array (
+    .core_clk    (core_clk),
+    .chain_out   (chain_out),
+    .chain_shift (chain_shift),
+    .chain_in    (chain_in)
+  );
+
+  sre_link   link;
+  sre_cells  cells;
+  sre_events events;
+  sre_model  model;
+
+  // ---------------------------------------------------------------------------
+  // Core clock, cycle count and watchdog
+  // ---------------------------------------------------------------------------
+  longint cycle           = 0;
+  longint watchdog_cycles = 100000;
+  string  test_name       = "";
+
+  // The partition's deskew depth cannot be read at the ports. The default is
+  // the value the partition is built with; +deskew_depth=N sets another.
+  int     deskew_depth    = 28;
+
+  initial begin
+    forever begin
+      #0.470588;
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle       <= cycle + 1;
+    bench_cycle  = cycle;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR watchdog: test %s still running after %0d core cycles", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status port
+  // ---------------------------------------------------------------------------
+  bit        monitor_on        = 1'b0;
+  bit        ready_low         = 1'b0;
+  longint    ready_high_until  = -1;
+  bit [15:0] ready_lfsr        = 16'hACE1;
+  bit        held_valid        = 1'b0;
+  bit [31:0] held_data         = '0;
+  int        event_cursor      = 0;
+  longint    reset_assert      = -1;
+  bit        reset_out_seen    = 1'b0;
+  longint    reset_check_from  = -1;
+  longint    reset_check_until = -1;
+
+  // Ready is high in about four cycles of five, and always just after a
+  // core reset, so that the first cycle out of reset offers a transfer
+  always @(posedge core_clk) begin
+    ready_lfsr   <= {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
+    status_ready <= !ready_low && (ready_lfsr[6:0] < 7'd102 || cycle < ready_high_until);
+  end
+
+  always @(posedge core_clk) begin
+    if (monitor_on) begin
+      if ($isunknown(status_valid) || $isunknown(chain_shift))
+        bench_fail($sformatf("control output unknown: status_valid %b chain_shift %b", status_valid, chain_shift));
+      if (held_valid && (status_valid !== 1'b1 || status_data !== held_data) &&
+          !(reset_assert >= 0 && cycle >= reset_assert && cycle <= reset_check_until))
+        bench_fail($sformatf("status word %08h withdrawn or changed to %08h before it was taken", held_data, status_data));
+      if (cycle >= reset_check_from && cycle <= reset_check_until) begin
+        if (status_valid !== 1'b0) bench_fail("status_valid asserted while the core is in reset");
+        if (chain_shift !== '0) bench_fail("chain_shift asserted while the core is in reset");
+        if (chain_out !== '0 && cycle + 1 < reset_check_until && !reset_out_seen) begin
+          bench_fail($sformatf("chain_out not 0 while the core is in reset (reset from cycle %0d)", reset_assert));
+          reset_out_seen = 1'b1;
+        end
+      end else if (chain_shift !== '0) begin
+        model.on_shift(chain_out, chain_shift);
+      end
+      if (status_valid === 1'b1 && status_ready) events.record(status_data);
+      held_valid = status_valid === 1'b1 && !status_ready;
+      held_data  = status_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Waiting
+  // ---------------------------------------------------------------------------
+  task automatic run_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_event(input int kinds, input int lane, input int from, input int max_cycles,
+                            output int found);
+    found = events.find(kinds, lane, from);
+    for (int waited = 0; waited < max_cycles && found < 0; waited++) begin
+      @(posedge core_clk);
+      found = events.find(kinds, lane, from);
+    end
+  endtask
+
+  task automatic expect_event(input int kinds, input int lane, input int max_cycles, input string what,
+                              output bit [31:0] word);
+    int found;
+    wait_event(kinds, lane, event_cursor, max_cycles, found);
+    word = '0;
+    if (found < 0) begin
+      bench_fail($sformatf("no %s within %0d cycles", what, max_cycles));
+    end else begin
+      word         = events.word[found];
+      event_cursor = found + 1;
+    end
+  endtask
+
+  // Wait until the status port has been silent for a while
+  task automatic wait_quiet(int silent_cycles, int max_cycles);
+    int seen;
+    int silent;
+    seen   = events.size();
+    silent = 0;
+    for (int waited = 0; waited < max_cycles && silent < silent_cycles; waited++) begin
+      @(posedge core_clk);
+      if (events.size() != seen) begin
+        seen   = events.size();
+        silent = 0;
+      end else begin
+        silent++;
+      end
+    end
+  endtask
+
+  // Until every queued slot is on the line and every tracked column shifted
+  task automatic wait_drained(int max_cycles, string what);
+    int waited;
+    waited = 0;
+    while ((model.expect_queue.size() > 0 || link.pending_count() > 0) && waited < max_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.expect_queue.size() > 0)
+      bench_fail($sformatf("%s: %0d expected columns never shifted", what, model.expect_queue.size()));
+    run_cycles(64);
+  endtask
+
+  task automatic wait_tag_sent(int tag, int lane, int max_cycles);
+    int waited;
+    waited = 0;
+    while (!link.tag_sent(tag, lane) && waited < max_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!link.tag_sent(tag, lane)) bench_fail($sformatf("host never sent slot tag %0d", tag));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  localparam int MIN_RESET_CYCLES = 16;
+
+  int                    core_reset_edges = 0;
+  wire [LANES-1:0][31:0] lane_reset_edges;
+
+  always @(posedge core_clk) core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_reset_count
+    int edges = 0;
+    always @(posedge rx_clk[lane]) edges <= rx_rst_n[lane] ? 0 : edges + 1;
+    assign lane_reset_edges[lane] = edges;
+  end
+
+  function automatic bit reset_long_enough(bit core, bit [LANES-1:0] lanes);
+    if (core && core_reset_edges < MIN_RESET_CYCLES) return 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane] && int'(lane_reset_edges[lane]) < MIN_RESET_CYCLES) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The chosen resets are asserted together and released together once each
+  // has seen 16 edges of its own clock, the longer of both minimum lengths.
+  task automatic pulse_resets(bit core, bit [LANES-1:0] lanes);
+    #0.05;
+    if (core) begin
+      reset_assert      = cycle;
+      reset_out_seen    = 1'b0;
+      reset_check_from  = cycle + 6;
+      reset_check_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      core_rst_n        = 1'b0;
+      events.core_reset();
+    end
+    rx_rst_n = rx_rst_n & ~lanes;
+    while (!reset_long_enough(core, lanes)) begin
+      @(posedge core_clk or posedge rx_clk[0] or posedge rx_clk[1] or posedge rx_clk[2] or posedge rx_clk[3]
+                         or posedge rx_clk[4] or posedge rx_clk[5] or posedge rx_clk[6] or posedge rx_clk[7]);
+      #0.05;
+    end
+    rx_rst_n = rx_rst_n | lanes;
+    if (core) begin
+      core_rst_n        = 1'b1;
+      ready_high_until  = cycle + 10;
+      reset_check_until = cycle + 6;
+      event_cursor      = events.size();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Alignment and recovery after a stop
+  // ---------------------------------------------------------------------------
+  task automatic wait_aligned(int from, string what);
+    int found;
+    wait_event(1 << EV_ALIGNED, -1, from, 12000, found);
+    if (found < 0) bench_fail($sformatf("no ALIGNED event %s", what));
+    wait_quiet(600, 6000);
+    event_cursor = events.size();
+  endtask
+
+  // RESUME quoting the latest stop, once the lanes are aligned again
+  task automatic recover(string what);
+    int found;
+    int start;
+    bit resumed;
+    if (!events.stopped) return;
+    resumed = 1'b0;
+    events.allow_stops++;
+    for (int attempt = 0; attempt < 3 && !resumed; attempt++) begin
+      wait_event(1 << EV_ALIGNED, -1, events.last_stop_index + 1, 12000, found);
+      if (found < 0) begin
+        bench_fail($sformatf("no ALIGNED event after the stop (%s)", what));
+        break;
+      end
+      wait_quiet(300, 6000);
+      start = events.size();
+      model.push_command(CMD_RESUME, events.last_stop_number);
+      wait_event((1 << EV_RESUMED) | STOP_KINDS, -1, start, 4000, found);
+      if (found >= 0 && events.kind(found) == EV_RESUMED) begin
+        resumed = 1'b1;
+        if (events.word[found][7:0] != 8'(events.last_stop_number))
+          bench_fail($sformatf("RESUMED quotes %0d, the RESUME gave %0d", events.word[found][7:0], events.last_stop_number));
+      end else if (found >= 0) begin
+        bench_note($sformatf("RESUME %0d answered by %s, retried", events.last_stop_number, kind_name(events.kind(found))));
+      end
+    end
+    events.allow_stops--;
+    if (!resumed) bench_fail($sformatf("RESUME after the stop not accepted (%s)", what));
+    wait_quiet(100, 2000);
+    event_cursor = events.size();
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    rx_rst_n   = '0;
+    run_cycles(2);
+    pulse_resets(1'b1, '1);
+    run_cycles(8);
+    monitor_on = 1'b1;
+    events.allow_stops++;
+    wait_aligned(0, "after power-up");
+    recover("power-up");
+    events.allow_stops--;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Restore and readback
+  // ---------------------------------------------------------------------------
+  task automatic finish_restores(int count, string what);
+    bit [31:0] word;
+    for (int index = 0; index < count; index++)
+      expect_event(1 << EV_RESTORE_DONE, -1, 6 * CHAIN_LENGTH, $sformatf("RESTORE_DONE (%s)", what), word);
+    wait_drained(6 * CHAIN_LENGTH, what);
+  endtask
+
+  task automatic start_readback(bit [7:0] corrupt, int tag);
+    if (model.expected_valid < CHAIN_LENGTH) bench_fail("readback without a complete restore");
+    model.push_signatures(corrupt);
+    model.readback_shifts = 0;
+    model.set_mode(SB_READBACK);
+    model.push_command(CMD_READBACK, 0, tag);
+  endtask
+
+  task automatic finish_readback(bit [7:0] corrupt, string what);
+    bit [31:0] word;
+    int        waited;
+    expect_event(1 << EV_READBACK_DONE, -1, 6000, $sformatf("READBACK_DONE (%s)", what), word);
+    if (word[23:20] == EV_READBACK_DONE && word[7:0] != corrupt)
+      bench_fail($sformatf("%s: READBACK_DONE mismatch lanes %b, expected %b", what, word[7:0], corrupt));
+    waited = 0;
+    while (model.readback_shifts < READBACK_SHIFTS && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    run_cycles(40);
+    if (model.readback_shifts != READBACK_SHIFTS)
+      bench_fail($sformatf("%s: readback made %0d shifts, expected %0d", what, model.readback_shifts, READBACK_SHIFTS));
+    void'(model.compare_array(cells, $sformatf("%s, after readback", what)));
+  endtask
+
+  task automatic readback(bit [7:0] corrupt, string what);
+    start_readback(corrupt, -1);
+    finish_readback(corrupt, what);
+  endtask
+
+  task automatic report_counters(output int deleted [LANES], output int inserted [LANES]);
+    bit [31:0] word;
+    int        lane;
+    for (int index = 0; index < LANES; index++) begin
+      deleted[index]  = -1;
+      inserted[index] = -1;
+    end
+    model.push_command(CMD_REPORT);
+    for (int index = 0; index < LANES; index++) begin
+      expect_event(1 << EV_COUNTERS, -1, 3000, "COUNTERS event", word);
+      lane = word[19:16];
+      if (word[23:20] == EV_COUNTERS) begin
+        if (lane != index) begin
+          bench_fail($sformatf("COUNTERS event %0d of a report names lane %0d, expected lane order", index, lane));
+        end else begin
+          deleted[lane]  = word[15:8];
+          inserted[lane] = word[7:0];
+        end
+      end
+    end
+    $display("COUNTERS deleted  %p", deleted);
+    $display("COUNTERS inserted %p", inserted);
+  endtask
+
+  // A stop is expected: later columns must not shift
+  task automatic expect_stop(int kinds, int lane, string what);
+    bit [31:0] word;
+    expect_event(kinds, lane, 5000, what, word);
+    run_cycles(12);
+    model.set_mode(SB_IDLE);
+  endtask
+
+  // A broken restore whose stop is checked by the caller
+  function automatic void start_broken_restore(bit literal, int columns, int tag_base);
+    events.allow_stops++;
+    model.set_mode(SB_ANY);
+    model.push_restore(literal, columns, tag_base, 1'b0);
+  endfunction
+
+  task automatic end_broken_restore(int from, string what);
+    wait_drained(8000, what);
+    if (events.count(1 << EV_RESTORE_DONE, from) > 0) bench_fail($sformatf("restore completed despite %s", what));
+    events.allow_stops--;
+    recover(what);
+  endtask
+
+  // The lanes that stay up fill while another lane is down, and those
+  // overflows are the wait's own doing, so they must raise no LANE_ERROR.
+  function automatic void check_no_lane_errors(int from, string what);
+    int found;
+    found = events.find(1 << EV_LANE_ERROR, -1, from);
+    if (found >= 0)
+      bench_fail($sformatf("%0d LANE_ERROR stops after %s, first on lane %0d info %04h, on lanes that stayed up",
+                           events.count(1 << EV_LANE_ERROR, from), what, events.lane(found), events.word[found][15:0]));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lane setups
+  // ---------------------------------------------------------------------------
+  function automatic int random_slip();
+    return 1 + random_below(65);
+  endfunction
+
+  function automatic void random_lane(int lane, int lane_ppm, int max_skew);
+    int skew;
+    skew = random_below(max_skew + 1);
+    link.set_lane(lane, lane_ppm, skew, random_slip());
+  endfunction
+
+  function automatic void lanes_nominal(int max_skew);
+    for (int lane = 0; lane < LANES; lane++) random_lane(lane, 0, max_skew);
+  endfunction
+
+  // Random offsets, with one lane at each end of the range
+  function automatic void lanes_mixed(int max_skew);
+    for (int lane = 0; lane < LANES; lane++) random_lane(lane, random_below(201) - 100, max_skew);
+    random_lane(1, -100, max_skew);
+    random_lane(6, 100, max_skew);
+  endfunction
+
+  // Early lane slow, late lane fast, as in the acceptance case
+  localparam int EARLY_LANE = 2;
+  localparam int LATE_LANE  = 5;
+
+  function automatic void lanes_skewed(int late_skew);
+    int lane_ppm  [LANES];
+    int lane_skew [LANES];
+    lane_ppm  = '{30, -80, -100, 60, 0, 100, -40, 90};
+    lane_skew = '{11, 4, 0, 17, 9, 0, 2, 13};
+    lane_skew[LATE_LANE] = late_skew;
+    for (int lane = 0; lane < LANES; lane++) link.set_lane(lane, lane_ppm[lane], lane_skew[lane], random_slip());
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Test: sustained dictionary workload
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    real rate;
+    watchdog_cycles = 30000;
+    power_up();
+    model.load_everything(30);
+
+    // Four restores back to back; windows run from first to last shift of each
+    model.shift_cycles.delete();
+    for (int restore = 0; restore < 4; restore++) model.push_restore(1'b0, CHAIN_LENGTH, 100000 * (restore + 1), 1'b1);
+    finish_restores(4, "workload");
+    if (model.shift_cycles.size() == 4 * CHAIN_LENGTH) begin
+      for (int restore = 0; restore < 4; restore++)
+        $display("restore %0d: %0.2f shifts per 1000 cycles", restore,
+                 model.window_rate(restore * CHAIN_LENGTH, CHAIN_LENGTH, 1));
+      rate = model.window_rate(0, CHAIN_LENGTH, 4);
+      $display("FIGURE dict_shifts_per_kcycle %0.1f", rate);
+      if (rate < 995.0) bench_fail($sformatf("dictionary throughput %0.2f shifts per 1000 cycles, below 995", rate));
+    end else begin
+      bench_fail($sformatf("workload made %0d restore shifts, expected %0d", model.shift_cycles.size(), 4 * CHAIN_LENGTH));
+    end
+    void'(model.compare_array(cells, "workload restore"));
+
+    readback(8'h08, "workload readback with lane 3 signature wrong");
+    readback(8'h00, "workload readback");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: literal restore
+  // ---------------------------------------------------------------------------
+  task automatic test_literal();
+    int        found;
+    real       rate;
+    slot_t     first;
+    slot_t     second;
+    int        start;
+    watchdog_cycles = 30000;
+    power_up();
+    model.queue_map(25);
+    model.queue_force_rows();
+    model.flush_writes();
+
+    model.shift_cycles.delete();
+    model.push_restore(1'b1, CHAIN_LENGTH, 100000, 1'b1);
+    model.push_restore(1'b1, CHAIN_LENGTH, 200000, 1'b1);
+    finish_restores(2, "literal");
+    if (model.shift_cycles.size() == 2 * CHAIN_LENGTH) begin
+      rate = model.window_rate(0, CHAIN_LENGTH, 2);
+      $display("FIGURE literal_shifts_per_kcycle %0.1f", rate);
+      if (rate < 497.0) bench_fail($sformatf("literal throughput %0.2f shifts per 1000 cycles, below 497", rate));
+    end else begin
+      bench_fail($sformatf("literal run made %0d restore shifts, expected %0d", model.shift_cycles.size(), 2 * CHAIN_LENGTH));
+    end
+    void'(model.compare_array(cells, "literal restore"));
+    readback(8'h00, "literal readback");
+
+    // Lone first halves inside a restore
+    start = events.size();
+    start_broken_restore(1'b1, 10, 300000);
+    for (int lane = 0; lane < LANES; lane++) first[lane] = data_block(random64());
+    model.send(first, -1, 1'b1);
+    model.send(noop_slot(), -1, 1'b0);
+    for (int column = 0; column < 20; column++) model.push_literal_column(model.random_column(), -1, 1'b0);
+    expect_stop(1 << EV_PROTOCOL, -1, "PROTOCOL event for lone literal halves");
+    if (events.find_cause(EV_PROTOCOL, 3, start) < 0) bench_fail("lone literal halves not reported as PROTOCOL cause 3");
+    end_broken_restore(start, "lone literal halves");
+
+    // Mixed slot: seven literal lanes and one control lane
+    start = events.size();
+    start_broken_restore(1'b1, 10, 400000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      first[lane]  = lane == 7 ? noop_block() : data_block(random64());
+      second[lane] = lane == 7 ? noop_block() : data_block(random64());
+    end
+    model.send(first, -1, 1'b1);
+    model.send(second, -1, 1'b0);
+    for (int column = 0; column < 20; column++) model.push_literal_column(model.random_column(), -1, 1'b0);
+    expect_stop(1 << EV_PROTOCOL, -1, "PROTOCOL event for a mixed slot");
+    found = events.find_cause(EV_PROTOCOL, 2, start);
+    if (found < 0) bench_fail("mixed slot not reported as PROTOCOL cause 2");
+    else if (events.word[found][7:0] != 8'h80) bench_fail($sformatf("mixed slot detail %02h, expected lane mask 80", events.word[found][7:0]));
+    end_broken_restore(start, "a mixed slot");
+
+    model.push_restore(1'b1, CHAIN_LENGTH, 500000, 1'b1);
+    finish_restores(1, "literal after protocol errors");
+    readback(8'h00, "literal readback after protocol errors");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: configuration loads used by the next column
+  // ---------------------------------------------------------------------------
+  // A rejected write from one lane: PROTOCOL with its cause and lane. A
+  // negative chunk count sends that one chunk index alone.
+  task automatic reject_case(int lane, int space, int address, int chunks, int command, int cause, string what);
+    bit [31:0]  word;
+    bit [255:0] data;
+    slot_t      slot;
+    events.allow_stops++;
+    data = random256();
+    if (space == SPACE_GLOBAL) data[31:0] = command;
+    if (chunks < 0) begin
+      slot       = noop_slot();
+      slot[lane] = config_block(4'(space), 4'(-chunks), 12'(address), data[31:0]);
+      model.send(slot, -1, 1'b0);
+    end else begin
+      model.queue_write(lane, space, address, data, 1'b1, chunks);
+      model.flush_writes();
+    end
+    expect_event(1 << EV_PROTOCOL, -1, 3000, $sformatf("PROTOCOL event for %s", what), word);
+    if (word[23:20] == EV_PROTOCOL && word[15:8] != 8'(cause))
+      bench_fail($sformatf("%s reported as PROTOCOL cause %0d, expected %0d", what, word[15:8], cause));
+    if (word[23:20] == EV_PROTOCOL && cause != 7 && int'(word[19:16]) != lane)
+      bench_fail($sformatf("%s reported on lane %0d, sent on lane %0d", what, word[19:16], lane));
+    wait_drained(2000, what);
+    events.allow_stops--;
+    recover(what);
+  endtask
+
+  task automatic test_config();
+    index_t     index;
+    bit [31:0]  word;
+    int         positions [5];
+    bit         fresh;
+    int         row;
+    int         lost;
+    int         counters;
+    int         start;
+    bit [63:0]  map_word;
+    watchdog_cycles = 60000;
+    power_up();
+    model.load_everything(25);
+
+    // Writes committed just before the column that uses them
+    positions = '{5, 100, 257, 600, 1023};
+    model.push_command(CMD_RESTORE);
+    model.set_mode(SB_RESTORE);
+    for (int column = 0; column < CHAIN_LENGTH; column++) begin
+      fresh = 1'b0;
+      foreach (positions[item]) fresh |= positions[item] == column;
+      index = model.random_index();
+      if (fresh) begin
+        row = random_below(FORCE_ROWS);
+        for (int lane = 0; lane < LANES; lane++)
+          model.queue_write(lane, SPACE_FORCE, row, random256());
+        model.flush_writes();
+
+        // Lane 0 map word and lanes 1 to 7 dictionary entries commit in one
+        // slot, then lane 0 writes its own dictionary entry
+        map_word = random64();
+        for (int entry = 0; entry < 8; entry++) map_word[8*entry + 6] = 1'b0;
+        map_word[8*(column % 8) +: 8] = {2'b10, 6'(row)};
+        model.queue_pause(0, 2);
+        model.queue_write(0, SPACE_MAP, column / 8, {192'h0, map_word});
+        model.queue_write(0, SPACE_DICT, index[0], {128'h0, random128()});
+        for (int lane = 1; lane < LANES; lane++)
+          model.queue_write(lane, SPACE_DICT, index[lane], {128'h0, random128()});
+        model.flush_writes();
+      end
+      model.push_dict_column(index, 700000 + column, 1'b1);
+    end
+    finish_restores(1, "configuration interleaved with columns");
+    readback(8'h00, "configuration readback");
+
+    // Map write from lane 5 inside a restore
+    start = events.size();
+    start_broken_restore(1'b0, 100, 710000);
+    model.queue_write(5, SPACE_MAP, 3, {192'h0, 64'h8181_8181_8181_8181}, 1'b1);
+    model.flush_writes();
+    for (int column = 0; column < 200; column++) model.push_dict_column(model.random_index(), -1, 1'b0);
+    expect_stop(1 << EV_PROTOCOL, -1, "PROTOCOL event for a map write from lane 5");
+    if (events.find(1 << EV_PROTOCOL, 5, start) < 0) bench_fail("map write from lane 5 not reported on lane 5");
+    end_broken_restore(start, "a map write from lane 5");
+
+    // Further rejected writes, whose addresses alias entries the final restore reads
+    reject_case(2, SPACE_GLOBAL, 0, 1, CMD_RESTORE, 4, "a RESTORE command from lane 2");
+    reject_case(1, 7, 0, 1, 0, 4, "unknown space 7");
+    reject_case(3, SPACE_DICT, 300, 4, 0, 5, "dictionary entry 300");
+    reject_case(4, SPACE_FORCE, 65, 8, 0, 5, "force row 65");
+    reject_case(0, SPACE_MAP, 128, 2, 0, 5, "map word 128");
+    reject_case(6, SPACE_LANE, 1, 2, 0, 5, "lane register 1");
+    reject_case(2, SPACE_DICT, 9, -5, 0, 6, "dictionary chunk 5");
+    reject_case(0, SPACE_GLOBAL, 0, 1, 5, 7, "command code 5");
+
+    // Twelve stale RESUMEs against the eight-entry queue while the port is held off
+    ready_low = 1'b1;
+    start     = events.size();
+    for (int item = 0; item < 12; item++) model.push_command(CMD_RESUME, 77);
+    wait_drained(2000, "stale RESUMEs");
+    run_cycles(100);
+    ready_low = 1'b0;
+    wait_quiet(200, 3000);
+    lost     = 0;
+    counters = 0;
+    for (int item = start; item < events.size(); item++) begin
+      if (events.kind(item) == EV_LOST) lost += events.word[item][15:8];
+      if (events.kind(item) == EV_PROTOCOL && events.cause(item) == 9) counters++;
+    end
+    if (events.count(1 << EV_LOST, start) != 1) bench_fail("no single LOST event after 12 events against an 8-entry queue");
+    if (counters != 8 || lost != 4)
+      bench_fail($sformatf("%0d stale RESUME events delivered and %0d counted lost, expected 8 and 4", counters, lost));
+    if (events.stopped) bench_fail("stale RESUMEs stopped the engine");
+    event_cursor = events.size();
+
+    model.push_restore(1'b0, CHAIN_LENGTH, 720000, 1'b1);
+    finish_restores(1, "restore after rejected writes");
+    readback(8'h00, "readback after rejected writes");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: acceptance skew and clock offsets
+  // ---------------------------------------------------------------------------
+  task automatic test_skew();
+    int deleted  [LANES];
+    int inserted [LANES];
+    watchdog_cycles = 70000;
+    power_up();
+    report_counters(deleted, inserted);
+
+    // Every elastic buffer reaches its band on an idle link
+    run_cycles(40000);
+    report_counters(deleted, inserted);
+    if (deleted[LATE_LANE] < 1) bench_fail($sformatf("no idle deleted on the fast lane %0d while settling", LATE_LANE));
+    if (inserted[EARLY_LANE] < 1) bench_fail($sformatf("no idle inserted on the slow lane %0d while settling", EARLY_LANE));
+
+    link.skew_measure = 1'b1;
+    model.load_everything(25);
+    model.push_restore(1'b0, CHAIN_LENGTH, 100000, 1'b1);
+    model.push_restore(1'b1, CHAIN_LENGTH, 200000, 1'b1);
+    finish_restores(2, "skewed restore");
+    link.skew_measure = 1'b0;
+    bench_note($sformatf("lane skew at the host during loads and restores: %0.3f to %0.3f blocks",
+                         link.skew_blocks_min(), link.skew_blocks_max()));
+    if (link.skew_blocks_max() > real'(deskew_depth - 4) || link.skew_blocks_max() < real'(deskew_depth - 4) - 0.05)
+      bench_fail($sformatf("host skew reached %0.3f blocks, not the %0d intended", link.skew_blocks_max(), deskew_depth - 4));
+    readback(8'h00, "skewed readback");
+    report_counters(deleted, inserted);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: resets
+  // ---------------------------------------------------------------------------
+  task automatic test_resets();
+    int lane;
+    int start;
+    watchdog_cycles = 90000;
+    power_up();
+    model.queue_map(0);
+    model.flush_writes();
+
+    // Lane reset alone in mid-restore, at several elastic pointer values
+    for (int trial = 0; trial < 6; trial++) begin
+      lane  = (3 * trial + 1) % LANES;
+      start = events.size();
+      start_broken_restore(1'b1, 400, 100000 * (trial + 1));
+      wait_tag_sent(100000 * (trial + 1) + 40, 0, 4000);
+      run_cycles(7 * trial + 3);
+      pulse_resets(1'b0, 8'(1 << lane));
+      expect_stop(1 << EV_LANE_DOWN, lane, $sformatf("LANE_DOWN for the reset of lane %0d", lane));
+      end_broken_restore(start, $sformatf("lane %0d reset", lane));
+      check_no_lane_errors(start, $sformatf("the reset of lane %0d", lane));
+    end
+
+    // Core reset alone in mid-restore; in the second one events wait in the queue
+    for (int trial = 0; trial < 3; trial++) begin
+      start = events.size();
+      if (trial == 1) begin
+        ready_low = 1'b1;
+        model.push_command(CMD_REPORT);
+      end
+      start_broken_restore(1'b1, 400, 800000 + 10000 * trial);
+      wait_tag_sent(800000 + 10000 * trial + 60 + 5 * trial, 0, 4000);
+      run_cycles(trial);
+      start = events.size();
+      pulse_resets(1'b1, '0);
+      model.set_mode(SB_IDLE);
+      ready_low = 1'b0;
+      wait_aligned(start, $sformatf("after core reset %0d", trial));
+      if (events.count(1 << EV_COUNTERS, start) > 0)
+        bench_fail("COUNTERS event from before the core reset delivered after it");
+      end_broken_restore(start, $sformatf("core reset %0d", trial));
+    end
+
+    // Both resets together, at each cycle offset after a block leaves on lane
+    // 0, which spans its way through the elastic buffer into core_clk
+    for (int offset = 0; offset < 10; offset++) begin
+      start_broken_restore(1'b1, 300, 900000 + 1000 * offset);
+      wait_tag_sent(900000 + 1000 * offset + 50, 0, 4000);
+      @(posedge rx_clk[0]);
+      repeat (offset) @(posedge core_clk);
+      start = events.size();
+      pulse_resets(1'b1, '1);
+      model.set_mode(SB_IDLE);
+      wait_aligned(start, $sformatf("after both resets at offset %0d", offset));
+      end_broken_restore(start, $sformatf("both resets at offset %0d", offset));
+    end
+
+    // Memory contents are not relied on across a core reset
+    model.queue_map(20);
+    model.queue_force_rows();
+    model.flush_writes();
+    model.push_restore(1'b1, CHAIN_LENGTH, 990000, 1'b1);
+    finish_restores(1, "restore after resets");
+    readback(8'h00, "readback after resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: lane errors and protocol stops
+  // ---------------------------------------------------------------------------
+  task automatic test_errors();
+    int lost_start;
+    int errors;
+    int found;
+    int start;
+    int number;
+    watchdog_cycles = 90000;
+
+    // Skew one block beyond the tolerance, aligned on an idle link
+    // The columns are checked as long as no stop shows, so that the report
+    // can tell whether data was lost unreported.
+    power_up();
+    model.load_everything(25);
+    start  = events.size();
+    errors = bench_errors;
+    events.allow_stops++;
+    link.skew_measure = 1'b1;
+    model.push_restore(1'b0, CHAIN_LENGTH, 100000, 1'b1);
+    wait_event(STOP_KINDS | (1 << EV_RESTORE_DONE), -1, start, 3 * CHAIN_LENGTH, found);
+    if (found >= 0 && events.kind(found) != EV_RESTORE_DONE) begin
+      model.set_mode(SB_ANY);
+      model.expect_queue.delete();
+      bench_note($sformatf("skew of %0d blocks reported as %s lane %0d info %04h", deskew_depth - 3,
+                           kind_name(events.kind(found)), events.lane(found), events.word[found][15:0]));
+    end else begin
+      wait_drained(4000, "skew beyond the tolerance");
+      bench_fail($sformatf("skew of %0d blocks neither reported nor stopped the restore, which %s", deskew_depth - 3,
+                           bench_errors == errors ? "shifted every column bit-exact" : "shifted wrong columns"));
+    end
+    run_cycles(12);
+    model.set_mode(SB_IDLE);
+    wait_drained(6000, "skew beyond the tolerance");
+    link.skew_measure = 1'b0;
+    bench_note($sformatf("lane skew at the host during that restore: %0.3f to %0.3f blocks",
+                         link.skew_blocks_min(), link.skew_blocks_max()));
+    if (events.count(1 << EV_RESTORE_DONE, start) > 0)
+      bench_fail($sformatf("restore completed with a skew of %0d blocks", deskew_depth - 3));
+    link.set_skew(LATE_LANE, 14);
+    run_cycles(600);
+    events.allow_stops--;
+    recover("skew beyond the tolerance");
+    model.queue_map(25);
+    model.flush_writes();
+    model.push_restore(1'b0, CHAIN_LENGTH, 150000, 1'b1);
+    finish_restores(1, "restore after the skew case");
+
+    // Lost lock on lane 3 with a second restore command already in flight
+    start      = events.size();
+    lost_start = start;
+    start_broken_restore(1'b0, CHAIN_LENGTH, 200000);
+    model.push_restore(1'b0, CHAIN_LENGTH, 300000, 1'b0);
+    link.bad_length[3] = 48;
+    link.bad_tag[3]    = 200000 + 300;
+    expect_stop((1 << EV_LANE_DOWN) | (1 << EV_LANE_ERROR), 3, "lane 3 down or lane error after lost lock");
+    wait_drained(8000, "lost lock");
+    if (events.count(1 << EV_RESTORE_DONE, start) > 0) bench_fail("restore completed after lost lock");
+
+    // A stale RESUME is answered by an event and leaves the engine stopped
+    wait_event(1 << EV_ALIGNED, -1, events.last_stop_index + 1, 12000, found);
+    if (found < 0) bench_fail("no ALIGNED event after lost lock");
+    wait_quiet(300, 6000);
+    number = (events.last_stop_number + 255) % 256;
+    start  = events.size();
+    model.push_command(CMD_RESUME, number);
+    wait_event(~0, -1, start, 2000, found);
+    if (found < 0) bench_fail("stale RESUME raised no event");
+    else if (events.kind(found) != EV_PROTOCOL || events.cause(found) != 9)
+      bench_fail($sformatf("stale RESUME answered by %s info %04h, expected PROTOCOL cause 9",
+                           kind_name(events.kind(found)), events.word[found][15:0]));
+    model.push_restore(1'b0, 50, 400000, 1'b0);
+    end_broken_restore(start, "lost lock");
+    check_no_lane_errors(lost_start, "the lost lock of lane 3");
+    model.push_restore(1'b0, CHAIN_LENGTH, 450000, 1'b1);
+    finish_restores(1, "restore after lost lock");
+
+    // One block missing on lane 6
+    start = events.size();
+    start_broken_restore(1'b0, CHAIN_LENGTH, 500000);
+    link.drop_tag[6] = 500000 + 200;
+    expect_stop(STOP_KINDS, -1, "stop after a missing block on lane 6");
+    end_broken_restore(start, "a missing block");
+
+    // One extra block on lane 1
+    start = events.size();
+    start_broken_restore(1'b0, CHAIN_LENGTH, 600000);
+    link.extra_tag[1] = 600000 + 400;
+    expect_stop(STOP_KINDS, -1, "stop after an extra block on lane 1");
+    end_broken_restore(start, "an extra block");
+
+    model.push_restore(1'b0, CHAIN_LENGTH, 700000, 1'b1);
+    finish_restores(1, "restore after lane errors");
+    readback(8'h00, "readback after lane errors");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: lane reset during readback
+  // ---------------------------------------------------------------------------
+  task automatic test_readback_reset();
+    int start;
+    int found;
+    watchdog_cycles = 30000;
+    power_up();
+    model.queue_map(25);
+    model.queue_force_rows();
+    model.flush_writes();
+    model.push_restore(1'b1, CHAIN_LENGTH, 100000, 1'b1);
+    finish_restores(1, "restore before readback");
+
+    events.allow_stops++;
+    start = events.size();
+    start_readback(8'h00, -1);
+    while (model.readback_shifts < 300) @(posedge core_clk);
+    pulse_resets(1'b0, 8'h10);
+    finish_readback(8'h00, "readback with lane 4 reset");
+    wait_event(1 << EV_LANE_DOWN, 4, start, 2000, found);
+    if (found < 0) bench_fail("lane 4 reset during readback not reported as LANE_DOWN");
+    events.allow_stops--;
+    recover("lane reset during readback");
+
+    model.push_restore(1'b1, CHAIN_LENGTH, 200000, 1'b1);
+    finish_restores(1, "restore after readback with lane reset");
+    readback(8'h00, "second readback");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: column slot and restore command during readback
+  // ---------------------------------------------------------------------------
+  // The offending slot follows the READBACK command after some no-op slots.
+  // Its distance in core cycles comes from the host schedule.
+  task automatic reject_during_readback(bit restore_command, int leading, int fillers, int tag,
+                                        output int distance, output bit rejected);
+    int start;
+    events.allow_stops++;
+    start = events.size();
+    for (int filler = 0; filler < leading; filler++) model.send(noop_slot(), -1, 1'b0);
+    start_readback(8'h00, tag);
+    for (int filler = 0; filler < fillers; filler++) model.send(noop_slot(), -1, 1'b0);
+    if (restore_command) model.push_command(CMD_RESTORE, 0, tag + 1);
+    else model.push_dict_column(model.random_index(), tag + 1, 1'b0);
+    finish_readback(8'h00, $sformatf("readback with a %s behind %0d no-op slots",
+                                     restore_command ? "RESTORE" : "column", fillers));
+    wait_drained(2000, "slot during readback");
+    run_cycles(100);
+    distance = int'(link.slot_edge(link.slot_of_tag(tag + 1)) - link.slot_edge(link.slot_of_tag(tag)));
+    rejected = events.find(1 << EV_PROTOCOL, -1, start) >= 0;
+    if (rejected && events.find_cause(EV_PROTOCOL, 8, start) < 0)
+      bench_fail("slot during readback reported with a PROTOCOL cause other than 8");
+    events.allow_stops--;
+    bench_note($sformatf("%s %0d cycles after the READBACK command: %s", restore_command ? "RESTORE" : "column",
+                         distance, rejected ? "rejected" : "accepted"));
+    if (rejected) begin
+      recover("slot during readback");
+    end else if (restore_command) begin
+      // Accepted after the readback, so a full restore follows
+      model.position = 0;
+      model.set_mode(SB_RESTORE);
+      for (int column = 0; column < CHAIN_LENGTH; column++)
+        model.push_literal_column(model.random_column(), tag + 2 + column, 1'b1);
+      finish_restores(1, "restore accepted after readback");
+    end
+  endtask
+
+  task automatic test_readback_reject();
+    int distance;
+    bit rejected;
+    int last_rejected;
+    int first_accepted;
+    int fillers;
+    int tag;
+    watchdog_cycles = 80000;
+    power_up();
+    model.queue_map(25);
+    model.queue_force_rows();
+    model.flush_writes();
+    model.push_restore(1'b1, CHAIN_LENGTH, 100000, 1'b1);
+    finish_restores(1, "restore before readback");
+
+    // First cycle
+    reject_during_readback(1'b0, 0, 0, 200000, distance, rejected);
+    if (!rejected) bench_fail("column slot right after READBACK not rejected");
+    reject_during_readback(1'b1, 0, 0, 210000, distance, rejected);
+    if (!rejected) bench_fail("RESTORE right after READBACK not rejected");
+
+    // RESTORE commands moved one slot later each time until one is accepted.
+    // A marker or host idle can skip a cycle, so the scan then runs again at
+    // another marker phase.
+    tag = 300000;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      last_rejected  = -1;
+      first_accepted = 1 << 30;
+      fillers        = READBACK_SHIFTS - 8;
+      while (first_accepted == 1 << 30 && fillers < READBACK_SHIFTS + 40) begin
+        reject_during_readback(1'b1, 37 * attempt, fillers, tag, distance, rejected);
+        tag += 10000;
+        if (rejected && distance > last_rejected) last_rejected = distance;
+        if (!rejected) first_accepted = distance;
+        fillers++;
+      end
+      if (first_accepted == last_rejected + 1) break;
+    end
+    bench_note($sformatf("RESTORE rejected up to %0d cycles after READBACK, accepted from %0d", last_rejected, first_accepted));
+    if (first_accepted != last_rejected + 1)
+      bench_fail($sformatf("end of readback not located: last rejected %0d, first accepted %0d", last_rejected, first_accepted));
+    if (first_accepted <= READBACK_SHIFTS)
+      bench_fail($sformatf("RESTORE accepted %0d cycles after READBACK, inside the %0d-shift readback",
+                           first_accepted, READBACK_SHIFTS));
+
+    // Column slot in the last rejected cycle of the readback
+    fillers = fillers - 2 - (first_accepted - last_rejected);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reject_during_readback(1'b0, 0, fillers, tag, distance, rejected);
+      tag += 10000;
+      if (!rejected) bench_fail($sformatf("column slot %0d cycles after READBACK not rejected", distance));
+      if (distance == last_rejected) break;
+      fillers += last_rejected - distance;
+    end
+    if (distance != last_rejected)
+      bench_fail($sformatf("column slot not placed in the last cycle of the readback (%0d, wanted %0d)", distance, last_rejected));
+    readback(8'h00, "final readback");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: early fast lane over a long run
+  // ---------------------------------------------------------------------------
+  task automatic test_drift();
+    int     deleted  [LANES];
+    int     inserted [LANES];
+    int     restores;
+    longint start_blocks;
+    longint blocks;
+    int     target;
+    target = 200000;
+    void'($value$plusargs("drift_blocks=%d", target));
+    watchdog_cycles = target + 40000;
+    power_up();
+    model.load_everything(25);
+    report_counters(deleted, inserted);
+
+    start_blocks = link.blocks_sent[0];
+    restores     = 0;
+    while (link.blocks_sent[0] - start_blocks < longint'(target)) begin
+      if (link.pending_count() < 1200) begin
+        model.push_restore(1'b0, CHAIN_LENGTH, 1000000 + 2000 * restores, 1'b1);
+        restores++;
+      end
+      run_cycles(100);
+    end
+    finish_restores(restores, "drift");
+    blocks = link.blocks_sent[0] - start_blocks;
+    $display("FIGURE drift_blocks %0d", blocks);
+    bench_note($sformatf("drift: %0d restores, %0d blocks on the early fast lane", restores, blocks));
+    report_counters(deleted, inserted);
+    if (deleted[0] < 1) bench_fail("no idle deleted on the early fast lane 0");
+    readback(8'h00, "drift readback");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: reference model case
+  // ---------------------------------------------------------------------------
+  localparam int CASE_LINES  = 32768;
+  localparam int CASE_EVENTS = 1024;
+
+  bit [543:0]           case_blocks [CASE_LINES];
+  bit [COLUMN_BITS-1:0] case_array  [CHAIN_LENGTH];
+  bit [31:0]            case_events [CASE_EVENTS];
+
+  task automatic test_model_case();
+    int    lines;
+    int    expected_events;
+    int    mismatches;
+    int    first_event;
+    slot_t slot;
+    watchdog_cycles = 3 * CASE_LINES + 40000;
+    for (int line = 0; line < CASE_LINES; line++) case_blocks[line] = '1;
+    for (int line = 0; line < CHAIN_LENGTH; line++) case_array[line] = '1;
+    for (int line = 0; line < CASE_EVENTS; line++) case_events[line] = '1;
+    $readmemh("tests/cases/model_case.blocks.hex", case_blocks);
+    $readmemh("tests/cases/model_case.array.hex", case_array);
+    $readmemh("tests/cases/model_case.events.hex", case_events);
+    lines = 0;
+    while (lines < CASE_LINES && case_blocks[lines][543:542] == 2'b00) lines++;
+    expected_events = 0;
+    while (expected_events < CASE_EVENTS && case_events[expected_events] != '1) expected_events++;
+    if (lines == 0 || expected_events == 0 || case_array[0] == '1) begin
+      bench_fail("model case files tests/cases/model_case.*.hex missing or empty, so the case cannot run");
+      return;
+    end
+    bench_note($sformatf("model case: %0d slot lines, %0d events", lines, expected_events));
+
+    // The case carries its own markers; the bench adds idles, skew and slip
+    link.markers_on = 1'b0;
+    events.allow_stops++;
+    model.set_mode(SB_ANY);
+    core_rst_n = 1'b0;
+    rx_rst_n   = '0;
+    run_cycles(2);
+    pulse_resets(1'b1, '1);
+    run_cycles(8);
+    monitor_on  = 1'b1;
+    first_event = events.size();
+    run_cycles(1500);
+    for (int line = 0; line < lines; line++) begin
+      for (int lane = 0; lane < LANES; lane++) slot[lane] = case_blocks[line][68*lane +: 66];
+      model.send(slot, -1, 1'b0);
+    end
+    wait_drained(2 * lines + 4000, "model case");
+    wait_quiet(2000, 20000);
+
+    if (events.size() - first_event != expected_events)
+      bench_fail($sformatf("model case: %0d events, the model gives %0d", events.size() - first_event, expected_events));
+    for (int item = 0; item < expected_events && first_event + item < events.size(); item++)
+      if (events.word[first_event + item] != case_events[item])
+        bench_fail($sformatf("model case: event %0d is %08h, the model gives %08h", item,
+                             events.word[first_event + item], case_events[item]));
+    mismatches = 0;
+    for (int line = 0; line < CHAIN_LENGTH; line++)
+      for (int lane = 0; lane < LANES; lane++)
+        if (cells.cell_bits(lane, CHAIN_LENGTH - 1 - line) != case_array[line][lane*CHAIN_BITS +: CHAIN_BITS])
+          mismatches++;
+    if (mismatches > 0) bench_fail($sformatf("model case: %0d of 8192 array cells differ from the model", mismatches));
+    events.allow_stops--;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+  initial begin
+    int seed;
+    seed       = 1;
+    core_rst_n = 1'b0;
+    rx_rst_n   = '0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("deskew_depth=%d", deskew_depth));
+    random_seed(64'(seed) * 64'h1000193 + 64'(test_name.len()));
+
+    link          = new();
+    cells         = new();
+    events        = new();
+    model         = new(link);
+    u_host.link   = link;
+    u_array.cells = cells;
+
+    // Lane clocks start at 1 ps, so the lanes are set up now
+    if (test_name == "workload" || test_name == "literal" || test_name == "readback_reject") begin
+      lanes_nominal(3);
+    end else if (test_name == "skew") begin
+      lanes_skewed(deskew_depth - 4);
+    end else if (test_name == "errors") begin
+      lanes_skewed(deskew_depth - 3);
+    end else if (test_name == "drift") begin
+      lanes_mixed(12);
+      link.set_lane(0, 100, 0, random_slip());
+      link.set_lane(7, -100, 12, random_slip());
+    end else begin
+      lanes_mixed(6);
+    end
+    link.finish_setup();
+
+    $display("TEST %s seed %0d", test_name, seed);
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d: %0d ppm, skew %0d blocks, slip %0d bits", lane, link.ppm[lane], link.skew_blocks[lane],
+               link.slip[lane]);
+
+    if      (test_name == "workload")        test_workload();
+    else if (test_name == "literal")         test_literal();
+    else if (test_name == "config")          test_config();
+    else if (test_name == "skew")            test_skew();
+    else if (test_name == "resets")          test_resets();
+    else if (test_name == "errors")          test_errors();
+    else if (test_name == "readback_reset")  test_readback_reset();
+    else if (test_name == "readback_reject") test_readback_reject();
+    else if (test_name == "drift")           test_drift();
+    else if (test_name == "model_case")      test_model_case();
+    else bench_fail($sformatf("unknown test %s", test_name));
+
+    run_cycles(50);
+    events.check_numbers();
+    $display("FIGURE cycles %0d", cycle);
+    $display("errors %0d", bench_errors);
+    if (bench_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
