@@ -36,48 +36,64 @@ set lane_gap_min    1.5
 set lane_gap_max    2.0
 set strip_min       40.0
 set band_min        16.0
-set west_gap        4.32
 
 # ---------------------------------------------------------------------------
 # Memory field
 # ---------------------------------------------------------------------------
-# Columns from the bend eastward. An SRAM column lists its lanes from the
-# bottom up; MY puts its pins on the east edge, R0 on the west, so columns
-# face each other across a channel and stand back to back across a gap.
-# The first two force columns hold one SRAM each, so the transport from the
-# strip crosses them on every layer above the SRAM, where a stacked column
-# leaves it only the band and M6. Force channels take the full 12 um, for
-# the merge and the hold buffers of four SRAMs.
+# Each lane's force SRAM faces its dictionary across a channel that holds
+# the lane's staging, merge and column registers, so no read or write word
+# crosses another SRAM, and only the payload, the merged column and the
+# signature words travel between the channel and the strip. Channels of
+# 9 um, with 1,750 cells and 400 SRAM inputs each, overflowed, so every
+# channel takes channel_max and the field's spare width stays at its east
+# end.
+#
+# Columns of the field from the bend eastward. A column lists its SRAMs
+# from the bottom up, each by kind, lane and orientation. MY puts the pins
+# on the east edge, R0 on the west, and an SRAM narrower than its column
+# keeps its pins on the column's pin side. Lane 1's single force SRAM comes
+# first, with the map below it and an open band below both in line with
+# the strip. Lanes 2 to 7 come in pairs around two force SRAMs that stand
+# back to back in one column. Every column hangs from the field's top edge,
+# so a corridor free of SRAMs runs the length of the field along the notch,
+# at the height of the partitions' pins. The read ports of a lane's two
+# SRAMs then lie at different heights, and a channel's cells spread between
+# them; with both SRAMs on the notch, the read ports and the merge crowded
+# the channel's foot and overflowed it. SRAMs that stand back to back have
+# no pins there, so they abut.
 set memory_columns {
-    {force   MY {0}}
-    {channel 12.0}
-    {force   R0 {1}}
-    {gap     1.728}
-    {force   MY {2 3}}
-    {channel 12.0}
-    {force   R0 {4 5}}
-    {gap     1.728}
-    {force   MY {6 7}}
-    {channel 12.0}
-    {dict    R0 {6}}
-    {gap     1.728}
-    {dict    MY {2}}
-    {channel 8.64}
-    {dict    R0 {3}}
-    {gap     1.728}
-    {dict    MY {4}}
-    {channel 8.64}
-    {dict    R0 {5}}
-    {gap     1.728}
-    {dict    MY {7}}
-    {channel 8.64}
+    {column  {map - MY} {force 1 MY}}
+    {channel auto}
+    {column  {dict 1 R0}}
+    {column  {dict 2 MY}}
+    {channel auto}
+    {column  {force 2 R0} {force 3 MY}}
+    {channel auto}
+    {column  {dict 3 R0}}
+    {column  {dict 4 MY}}
+    {channel auto}
+    {column  {force 4 R0} {force 5 MY}}
+    {channel auto}
+    {column  {dict 5 R0}}
+    {column  {dict 6 MY}}
+    {channel auto}
+    {column  {force 6 R0} {force 7 MY}}
+    {channel auto}
+    {column  {dict 7 R0}}
 }
-set column_width [dict create force $force_width dict $dict_width]
+set sram_size [dict create force [list $force_width $force_height] dict [list $dict_width $dict_height] \
+    map [list $map_width $map_height]]
+proc column_width {srams} {
+    tcl::mathfunc::max {*}[lmap sram $srams { lindex [dict get $::sram_size [lindex $sram 0]] 0 }]
+}
+set channel_min 12.0
+set channel_max 12.0
+set stack_gap   0.0
 
-# Lanes 0 and 1 have their dictionaries in the west half, next to the notch,
-# facing across a channel, with the map on lane 0's dictionary. Rows of top
-# cells (west_gap) separate them from lane 7.
-set west_channel 8.64
+# Lane 0, whose partition is the farthest from the bend, has its dictionary
+# and force SRAM stacked in the west column next to the notch, both facing
+# lane 7 across lane 0's channel.
+set west_channel 12.0
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -85,7 +101,7 @@ set west_channel 8.64
 # An L of W by H, W = 3H, around a notch of W/2 by H/2 at the south-east
 # corner. The lane row and the west column set the west half. The memory
 # field sets the north-east quadrant: its width, and its height through two
-# force SRAMs stacked around the band.
+# force SRAMs stacked below the band.
 set lane_pitch [snap_up [expr {$lane_width + $lane_gap_min}] $x_grid]
 set lane_gap   [expr {$lane_pitch - $lane_width}]
 if {$lane_gap > $lane_gap_max} { error "lane gap $lane_gap um is over $lane_gap_max" }
@@ -93,17 +109,21 @@ set lane_x0    [snap_up [expr {$core_margin + 0.5}] $x_grid]
 set lane_y0    $edge_rows
 set lane_row_end [expr {$lane_x0 + 7 * $lane_pitch + $lane_width}]
 
-set field_width [expr {2 * $core_margin}]
+set field_fixed 0.0
+set auto_channels 0
 foreach column $memory_columns {
     lassign $column kind value
-    if {$kind in {channel gap}} {
-        set field_width [expr {$field_width + $value}]
+    if {$kind eq "column"} {
+        set field_fixed [expr {$field_fixed + [column_width [lrange $column 1 end]]}]
+    } elseif {$value eq "auto"} {
+        incr auto_channels
     } else {
-        set field_width [expr {$field_width + [dict get $column_width $kind]}]
+        set field_fixed [expr {$field_fixed + $value}]
     }
 }
-set west_width [expr {$lane_row_end + $west_gap + 2 * $dict_width + $west_channel + $core_margin}]
-set field_height [expr {2 * $core_margin + 2 * $force_height + $band_min}]
+set field_width [expr {2 * $core_margin + $field_fixed + $auto_channels * $channel_min}]
+set west_width [expr {$lane_row_end + $west_channel + $force_width + $core_margin}]
+set field_height [expr {2 * $core_margin + 2 * $force_height + $stack_gap + $band_min + 0.048}]
 
 set half_width [expr {max($west_width, $field_width)}]
 set height [expr {max($lane_y0 + $lane_height + $strip_min + $edge_rows,
@@ -112,6 +132,7 @@ set height [snap_up $height 4.32]
 set width  [expr {3 * $height}]
 set half_x [expr {$width / 2}]
 set half_y [expr {$height / 2}]
+set channel_auto [expr {floor(min($channel_max, ($half_x - 2 * $core_margin - $field_fixed) / max(1, $auto_channels)) / 0.054) * 0.054}]
 
 set die_outline [list 0 0  $half_x 0  $half_x $half_y  $width $half_y  $width $height  0 $height]
 set m $core_margin

@@ -43,10 +43,12 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # ---------------------------------------------------------------------------
 # SRAM supply pins run east to west on M4: M5 straps over each SRAM join
-# them up to the M6 and M7 straps.
+# them up to the M6 and M7 straps. M6 is the only layer that runs east and
+# west over an SRAM, and the strip's wires cross the field on it, so its
+# straps there stand at twice the core pitch.
 define_pdn_grid -name sram_grid -macro -cells {fakeram.*} -halo 1.08 -voltage_domains CORE
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.12 -pitch 4.32 -offset 1.056
-add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.128 -pitch 5.76 -offset 1.44
+add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.128 -pitch 11.52 -offset 1.44
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch 0.078

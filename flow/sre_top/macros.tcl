@@ -56,61 +56,61 @@ set dict_insts  [by_lane fakeram_256x128]
 set map_insts   [insts_of fakeram7_128x64]
 if {[llength $map_insts] != 1} { error "expected one map SRAM, found [llength $map_insts]" }
 set map_name [[lindex $map_insts 0] getName]
-set sram_insts [dict create force $force_insts dict $dict_insts]
+set sram_insts [dict create force $force_insts dict $dict_insts map [dict create - $map_name]]
 
-# Each SRAM column stands on the notch's north edge. A second force SRAM
-# takes the top of its column, leaving the band in line with the strip.
-# place_macro moves an SRAM up to 0.047 um onto its tracks, so the top keeps
-# one M4 pitch below the core edge.
+# Each SRAM column hangs from the core's top edge, and a second force SRAM
+# stands on the first. place_macro moves an SRAM up to 0.047 um onto its
+# tracks, so the top keeps one M4 pitch below the core edge.
 set field_bottom [expr {$half_y + $core_margin}]
 set field_top    [expr {$height - $core_margin - 0.048}]
-set force_upper  [expr {$field_top - $force_height}]
-set band [expr {$force_upper - ($field_bottom + $force_height)}]
+set band [expr {$field_top - ($field_bottom + 2 * $force_height + $stack_gap)}]
 if {$band < $band_min} { error "band of $band um is under $band_min" }
-puts [format "memory field: stacked band %.2f um, open band %.2f um, from y %.2f" \
-    $band [expr {$field_top - $field_bottom - $force_height}] [expr {$field_bottom + $force_height}]]
 
 set x [expr {$half_x + $core_margin}]
 set field_channels {}
 foreach column $memory_columns {
-    lassign $column kind orient lanes
-    switch $kind {
-        channel {
-            lappend field_channels [list $x [expr {$x + $orient}]]
-            set x [expr {$x + $orient}]
-        }
-        gap {
-            set x [expr {$x + $orient}]
-        }
-        default {
-            set y $field_bottom
-            foreach lane $lanes {
-                place_at [dict get $sram_insts $kind $lane] $x $y $orient
-                set y $force_upper
-            }
-            set x [expr {$x + [dict get $column_width $kind]}]
-        }
+    lassign $column kind step
+    if {$kind eq "channel"} {
+        if {$step eq "auto"} { set step $channel_auto }
+        lappend field_channels [list $x [expr {$x + $step}]]
+        set x [expr {$x + $step}]
+        continue
     }
+    set srams [lrange $column 1 end]
+    set width_here [column_width $srams]
+    set y [expr {$field_top - ([llength $srams] - 1) * $stack_gap}]
+    foreach sram $srams { set y [expr {$y - [lindex [dict get $sram_size [lindex $sram 0]] 1]}] }
+    if {![info exists first_band]} { set first_band [expr {$y - $field_bottom}] }
+    foreach sram $srams {
+        lassign $sram sram_kind lane orient
+        lassign [dict get $sram_size $sram_kind] sram_width sram_height
+        set sram_x [expr {$orient eq "MY" ? $x + $width_here - $sram_width : $x}]
+        place_at [dict get $sram_insts $sram_kind $lane] $sram_x $y $orient
+        set y [expr {$y + $sram_height + $stack_gap}]
+    }
+    set x [expr {$x + $width_here}]
 }
 if {$x > $width - $core_margin + 1e-6} {
     error [format "memory field ends at %.2f um, beyond the core" $x]
 }
+puts [format "memory field: stacked band %.2f um, band of the first column %.2f um, auto channels %.3f um" \
+    $band $first_band $channel_auto]
 
 # ---------------------------------------------------------------------------
 # West column
 # ---------------------------------------------------------------------------
-# Lane 1's dictionary (MY) and lane 0's (R0) face each other next to the
-# notch, their tops level with the lane row's, and the map stands on lane 0's
-# dictionary with its pins in the same channel.
-set lane_top  [expr {$lane_y0 + $lane_height}]
-set west_east [expr {$half_x - $core_margin}]
-set lane0_x   [expr {$west_east - $dict_width}]
-set lane1_x   [expr {$lane0_x - $west_channel - $dict_width}]
-set dict_y    [expr {$lane_top - $map_height - 1.08 - $dict_height}]
-place_at [dict get $dict_insts 1] $lane1_x $dict_y MY
-place_at [dict get $dict_insts 0] $lane0_x $dict_y R0
-place_at $map_name $lane0_x [expr {$lane_top - $map_height - 0.048}] R0
-if {$lane1_x < $lane_row_end + $west_gap} { error "the west column overlaps the lane row" }
+# Lane 0's dictionary stands on the core's floor and its force SRAM on the
+# dictionary, both R0 with their pins facing lane 0's channel. The column
+# starts below the lane row, where no port needs a buffer.
+set west_x [expr {$lane_row_end + $west_channel}]
+set west_y $core_margin
+place_at [dict get $dict_insts 0] $west_x $west_y R0
+set west_y [expr {$west_y + $dict_height + $stack_gap}]
+place_at [dict get $force_insts 0] $west_x $west_y R0
+set west_top [expr {$west_y + $force_height}]
+if {$west_x + $force_width > $half_x - $core_margin + 1e-6} { error "the west column overlaps the notch" }
+if {$west_top > $lane_y0 + $lane_height + 1e-6} { error "the west column rises into the strip" }
+puts [format "west column: x %.2f um, channel %.2f um, top at %.2f um" $west_x $west_channel $west_top]
 
 # ---------------------------------------------------------------------------
 # Halos and status

@@ -8,11 +8,19 @@ read_db $top_build/1_floorplan.odb
 read_constraints
 
 # ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+source flow/sre_top/regions.tcl
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 # The top's cells fill a small share of the free area, so the target density
-# holds them near their partitions' pins and SRAM edges.
-global_placement -timing_driven -routability_driven -density 0.6
+# holds them near their partitions' pins and SRAM edges. Buffers that the
+# placer's own repair adds would join no region, so it leaves the netlist
+# alone, and repair follows once the regions are released.
+global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
+release_regions
 save_stage 2_1_global_place
 
 # ---------------------------------------------------------------------------

@@ -50,14 +50,17 @@ proc report_stage {prefix} {
         puts $out [format "%-22s %10s" $figure [lindex [string trim $text] end]]
     }
     # Channels of the memory field: row pieces narrower than 20 um east of the
-    # bend, with the cells that stand in them, against room for five hold
+    # lane row, with the cells that stand in them, against room for five hold
     # buffers on every input of the SRAMs that face them.
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set half_x [expr {[[$block getDieArea] xMax] / 2}]
+    set lane_east 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sre_lane"} { set lane_east [expr {max($lane_east, [[$inst getBBox] xMax])}] }
+    }
     set channels {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMin] < $half_x || [$box dx] > 20 * $dbu} continue
+        if {[$box xMin] < $lane_east || [$box dx] > 20 * $dbu} continue
         dict lappend channels [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
     }
     set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

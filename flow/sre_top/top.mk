@@ -55,7 +55,7 @@ $(TOP_STAMPS)/floorplan.out: $(TOP_STAMPS)/floorplan.done ;
 
 # Placement: global placement, port buffers, repair, legal placement
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.out \
-		$(call input_stamp,$(TOP_STAMPS)/place,$(TOP_FLOW) $(TOP_SDC_ALL) flow/sre_top/place.tcl flow/sre_top/reports.tcl)
+		$(call input_stamp,$(TOP_STAMPS)/place,$(TOP_FLOW) $(TOP_SDC_ALL) flow/sre_top/place.tcl flow/sre_top/regions.tcl flow/sre_top/reports.tcl)
 	$(TOP_ENV) $(call place_and_route,flow/sre_top/place.tcl,$(TOP_DIR)/place.log) || { tail -20 $(TOP_DIR)/place.log; exit 1; }
 	cat $(TOP_DIR)/2_place.figures.txt
 	$(call output_stamp,$(TOP_STAMPS)/place,$(TOP_DIR)/2_place.def)
@@ -63,11 +63,28 @@ $(TOP_STAMPS)/place.out: $(TOP_STAMPS)/place.done ;
 
 # First global route: overflow and the strip's crossing into the memory field
 $(TOP_STAMPS)/groute.done: $(TOP_STAMPS)/place.out \
-		$(call input_stamp,$(TOP_STAMPS)/groute,$(TOP_FLOW) flow/sre_top/route_check.tcl)
+		$(call input_stamp,$(TOP_STAMPS)/groute,$(TOP_FLOW) flow/sre_top/route_check.tcl flow/sre_top/crossing.tcl)
 	$(TOP_ENV) $(call place_and_route,flow/sre_top/route_check.tcl,$(TOP_DIR)/groute.log) || { tail -20 $(TOP_DIR)/groute.log; exit 1; }
 	cat $(TOP_DIR)/3_groute_crossing.txt
 	$(call output_stamp,$(TOP_STAMPS)/groute,$(TOP_DIR)/3_groute_congestion.rpt $(TOP_DIR)/3_groute_crossing.txt)
 $(TOP_STAMPS)/groute.out: $(TOP_STAMPS)/groute.done ;
+
+# Clock tree, SRAM branch and hold repair
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.out \
+		$(call input_stamp,$(TOP_STAMPS)/cts,$(TOP_FLOW) $(TOP_SDC_ALL) flow/sre_top/cts.tcl flow/sre_top/reports.tcl)
+	$(TOP_ENV) $(call place_and_route,flow/sre_top/cts.tcl,$(TOP_DIR)/cts.log) || { tail -20 $(TOP_DIR)/cts.log; exit 1; }
+	cat $(TOP_DIR)/4_cts.figures.txt $(TOP_DIR)/4_cts.clock.txt
+	$(call output_stamp,$(TOP_STAMPS)/cts,$(TOP_DIR)/4_cts.def)
+$(TOP_STAMPS)/cts.out: $(TOP_STAMPS)/cts.done ;
+
+# Global route behind the tree
+$(TOP_STAMPS)/cts_groute.done: $(TOP_STAMPS)/cts.out \
+		$(call input_stamp,$(TOP_STAMPS)/cts_groute,$(TOP_FLOW) flow/sre_top/route_check.tcl flow/sre_top/crossing.tcl)
+	$(TOP_ENV) ROUTE_STAGE=4_cts ROUTE_NAME=5_groute \
+		$(call place_and_route,flow/sre_top/route_check.tcl,$(TOP_DIR)/cts_groute.log) || { tail -20 $(TOP_DIR)/cts_groute.log; exit 1; }
+	cat $(TOP_DIR)/5_groute_crossing.txt
+	$(call output_stamp,$(TOP_STAMPS)/cts_groute,$(TOP_DIR)/5_groute_congestion.rpt $(TOP_DIR)/5_groute_crossing.txt)
+$(TOP_STAMPS)/cts_groute.out: $(TOP_STAMPS)/cts_groute.done ;
 
 # ---------------------------------------------------------------------------
 # Top targets
@@ -76,6 +93,8 @@ top-synth:     $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place:     $(TOP_STAMPS)/place.done
 top-groute:    $(TOP_STAMPS)/groute.done
+top-cts:       $(TOP_STAMPS)/cts.done
+top-cts-groute: $(TOP_STAMPS)/cts_groute.done
 
 top-early: $(TOP_STAMPS)/place.done
 	signoff run signoff/sre_top.toml --early $(TOP_DIR)/2_place.def --out $(BUILD)/signoff_early_top
@@ -89,4 +108,4 @@ top-design:
 top-clean:
 	rm -rf $(TOP_DIR) $(BUILD)/signoff_early_top $(BUILD)/signoff_design_top
 
-.PHONY: top-synth top-floorplan top-place top-groute top-early top-early-synth top-design top-clean
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-early top-early-synth top-design top-clean
