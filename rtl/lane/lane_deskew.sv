@@ -65,12 +65,7 @@ module lane_deskew #(
   end
 
   assign align = align_q;
-  // A lane that holds a marker while hunting and fills up has caught a copy
-  // that the other lanes passed before the flush. It drops its entries and
-  // hunts again, so it never stops its elastic read side while it waits.
-  logic hunt_restart_q;
-
-  assign clear = align_q || flush || hunt_restart_q;
+  assign clear = align_q || flush;
 
   // ---------------------------------------------------------------------------
   // Classification
@@ -315,14 +310,6 @@ module lane_deskew #(
     end else begin
       stop     <= stop_next;
       overflow <= accept && !room;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      hunt_restart_q <= 1'b0;
-    end else begin
-      hunt_restart_q <= hunting_next && stop_next;
     end
   end
 

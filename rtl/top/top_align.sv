@@ -33,12 +33,23 @@ module top_align #(
   localparam logic [7:0] CAUSE_UNEQUAL  = 8'd2;
   localparam logic [7:0] CAUSE_SEQUENCE = 8'd3;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WAIT_UP,
+    DRAIN,
     HOLD,
     HUNT,
     ALIGNED
   } align_state_t;
+
+  // A flush that ends between one lane's marker and another lane's copy of it
+  // makes the lanes hunt different markers. The flush is therefore held for
+  // DRAIN_CYCLES, longer than the tolerated skew and the elastic band, so a
+  // flush that follows a marker slot ends after every copy of that marker.
+  // A lane that holds a marker for HUNT_CYCLES while another lane has none
+  // holds a copy that the others passed, and the hunt starts again. The
+  // host keeps marker slots further apart than both together.
+  localparam logic [5:0] DRAIN_CYCLES = 6'd48;
+  localparam logic [5:0] HUNT_CYCLES  = 6'd36;
 
   // ---------------------------------------------------------------------------
   // Partition view, registered once
@@ -75,14 +86,20 @@ module top_align #(
     end
   end
 
-  // Overflow flags are ignored while a lane is down, because the lanes that
-  // stay up fill their deskew buffers until the flush that follows.
+  // Overflow flags count only while aligned. Before that, a lane holding a
+  // marker copy that the others passed may overflow, and the hunt that
+  // follows flushes it. Flags still set when the first marker slot is popped
+  // are reported then.
+  logic first_pop;
+
+  assign first_pop = (state_q == HUNT) && dsk_pop;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_down[lane]        = status_prev_q[lane][3] && !status_q[lane][3];
       lane_down_status[lane] = status_q[lane];
-      lane_error_flags[lane] = status_q[lane][1:0] & ~status_prev_q[lane][1:0];
-      lane_error[lane]       = all_up && state_q != WAIT_UP && |lane_error_flags[lane];
+      lane_error_flags[lane] = first_pop ? status_q[lane][1:0] : status_q[lane][1:0] & ~status_prev_q[lane][1:0];
+      lane_error[lane]       = all_up && (state_q == ALIGNED || first_pop) && |lane_error_flags[lane];
     end
     lane_stop = |lane_down || |lane_error;
   end
@@ -94,30 +111,49 @@ module top_align #(
   // buffer one edge later, and count_q follows one edge after that, so the
   // hunt waits three cycles before it trusts count_q and marker_q.
   logic       stop_any;
-  logic       flush;
+  logic       hunt_late;
+  logic       restart;
   logic [1:0] hold_q;
+  logic [5:0] timer_q;
   logic       align_q;
 
-  assign stop_any = slot_stop || lane_stop;
-  assign flush    = (stop_any || state_q == WAIT_UP) && all_up;
+  assign stop_any  = slot_stop || lane_stop;
+  assign hunt_late = (state_q == HUNT) && |marker_q && (timer_q == HUNT_CYCLES);
+  assign restart   = stop_any || hunt_late;
 
-  // While a lane is down every partition is held in flush, so the lanes that
-  // stay up keep reading their elastic buffers and never overflow while the
-  // top waits.
+  // Every partition is held in flush while a lane is down and while the
+  // flush drains, so the lanes keep reading their elastic buffers and never
+  // overflow while the top waits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= WAIT_UP;
       hold_q  <= '0;
+      timer_q <= '0;
       align_q <= 1'b0;
     end else begin
-      align_q <= flush || (state_q == WAIT_UP) || stop_any;
-      if (flush) begin
-        state_q <= HOLD;
-        hold_q  <= 2'd2;
-      end else if (stop_any) begin
-        state_q <= WAIT_UP;
+      align_q <= restart || state_q == WAIT_UP || state_q == DRAIN;
+      if (restart) begin
+        state_q <= all_up ? DRAIN : WAIT_UP;
+        timer_q <= '0;
       end else begin
         case (state_q)
+          WAIT_UP: begin
+            if (all_up) begin
+              state_q <= DRAIN;
+              timer_q <= '0;
+            end
+          end
+          DRAIN: begin
+            if (!all_up) begin
+              state_q <= WAIT_UP;
+            end else if (timer_q == DRAIN_CYCLES) begin
+              state_q <= HOLD;
+              hold_q  <= 2'd2;
+              timer_q <= '0;
+            end else begin
+              timer_q <= timer_q + 6'd1;
+            end
+          end
           HOLD: begin
             if (hold_q == 2'd0) begin
               state_q <= HUNT;
@@ -127,6 +163,8 @@ module top_align #(
           HUNT: begin
             if (dsk_pop) begin
               state_q <= ALIGNED;
+            end else if (|marker_q) begin
+              timer_q <= timer_q + 6'd1;
             end
           end
           default: begin
@@ -212,7 +250,7 @@ module top_align #(
     if (!rst_n) begin
       seq_valid_q <= 1'b0;
       last_seq_q  <= '0;
-    end else if (flush || stop_any) begin
+    end else if (restart || state_q != ALIGNED) begin
       seq_valid_q <= 1'b0;
     end else if (marker_accept) begin
       seq_valid_q <= 1'b1;

@@ -244,7 +244,6 @@ module sre_lane_tb;
     bit          marker_in = 1'b0;
     bit          previous_first = 1'b0;
     bit          align_seen = 1'b0;
-    bit          restart_seen = 1'b0;
     bit          pop_seen = 1'b0;
     bit          read_due = 1'b0;
     logic [65:0] read_entry;
@@ -264,7 +263,7 @@ module sre_lane_tb;
       check_entry = read_entry;
       read_due    = 1'b0;
 
-      clear = align_seen || restart_seen || u_lane.u_elastic.rd_busy_q;
+      clear = align_seen || u_lane.u_elastic.rd_busy_q;
       if (!u_lane.core_reset_n || clear) begin
         entries.delete();
         hunting        = 1'b1;
@@ -315,8 +314,6 @@ module sre_lane_tb;
           held_first_cycles[lane]++;
         end
       end
-      // a hunting lane that fills up drops its entries and hunts again
-      restart_seen = !clear && u_lane.core_reset_n && hunting && entries.size() >= DESKEW_DEPTH - 1;
       model_marker = hunting && marker_in;
       align_seen   = u_lane.core_reset_n && dsk_align;
     end
