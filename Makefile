@@ -101,13 +101,82 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/floorplan.out \
 	$(call output_stamp,$(LANE_STAMPS)/place,$(LANE_DIR)/placed.def $(LANE_DIR)/placed.v)
 $(LANE_STAMPS)/place.out: $(LANE_STAMPS)/place.done ;
 
-# Views, each corner's Liberty in a session of its own
-$(LANE_DIR)/sre_lane_%.lib: $(LANE_STAMPS)/place.out flow/sre_lane/abstract.tcl $(FLOW_COMMON) $(LANE_SDC_VIEW)
+# Stages after placement: the stage's own script, then hold repair in
+# shift mode on the database that it wrote, then its reports in both modes.
+#   $(call lane_run,SCRIPT,LOG_NAME,SETTINGS)
+#   $(call lane_stage_checks,STAGE)
+lane_run = $(LANE_ENV) $(3) $(call place_and_route,$(1),$(LANE_DIR)/$(2).log) || { tail -20 $(LANE_DIR)/$(2).log; exit 1; }
+define lane_stage_checks
+$(call lane_run,flow/sre_lane/shift_repair.tcl,$(1)_shift,FLOW_SDC="$(LANE_SDC_SHIFT)" LANE_STAGE=$(1))
+$(call lane_run,flow/sre_lane/stage_report.tcl,$(1)_report,LANE_STAGE=$(1))
+cat $(LANE_DIR)/reports/$(1)_summary.txt $(LANE_DIR)/reports/$(1)_shift_summary.txt | grep -E "_(SS|FF)_ps|cell_area"
+endef
+LANE_STAGE_FLOW := $(FLOW_COMMON) $(LANE_SDC) flow/sre_lane/stage.tcl flow/sre_lane/shift_repair.tcl \
+	flow/sre_lane/stage_report.tcl flow/sre_lane/reports.tcl
+
+# Clock trees, port budgets from the trees, repair at both corners
+$(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/place.out \
+		$(call input_stamp,$(LANE_STAMPS)/cts,$(LANE_STAGE_FLOW) flow/sre_lane/cts.tcl)
+	$(call lane_run,flow/sre_lane/cts.tcl,cts,LANE_STAGE=cts)
+	$(call lane_stage_checks,cts)
+	$(call output_stamp,$(LANE_STAMPS)/cts,$(LANE_DIR)/cts.def)
+$(LANE_STAMPS)/cts.out: $(LANE_STAMPS)/cts.done ;
+
+# Global route, congestion check and repair on the routes
+$(LANE_STAMPS)/groute.done: $(LANE_STAMPS)/cts.out \
+		$(call input_stamp,$(LANE_STAMPS)/groute,$(LANE_STAGE_FLOW) flow/sre_lane/groute.tcl)
+	$(call lane_run,flow/sre_lane/groute.tcl,groute,LANE_STAGE=groute)
+	$(call lane_stage_checks,groute)
+	$(call output_stamp,$(LANE_STAMPS)/groute,$(LANE_DIR)/groute.def)
+$(LANE_STAMPS)/groute.out: $(LANE_STAMPS)/groute.done ;
+
+# Detailed routing and antennas
+$(LANE_STAMPS)/route.done: $(LANE_STAMPS)/groute.out \
+		$(call input_stamp,$(LANE_STAMPS)/route,$(FLOW_COMMON) $(LANE_SDC_FUNC) flow/sre_lane/stage.tcl flow/sre_lane/route.tcl)
+	$(call lane_run,flow/sre_lane/route.tcl,route,LANE_STAGE=route)
+	grep -E "^(global route:|antenna violations:)|Number of violations" $(LANE_DIR)/route.log | tail -3
+	$(call output_stamp,$(LANE_STAMPS)/route,$(LANE_DIR)/route.def)
+$(LANE_STAMPS)/route.out: $(LANE_STAMPS)/route.done ;
+
+# Fill, final database and extracted timing in both modes
+$(LANE_STAMPS)/final.done: $(LANE_STAMPS)/route.out \
+		$(call input_stamp,$(LANE_STAMPS)/final,$(LANE_STAGE_FLOW) flow/sre_lane/final.tcl)
+	$(call lane_run,flow/sre_lane/final.tcl,final,)
+	$(call lane_run,flow/sre_lane/stage_report.tcl,final_report,LANE_STAGE=final)
+	$(call lane_run,flow/sre_lane/stage_report.tcl,final_shift_report,FLOW_SDC="$(LANE_SDC_SHIFT)" LANE_STAGE=final_shift)
+	cat $(LANE_DIR)/reports/final_summary.txt $(LANE_DIR)/reports/final_shift_summary.txt | grep -E "_(SS|FF)_ps|cell_area"
+	$(call output_stamp,$(LANE_STAMPS)/final,$(LANE_DIR)/final.def $(LANE_DIR)/final.v)
+$(LANE_STAMPS)/final.out: $(LANE_STAMPS)/final.done ;
+
+# GDS: the routed DEF with the cells' own layouts, in the kit's layer map
+LANE_KIT       := $(FLOW_HOME)/platforms/asap7
+LANE_KIT_LEFS  := $(shell echo 'source flow/common/kit.tcl; puts "$$kit_tech_lef $$kit_cell_lefs"' | tclsh)
+LANE_KIT_GDS   := $(patsubst $(LANE_KIT)/lef/%_1x_220121a.lef,$(LANE_KIT)/gds/%_220121a.gds,$(filter %_1x_220121a.lef,$(LANE_KIT_LEFS)))
+$(LANE_DIR)/final.gds: $(LANE_STAMPS)/final.out flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd design=$(LANE_DIR)/final.def -rd gds=$@ \
+		-rd lyt=$(LANE_KIT)/KLayout/asap7.lyt -rd lefs="$(LANE_KIT_LEFS)" -rd cells="$(LANE_KIT_GDS)" \
+		> $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
+	tail -1 $(LANE_DIR)/gds.log
+
+# Views from the routed lane, each corner's Liberty in a session of its own
+$(LANE_DIR)/sre_lane_%.lib: $(LANE_STAMPS)/final.out flow/sre_lane/abstract.tcl flow/sre_lane/stage.tcl $(FLOW_COMMON) $(LANE_SDC_VIEW)
 	$(LANE_ENV) FLOW_SDC="$(LANE_SDC_VIEW)" FLOW_CORNERS=$* LANE_VIEW=liberty LANE_VIEW_FILE=$@ \
 		$(call place_and_route,flow/sre_lane/abstract.tcl,$(LANE_DIR)/abstract_$*.log) || { tail -20 $(LANE_DIR)/abstract_$*.log; exit 1; }
-$(LANE_LEF): $(LANE_STAMPS)/place.out flow/sre_lane/abstract.tcl $(FLOW_COMMON) $(LANE_SDC_VIEW)
+$(LANE_LEF): $(LANE_STAMPS)/final.out flow/sre_lane/abstract.tcl flow/sre_lane/stage.tcl $(FLOW_COMMON) $(LANE_SDC_VIEW)
 	$(LANE_ENV) FLOW_SDC="$(LANE_SDC_VIEW)" FLOW_CORNERS=SS LANE_VIEW=lef LANE_VIEW_FILE=$@ \
 		$(call place_and_route,flow/sre_lane/abstract.tcl,$(LANE_DIR)/abstract_lef.log) || { tail -20 $(LANE_DIR)/abstract_lef.log; exit 1; }
+
+# Clock trees and Gray pointer buses of the routed lane, from its parasitics
+$(LANE_DIR)/reports/final_clocks.txt: $(LANE_STAMPS)/final.out scripts/clock_report.tcl
+	CLOCK_LEVEL=lane CLOCK_DEF=$(LANE_DIR)/final.def CLOCK_SPEF=$(LANE_DIR)/final.spef CLOCK_SDC="$(LANE_SDC_FUNC)" \
+		$(call place_and_route,scripts/clock_report.tcl,$(LANE_DIR)/clocks.log); \
+		status=$$?; grep -E "^(PASS|FAIL|clock report|[0-9]+ passed)" $(LANE_DIR)/clocks.log | tee $@; \
+		[ $$status -eq 0 ] || { rm -f $@; exit $$status; }
+
+# Picture of the routed lane
+$(LANE_DIR)/final.png: $(LANE_STAMPS)/final.out flow/sre_lane/picture.tcl
+	LANE_BUILD=$(LANE_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/sre_lane/picture.tcl \
+		> $(LANE_DIR)/picture.log 2>&1 || { tail -20 $(LANE_DIR)/picture.log; exit 1; }
 
 # Equivalence with the RTL, of the synthesized and of the stitched netlist
 $(LANE_STAMPS)/equiv_synth.done: $(LANE_STAMPS)/synth.out $(call input_stamp,$(LANE_STAMPS)/equiv_synth,$(LANE_RTL) tools/tools.mk)
@@ -123,7 +192,19 @@ $(LANE_STAMPS)/equiv_placed.done: $(LANE_STAMPS)/place.out $(call input_stamp,$(
 lane-synth:     $(LANE_STAMPS)/synth.done
 lane-floorplan: $(LANE_STAMPS)/floorplan.done
 lane-place:     $(LANE_STAMPS)/place.done
+lane-cts:       $(LANE_STAMPS)/cts.done
+lane-groute:    $(LANE_STAMPS)/groute.done
+lane-route:     $(LANE_STAMPS)/route.done
+lane-final:     $(LANE_STAMPS)/final.done
+lane-gds:       $(LANE_DIR)/final.gds
 lane-views:     $(LANE_LEF) $(LANE_LIBS)
+lane-clocks:    $(LANE_DIR)/reports/final_clocks.txt
+lane-picture:   $(LANE_DIR)/final.png
+# The targets are held at both levels at once, the top at its own latest
+# placement.
+lane-targets:   $(LANE_STAMPS)/final.out $(LANE_LEF)
+	python3 scripts/design_targets.py --lane flow/sre_lane/targets.json $(LANE_DIR)/final.def \
+		--top flow/sre_top/targets.json $(BUILD)/sre_top/2_place.def --lef $(LANE_LEF)
 lane-equiv:   $(LANE_STAMPS)/equiv_synth.done
 lane-equiv-placed: $(LANE_STAMPS)/equiv_placed.done
 
@@ -136,19 +217,33 @@ lane-early: $(LANE_STAMPS)/place.done
 lane-design:
 	signoff run signoff/sre_lane.toml --only lock,design
 
+# Whole sign-off of the routed lane, after its views, clock figures and
+# picture. The design targets are held by lane-targets, on both levels.
+lane-signoff: lane-gds lane-views lane-clocks lane-picture
+	signoff run signoff/sre_lane.toml -j 4 --out $(BUILD)/signoff_lane_full
+
 # What CI runs for the lane: the flow through placement, its checks, the
 # equivalence of the stitched netlist, and the early sign-off.
 lane-ci: lane-place lane-equiv-placed lane-early lane-design
 
 lane-clean:
-	rm -rf $(LANE_DIR) $(BUILD)/signoff_early_lane
+	rm -rf $(LANE_DIR) $(BUILD)/signoff_early_lane $(BUILD)/signoff_lane_full
 
 lane-help:
 	@echo "lane-synth           synthesis, cell counts and the outline they need"
 	@echo "lane-outline         outline at 58% utilization from the synthesized cells"
 	@echo "lane-floorplan       outline, pins, scan flops, taps and power grid"
 	@echo "lane-place           placement, scan chains, repair and checks"
-	@echo "lane-views           LEF and one Liberty view a corner"
+	@echo "lane-cts             clock trees, repair at both corners and in shift mode"
+	@echo "lane-groute          global route, congestion check and repair"
+	@echo "lane-route           detailed routing and antenna check"
+	@echo "lane-final           fill, final database, extracted timing in both modes"
+	@echo "lane-gds             GDS of the routed lane"
+	@echo "lane-views           LEF and one Liberty view a corner, from the routed lane"
+	@echo "lane-clocks          clock tree and Gray pointer bus figures of the routed lane"
+	@echo "lane-targets         utilization and SLVT targets of the routed lane"
+	@echo "lane-picture         picture of the routed lane"
+	@echo "lane-signoff         whole sign-off of the routed lane"
 	@echo "lane-equiv         synthesized netlist against the RTL"
 	@echo "lane-equiv-placed  stitched netlist against the RTL"
 	@echo "lane-early           early sign-off of the placed lane"
@@ -156,8 +251,9 @@ lane-help:
 	@echo "lane-ci              all of the lane's CI steps"
 	@echo "tool-versions        versions of the tools"
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-equiv lane-equiv-placed \
-	lane-outline lane-early lane-design lane-ci lane-clean lane-help
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-final lane-gds \
+	lane-views lane-clocks lane-targets lane-picture lane-equiv lane-equiv-placed \
+	lane-outline lane-early lane-design lane-signoff lane-ci lane-clean lane-help
 
 # ---------------------------------------------------------------------------
 # Top level

@@ -6,10 +6,13 @@
 # clock-to-output times. Its constraints carry no driving cell, which would
 # count the port's driver into every arc of the view.
 source flow/common/setup.tcl
+source flow/sre_lane/stage.tcl
 
-read_db $::env(LANE_BUILD)/placed.odb
+read_db $::env(LANE_BUILD)/final.odb
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+lane_parasitics final
 
 switch $::env(LANE_VIEW) {
     lef {

@@ -70,11 +70,16 @@ close $report
 # rows. Taps take a site pair at each row end and one every 20 um.
 set utilization 0.58
 set shape       [expr {38.0 / 134.0}]
+
+# Port buffers, the clock trees and hold cells added 6% to the cell area
+# between synthesis and the routed partition of the first full run, so the
+# outline is sized for the routed area.
+set layout_growth 1.06
 set core_side   0.432
 set core_end    0.54
 set tap_area    [master_area [$db findMaster $kit_tap_cell]]
 
-set needed [expr {($cells_area + $scan_growth) / $utilization}]
+set needed [expr {($cells_area + $scan_growth) * $layout_growth / $utilization}]
 set width  [expr {0.432 * ceil(sqrt($needed * $shape) / 0.432)}]
 set height [expr {0.54 * ceil($needed / $width / 0.54)}]
 while 1 {
@@ -82,7 +87,7 @@ while 1 {
     set core_height [expr {$height - 2 * $core_end}]
     set rows [expr {int(round($core_height / 0.27))}]
     set taps [expr {$rows * (2 + int($core_width / 20.0))}]
-    set used [expr {($cells_area + $scan_growth + $taps * $tap_area) / ($core_width * $core_height)}]
+    set used [expr {(($cells_area + $scan_growth) * $layout_growth + $taps * $tap_area) / ($core_width * $core_height)}]
     if {$used <= $utilization} break
     set height [expr {$height + 0.54}]
 }

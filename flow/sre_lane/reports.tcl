@@ -26,6 +26,10 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set counts {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        dict incr counts filler
+        continue
+    }
     set box [$inst getBBox]
     set cell_area [expr {$cell_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
     set master [[$inst getMaster] getName]
@@ -60,6 +64,17 @@ foreach {label command} {
 } {
     with_output_to_variable text { eval $command }
     puts $summary [format "%-22s %s" $label [lindex [string trim $text] end]]
+}
+foreach corner $flow_corners {
+    foreach {label side} {setup max hold min} {
+        with_output_to_variable text { report_checks -path_delay $side -scenes $corner -format slack_only }
+        set worst ""
+        foreach line [split $text "\n"] {
+            set value [lindex $line end]
+            if {[string is double -strict $value] && ($worst eq "" || $value < $worst)} { set worst $value }
+        }
+        puts $summary [format "%-22s %s" ${label}_worst_${corner}_ps $worst]
+    }
 }
 foreach kind [lsort [dict keys $counts]] {
     puts $summary [format "%-22s %d" $kind [dict get $counts $kind]]

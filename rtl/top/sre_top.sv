@@ -699,16 +699,18 @@ module sre_top (
   // Both kinds take six cycles from the deskew output register that holds the
   // column's first block to the cycle in which chain_shift is high. Outside a
   // readback every shift must belong to a column accepted at that distance.
+  // The raw reset disables them too, because before the first reset the
+  // pipelined reset and the stage registers hold any value.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_latency
-    assert property (@(posedge core_clk) disable iff (!top_rst_n)
+    assert property (@(posedge core_clk) disable iff (!top_rst_n || !core_rst_n)
       $past(col_dict_accept, 5) && $past(dsk_valid[lane] && dsk_data[lane][65:64] == 2'd2 && dsk_data[lane][7:0] == 8'h55, 6)
       |-> chain_shift[lane]);
 
-    assert property (@(posedge core_clk) disable iff (!top_rst_n)
+    assert property (@(posedge core_clk) disable iff (!top_rst_n || !core_rst_n)
       $past(pair_confirm, 4) && $past(dsk_valid[lane] && dsk_data[lane][65:64] == 2'd0, 6)
       |-> chain_shift[lane]);
 
-    assert property (@(posedge core_clk) disable iff (!top_rst_n)
+    assert property (@(posedge core_clk) disable iff (!top_rst_n || !core_rst_n)
       chain_shift[lane] && u_sequencer.mode_q != u_sequencer.READBACK
       |-> $past(col_dict_accept, 5) || $past(pair_confirm, 4));
   end
