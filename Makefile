@@ -58,9 +58,10 @@ LANE_SDC_SHIFT := constraints/sre_lane_drive.sdc constraints/sre_lane_shift.sdc 
 LANE_SDC_VIEW  := constraints/sre_lane_func.sdc constraints/sre_lane_budgets.sdc
 LANE_SDC       := $(sort $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT))
 
-# Outline from the first synthesis at 58% utilization (make lane-outline).
-LANE_WIDTH  ?= 34.992
-LANE_HEIGHT ?= 130.14
+# Outline at 58% of the routed cell area (make lane-outline), fixed here so
+# that the top's lane row does not move with every synthesis.
+LANE_WIDTH  ?= 36.288
+LANE_HEIGHT ?= 132.3
 
 LANE_CORNERS := SS FF TT
 LANE_LEF     := $(LANE_DIR)/sre_lane.lef

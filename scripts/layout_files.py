@@ -8,6 +8,10 @@ import os
 import re
 
 
+
+# DEF sections that no check reads
+SKIPPED_SECTIONS = ("NONDEFAULTRULES", "REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "FILLS", "STYLES")
+
 class LayoutError(Exception):
     pass
 
@@ -324,7 +328,7 @@ class Design:
                 if not words:
                     continue
                 if section is None:
-                    if words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "VIAS", "SPECIALNETS"):
+                    if words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "VIAS", "SPECIALNETS") + SKIPPED_SECTIONS:
                         section = words[0]
                         self.sections.add(section)
                         continue
@@ -337,7 +341,7 @@ class Design:
                     section = None
                     statement = []
                     continue
-                if section == "SPECIALNETS":
+                if section in ("SPECIALNETS",) + SKIPPED_SECTIONS:
                     continue
                 statement.extend(words)
                 if statement[-1] == ";":
