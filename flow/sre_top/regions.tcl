@@ -10,11 +10,10 @@
 # to the channel that its force SRAM faces. Left free, the placer spreads
 # them between the strip and the SRAM pins, and then the staging words
 # (224 bits), both payload stages and the force read data cross the memory
-# columns in place of the 64-bit payload and the 128-bit column.
+# columns in place of the 64-bit payload and the 128-bit column. The
+# expected signature words go to the partitions and stay in the strip.
 set field_registers {
     u_config.staging_q    224
-    u_config.sig_data_q   32
-    u_config.sig_we_q     2
     u_decode.s2_payload_q 64
     u_merge.literal_q     128
     u_merge.col_data_q    128

@@ -135,15 +135,30 @@ module top_config #(
   assign cmd_number = data[0][15:8];
 
   // ---------------------------------------------------------------------------
-  // Staging registers, written at stage 2
+  // Staging registers, written at stage 3
   // ---------------------------------------------------------------------------
+  // Slot acceptance reaches one registered enable per lane, and the chunk is
+  // written one edge later from the stage 2 payload register. A commit on the
+  // lane cannot share that slot, so a dictionary or force commit, which reads
+  // staging at stage 3, still sees every chunk before it.
+  logic [LANES-1:0]            stage_we_q;
   logic [LANES-1:0][6:0][31:0] staging_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_we_q <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        stage_we_q[lane] <= cfg_accept && stage[lane];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int index = 0; index < 7; index++) begin
-        if (cfg_accept && stage[lane] && chunk[lane] == 4'(index)) begin
-          staging_q[lane][index] <= data[lane];
+        if (stage_we_q[lane] && s2_payload[lane][15:12] == 4'(index)) begin
+          staging_q[lane][index] <= s2_payload[lane][63:32];
         end
       end
     end
@@ -152,9 +167,17 @@ module top_config #(
   // ---------------------------------------------------------------------------
   // Map write at stage 2
   // ---------------------------------------------------------------------------
+  // The map commits a stage ahead of the staging write, so a chunk 0 taken in
+  // the slot just before comes from the stage 2 payload register instead.
+  logic        map_low_bypass;
+  logic [31:0] map_low;
+
+  assign map_low_bypass = stage_we_q[0] && s2_payload[0][15:12] == 4'd0;
+  assign map_low        = map_low_bypass ? s2_payload[0][63:32] : staging_q[0][0];
+
   assign map_we    = cfg_accept && commit[0] && space[0] == SPACE_MAP;
   assign map_waddr = addr[0][6:0];
-  assign map_wdata = {data[0], staging_q[0][0]};
+  assign map_wdata = {data[0], map_low};
 
   // ---------------------------------------------------------------------------
   // Dictionary and force writes at stage 3
@@ -188,13 +211,64 @@ module top_config #(
     end
   end
 
+  // A commit never meets a staging write of its own lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_staging_order
+    assert property (@(posedge clk) disable iff (!rst_n)
+      dict_commit_q[lane] || force_commit_q[lane] || sig_commit_q[lane] |-> !stage_we_q[lane]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Signature words beside the decode
+  // ---------------------------------------------------------------------------
+  // The signature port takes its words from these copies and not from the
+  // staging and payload registers in the memory field. sig_low_q mirrors
+  // staging chunk 0, which every space shares, and is written at stage 3 like
+  // staging.
+  logic [LANES-1:0][31:0] sig_word_q;
+  logic [LANES-1:0]       sig_low_we_q;
+  logic [LANES-1:0][31:0] sig_low_q;
+  logic [LANES-1:0][31:0] sig_low;
+
+  // Configuration word at stage 3
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sig_word_q[lane] <= data[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sig_low_we_q <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        sig_low_we_q[lane] <= cfg_accept && stage[lane] && chunk[lane] == 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sig_low_we_q[lane]) begin
+        sig_low_q[lane] <= sig_word_q[lane];
+      end
+    end
+  end
+
+  // Chunk 0 as staging holds it at stage 2
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sig_low[lane] = sig_low_we_q[lane] ? sig_word_q[lane] : sig_low_q[lane];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Expected signature, low word at stage 2 and high word at stage 3
   // ---------------------------------------------------------------------------
   // Two commits in a row on one lane ask for the port at the same edge. The
   // older high word wins and the younger low word is dropped. Nothing is lost,
   // because no chunk lies between the two commits and that low word equals
-  // the one already written.
+  // the one already written. The data register follows the low word while
+  // no high word is written, so only the write enables wait for acceptance.
   logic [LANES-1:0][31:0] sig_data_q;
   logic [LANES-1:0][1:0]  sig_we_q;
 
@@ -206,12 +280,10 @@ module top_config #(
       for (int lane = 0; lane < LANES; lane++) begin
         if (sig_commit_q[lane]) begin
           sig_we_q[lane]   <= 2'b10;
-          sig_data_q[lane] <= s2_payload[lane][63:32];
-        end else if (cfg_accept && commit[lane] && space[lane] == SPACE_LANE) begin
-          sig_we_q[lane]   <= 2'b01;
-          sig_data_q[lane] <= staging_q[lane][0];
+          sig_data_q[lane] <= sig_word_q[lane];
         end else begin
-          sig_we_q[lane]   <= 2'b00;
+          sig_we_q[lane]   <= {1'b0, cfg_accept && commit[lane] && space[lane] == SPACE_LANE};
+          sig_data_q[lane] <= sig_low[lane];
         end
       end
     end

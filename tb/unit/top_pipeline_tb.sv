@@ -413,6 +413,58 @@ module top_pipeline_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Configuration probes
+  // ---------------------------------------------------------------------------
+  logic [63:0]      lane_expected[LANES];
+  logic [LANES-1:0] chunk0_before = '0;
+  int               map_forwarded = 0;
+  int               sig_forwarded = 0;
+
+  assign lane_expected[0] = dut.u_lane0.u_regs.expected;
+  assign lane_expected[1] = dut.u_lane1.u_regs.expected;
+  assign lane_expected[2] = dut.u_lane2.u_regs.expected;
+  assign lane_expected[3] = dut.u_lane3.u_regs.expected;
+  assign lane_expected[4] = dut.u_lane4.u_regs.expected;
+  assign lane_expected[5] = dut.u_lane5.u_regs.expected;
+  assign lane_expected[6] = dut.u_lane6.u_regs.expected;
+  assign lane_expected[7] = dut.u_lane7.u_regs.expected;
+
+  // commits accepted at stage 2 one cycle after a chunk 0 of the same lane
+  always @(posedge core_clk) begin
+    logic [3:0] space;
+    logic [3:0] chunk;
+    for (int lane = 0; lane < LANES; lane++) begin
+      space = dut.s1_payload[lane][11:8];
+      chunk = dut.s1_payload[lane][15:12];
+      if (dut.cfg_accept && dut.blk_config[lane] && chunk0_before[lane]) begin
+        if (lane == 0 && space == 4'd1 && chunk == 4'd1) begin
+          map_forwarded = map_forwarded + 1;
+        end
+        if (space == 4'd4 && chunk == 4'd1) begin
+          sig_forwarded = sig_forwarded + 1;
+        end
+      end
+      chunk0_before[lane] <= dut.cfg_accept && dut.blk_config[lane] && chunk == 4'd0 && space >= 4'd1 && space <= 4'd4;
+    end
+  end
+
+  task automatic check_signatures(input logic [63:0] want[LANES], input string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_expected[lane] != want[lane]) begin
+        $display("ERROR: %s: lane %0d expected signature %016h, want %016h", what, lane, lane_expected[lane], want[lane]);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task automatic check_map(input int address, input logic [63:0] want, input string what);
+    if (dut.u_map.u_macro.mem[address] != want) begin
+      $display("ERROR: %s: map word %0d is %016h, want %016h", what, address, dut.u_map.u_macro.mem[address], want);
+      errors = errors + 1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Scenario
   // ---------------------------------------------------------------------------
   logic [LANES-1:0][65:0] blocks;
@@ -425,6 +477,13 @@ module top_pipeline_tb;
   logic [255:0]           new_force[LANES];
   int                     permutation[8] = '{3, 0, 6, 1, 5, 2, 4, 7};
   int                     column_count;
+  logic [31:0]            sig_low[LANES];
+  logic [31:0]            sig_high[LANES];
+  logic [31:0]            sig_next[LANES];
+  logic [31:0]            sig_other[LANES];
+  logic [63:0]            sig_want[LANES];
+  logic [31:0]            map_chunk[5];
+  logic [63:0]            map_want[3];
 
   initial begin
     core_rst_n = 1'b0;
@@ -670,6 +729,80 @@ module top_pipeline_tb;
       errors = errors + 1;
     end
 
+    // signature commits: lanes 0..3 commit twice in a row after their chunk 0,
+    // lanes 4..7 after a dictionary chunk has taken over chunk 0
+    for (int lane = 0; lane < LANES; lane++) begin
+      sig_low[lane]   = $urandom;
+      sig_high[lane]  = $urandom;
+      sig_next[lane]  = $urandom;
+      sig_other[lane] = $urandom;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      blocks[lane] = config_block(4'd4, 4'd0, 12'd0, sig_low[lane]);
+    end
+    push_slot(blocks);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane < 4) begin
+        blocks[lane] = config_block(4'd4, 4'd1, 12'd0, sig_high[lane]);
+      end else begin
+        blocks[lane] = config_block(4'd2, 4'd0, 12'd7, sig_other[lane]);
+      end
+    end
+    push_slot(blocks, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      blocks[lane] = config_block(4'd4, 4'd1, 12'd0, sig_next[lane]);
+    end
+    push_slot(blocks, 1'b1);
+    wait_drained();
+    for (int lane = 0; lane < LANES; lane++) begin
+      sig_want[lane] = {sig_next[lane], lane < 4 ? sig_low[lane] : sig_other[lane]};
+    end
+    check_signatures(sig_want, "signature commits after chunk 0");
+
+    // a later commit on lanes 0..3 reuses chunk 0 from staging
+    for (int lane = 0; lane < LANES; lane++) begin
+      blocks[lane] = lane < 4 ? config_block(4'd4, 4'd1, 12'd0, sig_high[lane]) : noop_block();
+    end
+    push_slot(blocks);
+    wait_drained();
+    for (int lane = 0; lane < 4; lane++) begin
+      sig_want[lane] = {sig_high[lane], sig_low[lane]};
+    end
+    check_signatures(sig_want, "signature commit on stale chunk 0");
+
+    // map commits after chunk 0 one and two slots before, and after a
+    // dictionary chunk 0 on lane 0
+    for (int index = 0; index < 5; index++) begin
+      map_chunk[index] = $urandom;
+    end
+    for (int step = 0; step < 6; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        blocks[lane] = noop_block();
+      end
+      case (step)
+        0: blocks[0] = config_block(4'd1, 4'd0, 12'd100, map_chunk[0]);
+        1: blocks[0] = config_block(4'd1, 4'd1, 12'd100, map_chunk[1]);
+        3: blocks[0] = config_block(4'd1, 4'd1, 12'd101, map_chunk[2]);
+        4: blocks[0] = config_block(4'd2, 4'd0, 12'd9, map_chunk[3]);
+        5: blocks[0] = config_block(4'd1, 4'd1, 12'd102, map_chunk[4]);
+        default: blocks[0] = noop_block();
+      endcase
+      push_slot(blocks, step != 0);
+    end
+    wait_drained();
+    map_want[0] = {map_chunk[1], map_chunk[0]};
+    map_want[1] = {map_chunk[2], map_chunk[0]};
+    map_want[2] = {map_chunk[4], map_chunk[3]};
+    check_map(100, map_want[0], "map commit after chunk 0");
+    check_map(101, map_want[1], "map commit on stale chunk 0");
+    check_map(102, map_want[2], "map commit after a dictionary chunk 0");
+    for (int word = 0; word < 3; word++) begin
+      for (int index = 0; index < 8; index++) begin
+        map_ref[8*(100 + word) + index] = map_want[word][8*index +: 8];
+      end
+    end
+    $display("[%0d] configuration chunks checked", cycle);
+
     // twelve stale RESUMEs against a stalled status port: eight queued, four lost
     hold_ready = 1'b1;
     for (int count = 0; count < 12; count++) begin
@@ -688,6 +821,11 @@ module top_pipeline_tb;
     end
 
     $display("[%0d] %0d shifts checked, %0d events", cycle, shifts_checked, events_seen);
+    $display("[%0d] commits with chunk 0 from the slot before: %0d map, %0d signature", cycle, map_forwarded, sig_forwarded);
+    if (map_forwarded == 0 || sig_forwarded == 0) begin
+      $display("ERROR: no map or signature commit right after its chunk 0");
+      errors = errors + 1;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
