@@ -260,3 +260,18 @@ lane-help:
 # Top level
 # ---------------------------------------------------------------------------
 -include flow/sre_top/top.mk
+
+# ---------------------------------------------------------------------------
+# Simulations, models and checks
+# ---------------------------------------------------------------------------
+include tools/sim.mk
+include formal/model.mk
+
+# What CI runs: see scripts/run_checks.sh
+check:
+	bash scripts/run_checks.sh
+
+# Every level from a clean checkout to GDS, then sign-off and the own scripts
+signoff: lane-signoff lane-clocks lane-targets top-signoff sim-checks
+
+.PHONY: check signoff

@@ -145,7 +145,8 @@
       "+test=readback_reset",
       "+test=readback_reject",
       "+test=drift",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=realign"
     ],
     "data": [
       "tests/cases/model_case.blocks.hex",

@@ -13,8 +13,9 @@ could show with a failing case. The plan was then fixed as below, and no
 requirement was eased. Sections cited are those of the SRE Host-Link Restore
 Engine Specification.
 
-In the state column, planned means that the fix is specified and not yet
-built or tested. No run named here has been made yet.
+In the state column, built means that the fix is in the RTL, the testbench
+or the layout, and open names what still fails. The results of the covering
+runs are kept in the run records.
 
 1. First review
 ===============
@@ -45,7 +46,7 @@ The findings of the first review are listed below.
        elastic read side. The depth is derived in section 7.3.
      - Alignment model at this worst case. Skew run at depth minus 4, early
        lane slow and late lane fast, asserting that no buffer overflows.
-     - planned
+     - built, shares revised in section 7.3
    * - R2
      - high
      - The acceptance run could not show 100 ppm. A core period of 0.941 ns
@@ -57,7 +58,7 @@ The findings of the first review are listed below.
        restore after all elastic buffers have reached their band. The
        constraints keep 0.941 ns.
      - Skew run, asserting that idles were deleted and inserted during it.
-     - planned
+     - built
    * - R3
      - high
      - A core reset alone cleared the elastic read pointer and kept the
@@ -71,7 +72,7 @@ The findings of the first review are listed below.
        14.4.
      - Reset runs with a core reset alone and a lane reset alone in
        mid-traffic at each pointer value, then a restore read back bit-exact.
-     - planned
+     - built
    * - R4
      - high
      - Alignment was checked only at start-up. A lane that lost lock in a
@@ -82,11 +83,11 @@ The findings of the first review are listed below.
        lanes. A partial marker slot, lost lock, an overflow or a dropped slot
        stops the restore, is reported, and all lanes are flushed and
        realigned. Skew beyond the limit now waits in the elastic buffer and
-       is reported when that overflows (section 7.3).
+       is reported when that overflows (section 7.4).
      - Error run with lost lock, one missing block and one extra block, each
        reported with the restore stopped. Skew limit run at depth minus 3,
        which must either read back bit-exact or be stopped and reported.
-     - planned
+     - built, coverage revised by I1
    * - R5
      - medium
      - Two lanes' configuration packets wrote different map words in one
@@ -98,7 +99,7 @@ The findings of the first review are listed below.
      - Configuration run with writes from all lanes in one slot, a lane 0
        map write, and a map write from another lane that is rejected and
        reported. Configuration ordering model.
-     - planned
+     - built
    * - R6
      - medium
      - The strip's 1,600 wires cross into the memory field over the first
@@ -109,7 +110,7 @@ The findings of the first review are listed below.
        (section 17.3). Lane 0's memories sit nearest the bend.
      - First global route of the top, with the congestion map and the
        overflow at the crossing kept in the run records.
-     - planned
+     - failed, replaced by I4
    * - R7
      - medium
      - A literal column popped its first half at cycle 0 and reached the
@@ -120,7 +121,7 @@ The findings of the first review are listed below.
        released only when each lane holds both halves, so no slot falls
        between them (sections 7.1 and 10).
      - Latency assertion for both kinds of column in the testbench.
-     - planned
+     - built
    * - R8
      - low
      - A lane reset at shift 300 of a readback stopped the readback and left
@@ -129,7 +130,7 @@ The findings of the first review are listed below.
        readback runs to its end.
      - Reset run with a lane reset during a readback, then a check of its
        signatures.
-     - planned
+     - built
    * - R9
      - low
      - The top's estimate had no port, hold or tree buffers. Sign-off wants a
@@ -139,7 +140,7 @@ The findings of the first review are listed below.
        corrects. A row of top cells runs along the south edge under the lane
        row for the rx port buffers.
      - Cell count of the first synthesis, kept in the run records.
-     - planned
+     - measured
 
 The review also noted, without a fault, that one shift per cycle is reached
 only less the host's marker and idle slots and the rate of a slow lane. The
@@ -171,7 +172,7 @@ A second review of the fixed plan found the cases below.
        non-idle blocks stay within the skew limit at all times (section
        15.3).
      - Drift run with an early fast lane over more than 200,000 blocks.
-     - planned
+     - built
    * - S2
      - high
      - Readback through the capture and output registers makes a loop of
@@ -180,7 +181,7 @@ A second review of the fixed plan found the cases below.
        on shifts. The signature covers the first 1,024 captures (section
        12).
      - Readback run comparing the whole array after the readback.
-     - planned
+     - built
    * - S3
      - high
      - After an error stop, commands already in flight run on an incomplete
@@ -189,7 +190,7 @@ A second review of the fixed plan found the cases below.
        the number of the stop event (section 13).
      - Error run with configuration writes, a RESTORE command and columns
        in flight after a stop, and a RESUME with a stale number.
-     - planned
+     - built
    * - S4
      - medium
      - The top cannot know that a block is a literal half before it pops it,
@@ -198,7 +199,7 @@ A second review of the fixed plan found the cases below.
        releasable count in which a first half counts only once its second
        half is stored (section 7.1).
      - Literal run with idles inserted between halves. Alignment model.
-     - planned
+     - built
    * - S5
      - medium
      - Columns that arrive during a readback have no defined outcome.
@@ -207,4 +208,99 @@ A second review of the fixed plan found the cases below.
        READBACK_DONE.
      - Readback run with a column slot and a RESTORE command sent during
        the readback.
-     - planned
+     - built
+
+3. Findings during implementation
+=================================
+
+The alignment model, the testbench and the first global route of the top
+found the cases below after the reviews. Each fix changes the plan, so each
+is entered here with its failing case and covering runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 16 7
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - I1
+     - medium
+     - R4's coverage was read as a report at a skew of depth minus 3. The
+       errors run then failed at 25 blocks although the restore was
+       bit-exact, because the early lane's elastic buffer held the excess
+       and nothing was reported. The alignment model overflows at depth minus
+       3 in another phase (Model Checking of Lane Alignment and Order,
+       sections 3.3 and 4.1). The elastic band shifts the measured skew by
+       up to two blocks either way, so a report at depth minus 3 cannot be
+       guaranteed.
+     - The specification states the outcomes (section 7.4). A skew of depth
+       minus 4 is always tolerated. At depth minus 3 the restore is either
+       bit-exact or stopped and reported, never corrupted without a report.
+       A skew that the deskew and elastic buffers together cannot hold
+       always overflows and is reported with the restore stopped.
+     - Errors run at depth minus 3, accepting either outcome and failing on
+       any wrong column without a report. The errors run's overflow case,
+       which must be reported with the restore stopped.
+     - built
+   * - I2
+     - high
+     - In aligned literal traffic at a skew of depth minus 4, a stop's flush
+       lands between the early lane's marker and the late lane's copy. The
+       late lane keeps the stale marker while the early lane waits a marker
+       period for the next one. Its deskew buffer fills to depth minus 1 in
+       6 cycles, its stop holds the elastic read side, and its elastic
+       buffer overflows 12 cycles after the flush. At skews over 6 blocks
+       the realignment repeats every marker period with an ALIGN_ERROR and
+       no restore progress (Model Checking of Lane Alignment and Order,
+       sections 4.2 and 4.3).
+     - While flushed, each partition shows the number of the last marker it
+       passed. The top ends the flush only just after the last lane has
+       passed the marker that the others passed, so every lane hunts the
+       same next marker. A lane that holds a marker for 36 cycles while
+       another has none makes the top start again. Overflow flags count only
+       from the first marker slot's pop. Two earlier fixes failed: a hunt
+       restart in the partition at depth minus 1, because the early lane
+       legitimately reaches depth minus 1 at a skew of depth minus 4, and a
+       flush held for a fixed 48 cycles, which could still end between two
+       copies and left the stale lane's elastic level raised (section 7.5).
+     - Realign run of the testbench, with flushes placed from just after the
+       early lane's marker to just before the late lane's copy at skews of
+       16 blocks and of depth minus 4, and resets run. Realign run of the
+       alignment model.
+     - built
+   * - I3
+     - high
+     - A lane reset in mid-restore. While the lane was down the top popped
+       nothing, so the lanes that stayed up filled their deskew buffers,
+       their stops held the elastic read sides, and their elastic buffers
+       overflowed. The resets run of the testbench showed elastic overflow
+       events on every lane that stayed up.
+     - While any lane is down the top holds ``dsk_align`` at 1, so every
+       partition stays flushed and the lanes that stay up keep draining
+       their elastic buffers (section 7.5).
+     - Resets run, with lane resets in mid-restore and no LANE_ERROR
+       allowed on the lanes that stayed up. Realign run, with a reset of the
+       early lane and of the late lane under traffic at a skew of depth
+       minus 4.
+     - built
+   * - I4
+     - high
+     - The plan's memory field, two force SRAMs in every column around a
+       band of 16 um in line with the strip, failed the strip crossing check
+       at the first global route of the top. The crossing ran at 119% of the
+       tracks derated to 70%, 174% on M4, and the router reported 366,030
+       tracks of overflow. About 2,500 wires crossed into the field, where
+       the plan counted 1,600, because the placer left configuration staging
+       data, literal payloads and decode fields in the strip.
+     - Lane 0's dictionary and force SRAMs stand stacked in the west-half
+       column next to the notch, and the map stands under lane 1's force
+       SRAM. Every field column hangs from the top edge, so a corridor free
+       of SRAMs runs along the notch at the height of the partitions' pins.
+       The channels are 12 um (section 17).
+     - Global route of the top, with the crossing table and the congestion
+       map kept in the run records.
+     - built, 91 tracks over the 70% line open

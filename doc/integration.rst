@@ -9,9 +9,9 @@ SRE Integration Notes
 The SRE is delivered as a hardened top ``sre_top`` that contains eight
 placements of the hardened lane partition ``sre_lane`` and 17 SRAM macros.
 Its outline is an L around the SerDes PLL and reference-clock block, which
-the chip places in the south-east notch. Ports, registers and events are
-given in SRE Interface, and the design in the SRE Host-Link Restore Engine
-Specification.
+the chip places in the south-east notch, with the dimensions given in the
+specification, section 17.1. Ports, registers and events are given in SRE
+Interface, and the design in the SRE Host-Link Restore Engine Specification.
 
 1. Hand-off views
 =================
@@ -75,7 +75,7 @@ in shift mode. The chain lengths come with the netlist.
 ========
 
 The top is fed at its M9 power pins, ``VDD`` and ``VSS``. The block routes
-signals on M1 to M7 and uses M8 and M9 for its grid, so the chip keeps its
+signals on M2 to M7 and uses M8 and M9 for its grid, so the chip keeps its
 own wiring off M8 and M9 over the block except where it connects to these
 pins. The static IR-drop budget of 3% per rail is taken inside the block,
 1.5% in the top and 1.5% in a partition, measured from the block's pins. Any
@@ -98,8 +98,7 @@ status receiver      on the west edge, valid/ready handshake, 420 ps budgets
 port drive and load  drivers no weaker than ``BUFx4_ASAP7_75t_R`` and loads of at most 4 fF
 resets               the minimum lengths of section 3
 host link            the host rules of the specification, section 15, including the
-                     skew limit of ``DESKEW_DEPTH`` - 4 blocks and the padding of
-                     faster lanes
+                     skew limit of 24 blocks and the padding of faster lanes
 power                supply at the M9 pins within the chip's own share of IR drop
 test                 ``scan_en`` and ``test_mode`` at 0 in func mode
 ===================  ======================================================================

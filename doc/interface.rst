@@ -61,7 +61,7 @@ Port                  Dir  Width  Clock       Edge   Function
 ``dsk_count``         out  5      core        north  releasable entries
 ``dsk_marker``        out  1      core        north  head is the marker found by the hunt
 ``dsk_pop``           in   1      core        north  pop the head entry
-``dsk_align``         in   1      core        north  flush and hunt for a marker, one-cycle pulse
+``dsk_align``         in   1      core        north  flush and hunt for a marker, held if a lane is down
 ``col_data``          in   128    core        north  column bits of this lane
 ``col_valid``         in   1      core        north  shift ``col_data`` into the chains
 ``col_readback``      in   1      core        north  start a readback of 1,026 shifts, one-cycle pulse
@@ -121,7 +121,8 @@ A readback drives ``chain_shift`` for 1,026 consecutive cycles on all lanes.
 In shift cycle *k* of the readback (*k* from 1 to 1,026), ``chain_out``
 carries the ``chain_in`` value of shift cycle *k-2*. In cycles 1 and 2 it
 carries the earlier contents of the partition's chain output register and
-capture register. After the readback the array holds what it held before.
+capture register, which a core reset clears to 0. After the readback the
+array holds what it held before.
 
 3.3 Status port
 ---------------
@@ -140,14 +141,21 @@ LIT_FIRST entry counts only once the next entry of its lane is stored.
 
 A ``dsk_pop`` sampled at 1 at edge P pops the head. At P+1 the entry is on
 ``dsk_data`` with ``dsk_valid`` at 1 for that cycle, and the read pointer has
-advanced. ``dsk_data`` holds its value until the next pop. A pop sampled
-while no entry is releasable is ignored, and ``dsk_valid`` stays 0.
+advanced. ``dsk_data`` is valid only in that cycle, and in other cycles it
+follows the entry at the read pointer. A pop sampled while no entry is
+releasable is ignored, and ``dsk_valid`` stays 0.
 
 A ``dsk_align`` sampled at 1 empties the buffer and clears
-``elastic_overflow`` and ``deskew_overflow``. From the edge after it,
-``dsk_count`` and ``dsk_marker`` are 0, and the partition writes nothing
-until a marker block arrives. That marker is written, and ``dsk_marker`` is
-1 while it is the head, until it is popped. Later markers leave
+``elastic_overflow`` and ``deskew_overflow``. The top holds ``dsk_align`` at
+1 for many cycles, while a lane is down and until every lane has passed one
+marker. The partition then stays flushed. Its buffer stays empty, every block
+that its elastic read side delivers is dropped, and the read side keeps
+running. While flushed, ``dsk_count`` is 0, ``dsk_marker`` is 1 once a marker
+has arrived since the lane came up, and ``dsk_data`` holds a marker entry
+whose bits 15:8 give the number of the last marker that arrived. Once
+``dsk_align`` is 0 the partition writes nothing until a marker block arrives.
+That marker is written, and ``dsk_marker`` is 1 while it is the head, until
+it is popped or ``dsk_align`` rises again. Later markers leave
 ``dsk_marker`` at 0. A ``dsk_pop`` sampled at the same edge as ``dsk_align``
 or at the next edge is discarded, and ``dsk_valid`` stays 0.
 
@@ -231,10 +239,10 @@ Space  Name              Writer     Address   Chunks  Commit  Word
 =====  ================  =========  ========  ======  ======  ==========================
 
 Chunk *c* carries bits ``32c+31:32c`` of the word. Earlier chunks go into the
-lane's 256-bit staging register in any order, and the chunk with the commit
+lane's 224-bit staging register in any order, and the chunk with the commit
 index writes the word. A chunk sent twice before the commit replaces the
-first. A commit leaves the staging register as it is. A stop and either
-reset clear it to 0.
+first. A commit, a stop and a reset leave the staging register as it is, so
+the host sends every chunk of a word.
 
 The following writes are protocol errors. Each is rejected, no write of its
 slot takes effect, and the engine stops (section 5):
@@ -445,13 +453,13 @@ Ports                                         During a core reset       During a
 ============================================  ========================  ===================================
 
 After ``core_rst_n`` falls, ``chain_shift`` can stay at 1 for up to four
-``core_clk`` edges, because the reset passes a three-flop pipeline before the
-partitions clear at the next edge. Up to four more shifts can therefore
-happen. The top and the partitions leave reset five or six edges after
-``core_rst_n`` rises. An input sampled at the first edge at which the logic
-behind it sees its reset released is taken. After either reset the deskew
-buffer hunts as after ``dsk_align``, and the top realigns all lanes once all
-are up.
+``core_clk`` edges, because the reset passes three flops before every
+register clears at the next edge (specification, section 14.1). Up to four
+more shifts can therefore happen. The top and the partitions leave reset
+five or six edges after ``core_rst_n`` rises. An input sampled at the first
+edge at which the logic behind it sees its reset released is taken. After
+either reset the deskew buffer hunts as after ``dsk_align``, and the top
+realigns all lanes once all are up.
 
 7. Requests on one resource
 ===========================
@@ -486,7 +494,8 @@ Where requests meet on one address or resource, the outcomes are as below.
    * - Lane reset during a restore
      - LANE_DOWN and a stop. The restore is abandoned and the sequencer
        returns to IDLE, with the columns shifted so far left in the array.
-       Once the lane is up all lanes are flushed and realigned (ALIGNED).
+       All partitions stay flushed while the lane is down, and once it is up
+       all lanes realign (ALIGNED).
    * - Lane reset during a readback
      - The readback completes all 1,026 shifts, and READBACK_DONE reports
        the signatures of all lanes. LANE_DOWN is raised as well and the

@@ -36,8 +36,9 @@ literal blocks, less the slots that the host spends on markers and idles
 output register. The array shifts on ``chain_shift`` without a handshake, so
 the column pipeline never stalls once a slot is popped.
 
-The partition contains the units below, in data-flow order. All cell counts
-in this section are first estimates, which the first synthesis replaces.
+The partition contains the units below, in data-flow order. The cell counts
+of the units are the plan's first estimates. The totals measured at the first
+synthesis replace them and are given after the tables.
 
 =============================  ========  ================================================  =====
 Unit                           Domain    Function                                          Cells
@@ -46,7 +47,7 @@ Unit                           Domain    Function                               
 ``lane_descramble``            rx        self-synchronizing descrambler, 64 bits a cycle   500
 ``lane_elastic``               rx, core  16-entry asynchronous FIFO, idle delete and       5,000
                                          insert, reset-busy handshake
-``lane_deskew``                core      24-entry buffer, pair classification, releasable  6,000
+``lane_deskew``                core      28-entry buffer, pair classification, releasable  6,000
                                          count, marker hunt, pop register
 ``lane_chain``                 core      column and chain output registers, readback loop  2,500
                                          and chain input capture
@@ -71,27 +72,32 @@ transport repeaters and registers                                               
 port, hold and tree buffers                                                                      3,500
 =================================  ============================================================  =====
 
-The partition comes to about 21,000 cells and the top to about 18,500.
+The plan estimated about 21,000 cells for the partition and 18,500 for the
+top. The first synthesis gave 14,564 cells for the partition at its built
+deskew depth of 28 (section 7.3) and 19,289 cells for the top, its 25 macros
+included.
 
 2. Parameters
 =============
 
-The parameters below are module parameters with these defaults. The top
-instantiates the partition without overriding any of them.
+The design is built with the values below. Those marked as parameters are
+module parameters of the partition and its units with these defaults, and no
+instance overrides them. The others are fixed in the RTL.
 
-===================  =======  =============================================
-Parameter            Default  Meaning
-===================  =======  =============================================
-``LANES``            8        lanes and partitions
-``CHAIN_BITS``       128      chains per partition
-``CHAIN_LENGTH``     1024     shift positions (flops per chain)
-``DESKEW_DEPTH``     24       deskew entries, 16 to 28 accepted
-``ELASTIC_DEPTH``    16       elastic buffer entries
-``DICT_ENTRIES``     256      dictionary entries per lane
-``FORCE_ROWS``       64       force rows per lane
-``LOOP_REGISTERS``   2        chain input capture and chain output register
-``READBACK_SHIFTS``  1026     ``CHAIN_LENGTH`` plus ``LOOP_REGISTERS``
-===================  =======  =============================================
+===================  =====  =========  =============================================
+Name                 Value  Kind       Meaning
+===================  =====  =========  =============================================
+``LANES``            8      fixed      lanes and partitions
+``CHAIN_BITS``       128    fixed      chains per partition
+``CHAIN_LENGTH``     1024   parameter  shift positions (flops per chain)
+``DESKEW_DEPTH``     28     parameter  deskew entries, 16 to 28 allowed
+``ELASTIC_DEPTH``    16     fixed      elastic buffer entries
+``SET_POINT``        6      parameter  elastic buffer set point in entries
+``DICT_ENTRIES``     256    fixed      dictionary entries per lane
+``FORCE_ROWS``       64     fixed      force rows per lane
+``LOOP_REGISTERS``   2      parameter  chain input capture and chain output register
+``READBACK_SHIFTS``  1026   derived    ``CHAIN_LENGTH`` plus ``LOOP_REGISTERS``
+===================  =====  =========  =============================================
 
 3. Clocks and modes
 ===================
@@ -240,28 +246,48 @@ a protocol error reported when the top pops it.
 ``rx_clk`` and read in ``core_clk``. It follows the asynchronous FIFO of the
 FIFO Generator usage guide (section 2.1). The pointers are 5-bit Gray codes,
 and each crosses into the other clock through a two-stage ``sync_bit``
-synchronizer. Each side computes its level from its pointer and the
-synchronized pointer of the other side, and acts only on that level, as the
-guide recommends for the two data counts of an asynchronous FIFO (sections
-5.5.2 and 10.1).
+synchronizer. Each side registers its own view of the level, its own pointer
+less the synchronized pointer of the other side, and acts only on that view,
+as the guide recommends for the two data counts of an asynchronous FIFO
+(sections 5.5.2 and 10.1).
 
-The buffer is held around a set point of 8 entries with a hysteresis of one
-entry. The two sides act as below.
+The synchronizer, the Gray decode and the level register delay each view.
+With both pointers moving every cycle, the write view reads about 2 entries
+above the true level and the read view about 3 entries below it. Each side's
+thresholds are offset by its own lag, so both sides regulate around the same
+true level, ``SET_POINT``, and never act at the same level. The thresholds
+are listed below.
 
-=====  ===================  ===========  ===============================================
-Side   Acts while level is  Until level  Action
-=====  ===================  ===========  ===============================================
-write  9 or more            8 or less    an arriving idle block is deleted (not written)
-read   7 or less            8 or more    an idle is inserted, that is, nothing is read
-=====  ===================  ===========  ===============================================
+=====  ==============  ============  ===========  ===============================================
+Side   Starts at view  Ends at view  True level   Action
+=====  ==============  ============  ===========  ===============================================
+write  9 or more       8 or less     7 down to 6  an arriving idle block is deleted (not written)
+read   2 or less       3 or more     5 up to 6    an idle is inserted, that is, nothing is read
+=====  ==============  ============  ===========  ===============================================
 
-At level 8 neither side acts, so the level stays between 7 and 9, a band of
-two entries. The two thresholds play the part of the assert values of a
-programmable full and empty flag, and the dead band between them is the
-hysteresis band of the guide's dual thresholds (FIFO Generator usage guide,
-sections 5.3.3 and 5.4). After reset the read side starts at level 0 and
-inserts until the level first reaches 8, which fills the buffer to its set
-point.
+The two thresholds play the part of the assert values of a programmable full
+and empty flag, and the dead band between them is the hysteresis band of the
+guide's dual thresholds (FIFO Generator usage guide, sections 5.3.3 and
+5.4). Each side takes one step at a time. After a deletion or an insertion it
+waits 4 cycles of its own clock before the next, so that its view shows the
+step first.
+
+After the reset-busy handshake, and after each new block lock, the read side
+reads nothing until its view first reaches 3, which fills the buffer to about
+its set point. These cycles are not counted as inserted idles. While block
+lock is lost the read side reads what is stored without regulating, so the
+buffer drains.
+
+Between the thresholds the true level stays within one entry of the set
+point, 5 to 7 entries, which is the band of two entries that the plan
+assumed. The level leaves that band at start-up without host idles and while
+the nearly-full stop below holds the read side. The alignment model, which
+regulates the same way around a true level of 4 in a 10-entry buffer, found
+the true level swinging from 3 to 7 entries, one below and three above its
+set point, once these cases are counted (Model Checking of Lane Alignment and
+Order, section 3.1). Carried over to the set point of 6 this is a swing of 5
+to 9 entries, an estimate from the model that leaves at least 7 of the 16
+entries free.
 
 The write side deletes only idle blocks, so a lane that is faster than
 ``core_clk`` needs idles from the host (section 15). The read side discards
@@ -320,40 +346,82 @@ E+3 (P+1)  head entry in ``dsk_data`` with ``dsk_valid`` at 1, read pointer adva
 
 The loop has two registers, ``count_q`` at the top and the pop register in
 the partition, so it is a two-cycle loop. The block of a slot stays stored
-from E to E+3.
+from E to E+3. In aligned traffic the latest lane holds up to 3 entries, two
+for the loop and one more because a first half counts only once its second
+half is stored (Model Checking of Lane Alignment and Order, section 3.2).
 
 7.3 Depth
 ---------
 
+``DESKEW_DEPTH`` is 28. The plan chose 24 entries for a partition of about
+21,000 cells. At that depth the first synthesis gave 13,629 cells, and an
+entry costs about 235 cells, so no depth from 16 to 28 reaches the estimate.
+The depth was set to 28, the allowed value nearest it, which gives 14,564
+cells (lane-synth run).
+
 The lane skew S is the number of block times by which the earliest lane's
 copy of a block reaches its deskew buffer before the latest lane's copy. The
-earliest lane holds the S blocks of skew when the latest lane stores the
-slot's block at E. It stores two more blocks at E+1 and E+2, during the pop
-loop. The elastic band of section 6 lets blocks leave one lane's elastic
-buffer up to two cycles earlier than another's, which adds two more. The
-depth is therefore divided as below.
+earliest lane holds S entries more than the latest lane, so in aligned
+traffic it holds up to S + 3 (section 7.2). At S = ``DESKEW_DEPTH`` - 4 this
+is ``DESKEW_DEPTH`` - 1, the level at which the stop of section 6 engages.
+While regulated, the elastic levels of two lanes lie within the band of 5 to
+7 entries, so the blocks of one lane leave its elastic buffer up to two
+block times earlier or later than those of another. When the earliest lane's
+blocks leave early, the stop holds up to two of them in its elastic buffer,
+whose level rises above its band. The alignment model found this at a skew
+of depth minus 4 (Model Checking of Lane Alignment and Order, section 3.2).
+The early lane reached depth minus 1, the stop engaged, and the excess
+waited in its elastic buffer, whose level rose to three entries above the
+set point. The elastic buffer keeps at least 7 entries free at that level
+(section 6), so its free entries count toward the deskew margin. The deskew
+buffer is divided as below.
 
-============  ====================  ============================
+============  ====================  ==========================================================
 Share         Entries               Reason
-============  ====================  ============================
-lane skew     ``DESKEW_DEPTH`` - 4  20 at the default depth
-pop loop      2                     blocks stored at E+1 and E+2
-elastic band  2                     levels 7 to 9 across lanes
-total         ``DESKEW_DEPTH``      24 at the default depth
-============  ====================  ============================
+============  ====================  ==========================================================
+lane skew     ``DESKEW_DEPTH`` - 4  24 at the built depth
+pop loop      3                     entries that the latest lane holds (section 7.2)
+stop          1                     the free entry for the block that follows the registered
+                                    stop
+total         ``DESKEW_DEPTH``      28 at the built depth
+============  ====================  ==========================================================
 
-The earliest lane also still holds its copy of the slot's block until
-E+3, so at the limit its buffer would need one entry more than its depth at
-edge E+2. The stop of section 6 keeps that block in the lane's elastic
-buffer, whose level rises by one above its band, and no block is lost. The
-design therefore tolerates ``DESKEW_DEPTH`` - 4 blocks of skew, 12 to 24
-over the accepted depths of 16 to 28.
+The elastic band adds up to 2 blocks, which wait in the earliest lane's
+elastic buffer and not in its deskew buffer. The design therefore tolerates
+``DESKEW_DEPTH`` - 4 blocks of skew in aligned traffic, 24 blocks at the
+built depth, in every phase of the elastic buffers, and the margin is 4
+entries.
 
-A skew beyond the limit is outside this specification. Its extra blocks wait
-in the early lane's elastic buffer, and a block is lost, and reported as an
-elastic overflow, only when that buffer fills.
+7.4 Skew beyond the tolerance
+-----------------------------
 
-7.4 Alignment and markers
+A skew beyond 24 blocks breaks the host rules (section 15), and the design
+gives the outcomes below for it. The deskew buffers see the link's skew S
+shifted by the elastic band, that is S + b with -2 <= b <= 2, where b depends
+on the phase of the lanes' elastic levels. No check on the measured skew can
+tell 25 blocks from 24 in every phase. A threshold T that never rejects 24
+blocks needs T >= 24 + 2 = 26, and 25 blocks in a favourable phase measure
+25 - 2 = 23 <= T, so they are accepted. The design has no such check. The
+extra blocks wait in the earliest lane's elastic buffer, and a block is lost
+only when a buffer overflows, which raises LANE_ERROR and stops the restore
+(section 13).
+
+At a skew of depth minus 3 (25 blocks) the outcome is therefore either a
+bit-exact restore, with the excess held in the elastic buffer, or a reported
+stop, after which the host restores again. It is never a corrupted restore
+without a report. A skew that the deskew and elastic buffers together cannot
+hold always overflows the earliest lane's elastic buffer, which is reported
+and stops the restore. The testbench's errors run checks both outcomes at 25
+blocks, and the report and the stopped restore in the errors run's overflow
+case.
+
+The errors run uses 33 blocks for the overflow case. In exploratory runs of
+the testbench at both orders of the lanes' clock offsets, skews of 28 and 30
+blocks were always absorbed, 32 blocks were absorbed in 6 of 24 trials, and
+33, 34 and 36 blocks were reported in all 48 trials, each as LANE_ERROR
+before any wrong column reached the chains.
+
+7.5 Alignment and markers
 -------------------------
 
 A ``dsk_align`` pulse empties the deskew buffer, clears the sticky overflow
@@ -362,6 +430,38 @@ MARKER block arrives. That marker is written, and ``dsk_marker`` is 1 while
 it is the head. The top pops the first marker slot when all eight lanes show
 ``dsk_marker``, and that pop ends the hunt. The first marker's sequence
 number sets the sequence, and the top raises an ALIGNED event.
+
+After a stop, and while any lane is down, the top holds ``dsk_align`` at 1.
+A partition keeps its deskew buffer empty while ``dsk_align`` is 1 and drops
+the blocks that its elastic read side delivers, so every lane keeps draining
+its elastic buffer and keeps its level in the band however long the top
+waits. While flushed, the partition shows on ``dsk_marker`` whether a marker
+has arrived since the lane came up, and on ``dsk_data`` bits 15:8 the number
+of the last one.
+
+A flush that ends between the earliest lane's copy of a marker and the
+latest lane's copy would leave the latest lane hunting a copy that the other
+lanes have already passed (SRE Design Review, finding I2). The top therefore
+ends the flush only just after the last lane has passed the marker that the
+others passed: once all lanes are up and at least 6 cycles after the flush
+began, it releases ``dsk_align`` when every lane shows a passed marker, all
+numbers are equal, and the last change of any lane's number or flag was at
+most 4 cycles earlier. Numbers that have been equal for longer are not
+taken, because the next marker may then already be reaching the earliest
+lane. The lanes then hunt the next marker, which is the same one on every
+lane, since marker slots are at least 128 slots apart and the skew is at most
+24 blocks. When no lane has seen a marker since it came up, as after a core
+reset, the flush ends after the 6 cycles. A realignment therefore takes one
+to two marker periods after all lanes are up. The top waits 5 cycles after
+the release before it acts on ``count_q`` and ``dsk_marker`` again.
+
+A lane that holds a marker for 36 cycles while another lane has none has
+lost or gained a block, since a lane waits legitimately for at most the
+skew, the elastic band and the pop loop (29 cycles). The top then starts the
+realignment again without an event. Overflow flags raised before the first
+marker slot is popped are not reported as they rise, because the flush that
+follows clears them. Flags still set when the first marker slot is popped
+are reported then.
 
 From then on each marker slot must carry markers with one sequence number on
 all eight lanes, equal to the previous number plus 1 modulo 256. A slot that
@@ -398,12 +498,12 @@ slots. The address spaces, register addresses and word layouts form the
 register map, which is given in SRE Interface, section 4.
 
 A word is longer than one chunk except in the global registers. Each lane has
-a 256-bit staging register, and a chunk with index *c* is stored at bits
+a 224-bit staging register, and a chunk with index *c* is stored at bits
 ``32c+31:32c`` of it. Chunks of one word can come in any order and in any
 slots. The chunk with the last index of the space commits the word. The
 commit writes the staged chunks together with the committing chunk to the
-register or memory. A commit does not clear the staging register, so the
-host sends all chunks of a word. A stop and either reset clear it.
+register or memory. Neither a commit, a stop nor a reset clears the staging
+register, so the host sends all chunks of every word it loads.
 
 A lane writes only its dictionary, its force memory and its lane registers.
 The map and the global registers are written only from lane 0, the map as
@@ -553,18 +653,16 @@ after the event is raised. Slots decoded before that complete, so the array
 and the memories can hold some writes and shifts from around the stop, and
 the host reloads what it was loading.
 
-After a stop all staging registers are cleared, and once all lanes are up the
-top pulses ``dsk_align`` to all lanes. The lanes hunt for the next markers
-and the top raises ALIGNED when it pops the first marker slot. In the
-stopped state all configuration and column slots are discarded, with no
-write, no shift and no command, until a RESUME command quotes the number of
-the latest stop event. Such a RESUME is accepted in the stopped state when
-no other stop is raised or waiting, clears the stopped state, and raises
-RESUMED. A RESUME that quotes any other number, or that comes while the
-engine is not stopped, is ignored and reported as a stale RESUME, which does
-not stop the engine. The other lanes' blocks in the slot of an accepted
-RESUME are discarded too. The checks made while stopped are listed in SRE
-Interface, section 5.2.
+After a stop all lanes are flushed and realigned as section 7.5 describes. The top raises ALIGNED when it pops
+the first marker slot. In the stopped state all configuration and column
+slots are discarded, with no write, no shift and no command, until a RESUME
+command quotes the number of the latest stop event. Such a RESUME is
+accepted in the stopped state when no other stop is raised or waiting,
+clears the stopped state, and raises RESUMED. A RESUME that quotes any other
+number, or that comes while the engine is not stopped, is ignored and
+reported as a stale RESUME, which does not stop the engine. The other lanes'
+blocks in the slot of an accepted RESUME are discarded too. The checks made
+while stopped are listed in SRE Interface, section 5.2.
 
 The host resumes as follows:
 
@@ -581,16 +679,18 @@ The host resumes as follows:
 14.1 Core reset
 ---------------
 
-``core_rst_n`` asserts asynchronously and is active low. The top synchronizes
-it once with a two-stage ``sync_reset`` near the clock entry, then a pipeline
-of three flops carries it to the ``core_rst_n`` of each partition and to the
-top logic, so all of them leave reset at one edge. A core reset alone
-clears everything in ``core_clk``, including the elastic read sides and
-deskew buffers, the sequencer, the staging registers and the event queue. It
-also clears the elastic write sides through the reset-busy handshake, but
-leaves the rx side's block lock alone. The memories keep their contents,
-which are undefined after power-up, so the host loads all 128 map words
-before the first restore.
+``core_rst_n`` asserts asynchronously and is active low. The top
+synchronizes it once with a two-stage ``sync_reset`` near the clock entry. A
+pipeline of three flops carries it to the top logic, and a pipeline of two
+flops to each partition, which registers it once more on entry, so every
+register of the top and the partitions leaves reset at the same edge. A core
+reset alone clears everything in ``core_clk``, including the elastic read
+sides and deskew buffers, the chain output and capture registers, the
+sequencer and the event queue. It also clears the
+elastic write sides through the reset-busy handshake, but leaves the rx
+side's block lock alone. The memories keep their contents, which are
+undefined after power-up, so the host loads all 128 map words before the
+first restore.
 
 14.2 Lane reset
 ---------------
@@ -634,7 +734,7 @@ The core reset needs the cycles below, counted from the fall of
 ========================================================================  ======
 Step                                                                      Cycles
 ========================================================================  ======
-synchronizer output falls at once, pipeline of three flops to partitions  3 core
+synchronizer output falls at once, three flops to every register          3 core
 core flops clear, elastic read side raises its request                    1 core
 request into ``rx_clk``, two stages and up to one cycle of phase          3 rx
 write side clears its pointer and raises its acknowledge                  1 rx
@@ -677,22 +777,24 @@ The host must keep the rules below. The design detects and reports the
 breaches that it can see, and its throughput and skew tolerance hold only
 while the host keeps them.
 
-=============  ===========================================================================
-Rule           Host obligation
-=============  ===========================================================================
-markers        A marker slot at least once in 500 slots, sequence numbers rising
-               by one modulo 256.
-idles          At least one idle block in 500 blocks on each lane, sent in the
-               same slot position on all lanes.
-padding        Extra idles on faster lanes, so that corresponding non-idle blocks of all
-               lanes stay within ``DESKEW_DEPTH`` - 4 block times at all times, the
-               skew of the link included.
-literal pairs  Literal halves in pairs, with no marker or control slot between them.
-slots          No slot that mixes kinds (section 8).
-configuration  All chunks of each word are sent. Map and global registers are written from
-               lane 0 only.
-resume         The sequence of section 13 after a stop.
-=============  ===========================================================================
+==============  ===========================================================================
+Rule            Host obligation
+==============  ===========================================================================
+markers         A marker slot at least once in 500 slots, sequence numbers rising
+                by one modulo 256.
+spacing         Marker slots at least 128 slots apart, so that a realignment settles on
+                one marker (section 7.5).
+idles           At least one idle block in 500 blocks on each lane, sent in the
+                same slot position on all lanes.
+padding         Extra idles on faster lanes, so that corresponding non-idle blocks of all
+                lanes stay within ``DESKEW_DEPTH`` - 4 block times at all times, the
+                skew of the link included.
+literal pairs   Literal halves in pairs, with no marker or control slot between them.
+slots           No slot that mixes kinds (section 8).
+configuration   All chunks of each word are sent. Map and global registers are written from
+                lane 0 only.
+resume          The sequence of section 13 after a stop.
+==============  ===========================================================================
 
 The marker rate bounds the time to find a lost block and to realign after a
 stop at 500 slots. The idle rate gives a lane at +100 ppm enough idles to
@@ -720,6 +822,11 @@ carry 995 / 2 = 497.5 pairs, because markers and idles fall only between
 pairs, so at least 497 shifts per 1,000 cycles. Padding idles on faster
 lanes cost nothing, because the slowest lane sets the pop rate.
 
+The testbench runs its host at these minimum rates, one marker slot in 500
+slots and one idle in 500 blocks. Its workload run measured 995.9 shifts per
+1,000 cycles with dictionary blocks, and its literal run 497.9 shifts per
+1,000 cycles with literal blocks.
+
 15.3 Drift between lanes
 ------------------------
 
@@ -728,7 +835,7 @@ lanes together. Lanes at +100 ppm and -100 ppm differ by 200 ppm, so the
 faster lane gains one block every 1 / (200 x 10\ :sup:`-6`) = 5,000 blocks.
 Its elastic buffer deletes idles only to follow ``core_clk``, so its non-idle
 blocks reach the deskew buffer ever earlier. Two lanes that start aligned
-pass the 20-block limit after 100,000 blocks (about 94 us), and after
+pass the 24-block limit after 120,000 blocks (about 113 us), and after
 200,000 blocks they are 40 blocks apart. The host must therefore send the
 faster lane one extra idle for each block that it gains, one per 5,000
 blocks at 200 ppm. The extra idles are deleted by the faster lane's elastic
@@ -767,20 +874,30 @@ and reference-clock block sits in a notch that takes the south-east quadrant,
 W/2 x H/2, and ``core_clk`` enters on the notch's north edge near the bend.
 Lanes enter on the south edge in PHY order with lane 0 at the west, chain
 ports leave on the north edge toward the array tiles, and status and test
-ports sit on the west edge. All figures in this section are first estimates,
-which the first synthesis replaces.
+ports sit on the west edge. The lane row and lane 0's SRAM column set the
+width of the west half, W/2, and W = 3H then sets the height.
 
-===================  =======================================================================
-Item                 First estimate
-===================  =======================================================================
-partition            about 5,100 um\ :sup:`2` (21,000 cells, about 2,950 um\ :sup:`2` of
-                     cells at 58% utilization), eight in all about 40,800 um\ :sup:`2`
-top cells            18,500 cells, about 2,600 um\ :sup:`2` of cells at 52% utilization
-SRAMs                24,046 um\ :sup:`2`
-outline              about 94,000 um\ :sup:`2` with channels, W about 615 um, H about 205 um
-notch                about 307 um x 102 um
-column strip height  about 37 um
-===================  =======================================================================
+The plan's first estimates are replaced by the figures of the built layout,
+as listed below.
+
+===================  =============================================  ==================================================
+Item                 First estimate (replaced)                      As built
+===================  =============================================  ==================================================
+partition            about 5,100 um\ :sup:`2`, eight in all about   34.992 x 130.14 um, 4,554 um\ :sup:`2` at 58%
+                     40,800 um\ :sup:`2`                            utilization, eight in all 36,431 um\ :sup:`2`
+top cells            18,500 cells at 52% utilization                19,289 cells at the first synthesis, macros
+                                                                    included, about 34% utilization at placement
+SRAMs                24,046 um\ :sup:`2`                            24,046 um\ :sup:`2`
+outline              about 94,000 um\ :sup:`2`, W about 615 um,     117,951 um\ :sup:`2`, W 686.88 um, H 228.96 um
+                     H about 205 um
+notch                about 307 um x 102 um                          343.44 um x 114.48 um
+column strip height  about 37 um                                    90.18 um above the lane row, north rows included
+===================  =============================================  ==================================================
+
+The top's utilization is the area of its SRAMs and cells over the outline
+less the partitions. The target of 52% remains open and cannot be reached in
+this outline, because the SRAMs and W = 3H fix the area. At placement the
+SRAMs and the top's cells fill about 34% of it.
 
 17.2 Regions
 ------------
@@ -788,34 +905,41 @@ column strip height  about 37 um
 The regions follow the data flow from the south edge to the north edge, as
 described below.
 
-============  ==================================  ==============================================
-Region        Place                               Contents
-============  ==================================  ==============================================
-south rows    south edge of the west half         top port buffers for the lanes
-lane row      west half, above the south rows     eight partitions in lane order, all R0, gaps
-                                                  of 2 um or less
-column strip  west half, above the lane row       transport to and from the bend, decode
-                                                  registers, chain wires to the north edge,
-                                                  status and test logic at the west end
-north rows    north edge of the west half         top port buffers for the chain ports
-memory field  north-east quadrant, and if needed  force SRAMs nearest the bend, dictionaries
-              a column of the west half next to   beyond them, the map by the sequencer, the
-              the notch                           merge in the channels between facing pin edges
-============  ==================================  ==============================================
+============  ====================================  ===============================================
+Region        Place                                 Contents
+============  ====================================  ===============================================
+south rows    south edge of the west half           top port buffers for the lanes
+lane row      west half, above the south rows       eight partitions in lane order, all R0, gaps
+                                                    of 1.728 um
+west column   west half, next to the notch          lane 0's dictionary on the floor and its force
+                                                    SRAM above it, facing lane 0's channel
+column strip  west half, above the lane row         transport to and from the bend, decode
+                                                    registers, chain wires to the north edge,
+                                                    status and test logic at the west end
+north rows    north edge of the west half           top port buffers for the chain ports
+memory field  north-east quadrant                   the map under lane 1's force SRAM at the bend,
+                                                    then the dictionaries and force SRAMs of lanes
+                                                    1 to 7 in columns
+============  ====================================  ===============================================
 
-Channels between macros and partitions are at most 12 um. Lane 0's
-partition is the farthest from the bend, so lane 0's dictionary and force
-memories sit nearest it. The partitions route on M1 to M6 and the top on M1
-to M7, so the top crosses a partition only on M7, which runs vertically. M8
-and M9 carry power.
+Each lane's force SRAM faces its dictionary across a channel of 12 um that
+holds the lane's staging, merge and column registers, so no read or write
+word crosses another SRAM. Lane 0's channel lies between the lane row and
+the west column. In the field, lanes 2 to 7 come in pairs around two force
+SRAMs that stand back to back in one column. Every field column hangs from
+the top edge, so a corridor free of SRAMs runs the length of the field along
+the notch at the height of the partitions' pins. Lane 0's partition is the
+farthest from the bend, so its SRAMs stand nearest the bend. The partitions
+route signals on M2 to M6 and the top on M2 to M7, so the top crosses a
+partition only on M7, which runs vertically. M8 and M9 carry power.
 
 17.3 Column strip and its crossing
 ----------------------------------
 
 The strip carries about 1,600 wires at its east end, about 70 per lane
-toward the bend and 128 per lane back. Its height is set from the horizontal
-tracks of M2, M4 and M6 at no more than 70% use, and the partitions take the
-rest of the height. The arithmetic is given below.
+toward the bend and 128 per lane back. The plan set its height from the
+horizontal tracks of M2, M4 and M6 at no more than 70% use, as below. The
+built strip is higher, because the outline's height follows from W = 3H.
 
 ============================  =================
 Quantity                      Value
@@ -828,13 +952,13 @@ strip height for 1,600 wires  about 37 um
 ============================  =================
 
 The same wires must cross into the memory field, where an SRAM blocks M1 to
-M4 and only M6 runs east and west over it. The first memory column next to
-the strip therefore keeps an SRAM-free band of at least 16 um in line with
-the strip. At 70% use the band carries about 700 wires, and the other 900
-run on M6 over the SRAMs of that column, which takes about 82 um of the
-column's height at 10.9 wires per um. This crossing is part of the 70%
-check, which the first global route of the top confirms before any other
-floorplan work.
+M4 and only M6 runs east and west over it. This crossing is part of the 70%
+check, which the top's global route makes with the router's tracks derated
+to 70%, so that use over 100% marks a breach. The plan's field failed this
+check (SRE Design Review, finding I4) and was replaced by the field of
+section 17.2. With it the crossing at the bend carries 1,501 wires on 27% of
+its tracks, and the busiest field column uses 48% of its tracks. Over the
+whole top, 91 tracks remain over the 70% line, on 88 gcell edges.
 
 18. Clock tree
 ==============
@@ -880,7 +1004,8 @@ total      3%     18.9 mV
 =========  =====  =========
 
 The analysis counts 1.6 mW for each dictionary and force SRAM and 0.8 mW for
-the map, 26.4 mW for all 17.
+the map, 26.4 mW for all 17. These figures are estimates, because the macro
+views are typical-only.
 
 20. Port budgets
 ================

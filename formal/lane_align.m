@@ -21,6 +21,9 @@ const
   LATE_FAST     : 1;
   MARKER_PERIOD : 16;
   REALIGN       : 0;
+  HUNT_RESTART  : 0;
+  TOP_DRAIN     : 0;
+  HUNT_LIMIT    : 0;
   CHECK_LATENCY : 3;
   ALIGN_LIMIT   : 3;
   SEQ_RANGE     : 3 * MARKER_PERIOD;
@@ -34,7 +37,7 @@ type
   deskew_lvl_t  : 0..DESKEW_DEPTH;
   kind_t        : enum { MARKER, LIT_FIRST, LIT_SECOND, CONTROL };
   phase_t       : enum { HUNT, HOLD, RUN };
-  mode_t        : enum { SETTLE, ALIGNING, CHECKING, ALIGNED };
+  mode_t        : enum { SETTLE, DRAINING, ALIGNING, CHECKING, ALIGNED };
 
 var
   -- Host and channels
@@ -54,6 +57,7 @@ var
   -- Deskew buffers
   dk_phase     : array [lane_t] of phase_t;
   dk_level     : array [lane_t] of deskew_lvl_t;
+  dk_restart   : array [lane_t] of boolean;
 
   -- Top alignment
   count_q      : array [lane_t] of deskew_lvl_t;
@@ -61,6 +65,8 @@ var
   last_pop     : boolean;
   mode         : mode_t;
   check_wait   : 0..CHECK_LATENCY;
+  drain_wait   : 0..TOP_DRAIN;
+  hunt_time    : 0..HUNT_LIMIT;
   first_number : array [lane_t] of number_t;
   align_markers : 0..ALIGN_LIMIT;
   stopped       : boolean;
@@ -230,13 +236,20 @@ end;
 -- Top decisions (combinational from its registers)
 -- ---------------------------------------------------------------------------
 
+-- The top restarts the hunt when a marker has shown for HUNT_LIMIT cycles
+-- without the first marker slot being popped.
+function hunt_timeout() : boolean;
+begin
+  return HUNT_LIMIT > 0 & mode = ALIGNING & (marker_q[0] | marker_q[1]) & hunt_time = HUNT_LIMIT;
+end;
+
 function pop_decision() : boolean;
 begin
   switch mode
-  case SETTLE:
+  case SETTLE, DRAINING:
     return false;
   case ALIGNING:
-    return marker_q[0] & marker_q[1] & !last_pop;
+    return marker_q[0] & marker_q[1] & !last_pop & !hunt_timeout();
   case CHECKING:
     if check_wait = 0 & first_number[0] != first_number[1] then
       return false;
@@ -248,14 +261,32 @@ begin
 end;
 
 -- The first marker slot is checked in decode, three cycles after its pop.
+-- Every lane is held in flush while the top drains.
 function align_decision(l : lane_t) : boolean;
 begin
   switch mode
+  case DRAINING:
+    return true;
+  case ALIGNING:
+    return hunt_timeout();
   case CHECKING:
     return check_wait = 0 & first_number[0] != first_number[1];
   else
     return false;
   endswitch;
+end;
+
+-- A stop, an alignment error or a hunt time-out flushes every lane, held
+-- for TOP_DRAIN cycles when that is set.
+procedure restart_alignment();
+begin
+  hunt_time := 0;
+  if TOP_DRAIN > 0 then
+    mode := DRAINING;
+    drain_wait := TOP_DRAIN - 1;
+  else
+    mode := SETTLE;
+  endif;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -284,6 +315,7 @@ ruleset start : 0..MARKER_PERIOD-1 do
       slip_wait[l] := 0;
       dk_phase[l] := HUNT;
       dk_level[l] := 0;
+      dk_restart[l] := false;
       count_q[l] := 0;
       marker_q[l] := false;
     endfor;
@@ -292,6 +324,8 @@ ruleset start : 0..MARKER_PERIOD-1 do
     mode := SETTLE;
     undefine check_wait;
     undefine first_number;
+    drain_wait := 0;
+    hunt_time := 0;
     align_markers := 0;
     stopped := false;
   end;
@@ -336,6 +370,7 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
     head_number   : array [lane_t] of number_t;
     next_read_seq : array [lane_t] of seq_t;
     write_seq_now : array [lane_t] of seq_t;
+    any_marker    : boolean;
   begin
     -- Top decisions and partition outputs before the edge
     pop := pop_decision() & !stop;
@@ -350,6 +385,7 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
 
     if pop then
       for l : lane_t do
+        assert !dk_restart[l] "pop while a lane restarts its hunt";
         assert dk_level[l] >= 1 "pop from an empty deskew buffer";
         assert !(kind(head_seq(l)) = LIT_FIRST & dk_level[l] < 2) "first half popped without its second half";
       endfor;
@@ -429,7 +465,7 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
 
       -- Deskew buffer: flush, pop, then write
       out_seq := next_read_seq[l];
-      if align[l] then
+      if align[l] | dk_restart[l] then
         dk_phase[l] := HUNT;
         dk_level[l] := 0;
       elsif pop then
@@ -438,7 +474,7 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
           dk_phase[l] := RUN;
         endif;
       endif;
-      if out_data then
+      if out_data & !dk_restart[l] then
         if dk_phase[l] = HUNT then
           if kind(out_seq) = MARKER then
             dk_phase[l] := HOLD;
@@ -451,6 +487,12 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
           dk_level[l] := dk_level[l] + 1;
         endif;
       endif;
+
+      -- A lane that fills up while it holds a marker has caught a copy that
+      -- the other lanes passed before the flush. It is cleared at the next
+      -- edge and hunts again, and writes nothing in that cycle.
+      dk_restart[l] := HUNT_RESTART = 1 & !align[l] & !dk_restart[l]
+                       & dk_phase[l] = HOLD & dk_level[l] >= DESKEW_DEPTH - 1;
     endfor;
 
     -- Host and late channel
@@ -468,6 +510,7 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
     endif;
 
     -- Top registers
+    any_marker := marker_q[0] | marker_q[1];
     count_q := next_count;
     marker_q := next_marker;
     last_pop := pop;
@@ -475,17 +518,28 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
     switch mode
     case SETTLE:
       mode := ALIGNING;
+      hunt_time := 0;
+    case DRAINING:
+      if drain_wait = 0 then
+        mode := SETTLE;
+      else
+        drain_wait := drain_wait - 1;
+      endif;
     case ALIGNING:
-      if pop then
+      if align[0] then
+        restart_alignment();
+      elsif pop then
         mode := CHECKING;
         check_wait := CHECK_LATENCY;
         for l : lane_t do
           first_number[l] := head_number[l];
         endfor;
+      elsif any_marker & hunt_time < HUNT_LIMIT then
+        hunt_time := hunt_time + 1;
       endif;
     case CHECKING:
       if align[0] | align[1] then
-        mode := SETTLE;
+        restart_alignment();
         undefine check_wait;
         undefine first_number;
       elsif check_wait = 0 then
@@ -497,7 +551,7 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
       endif;
     case ALIGNED:
       if stop then
-        mode := SETTLE;
+        restart_alignment();
         align_markers := 0;
         stopped := true;
       endif;

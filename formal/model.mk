@@ -10,8 +10,13 @@ MODEL_BUILD  := $(MODEL_DIR)/../build/model_check
 RUMUR        ?= rumur
 MODEL_CC     ?= cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
-RUMUR_FLAGS  := --threads 2 --deadlock-detection off
+RUMUR_FLAGS  := --threads 2 --deadlock-detection off --value-type int16_t
 MODEL_LIMIT  := 300
+
+# Drain and hunt time-out of the top at depth 8, and the realignment at
+# depth 12 and skew 8 without idles or rate slips
+TOP_TIMING   := TOP_DRAIN=12,HUNT_LIMIT=10
+LIVELOCK     := DESKEW_DEPTH=12,SKEW=8,REALIGN=1,HOST_IDLES=0,RATE_SLIPS=0
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -20,13 +25,18 @@ MODEL_LIMIT  := 300
 # Each run is name:model:overrides:expected. Overrides are NAME=VALUE pairs
 # joined by commas and replace constants of the model. An empty expected
 # field means no error may be found. A run with an expected message is a
-# negative run: it passes only when the verifier reports exactly that error,
-# so lane_align_skew passes only if one block of skew beyond the tolerance
-# overflows a buffer.
+# negative run: it passes only when the verifier reports exactly that error.
+# lane_align_skew passes only if one block of skew beyond the tolerance
+# overflows a buffer. The two lane_align_stale runs leave out the top's
+# drain and hunt time-out and must still find the stale marker faults of
+# the plain realignment.
 MODEL_RUNS := \
-  lane_align:lane_align:: \
-  lane_align_realign:lane_align:REALIGN=1: \
-  lane_align_skew:lane_align:SKEW=5:elastic~overflow \
+  lane_align:lane_align:$(TOP_TIMING): \
+  lane_align_realign:lane_align:$(TOP_TIMING),REALIGN=1,RATE_SLIPS=0,MARKER_PERIOD=32: \
+  lane_align_livelock:lane_align:$(LIVELOCK),TOP_DRAIN=16,HUNT_LIMIT=11,MARKER_PERIOD=48: \
+  lane_align_skew:lane_align:$(TOP_TIMING),SKEW=5:elastic~overflow \
+  lane_align_stale:lane_align:REALIGN=1:elastic~overflow \
+  lane_align_stale_livelock:lane_align:$(LIVELOCK):alignment~does~not~finish \
   config_order:config_order::
 
 # ---------------------------------------------------------------------------
@@ -66,7 +76,7 @@ elif $(RUMUR) $(RUMUR_FLAGS) $$source --output $(MODEL_BUILD)/$$name.c > $$log 2
   fi; \
   states=$$(grep -E "^	[0-9]+ states" $$log | sed -E 's/^	([0-9]+) states.*/\1/'); \
   error=$$(grep -A2 "error trace for" $$log | tail -1 | sed 's/^	//'); \
-  printf '%-22s %-4s %10s states %5s s  %s\n' $$name $$result "$$states" $$seconds "$$error"; \
+  printf '%-26s %-4s %10s states %5s s  %s\n' $$name $$result "$$states" $$seconds "$$error"; \
 else \
   echo "$$name: generation or compilation failed, see $$log"; \
 fi; \

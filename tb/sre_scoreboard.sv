@@ -221,6 +221,11 @@ package sre_scoreboard_pkg;
     longint     shift_cycles [$];
     int         mismatch_reports;
 
+    // Set while a restore may end in a reported stop: wrong columns are
+    // counted, and the caller judges them once the outcome is known.
+    bit         count_mismatches;
+    int         column_mismatches;
+
     function new(sre_link host_link);
       link             = host_link;
       position         = 0;
@@ -230,6 +235,8 @@ package sre_scoreboard_pkg;
       readback_shifts  = 0;
       restore_shifts   = 0;
       mismatch_reports = 0;
+      count_mismatches  = 1'b0;
+      column_mismatches = 0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -248,7 +255,9 @@ package sre_scoreboard_pkg;
       bit [7:0] lanes;
       for (int lane = 0; lane < LANES; lane++)
         lanes[lane] = chain_out[lane*CHAIN_BITS +: CHAIN_BITS] !== expected[lane*CHAIN_BITS +: CHAIN_BITS];
-      if (lanes != 0) begin
+      if (lanes != 0 && count_mismatches) begin
+        column_mismatches++;
+      end else if (lanes != 0) begin
         bench_fail($sformatf("restore column %0d (shift position %0d) wrong on lanes %b",
                              restore_shifts, restore_shifts % CHAIN_LENGTH, lanes));
         if (mismatch_reports < 4) begin

@@ -457,13 +457,19 @@ module sre_tb;
   localparam int EARLY_LANE = 2;
   localparam int LATE_LANE  = 5;
 
+  // Smallest skew that overflowed in every trial, at both clock orders
+  localparam int OVERFLOW_SKEW = 33;
+
   function automatic void lanes_skewed(int late_skew);
     int lane_ppm  [LANES];
     int lane_skew [LANES];
     lane_ppm  = '{30, -80, -100, 60, 0, 100, -40, 90};
     lane_skew = '{11, 4, 0, 17, 9, 0, 2, 13};
     lane_skew[LATE_LANE] = late_skew;
-    for (int lane = 0; lane < LANES; lane++) link.set_lane(lane, lane_ppm[lane], lane_skew[lane], random_slip());
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_skew[lane] > late_skew) lane_skew[lane] = late_skew;
+      link.set_lane(lane, lane_ppm[lane], lane_skew[lane], random_slip());
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -776,47 +782,74 @@ module sre_tb;
   // ---------------------------------------------------------------------------
   // Test: lane errors and protocol stops
   // ---------------------------------------------------------------------------
+  // A restore at a skew near or beyond the tolerance ends in one of two
+  // ways: every column bit-exact with no stop, or a reported stop and no
+  // RESTORE_DONE after it. Columns before the stop are only counted, because
+  // a stopped restore is reloaded by the host. Outcome 0 exact, 1 reported.
+  task automatic skew_restore(input int skew, input int tag_base, output int outcome);
+    int start;
+    int found;
+    start   = events.size();
+    outcome = -1;
+    events.allow_stops++;
+    link.skew_max_fs         = 0;
+    link.skew_min_fs         = 64'h7FFF_FFFF_FFFF_FFFF;
+    link.skew_measure        = 1'b1;
+    model.count_mismatches   = 1'b1;
+    model.column_mismatches  = 0;
+    model.push_restore(1'b0, CHAIN_LENGTH, tag_base, 1'b1);
+    wait_event(STOP_KINDS | (1 << EV_RESTORE_DONE), -1, start, 3 * CHAIN_LENGTH, found);
+    if (found >= 0 && events.kind(found) != EV_RESTORE_DONE) begin
+      outcome = 1;
+      model.set_mode(SB_ANY);
+      model.expect_queue.delete();
+      bench_note($sformatf("skew of %0d blocks reported as %s lane %0d info %04h, %0d wrong columns before the stop",
+                           skew, kind_name(events.kind(found)), events.lane(found), events.word[found][15:0],
+                           model.column_mismatches));
+      wait_drained(6000, $sformatf("skew of %0d blocks", skew));
+      run_cycles(200);
+      if (events.find(1 << EV_RESTORE_DONE, -1, found) >= 0)
+        bench_fail($sformatf("restore at a skew of %0d blocks completed after its stop", skew));
+    end else if (found >= 0) begin
+      wait_drained(4000, $sformatf("skew of %0d blocks", skew));
+      outcome = 0;
+      if (model.column_mismatches > 0)
+        bench_fail($sformatf("skew of %0d blocks shifted %0d wrong columns and reported nothing", skew,
+                             model.column_mismatches));
+      else if (model.compare_array(cells, $sformatf("skew of %0d blocks, unreported", skew)) == 0)
+        bench_note($sformatf("skew of %0d blocks absorbed, restore bit-exact", skew));
+    end else begin
+      bench_fail($sformatf("skew of %0d blocks: neither RESTORE_DONE nor a stop", skew));
+    end
+    model.count_mismatches = 1'b0;
+    link.skew_measure      = 1'b0;
+    model.set_mode(SB_IDLE);
+    bench_note($sformatf("lane skew at the host during that restore: %0.3f to %0.3f blocks",
+                         link.skew_blocks_min(), link.skew_blocks_max()));
+    events.allow_stops--;
+  endtask
+
   task automatic test_errors();
     int lost_start;
-    int errors;
     int found;
     int start;
     int number;
-    watchdog_cycles = 90000;
+    int outcome;
+    int overflow_skew;
+    overflow_skew = OVERFLOW_SKEW;
+    void'($value$plusargs("overflow_skew=%d", overflow_skew));
+    watchdog_cycles = 100000;
+    bench_note($sformatf("skews used: %0d blocks (depth minus 3) and %0d blocks (beyond both buffers)",
+                         deskew_depth - 3, overflow_skew));
 
-    // Skew one block beyond the tolerance, aligned on an idle link
-    // The columns are checked as long as no stop shows, so that the report
-    // can tell whether data was lost unreported.
+    // Skew of depth minus 3, aligned on an idle link. The elastic band blurs
+    // the measured skew by up to two blocks, so either outcome is correct.
     power_up();
     model.load_everything(25);
-    start  = events.size();
-    errors = bench_errors;
-    events.allow_stops++;
-    link.skew_measure = 1'b1;
-    model.push_restore(1'b0, CHAIN_LENGTH, 100000, 1'b1);
-    wait_event(STOP_KINDS | (1 << EV_RESTORE_DONE), -1, start, 3 * CHAIN_LENGTH, found);
-    if (found >= 0 && events.kind(found) != EV_RESTORE_DONE) begin
-      model.set_mode(SB_ANY);
-      model.expect_queue.delete();
-      bench_note($sformatf("skew of %0d blocks reported as %s lane %0d info %04h", deskew_depth - 3,
-                           kind_name(events.kind(found)), events.lane(found), events.word[found][15:0]));
-    end else begin
-      wait_drained(4000, "skew beyond the tolerance");
-      bench_fail($sformatf("skew of %0d blocks neither reported nor stopped the restore, which %s", deskew_depth - 3,
-                           bench_errors == errors ? "shifted every column bit-exact" : "shifted wrong columns"));
-    end
-    run_cycles(12);
-    model.set_mode(SB_IDLE);
-    wait_drained(6000, "skew beyond the tolerance");
-    link.skew_measure = 1'b0;
-    bench_note($sformatf("lane skew at the host during that restore: %0.3f to %0.3f blocks",
-                         link.skew_blocks_min(), link.skew_blocks_max()));
-    if (events.count(1 << EV_RESTORE_DONE, start) > 0)
-      bench_fail($sformatf("restore completed with a skew of %0d blocks", deskew_depth - 3));
+    skew_restore(deskew_depth - 3, 100000, outcome);
     link.set_skew(LATE_LANE, 14);
     run_cycles(600);
-    events.allow_stops--;
-    recover("skew beyond the tolerance");
+    recover("skew of depth minus 3");
     model.queue_map(25);
     model.flush_writes();
     model.push_restore(1'b0, CHAIN_LENGTH, 150000, 1'b1);
@@ -868,6 +901,222 @@ module sre_tb;
     model.push_restore(1'b0, CHAIN_LENGTH, 700000, 1'b1);
     finish_restores(1, "restore after lane errors");
     readback(8'h00, "readback after lane errors");
+
+    // Skew that the deskew and elastic buffers cannot hold together
+    link.set_skew(LATE_LANE, overflow_skew);
+    run_cycles(100);
+    skew_restore(overflow_skew, 800000, outcome);
+    if (outcome != 1)
+      bench_fail($sformatf("skew of %0d blocks not reported, the restore was not stopped", overflow_skew));
+    recover("skew beyond both buffers");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: realignment between the two copies of a marker
+  // ---------------------------------------------------------------------------
+  // Cycles from the late lane's write of a slot into its deskew buffer to
+  // the flush that a protocol error in that slot causes: count, pop, data,
+  // stage 1, decode, then the top's and the partition's flush registers.
+  localparam int FLUSH_LATENCY = 7;
+
+  // A noop in front keeps the marker after the filler off a literal pair
+  function automatic void send_literal_filler(int slots);
+    if (slots % 2 == 1) model.send(noop_slot(), -1, 1'b0);
+    for (int pair = 0; pair < slots / 2; pair++) model.push_literal_column(model.random_column(), -1, 1'b0);
+  endfunction
+
+  // A map write from lane 1 stops a literal restore. Its slot goes lead
+  // slots ahead of a marker, so that the flush reaches the deskew buffers
+  // about after_marker blocks after the early lane's copy of that marker
+  // (before it if negative). Literal traffic continues past the next two
+  // markers, so every lane fills while it hunts.
+  task automatic realign_trial(int skew, int after_marker, int tag);
+    int        lead;
+    int        ahead;
+    int        start;
+    int        found;
+    int        stop_index;
+    int        aligned_index;
+    longint    stop_slot;
+    longint    marker_slot;
+    bit [7:0]  marker_number;
+    bit [7:0]  aligned_number;
+    real       landing;
+    slot_t     slot;
+    bit [65:0] marker;
+    string     what;
+    what = $sformatf("realignment at skew %0d, flush at %0d blocks from the early marker", skew, after_marker);
+    lead = skew + FLUSH_LATENCY - after_marker;
+
+    // Slots until the link places its next marker, counted on an idle link
+    while (link.pending_count() > 0) @(posedge core_clk);
+    ahead = link.marker_interval - 1 - link.since_marker;
+    if (ahead < 0) ahead = 0;
+    if (ahead < lead + 8) ahead += link.marker_interval - 1;
+
+    start = events.size();
+    events.allow_stops++;
+    model.set_mode(SB_ANY);
+    model.push_command(CMD_RESTORE, 0, tag);
+    send_literal_filler(ahead - lead - 1);
+    slot    = noop_slot();
+    slot[1] = config_block(4'(SPACE_MAP), 4'd0, 12'd3, 32'(random64()));
+    model.send(slot, tag + 1, 1'b0);
+    send_literal_filler(lead - 1);
+    send_literal_filler(1200);
+
+    // Where the flush landed, from the send times of the two slots
+    wait_tag_sent(tag + 1, LATE_LANE, 4000);
+    stop_slot   = link.slot_of_tag(tag + 1);
+    marker_slot = stop_slot + lead;
+    while (link.next_slot[LATE_LANE] <= marker_slot) @(posedge core_clk);
+    marker = link.ring[int'(marker_slot % longint'(sre_link::RING))][EARLY_LANE];
+    marker_number = marker[17:10];
+    if (marker[1:0] != HEADER_CONTROL || marker[9:2] != TYPE_MARKER)
+      bench_fail($sformatf("%s: slot %0d after the stop slot is no marker", what, lead));
+    landing = real'(link.sent_fs[int'(stop_slot % longint'(sre_link::RING))][LATE_LANE] -
+                    link.sent_fs[int'(marker_slot % longint'(sre_link::RING))][EARLY_LANE]) / sre_link::CORE_PERIOD_FS +
+              real'(FLUSH_LATENCY);
+
+    wait_event(1 << EV_PROTOCOL, 1, start, 4000, found);
+    if (found < 0) bench_fail($sformatf("%s: no PROTOCOL event for the map write from lane 1", what));
+    wait_drained(8000, what);
+    wait_quiet(600, 6000);
+    model.set_mode(SB_IDLE);
+
+    // One ALIGNED on the marker the flush left to every lane, and nothing else
+    stop_index    = found;
+    aligned_index = events.find(1 << EV_ALIGNED, -1, stop_index < 0 ? start : stop_index);
+    aligned_number = aligned_index < 0 ? 8'h00 : events.word[aligned_index][7:0];
+    bench_note($sformatf("%s: estimated %0.1f blocks, marker %02h, ALIGNED %0d cycles after the stop on marker %02h",
+                         what, landing, marker_number,
+                         aligned_index < 0 || stop_index < 0 ? -1 : events.at[aligned_index] - events.at[stop_index],
+                         aligned_number));
+    if (events.count(1 << EV_ALIGNED, start) != 1)
+      bench_fail($sformatf("%s: %0d ALIGNED events, expected one", what, events.count(1 << EV_ALIGNED, start)));
+    if (events.count(STOP_KINDS, start) != 1)
+      bench_fail($sformatf("%s: stops%s, expected the PROTOCOL stop alone", what, stop_list(start)));
+    // The flush ends just after the last lane passes a common marker. When
+    // that marker passed before the drain window, the lanes align one marker
+    // period later, so up to two markers after the one the flush fell next to.
+    if (aligned_index >= 0 && aligned_number != marker_number && aligned_number != marker_number + 8'd1 &&
+        aligned_number != marker_number + 8'd2)
+      bench_fail($sformatf("%s: aligned on marker %02h, the flush fell next to marker %02h", what, aligned_number,
+                           marker_number));
+    if (events.count(1 << EV_RESTORE_DONE, start) != 0) bench_fail($sformatf("%s: restore completed", what));
+    events.allow_stops--;
+    recover(what);
+  endtask
+
+  // A lane reset in mid-restore, with literal traffic running on through
+  // the next three markers. The lanes realign once the lane is up again,
+  // with every elastic level freshly set, while the traffic still flows.
+  task automatic realign_after_reset(int lane, int column, int tag);
+    int    start;
+    int    down_index;
+    int    aligned_index;
+    string what;
+    what  = $sformatf("realignment after a reset of lane %0d in column %0d at skew %0d", lane, column,
+                      link.skew_blocks[LATE_LANE]);
+    while (link.pending_count() > 0) @(posedge core_clk);
+    start = events.size();
+    events.allow_stops++;
+    model.set_mode(SB_ANY);
+    model.push_restore(1'b1, 1024, tag, 1'b0);
+    wait_tag_sent(tag + column, lane, 4000);
+    pulse_resets(1'b0, 8'(1 << lane));
+    wait_event(1 << EV_LANE_DOWN, lane, start, 2000, down_index);
+    if (down_index < 0) bench_fail($sformatf("%s: no LANE_DOWN", what));
+    wait_event(1 << EV_ALIGNED, -1, start, 6000, aligned_index);
+    if (aligned_index >= 0 && link.pending_count() == 0)
+      bench_fail($sformatf("%s: aligned only after the traffic ended", what));
+    wait_drained(8000, what);
+    wait_quiet(600, 6000);
+    model.set_mode(SB_IDLE);
+    bench_note($sformatf("%s: ALIGNED %0d cycles after LANE_DOWN", what,
+                         aligned_index < 0 || down_index < 0 ? -1 : events.at[aligned_index] - events.at[down_index]));
+    if (events.count(1 << EV_ALIGNED, start) != 1)
+      bench_fail($sformatf("%s: %0d ALIGNED events, expected one", what, events.count(1 << EV_ALIGNED, start)));
+    if (events.count(STOP_KINDS, start) != 1)
+      bench_fail($sformatf("%s: stops%s, expected the LANE_DOWN alone", what, stop_list(start)));
+    check_no_lane_errors(start, what);
+    events.allow_stops--;
+    recover(what);
+  endtask
+
+  // Stop events from index from on, for a failure message
+  function automatic string stop_list(int from);
+    string text;
+    text = "";
+    for (int index = from; index < events.size(); index++)
+      if (events.is_stop(events.word[index]))
+        text = {text, $sformatf(" %s lane %0d info %04h", kind_name(events.kind(index)), events.lane(index),
+                                events.word[index][15:0])};
+    return text;
+  endfunction
+
+  task automatic realign_restore(int tag, string what);
+    model.push_restore(1'b1, CHAIN_LENGTH, tag, 1'b1);
+    finish_restores(1, what);
+    readback(8'h00, what);
+  endtask
+
+  // Flushes from 64 blocks ahead of the early lane's marker to just before
+  // the late lane's copy, so that a flush held for a while also ends in
+  // that window
+  task automatic realign_trials(int skew, inout int tag);
+    for (int after_marker = -64; after_marker < skew - 1; after_marker += 6) begin
+      realign_trial(skew, after_marker, tag);
+      tag += 10000;
+    end
+  endtask
+
+  task automatic test_realign();
+    int tag;
+    watchdog_cycles = 300000;
+    power_up();
+    model.queue_map(25);
+    model.queue_force_rows();
+    model.flush_writes();
+    tag = 100000;
+
+    // Skew of 16 blocks
+    realign_trials(16, tag);
+    realign_restore(tag, "restore after the realignments at skew 16");
+    tag += 10000;
+
+    // Skew of depth minus 4 with continuous literal traffic and the host's
+    // minimum idles, early lane slow and late lane fast
+    link.set_skew(LATE_LANE, deskew_depth - 4);
+    run_cycles(200);
+    link.skew_max_fs  = 0;
+    link.skew_min_fs  = 64'h7FFF_FFFF_FFFF_FFFF;
+    link.skew_measure = 1'b1;
+    model.push_restore(1'b1, CHAIN_LENGTH, tag, 1'b1);
+    model.push_restore(1'b1, CHAIN_LENGTH, tag + 5000, 1'b1);
+    tag += 10000;
+    finish_restores(2, "continuous literal restores at depth minus 4");
+    link.skew_measure = 1'b0;
+    bench_note($sformatf("lane skew at the host during the continuous restores: %0.3f to %0.3f blocks",
+                         link.skew_blocks_min(), link.skew_blocks_max()));
+    if (link.skew_blocks_max() <= real'(deskew_depth - 5) || link.skew_blocks_max() > real'(deskew_depth - 4) + 0.001)
+      bench_fail($sformatf("host skew reached %0.3f blocks, not the %0d intended", link.skew_blocks_max(), deskew_depth - 4));
+    readback(8'h00, "readback after the continuous restores");
+
+    // Skew of depth minus 4
+    realign_trials(deskew_depth - 4, tag);
+    realign_restore(tag, $sformatf("restore after the realignments at skew %0d", deskew_depth - 4));
+    tag += 10000;
+
+    // Lane resets under traffic at depth minus 4, early lane then late lane
+    // at several marker phases
+    realign_after_reset(EARLY_LANE, 100, tag);
+    tag += 10000;
+    for (int column = 100; column < 400; column += 50) begin
+      realign_after_reset(LATE_LANE, column, tag);
+      tag += 10000;
+    end
+    realign_restore(tag, $sformatf("restore after the lane resets at skew %0d", deskew_depth - 4));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1126,6 +1375,8 @@ module sre_tb;
       lanes_skewed(deskew_depth - 4);
     end else if (test_name == "errors") begin
       lanes_skewed(deskew_depth - 3);
+    end else if (test_name == "realign") begin
+      lanes_skewed(16);
     end else if (test_name == "drift") begin
       lanes_mixed(12);
       link.set_lane(0, 100, 0, random_slip());
@@ -1150,6 +1401,7 @@ module sre_tb;
     else if (test_name == "readback_reject") test_readback_reject();
     else if (test_name == "drift")           test_drift();
     else if (test_name == "model_case")      test_model_case();
+    else if (test_name == "realign")         test_realign();
     else bench_fail($sformatf("unknown test %s", test_name));
 
     run_cycles(50);

@@ -32,6 +32,7 @@ module lane_deskew #(
   localparam logic [1:0] KIND_LIT_SECOND = 2'd1;
   localparam logic [1:0] KIND_CONTROL    = 2'd2;
   localparam logic [1:0] KIND_MARKER     = 2'd3;
+  localparam logic [7:0] TYPE_MARKER     = 8'h4B;
 
   localparam logic [4:0] LAST_SLOT = 5'(DESKEW_DEPTH - 1);
   localparam logic [4:0] FULL      = 5'(DESKEW_DEPTH);
@@ -224,11 +225,37 @@ module lane_deskew #(
   assign hunting_next       = hunting_q && !pop_accept;
   assign marker_stored_next = marker_stored_q || (hunting_q && write && in_is_marker);
 
+  // ---------------------------------------------------------------------------
+  // Markers passed during a flush
+  // ---------------------------------------------------------------------------
+  // While the top holds the flush, dsk_marker shows that a marker has arrived
+  // since the lane came up and dsk_data the number of the last one. The top
+  // ends the flush once every lane has passed the same marker, so that all
+  // lanes hunt the next one.
+  logic [7:0] passed_number_q;
+  logic       passed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      passed_q <= 1'b0;
+    end else if (in_valid && in_is_marker) begin
+      passed_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_number_q <= '0;
+    end else if (in_valid && in_is_marker) begin
+      passed_number_q <= in_payload[15:8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       hunting_q       <= 1'b1;
       marker_stored_q <= 1'b0;
-      dsk_marker      <= 1'b0;
+      dsk_marker      <= rst_n && align_q && passed_q;
     end else begin
       hunting_q       <= hunting_next;
       marker_stored_q <= marker_stored_next && hunting_next;
@@ -269,7 +296,11 @@ module lane_deskew #(
 
   // loaded every cycle, so it shows the head once pop_q has read it
   always_ff @(posedge clk) begin
-    dsk_data <= head;
+    if (align_q) begin
+      dsk_data <= {KIND_MARKER, 48'd0, passed_number_q, TYPE_MARKER};
+    end else begin
+      dsk_data <= head;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -371,6 +371,7 @@ module sre_top (
     .rst_n            (top_rst_n),
     .dsk_count        (dsk_count),
     .dsk_marker       (dsk_marker),
+    .dsk_data         (dsk_data),
     .lane_status      (lane_status),
     .dsk_pop          (dsk_pop),
     .dsk_align        (dsk_align),

@@ -10,6 +10,7 @@ module top_align #(
 
   input  logic [LANES-1:0][4:0] dsk_count,
   input  logic [LANES-1:0]      dsk_marker,
+  input  logic [LANES-1:0][65:0] dsk_data,
   input  logic [LANES-1:0][3:0] lane_status,
   output logic                  dsk_pop,
   output logic                  dsk_align,
@@ -42,13 +43,12 @@ module top_align #(
   } align_state_t;
 
   // A flush that ends between one lane's marker and another lane's copy of it
-  // makes the lanes hunt different markers. The flush is therefore held for
-  // DRAIN_CYCLES, longer than the tolerated skew and the elastic band, so a
-  // flush that follows a marker slot ends after every copy of that marker.
-  // A lane that holds a marker for HUNT_CYCLES while another lane has none
-  // holds a copy that the others passed, and the hunt starts again. The
-  // host keeps marker slots further apart than both together.
-  localparam logic [5:0] DRAIN_CYCLES = 6'd48;
+  // makes the lanes hunt different markers. The flush is therefore held until
+  // the last lane has just passed the marker that the others passed, or until
+  // DRAIN_CYCLES have passed while no lane has seen a marker since it came
+  // up. A lane that holds a marker for HUNT_CYCLES while another lane has
+  // none lost a block, and the hunt starts again.
+  localparam logic [5:0] DRAIN_CYCLES = 6'd6;
   localparam logic [5:0] HUNT_CYCLES  = 6'd36;
 
   // ---------------------------------------------------------------------------
@@ -58,6 +58,14 @@ module top_align #(
   logic [LANES-1:0]      marker_q;
   logic [LANES-1:0][3:0] status_q;
   logic [LANES-1:0][3:0] status_prev_q;
+
+  logic [LANES-1:0][7:0] number_q;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      number_q[lane] <= dsk_data[lane][15:8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,15 +115,48 @@ module top_align #(
   // ---------------------------------------------------------------------------
   // Alignment states
   // ---------------------------------------------------------------------------
-  // After the flush pulse the partition registers dsk_align and empties its
-  // buffer one edge later, and count_q follows one edge after that, so the
-  // hunt waits three cycles before it trusts count_q and marker_q.
+  // The partition registers dsk_align, so it shows the flush's markers on
+  // dsk_marker until two edges after the top releases the flush, and
+  // marker_q follows one edge later. The hunt therefore waits five cycles
+  // before it trusts count_q and marker_q.
   logic       stop_any;
   logic       hunt_late;
   logic       restart;
-  logic [1:0] hold_q;
+  logic [2:0] hold_q;
   logic [5:0] timer_q;
   logic       align_q;
+
+  // The flush ends only just after the last lane has passed the common
+  // marker. Numbers that have been equal for long mean that the next marker
+  // may already be reaching the earliest lane, which the flush would drop.
+  logic                  same_number;
+  logic                  number_moved;
+  logic [LANES-1:0][7:0] number_prev_q;
+  logic [LANES-1:0]      marker_prev_q;
+  logic [2:0]            since_move_q;
+
+  always_comb begin
+    same_number = 1'b1;
+    for (int lane = 1; lane < LANES; lane++) begin
+      same_number = same_number && (number_q[lane] == number_q[0]);
+    end
+  end
+
+  assign number_moved = (number_q != number_prev_q) || (marker_q != marker_prev_q);
+
+  // Moves count only once the drain timer has run out, when the partitions
+  // show the markers passed and no longer their buffers' heads.
+  always_ff @(posedge clk) begin
+    number_prev_q <= number_q;
+    marker_prev_q <= marker_q;
+    if (!rst_n || state_q != DRAIN || timer_q != DRAIN_CYCLES) begin
+      since_move_q <= 3'd7;
+    end else if (number_moved) begin
+      since_move_q <= '0;
+    end else if (since_move_q != 3'd7) begin
+      since_move_q <= since_move_q + 3'd1;
+    end
+  end
 
   assign stop_any  = slot_stop || lane_stop;
   assign hunt_late = (state_q == HUNT) && |marker_q && (timer_q == HUNT_CYCLES);
@@ -147,18 +188,20 @@ module top_align #(
             if (!all_up) begin
               state_q <= WAIT_UP;
             end else if (timer_q == DRAIN_CYCLES) begin
-              state_q <= HOLD;
-              hold_q  <= 2'd2;
-              timer_q <= '0;
+              if ((&marker_q && same_number && since_move_q < 3'd4) || !(|marker_q)) begin
+                state_q <= HOLD;
+                hold_q  <= 3'd4;
+                timer_q <= '0;
+              end
             end else begin
               timer_q <= timer_q + 6'd1;
             end
           end
           HOLD: begin
-            if (hold_q == 2'd0) begin
+            if (hold_q == 3'd0) begin
               state_q <= HUNT;
             end
-            hold_q <= hold_q - 2'd1;
+            hold_q <= hold_q - 3'd1;
           end
           HUNT: begin
             if (dsk_pop) begin

@@ -244,6 +244,7 @@ module sre_lane_tb;
     bit          marker_in = 1'b0;
     bit          previous_first = 1'b0;
     bit          align_seen = 1'b0;
+    bit          passed = 1'b0;
     bit          pop_seen = 1'b0;
     bit          read_due = 1'b0;
     logic [65:0] read_entry;
@@ -314,7 +315,13 @@ module sre_lane_tb;
           held_first_cycles[lane]++;
         end
       end
-      model_marker = hunting && marker_in;
+      // while flushed, dsk_marker shows that a marker passed since the lane came up
+      model_marker = clear ? (u_lane.core_reset_n && align_seen && passed) : (hunting && marker_in);
+      if (!u_lane.core_reset_n || u_lane.u_elastic.rd_busy_q) begin
+        passed = 1'b0;
+      end else if (u_lane.u_elastic.rd_valid && u_lane.u_elastic.rd_is_marker) begin
+        passed = 1'b1;
+      end
       align_seen   = u_lane.core_reset_n && dsk_align;
     end
 
