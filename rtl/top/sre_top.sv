@@ -702,6 +702,13 @@ module sre_top (
   // readback every shift must belong to a column accepted at that distance.
   // The raw reset disables them too, because before the first reset the
   // pipelined reset and the stage registers hold any value.
+  // A configuration commit never meets a staging write of its own lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_staging_order
+    assert property (@(posedge core_clk) disable iff (!top_rst_n || !core_rst_n)
+      u_config.dict_commit_q[lane] || u_config.force_commit_q[lane] || u_config.sig_commit_q[lane]
+      |-> !u_config.stage_we_q[lane]);
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_latency
     assert property (@(posedge core_clk) disable iff (!top_rst_n || !core_rst_n)
       $past(col_dict_accept, 5) && $past(dsk_valid[lane] && dsk_data[lane][65:64] == 2'd2 && dsk_data[lane][7:0] == 8'h55, 6)

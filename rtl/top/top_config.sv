@@ -211,12 +211,6 @@ module top_config #(
     end
   end
 
-  // A commit never meets a staging write of its own lane
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_staging_order
-    assert property (@(posedge clk) disable iff (!rst_n)
-      dict_commit_q[lane] || force_commit_q[lane] || sig_commit_q[lane] |-> !stage_we_q[lane]);
-  end
-
   // ---------------------------------------------------------------------------
   // Signature words beside the decode
   // ---------------------------------------------------------------------------
