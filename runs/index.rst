@@ -1,0 +1,44 @@
+.. ============================================================================
+.. index.rst   Table of the runs that decided something
+.. ============================================================================
+
+====
+Runs
+====
+
+Each row below is one run of a make target, at the commit named. Slack is
+at the SS corner in the functional mode, with scan flops, 5% derates and
+28 ps of setup uncertainty; hold is at FF unless the row says otherwise.
+Placement rows use ideal clocks and estimated wires. Figures that rest on
+the typical-only SRAM views are estimates. A dash means that the figure
+does not exist at that stage.
+
+======================  =======  ==================  ======  ========  =======  ========  ===  ================
+Level and stage         Commit   Target              WNS ps  TNS ps    Hold ps  Overflow  DRC  Area um2
+======================  =======  ==================  ======  ========  =======  ========  ===  ================
+lane synthesis, D=24    8ad8624  ``lane-synth``      -       -         -        -         -    2,052.7
+lane synthesis, D=28    56c9505  ``lane-synth``      -       -         -        -         -    2,193.5
+lane placement          56c9505  ``lane-place``      +51.4   0         -0.9     -         -    2,698 (60.7%)
+lane routed, first      066caaf  ``lane-final``      +104.1  0         +8.3     0         0    2,694 (61.2%)
+lane routed, 58% fit    37ddbc1  ``lane-signoff``    +109.3  0         +7.4     0         0    2,662 (58.0%)
+top placement, plan     31b272f  ``top-place``       +90.8   0         -9.7     -         -    3,895 (estimate)
+top global route, plan  31b272f  ``top-groute``      -       -         -        366,030   -    -
+top global route, rev.  31b272f  ``top-groute``      -       -         -        66,842    -    -
+top placement, field    1d150b8  ``top-place``       +76.0   0         -9.5     -         -    3,903 (estimate)
+top global route        1d150b8  ``top-groute``      -474    -191,000  -        91        -    -
+top clock tree          1d150b8  ``top-cts``         +32.2   0         +6.3     -         -    3,903 (estimate)
+top clock tree, GR RC   1d150b8  ``top-cts-groute``  -410    -         -7       91        -    -
+top clock tree, GR RC   4cf1a36  ``top-cts-groute``  -68.3   -479      +5.1     71        -    -
+top clock tree, GR RC   37ddbc1  ``top-cts-groute``  -62.6   -96.6     +2.8     -         -    -
+======================  =======  ==================  ======  ========  =======  ========  ===  ================
+
+The top's overflow counts tracks over 70% of their capacity, which is the
+plan's routing rule for the column strip. The records below explain the
+runs that changed the design.
+
+* ``lane_first_synthesis.rst``: the deskew depth set from the first cell count.
+* ``top_first_global_route.rst``: the strip's crossing into the memory field.
+* ``top_memory_field.rst``: the field rebuilt around each lane's channel.
+* ``bench_first_runs.rst``: what the first runs of the top-level testbench found.
+* ``realignment.rst``: three fixes for a flush that ends between marker copies.
+* ``sre_lane_signoff.rst``: the partition's whole sign-off run.
