@@ -121,3 +121,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "lane_elastic"
+text   = ["wr_level_q <= 5'(DELETE_NEGATE)"]
+reason = "the delete thresholds are adjacent (9 and 8), so every write level takes the assert or the negate arm and the hold arm is never reached"

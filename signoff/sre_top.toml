@@ -5,14 +5,16 @@
 include = "signoff/sre_top.limits.toml"
 design  = "design.json"
 
-# The partition's views; -D lane_views=FOLDER points at other ones.
+# The partition's views and the top's layout; -D lane_views=FOLDER and
+# -D top_layout=FOLDER point at other ones.
 [vars]
 lane_views = "build/sre_lane"
+top_layout = "build/sre_top"
 
 [files]
-synth = "build/sre_top/synth.v"
-def   = "build/sre_top/final.def"
-gds   = "build/sre_top/final.gds"
+synth = "$top_layout/synth.v"
+def   = "$top_layout/final.def"
+gds   = "$top_layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -106,3 +108,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's scan flops and chains are added by the layout flow after placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "lane_elastic"
+text   = ["wr_level_q <= 5'(DELETE_NEGATE)"]
+reason = "the delete thresholds are adjacent (9 and 8), so every write level takes the assert or the negate arm and the hold arm is never reached"
+
+[[coverage.exclude]]
+module = "top_align"
+text   = ["if (!all_up) begin"]
+reason = "all_up falls only when a lane's up bit falls, which raises lane_down in the same cycle, and the restart it causes takes priority over the DRAIN state"
+
+[[coverage.exclude]]
+module = "top_sequencer"
+text   = ["if (lit_pending_q) begin"]
+reason = "a lane classifies a data block as a second half only behind a first half, so a second-half slot is the next slot after a first-half slot, which either stopped the engine or set lit_pending_q, after which a cycle without the second half stops it, and a stopped engine never reaches this test"

@@ -54,8 +54,13 @@ package sre_scoreboard_pkg;
     int        last_stop_index;
     bit        stop_since_reset;
 
+    // Events the next LOST must account for when more than 255 are lost,
+    // or -1 to take the count from the skipped numbers
+    int        lost_expected;
+
     function new();
-      allow_stops = 0;
+      allow_stops   = 0;
+      lost_expected = -1;
       core_reset();
     endfunction
 
@@ -114,6 +119,7 @@ package sre_scoreboard_pkg;
       if ((info & unused) != 0) bench_fail($sformatf("%s info %04h sets bits that the kind leaves 0", kind_name(code), info));
       if (!lane_used && lane_field != 0) bench_fail($sformatf("%s names lane %0d where no lane applies", kind_name(code), lane_field));
       if (code == EV_LANE_ERROR && info[1:0] == 0) bench_fail("LANE_ERROR with no overflow flag");
+      if (code == EV_LANE_DOWN && info[3]) bench_fail($sformatf("LANE_DOWN of lane %0d shows the lane up", lane_field));
       if (code == EV_ALIGN_ERROR && (info[15:8] < 1 || info[15:8] > 4))
         bench_fail($sformatf("ALIGN_ERROR cause %0d is not defined", info[15:8]));
       if (code == EV_PROTOCOL && (info[15:8] < 1 || info[15:8] > 9))
@@ -136,8 +142,15 @@ package sre_scoreboard_pkg;
       if (number != expect_number) missing_numbers += (number - expect_number + 256) % 256;
       expect_number = (number + 1) % 256;
       if (code == EV_LOST) begin
-        if (missing_numbers != value[15:8])
+        if (lost_expected >= 0) begin
+          // The count stops at 255, while the numbers wrap at 256
+          if (int'(value[15:8]) != (lost_expected > 255 ? 255 : lost_expected) || missing_numbers != lost_expected % 256)
+            bench_fail($sformatf("LOST counts %0d events and the numbers skipped %0d, after %0d lost events",
+                                 value[15:8], missing_numbers, lost_expected));
+          lost_expected = -1;
+        end else if (missing_numbers != value[15:8]) begin
           bench_fail($sformatf("LOST counts %0d events, the numbers skipped %0d", value[15:8], missing_numbers));
+        end
         missing_numbers = 0;
       end
 
@@ -560,14 +573,28 @@ package sre_scoreboard_pkg;
       return signature;
     endfunction
 
-    function void push_signatures(bit [7:0] corrupt);
-      bit [63:0] signature;
+    // With a spread of S, lane K commits its high word K + S slots after the
+    // slot that carries every lane's low word
+    function void push_signatures(bit [7:0] corrupt, int spread = 0);
+      bit [63:0] signature [LANES];
+      slot_t     slot;
       for (int lane = 0; lane < LANES; lane++) begin
-        signature = expected_signature(lane);
-        if (corrupt[lane]) signature[lane * 7] = ~signature[lane * 7];
-        queue_write(lane, SPACE_LANE, 0, {192'h0, signature});
+        signature[lane] = expected_signature(lane);
+        if (corrupt[lane]) signature[lane][lane * 7] = ~signature[lane][lane * 7];
+        if (spread == 0) queue_write(lane, SPACE_LANE, 0, {192'h0, signature[lane]});
       end
       flush_writes();
+      if (spread > 0) begin
+        for (int lane = 0; lane < LANES; lane++)
+          slot[lane] = config_block(4'(SPACE_LANE), 4'd0, 12'd0, signature[lane][31:0]);
+        send(slot, -1, 1'b0);
+        for (int filler = 1; filler < spread; filler++) send(noop_slot(), -1, 1'b0);
+        for (int step = 0; step < LANES; step++) begin
+          slot       = noop_slot();
+          slot[step] = config_block(4'(SPACE_LANE), 4'd1, 12'd0, signature[step][63:32]);
+          send(slot, -1, 1'b0);
+        end
+      end
     endfunction
 
   endclass

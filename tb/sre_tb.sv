@@ -343,9 +343,9 @@ module sre_tb;
     wait_drained(6 * CHAIN_LENGTH, what);
   endtask
 
-  task automatic start_readback(bit [7:0] corrupt, int tag);
+  task automatic start_readback(bit [7:0] corrupt, int tag, int spread = 0);
     if (model.expected_valid < CHAIN_LENGTH) bench_fail("readback without a complete restore");
-    model.push_signatures(corrupt);
+    model.push_signatures(corrupt, spread);
     model.readback_shifts = 0;
     model.set_mode(SB_READBACK);
     model.push_command(CMD_READBACK, 0, tag);
@@ -368,8 +368,8 @@ module sre_tb;
     void'(model.compare_array(cells, $sformatf("%s, after readback", what)));
   endtask
 
-  task automatic readback(bit [7:0] corrupt, string what);
-    start_readback(corrupt, -1);
+  task automatic readback(bit [7:0] corrupt, string what, int spread = 0);
+    start_readback(corrupt, -1, spread);
     finish_readback(corrupt, what);
   endtask
 
@@ -396,6 +396,28 @@ module sre_tb;
     $display("COUNTERS deleted  %p", deleted);
     $display("COUNTERS inserted %p", inserted);
   endtask
+
+  // Idles a lane deletes or inserts over a window of cycles: what its clock
+  // offset needs, give or take the band and the start-up fill. A negative
+  // low_slack leaves the lower bound out.
+  function automatic void check_idle_counts(int deleted [LANES], int inserted [LANES], longint cycles, int slack,
+                                            int low_slack, string what);
+    real needed;
+    int  most;
+    int  least;
+    int  count;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int side = 0; side < 2; side++) begin
+        needed = real'(side == 0 ? link.ppm[lane] : -link.ppm[lane]) * real'(cycles) * 1.0e-6;
+        count  = side == 0 ? deleted[lane] : inserted[lane];
+        most   = needed > 0.0 ? int'($ceil(needed)) + slack : slack;
+        least  = low_slack < 0 || needed <= 0.0 ? 0 : int'($floor(needed)) - low_slack;
+        if (count < least || count > most)
+          bench_fail($sformatf("%s: lane %0d at %0d ppm %s %0d idles in %0d cycles, expected %0d to %0d", what, lane,
+                               link.ppm[lane], side == 0 ? "deleted" : "inserted", count, cycles, least, most));
+      end
+    end
+  endfunction
 
   // A stop is expected: later columns must not shift
   task automatic expect_stop(int kinds, int lane, string what);
@@ -453,6 +475,17 @@ module sre_tb;
     random_lane(6, 100, max_skew);
   endfunction
 
+  // Early lane 0 fast and late lane 7 slow. Lanes 1 to 7 run the other way
+  // than in the skewed setup, lane 4 slow, so that each of them deletes
+  // idles in one setup and inserts them in the other.
+  function automatic void lanes_drift();
+    int lane_ppm [LANES];
+    lane_ppm = '{100, 70, 50, -60, -80, -40, 30, -100};
+    for (int lane = 0; lane < LANES; lane++) random_lane(lane, lane_ppm[lane], 12);
+    link.set_lane(0, 100, 0, random_slip());
+    link.set_lane(7, -100, 12, random_slip());
+  endfunction
+
   // Early lane slow, late lane fast, as in the acceptance case
   localparam int EARLY_LANE = 2;
   localparam int LATE_LANE  = 5;
@@ -498,7 +531,8 @@ module sre_tb;
     void'(model.compare_array(cells, "workload restore"));
 
     readback(8'h08, "workload readback with lane 3 signature wrong");
-    readback(8'h00, "workload readback");
+    readback(8'h00, "workload readback with the signature commits 2 to 9 slots after the low words", 2);
+    readback(8'h00, "workload readback with the signature commits 3 to 10 slots after the low words", 3);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -592,6 +626,31 @@ module sre_tb;
     recover(what);
   endtask
 
+  // Control blocks of unknown types on the lanes of a mask, with a
+  // different type byte on each: PROTOCOL cause 1 names the lowest lane
+  task automatic bad_type_case(bit [7:0] lanes, bit [7:0] first_type, string what);
+    bit [31:0] word;
+    slot_t     slot;
+    int        lowest;
+    events.allow_stops++;
+    slot   = noop_slot();
+    lowest = -1;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lanes[lane]) begin
+        slot[lane] = control_block({56'h0, first_type + 8'(lane)});
+        lowest     = lane;
+      end
+    end
+    model.send(slot, -1, 1'b0);
+    expect_event(1 << EV_PROTOCOL, -1, 3000, $sformatf("PROTOCOL event for %s", what), word);
+    if (word[23:20] == EV_PROTOCOL && (word[15:0] != {8'd1, first_type + 8'(lowest)} || int'(word[19:16]) != lowest))
+      bench_fail($sformatf("%s reported on lane %0d with info %04h, expected lane %0d info 01%02h", what, word[19:16],
+                           word[15:0], lowest, first_type + 8'(lowest)));
+    wait_drained(2000, what);
+    events.allow_stops--;
+    recover(what);
+  endtask
+
   task automatic test_config();
     index_t     index;
     bit [31:0]  word;
@@ -601,6 +660,7 @@ module sre_tb;
     int         lost;
     int         counters;
     int         start;
+    int         found;
     bit [63:0]  map_word;
     watchdog_cycles = 60000;
     power_up();
@@ -656,6 +716,8 @@ module sre_tb;
     reject_case(6, SPACE_LANE, 1, 2, 0, 5, "lane register 1");
     reject_case(2, SPACE_DICT, 9, -5, 0, 6, "dictionary chunk 5");
     reject_case(0, SPACE_GLOBAL, 0, 1, 5, 7, "command code 5");
+    bad_type_case(8'h48, 8'h77, "unknown control types on lanes 3 and 6");
+    bad_type_case(8'h80, 8'h00, "an unknown control type on lane 7");
 
     // Twelve stale RESUMEs against the eight-entry queue while the port is held off
     ready_low = 1'b1;
@@ -675,6 +737,25 @@ module sre_tb;
     if (counters != 8 || lost != 4)
       bench_fail($sformatf("%0d stale RESUME events delivered and %0d counted lost, expected 8 and 4", counters, lost));
     if (events.stopped) bench_fail("stale RESUMEs stopped the engine");
+
+    // 308 more, so that the lost count stops at 255
+    ready_low            = 1'b1;
+    start                = events.size();
+    events.lost_expected = 300;
+    for (int item = 0; item < 308; item++) model.push_command(CMD_RESUME, 77);
+    wait_drained(2000, "stale RESUMEs beyond the lost count");
+    run_cycles(100);
+    ready_low = 1'b0;
+    wait_quiet(200, 3000);
+    counters = 0;
+    for (int item = start; item < events.size(); item++)
+      if (events.kind(item) == EV_PROTOCOL && events.cause(item) == 9) counters++;
+    found = events.find(1 << EV_LOST, -1, start);
+    if (events.count(1 << EV_LOST, start) != 1 || counters != 8 || found < 0 || events.word[found][15:8] != 8'd255)
+      bench_fail($sformatf("%0d stale RESUME events delivered and %0d LOST events after 308 RESUMEs, expected 8 and one of 255",
+                           counters, events.count(1 << EV_LOST, start)));
+    if (events.lost_expected >= 0) bench_fail("no LOST event checked after 300 lost events");
+    events.lost_expected = -1;
     event_cursor = events.size();
 
     model.push_restore(1'b0, CHAIN_LENGTH, 720000, 1'b1);
@@ -686,15 +767,19 @@ module sre_tb;
   // Test: acceptance skew and clock offsets
   // ---------------------------------------------------------------------------
   task automatic test_skew();
-    int deleted  [LANES];
-    int inserted [LANES];
+    int     deleted  [LANES];
+    int     inserted [LANES];
+    longint settle_start;
     watchdog_cycles = 70000;
     power_up();
     report_counters(deleted, inserted);
+    check_idle_counts(deleted, inserted, cycle, 3, -1, "start-up");
 
     // Every elastic buffer reaches its band on an idle link
+    settle_start = cycle;
     run_cycles(40000);
     report_counters(deleted, inserted);
+    check_idle_counts(deleted, inserted, cycle - settle_start, 3, 1, "idle link");
     if (deleted[LATE_LANE] < 1) bench_fail($sformatf("no idle deleted on the fast lane %0d while settling", LATE_LANE));
     if (inserted[EARLY_LANE] < 1) bench_fail($sformatf("no idle inserted on the slow lane %0d while settling", EARLY_LANE));
 
@@ -723,14 +808,24 @@ module sre_tb;
     model.queue_map(0);
     model.flush_writes();
 
-    // Lane reset alone in mid-restore, at several elastic pointer values
-    for (int trial = 0; trial < 6; trial++) begin
+    // Lane reset alone in mid-restore, at several elastic pointer values.
+    // Lane 5 goes down behind a queue full of COUNTERS events, so that its
+    // LANE_DOWN waits.
+    for (int trial = 0; trial < LANES; trial++) begin
       lane  = (3 * trial + 1) % LANES;
       start = events.size();
+      if (lane == 5) begin
+        ready_low = 1'b1;
+        model.push_command(CMD_REPORT);
+      end
       start_broken_restore(1'b1, 400, 100000 * (trial + 1));
       wait_tag_sent(100000 * (trial + 1) + 40, 0, 4000);
       run_cycles(7 * trial + 3);
       pulse_resets(1'b0, 8'(1 << lane));
+      if (lane == 5) begin
+        run_cycles(100);
+        ready_low = 1'b0;
+      end
       expect_stop(1 << EV_LANE_DOWN, lane, $sformatf("LANE_DOWN for the reset of lane %0d", lane));
       end_broken_restore(start, $sformatf("lane %0d reset", lane));
       check_no_lane_errors(start, $sformatf("the reset of lane %0d", lane));
@@ -747,7 +842,13 @@ module sre_tb;
       wait_tag_sent(800000 + 10000 * trial + 60 + 5 * trial, 0, 4000);
       run_cycles(trial);
       start = events.size();
+
+      // The last one with test_mode set, so that the reset passes the
+      // synchronizer bypass, and cleared once the synchronizer is released
+      test_mode = trial == 2;
       pulse_resets(1'b1, '0);
+      run_cycles(4);
+      test_mode = 1'b0;
       model.set_mode(SB_IDLE);
       ready_low = 1'b0;
       wait_aligned(start, $sformatf("after core reset %0d", trial));
@@ -829,13 +930,27 @@ module sre_tb;
     events.allow_stops--;
   endtask
 
+  // A marker slot that fails its check: ALIGN_ERROR with cause and detail
+  task automatic marker_case(slot_t slot, int cause, bit [7:0] detail, string what);
+    bit [31:0] word;
+    events.allow_stops++;
+    model.send(slot, -1, 1'b0);
+    expect_event(1 << EV_ALIGN_ERROR, -1, 3000, $sformatf("ALIGN_ERROR for %s", what), word);
+    if (word[23:20] == EV_ALIGN_ERROR && word[15:0] != {8'(cause), detail})
+      bench_fail($sformatf("%s reported as ALIGN_ERROR info %04h, expected %02h%02h", what, word[15:0], 8'(cause), detail));
+    wait_drained(2000, what);
+    events.allow_stops--;
+    recover(what);
+  endtask
+
   task automatic test_errors();
-    int lost_start;
-    int found;
-    int start;
-    int number;
-    int outcome;
-    int overflow_skew;
+    int    lost_start;
+    int    found;
+    int    start;
+    int    number;
+    int    outcome;
+    int    overflow_skew;
+    slot_t slot;
     overflow_skew = OVERFLOW_SKEW;
     void'($value$plusargs("overflow_skew=%d", overflow_skew));
     watchdog_cycles = 100000;
@@ -902,13 +1017,31 @@ module sre_tb;
     finish_restores(1, "restore after lane errors");
     readback(8'h00, "readback after lane errors");
 
-    // Skew that the deskew and elastic buffers cannot hold together
+    // Marker slots with a number out of sequence and with unequal numbers
+    slot = marker_slot(link.marker_number + 8'd77);
+    marker_case(slot, 3, link.marker_number + 8'd77, "a marker number out of sequence");
+    slot    = marker_slot(link.marker_number);
+    slot[4] = marker_block(link.marker_number + 8'd1);
+    marker_case(slot, 2, 8'h10, "a marker number differing on lane 4");
+
+    // Skew that the deskew and elastic buffers cannot hold together. The
+    // elastic buffer of an early lane overflows and that is the stop, also
+    // the second time, with no lane reset in between.
     link.set_skew(LATE_LANE, overflow_skew);
     run_cycles(100);
-    skew_restore(overflow_skew, 800000, outcome);
-    if (outcome != 1)
-      bench_fail($sformatf("skew of %0d blocks not reported, the restore was not stopped", overflow_skew));
-    recover("skew beyond both buffers");
+    for (int trial = 0; trial < 2; trial++) begin
+      start = events.size();
+      skew_restore(overflow_skew, 800000 + 50000 * trial, outcome);
+      if (outcome != 1)
+        bench_fail($sformatf("skew of %0d blocks not reported, the restore was not stopped", overflow_skew));
+      found = events.find(STOP_KINDS, -1, start);
+      if (found >= 0 && (events.kind(found) != EV_LANE_ERROR || events.word[found][1] != 1'b1 ||
+                         link.skew_blocks[events.lane(found)] > link.skew_blocks[EARLY_LANE] + 2))
+        bench_fail($sformatf("skew of %0d blocks stopped by %s lane %0d info %04h, not by an early lane's elastic overflow",
+                             overflow_skew, kind_name(events.kind(found)), events.lane(found),
+                             events.word[found][15:0]));
+      recover("skew beyond both buffers");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1194,6 +1327,8 @@ module sre_tb;
     int first_accepted;
     int fillers;
     int tag;
+    int start;
+    int found;
     watchdog_cycles = 80000;
     power_up();
     model.queue_map(25);
@@ -1207,6 +1342,20 @@ module sre_tb;
     if (!rejected) bench_fail("column slot right after READBACK not rejected");
     reject_during_readback(1'b1, 0, 0, 210000, distance, rejected);
     if (!rejected) bench_fail("RESTORE right after READBACK not rejected");
+
+    // A second READBACK while the first runs
+    start = events.size();
+    events.allow_stops++;
+    start_readback(8'h00, -1);
+    model.push_command(CMD_READBACK);
+    finish_readback(8'h00, "readback with a second READBACK behind it");
+    wait_drained(2000, "second READBACK");
+    found = events.find(1 << EV_PROTOCOL, -1, start);
+    if (found < 0 || events.word[found][15:0] != 16'h0802)
+      bench_fail($sformatf("second READBACK during a readback not rejected as PROTOCOL info 0802%s",
+                           found < 0 ? "" : $sformatf(", got info %04h", events.word[found][15:0])));
+    events.allow_stops--;
+    recover("second READBACK");
 
     // RESTORE commands moved one slot later each time until one is accepted.
     // A marker or host idle can skip a cycle, so the scan then runs again at
@@ -1256,12 +1405,14 @@ module sre_tb;
     longint start_blocks;
     longint blocks;
     int     target;
+    longint window_start;
     target = 200000;
     void'($value$plusargs("drift_blocks=%d", target));
     watchdog_cycles = target + 40000;
     power_up();
     model.load_everything(25);
     report_counters(deleted, inserted);
+    window_start = cycle;
 
     start_blocks = link.blocks_sent[0];
     restores     = 0;
@@ -1277,6 +1428,7 @@ module sre_tb;
     $display("FIGURE drift_blocks %0d", blocks);
     bench_note($sformatf("drift: %0d restores, %0d blocks on the early fast lane", restores, blocks));
     report_counters(deleted, inserted);
+    check_idle_counts(deleted, inserted, cycle - window_start, 3, 2, "drift");
     if (deleted[0] < 1) bench_fail("no idle deleted on the early fast lane 0");
     readback(8'h00, "drift readback");
   endtask
@@ -1378,9 +1530,7 @@ module sre_tb;
     end else if (test_name == "realign") begin
       lanes_skewed(16);
     end else if (test_name == "drift") begin
-      lanes_mixed(12);
-      link.set_lane(0, 100, 0, random_slip());
-      link.set_lane(7, -100, 12, random_slip());
+      lanes_drift();
     end else begin
       lanes_mixed(6);
     end
