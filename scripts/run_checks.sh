@@ -38,10 +38,10 @@ step model_tests    python3 -m pytest -q -p no:cacheprovider model/tests
 step own_check_negatives bash scripts/test_checks.sh
 
 # ---------------------------------------------------------------------------
-# Function: lock, design description, bench and mutants of both levels
+# Function: lock, design description, bench, coverage and mutants of both levels
 # ---------------------------------------------------------------------------
-step top_function  signoff run signoff/sre_top.toml  -j "$JOBS" --only lock,design,bench,mutants --out "$BUILD/ci/signoff_top_function"
-step lane_function signoff run signoff/sre_lane.toml -j "$JOBS" --only lock,design,bench,mutants --out "$BUILD/ci/signoff_lane_function"
+step top_function  signoff run signoff/sre_top.toml  -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff_top_function"
+step lane_function signoff run signoff/sre_lane.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff_lane_function"
 
 # ---------------------------------------------------------------------------
 # Partition flow through placement, equivalence, early sign-off
