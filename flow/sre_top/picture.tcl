@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl   Picture of the placed top
+# picture.tcl   Picture of the placed or the routed top
 # ============================================================================
 
 source flow/common/kit.tcl
@@ -9,8 +9,17 @@ foreach master {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} {
     read_lef $kit_lef_dir/$master.lef
 }
 read_lef $::env(LANE_LEF)
-read_def $::env(TOP_BUILD)/2_place.def
 
-# At 1 um a pixel the L of about 690 by 230 um gives a picture of about
-# 690 by 230 pixels.
-save_image -resolution 1.0 $::env(TOP_BUILD)/placed.png
+# TOP_PICTURE names the stage's DEF and the picture: the placement by
+# default, final for the routed top.
+set stage 2_place
+set picture placed
+if {[info exists ::env(TOP_PICTURE)] && $::env(TOP_PICTURE) eq "final"} {
+    set stage final
+    set picture final
+}
+read_def $::env(TOP_BUILD)/$stage.def
+
+# At 1 um a pixel the L of about 710 by 240 um gives a picture of about
+# 710 by 240 pixels.
+save_image -resolution 1.0 $::env(TOP_BUILD)/$picture.png

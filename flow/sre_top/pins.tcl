@@ -64,6 +64,23 @@ place_pin -pin_name core_clk   -layer M5 -pin_size {0.024 0.084} -location [list
 place_pin -pin_name core_rst_n -layer M5 -pin_size {0.024 0.084} -location [list [expr {$clock_x + 1.008}] $notch_pin_y]
 lappend constrained core_clk core_rst_n
 
+# The notch's obstruction abuts both pins, and the router found their shapes
+# and wires too close to it (shorts and spacing). A window of 3 by 0.3 um is
+# cut into it under the pins, on every layer.
+set window [list [expr {round(($clock_x - 1.0) * $dbu)}] [expr {round(($half_y - 0.3) * $dbu)}] \
+    [expr {round(($clock_x + 2.0) * $dbu)}] [lindex $notch 3]]
+lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+lassign $window window_x0 window_y0 window_x1 window_y1
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $notch} continue
+    set layer [$box getTechLayer]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $notch_x0 $notch_y0 $window_x0 $notch_y1
+    odb::dbObstruction_create $block $layer $window_x1 $notch_y0 $notch_x1 $notch_y1
+    odb::dbObstruction_create $block $layer $window_x0 $notch_y0 $window_x1 $window_y0
+}
+
 foreach port [port_names *] {
     if {$port ni $constrained} { error "port $port has no edge" }
 }

@@ -40,7 +40,20 @@ proc um {dbu_value} {
 # As check_constrained, but an endpoint that a set_max_delay names with -to
 # counts as constrained. Each partition's rx_rst_n pin checks against its
 # rx_clk, yet its only path starts at an asynchronous port, so the timer
-# lists it as unconstrained although the bound times it.
+# lists it as unconstrained although the bound times it. An input that
+# nothing reads yet (the top's own scan inputs before their chains are
+# stitched) has no path to constrain, and is only listed.
+proc unread_inputs {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} { lappend names [$bterm getName] }
+    }
+    return $names
+}
+
 proc check_top_constrained {} {
     set bounded {}
     foreach exception $::noted_exceptions {
@@ -51,6 +64,10 @@ proc check_top_constrained {} {
             foreach object [lindex $arguments $at+1] { lappend bounded [get_full_name $object] }
         }
     }
+
+    set unread [unread_inputs]
+    if {[llength $unread]} { puts "inputs that nothing reads: [join $unread { }]" }
+    lappend bounded {*}$unread
 
     set faults {}
     with_output_to_variable text {

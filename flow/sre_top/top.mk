@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk   Builds of the top level through placement
+# top.mk   Builds of the top level to GDS and sign-off
 # ============================================================================
 
 include tools/top_tools.mk
@@ -86,6 +86,76 @@ $(TOP_STAMPS)/cts_groute.done: $(TOP_STAMPS)/cts.out \
 	$(call output_stamp,$(TOP_STAMPS)/cts_groute,$(TOP_DIR)/5_groute_congestion.rpt $(TOP_DIR)/5_groute_crossing.txt)
 $(TOP_STAMPS)/cts_groute.out: $(TOP_STAMPS)/cts_groute.done ;
 
+# Stages after the tree: the stage's own script, then its reports in both
+# modes at both corners. Hold is repaired in functional mode alone, and
+# shift mode is only reported: the global router follows slack, so a shift
+# mode session routes the nets otherwise, and its hold buffers slowed
+# functional paths by 200 ps.
+#   $(call top_run,SCRIPT,LOG_NAME,SETTINGS)
+#   $(call top_stage_reports,STAGE)
+top_run = $(TOP_ENV) $(3) $(call place_and_route,$(1),$(TOP_DIR)/$(2).log) || { tail -20 $(TOP_DIR)/$(2).log; exit 1; }
+define top_stage_reports
+$(call top_run,flow/sre_top/stage_report.tcl,$(1)_report,TOP_STAGE=$(1) TOP_MODE=func)
+$(call top_run,flow/sre_top/stage_report.tcl,$(1)_shift_report,FLOW_SDC="$(TOP_SDC_SHIFT)" TOP_STAGE=$(1) TOP_MODE=shift)
+cat $(TOP_DIR)/reports/$(1)_func.slack.txt $(TOP_DIR)/reports/$(1)_shift.slack.txt
+grep -E "^(cells|buffers|utilization_pct)" $(TOP_DIR)/reports/$(1)_func.figures.txt
+endef
+TOP_STAGE_FLOW := $(TOP_FLOW) $(TOP_SDC_ALL) flow/sre_top/stage.tcl flow/sre_top/stage_report.tcl flow/sre_top/reports.tcl
+
+# Partition clocks and repair on global routes
+$(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/cts_groute.out \
+		$(call input_stamp,$(TOP_STAMPS)/repair,$(TOP_STAGE_FLOW) flow/sre_top/repair.tcl)
+	$(call top_run,flow/sre_top/repair.tcl,repair,)
+	$(call top_stage_reports,6_repair)
+	grep -E "^repair round" $(TOP_DIR)/repair.log
+	$(call output_stamp,$(TOP_STAMPS)/repair,$(TOP_DIR)/6_repair.def)
+$(TOP_STAMPS)/repair.out: $(TOP_STAMPS)/repair.done ;
+
+# Detailed routing and antennas
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/repair.out \
+		$(call input_stamp,$(TOP_STAMPS)/route,$(TOP_FLOW) $(TOP_SDC_ALL) flow/sre_top/stage.tcl flow/sre_top/route.tcl)
+	$(call top_run,flow/sre_top/route.tcl,route,)
+	grep -E "^(global route:|antenna violations:)|Number of violations" $(TOP_DIR)/route.log | tail -3
+	$(call output_stamp,$(TOP_STAMPS)/route,$(TOP_DIR)/7_route.def)
+$(TOP_STAMPS)/route.out: $(TOP_STAMPS)/route.done ;
+
+# Fill, final database and extracted timing in both modes
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.out \
+		$(call input_stamp,$(TOP_STAMPS)/final,$(TOP_STAGE_FLOW) flow/sre_top/final.tcl)
+	$(call top_run,flow/sre_top/final.tcl,final,)
+	$(call top_stage_reports,final)
+	$(call output_stamp,$(TOP_STAMPS)/final,$(TOP_DIR)/final.def $(TOP_DIR)/final.v)
+$(TOP_STAMPS)/final.out: $(TOP_STAMPS)/final.done ;
+
+# GDS: the routed DEF with the cells' and the partition's own layouts. The
+# kit's SRAMs are abstracts without a layout, so their cells stay empty.
+# The reader finds files from the DEF's folder, so every path is absolute:
+# with a relative one the partition stayed empty.
+TOP_SRAM_LEFS  := $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_128x64,$(LANE_KIT)/lef/$(macro).lef)
+TOP_LANE_GDS   ?= $(LANE_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(TOP_STAMPS)/final.out $(TOP_LANE_GDS) $(TOP_LANE_LEF) flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd design=$(TOP_DIR)/final.def -rd gds=$@ \
+		-rd lyt=$(LANE_KIT)/KLayout/asap7.lyt -rd lefs="$(LANE_KIT_LEFS) $(TOP_SRAM_LEFS) $(abspath $(TOP_LANE_LEF))" \
+		-rd cells="$(LANE_KIT_GDS) $(abspath $(TOP_LANE_GDS))" -rd allow_empty="^fakeram" \
+		> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	tail -1 $(TOP_DIR)/gds.log
+
+# Picture of the routed top
+$(TOP_DIR)/final.png: $(TOP_STAMPS)/final.out $(TOP_LANE_LEF) flow/sre_top/picture.tcl
+	TOP_BUILD=$(TOP_DIR) TOP_PICTURE=final LANE_LEF=$(TOP_LANE_LEF) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/sre_top/picture.tcl \
+		> $(TOP_DIR)/final_picture.log 2>&1 || { tail -20 $(TOP_DIR)/final_picture.log; exit 1; }
+
+# Clock trees and Gray pointer buses flat across the levels, from both
+# levels' netlists and parasitics
+$(TOP_DIR)/reports/final_clocks.txt: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out scripts/clock_report.tcl
+	mkdir -p $(TOP_DIR)/reports
+	CLOCK_LEVEL=top CLOCK_TOP=sre_top CLOCK_NETLISTS="$(TOP_DIR)/final.v $(LANE_DIR)/final.v" \
+		CLOCK_SPEF=$(TOP_DIR)/final.spef CLOCK_PARTITION_SPEF=$(LANE_DIR)/final.spef CLOCK_SDC="$(TOP_SDC_FUNC)" \
+		$(call place_and_route,scripts/clock_report.tcl,$(TOP_DIR)/clocks.log); \
+		status=$$?; grep -E "^(PASS|FAIL|clock report|[0-9]+ passed)" $(TOP_DIR)/clocks.log | tee $@; \
+		[ $$status -eq 0 ] || { rm -f $@; exit $$status; }
+
 # ---------------------------------------------------------------------------
 # Top targets
 # ---------------------------------------------------------------------------
@@ -95,17 +165,43 @@ top-place:     $(TOP_STAMPS)/place.done
 top-groute:    $(TOP_STAMPS)/groute.done
 top-cts:       $(TOP_STAMPS)/cts.done
 top-cts-groute: $(TOP_STAMPS)/cts_groute.done
+top-repair:    $(TOP_STAMPS)/repair.done
+top-route:     $(TOP_STAMPS)/route.done
+top-final:     $(TOP_STAMPS)/final.done
+top-gds:       $(TOP_DIR)/final.gds
+top-picture:   $(TOP_DIR)/final.png
+top-clocks:    $(TOP_DIR)/reports/final_clocks.txt
 
-top-early: $(TOP_STAMPS)/place.done
+# Design targets of both routed levels
+top-targets: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out $(TOP_LANE_LEF)
+	python3 scripts/design_targets.py --lane flow/sre_lane/targets.json $(LANE_DIR)/final.def \
+		--top flow/sre_top/targets.json $(TOP_DIR)/final.def --lef $(TOP_LANE_LEF)
+
+# Whole sign-off of the routed top. Its levels check reads the partition's
+# own whole run, lane-signoff.
+top-signoff: top-gds top-picture lane-gds lane-views
+	signoff run signoff/sre_top.toml -j 4 --out $(BUILD)/signoff_top_full
+
+# Sign-off reads the partition's view at every corner, not only at SS
+top-early: $(TOP_STAMPS)/place.done $(LANE_LIBS)
 	signoff run signoff/sre_top.toml --early $(TOP_DIR)/2_place.def --out $(BUILD)/signoff_early_top
 
-top-early-synth: $(TOP_STAMPS)/synth.done
+top-early-synth: $(TOP_STAMPS)/synth.done $(LANE_LIBS)
 	signoff run signoff/sre_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff_early_top
 
 top-design:
 	signoff run signoff/sre_top.toml --only lock,design --out $(BUILD)/signoff_design_top
 
 top-clean:
-	rm -rf $(TOP_DIR) $(BUILD)/signoff_early_top $(BUILD)/signoff_design_top
+	rm -rf $(TOP_DIR) $(BUILD)/signoff_early_top $(BUILD)/signoff_design_top $(BUILD)/signoff_top_full
 
-.PHONY: top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-early top-early-synth top-design top-clean
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-repair top-route top-final \
+	top-gds top-picture top-clocks top-targets top-signoff top-early top-early-synth top-design top-clean
+
+# Picture of the placed top, for the README
+$(TOP_DIR)/placed.png: $(TOP_STAMPS)/place.done flow/sre_top/picture.tcl
+	LANE_LEF=$(TOP_LANE_LEF) TOP_BUILD=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+		flow/sre_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+top-picture: $(TOP_DIR)/placed.png
+.PHONY: top-picture
