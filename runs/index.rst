@@ -30,6 +30,7 @@ top clock tree          1d150b8  ``top-cts``         +32.2   0         +6.3     
 top clock tree, GR RC   1d150b8  ``top-cts-groute``  -410    -         -7       91        -    -
 top clock tree, GR RC   4cf1a36  ``top-cts-groute``  -68.3   -479      +5.1     71        -    -
 top clock tree, GR RC   37ddbc1  ``top-cts-groute``  -62.6   -96.6     +2.8     -         -    -
+top routed, sign-off    219538b  ``top-signoff``     +84.7   0         +4.4     37        7    (34.1% own area)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the
@@ -42,3 +43,4 @@ runs that changed the design.
 * ``bench_first_runs.rst``: what the first runs of the top-level testbench found.
 * ``realignment.rst``: three fixes for a flush that ends between marker copies.
 * ``sre_lane_signoff.rst``: the partition's whole sign-off run.
+* ``sre_top_signoff.rst``: the top's first sign-off run.
