@@ -120,7 +120,7 @@ module sre_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[3:0]),
-    .scan_out         ()
+    .scan_out         (scan_out[3:0])
   );
 
   sre_lane u_lane1 (
@@ -152,7 +152,7 @@ module sre_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[7:4]),
-    .scan_out         ()
+    .scan_out         (scan_out[7:4])
   );
 
   sre_lane u_lane2 (
@@ -184,7 +184,7 @@ module sre_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[11:8]),
-    .scan_out         ()
+    .scan_out         (scan_out[11:8])
   );
 
   sre_lane u_lane3 (
@@ -216,7 +216,7 @@ module sre_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[15:12]),
-    .scan_out         ()
+    .scan_out         (scan_out[15:12])
   );
 
   sre_lane u_lane4 (
@@ -248,7 +248,7 @@ module sre_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[19:16]),
-    .scan_out         ()
+    .scan_out         (scan_out[19:16])
   );
 
   sre_lane u_lane5 (
@@ -280,7 +280,7 @@ module sre_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[23:20]),
-    .scan_out         ()
+    .scan_out         (scan_out[23:20])
   );
 
   sre_lane u_lane6 (
@@ -312,7 +312,7 @@ module sre_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[27:24]),
-    .scan_out         ()
+    .scan_out         (scan_out[27:24])
   );
 
   sre_lane u_lane7 (
@@ -344,7 +344,7 @@ module sre_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[31:28]),
-    .scan_out         ()
+    .scan_out         (scan_out[31:28])
   );
 
   // ---------------------------------------------------------------------------
@@ -691,8 +691,10 @@ module sre_top (
   // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
-  // The chains are stitched after placement, so scan_out stays low until then
-  assign scan_out = '0;
+  // Each partition's four chains run from scan_in[4K+3:4K] to
+  // scan_out[4K+3:4K]. The top's own flops form chains 32 to 35, which are
+  // stitched after placement, so those outputs stay low until then.
+  assign scan_out[35:32] = '0;
 
   // ---------------------------------------------------------------------------
   // Column latency checks
