@@ -67,8 +67,9 @@ set_output_delay {*}$outside -min 0   [get_ports {status_data* status_valid}]
 # Scan ports
 # ---------------------------------------------------------------------------
 # Chains 0 and 1 of each lane and the four top chains shift on core_clk,
-# chains 2 and 3 of lane K on rx_clk_K. The tester gets 40% of the period.
-set scan_budget [expr {0.4 * $sre_period}]
+# chains 2 and 3 of lane K on rx_clk_K. The mode file gives the tester's
+# share of the period in sre_scan_share.
+set scan_budget [expr {$sre_scan_share * $sre_period}]
 set core_chains {32 33 34 35}
 foreach lane $lanes {
     lappend core_chains [expr {4 * $lane}] [expr {4 * $lane + 1}]

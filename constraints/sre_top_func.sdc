@@ -4,6 +4,11 @@
 
 set sre_period 941
 
+# The tester reads the chains only while they shift, so in functional
+# operation a scan port is timed against the whole period. The last flop of
+# a partition's chain lies up to 300 um from the west edge.
+set sre_scan_share 0.0
+
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------

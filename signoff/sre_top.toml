@@ -33,8 +33,9 @@ sdc  = ["constraints/sre_top_shift.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 # The shift mode keeps the functional budgets, which its 10 ns clocks meet
-# with ease. Scan ports give the tester 40% of their chain's period in both
-# modes.
+# with ease. Scan ports give the tester 40% of their chain's period while
+# shifting. In functional operation nothing reads them, and the SDC times
+# them against the whole period.
 [[timing.port]]
 name     = "rx_data_*"
 modes    = ["shift"]
@@ -54,6 +55,7 @@ output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name       = "scan_*"
+modes      = ["shift"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 

@@ -1,11 +1,15 @@
 # ============================================================================
-# floorplan.tcl   Top outline, macros, pins, taps and grid
+# floorplan.tcl   Top scan flops, outline, macros, pins, taps and grid
 # ============================================================================
 
 source flow/sre_top/setup.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design sre_top
+
+# Scan flops replace the plain ones before the constraints are read, so that
+# every name that they give binds to the cell that stays.
+source flow/sre_lane/scan_swap.tcl
 read_constraints
 
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl   Top global placement, repair and detailed placement
+# place.tcl   Top global placement, scan chains, repair and detailed placement
 # ============================================================================
 
 source flow/sre_top/setup.tcl
@@ -21,6 +21,11 @@ source flow/sre_top/regions.tcl
 # alone, and repair follows once the regions are released.
 global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
 release_regions
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+source flow/sre_top/scan_stitch.tcl
 save_stage 2_1_global_place
 
 # ---------------------------------------------------------------------------

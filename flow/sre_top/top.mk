@@ -44,18 +44,20 @@ $(TOP_STAMPS)/synth.done: $(TOP_MACRO_LIBS) \
 	$(call output_stamp,$(TOP_STAMPS)/synth,$(TOP_DIR)/synth.v)
 $(TOP_STAMPS)/synth.out: $(TOP_STAMPS)/synth.done ;
 
-# Floorplan: outline, partitions and SRAMs, pins, taps and grid
+# Floorplan: scan flops, outline, partitions and SRAMs, pins, taps and grid
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.out $(TOP_LANE_LEF) $(TOP_LANE_LIB_FF) $(TOP_LANE_LIB_TT) \
 		$(call input_stamp,$(TOP_STAMPS)/floorplan,$(TOP_FLOW) $(TOP_SDC_ALL) $(TOP_LANE_LEF) \
-		flow/sre_top/floorplan.tcl flow/sre_top/macros.tcl flow/sre_top/pins.tcl flow/sre_top/grid.tcl)
+		flow/sre_top/floorplan.tcl flow/sre_lane/scan_swap.tcl flow/sre_top/macros.tcl flow/sre_top/pins.tcl \
+		flow/sre_top/grid.tcl)
 	$(TOP_ENV) $(call place_and_route,flow/sre_top/floorplan.tcl,$(TOP_DIR)/floorplan.log) || { tail -20 $(TOP_DIR)/floorplan.log; exit 1; }
 	grep -E "^(outline|lane row|memory field)" $(TOP_DIR)/floorplan.log
 	$(call output_stamp,$(TOP_STAMPS)/floorplan,$(TOP_DIR)/1_floorplan.def)
 $(TOP_STAMPS)/floorplan.out: $(TOP_STAMPS)/floorplan.done ;
 
-# Placement: global placement, port buffers, repair, legal placement
+# Placement: global placement, scan chains, port buffers, repair, legal placement
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.out \
-		$(call input_stamp,$(TOP_STAMPS)/place,$(TOP_FLOW) $(TOP_SDC_ALL) flow/sre_top/place.tcl flow/sre_top/regions.tcl flow/sre_top/reports.tcl)
+		$(call input_stamp,$(TOP_STAMPS)/place,$(TOP_FLOW) $(TOP_SDC_ALL) flow/sre_top/place.tcl flow/sre_top/scan_stitch.tcl flow/sre_top/regions.tcl \
+		flow/sre_top/reports.tcl)
 	$(TOP_ENV) $(call place_and_route,flow/sre_top/place.tcl,$(TOP_DIR)/place.log) || { tail -20 $(TOP_DIR)/place.log; exit 1; }
 	cat $(TOP_DIR)/2_place.figures.txt
 	$(call output_stamp,$(TOP_STAMPS)/place,$(TOP_DIR)/2_place.def)
