@@ -63,8 +63,10 @@ set band_min        16.0
 # at the height of the partitions' pins. The read ports of a lane's two
 # SRAMs then lie at different heights, and a channel's cells spread between
 # them; with both SRAMs on the notch, the read ports and the merge crowded
-# the channel's foot and overflowed it. SRAMs that stand back to back have
-# no pins there, so they abut.
+# the channel's foot and overflowed it. Two SRAMs stacked in a column stand
+# stack_gap apart: an SRAM's lowest pin lies 0.048 um above its bottom
+# edge, and with the two abutting, the router left that pin's wire too
+# close to the lower SRAM's M4 obstruction (five spacing markers).
 set memory_columns {
     {column  {map - MY} {force 1 MY}}
     {channel auto}
@@ -92,7 +94,7 @@ proc column_width {srams} {
 }
 set channel_min 12.0
 set channel_max 12.0
-set stack_gap   0.0
+set stack_gap   0.192
 
 # Lane 0, whose partition is the farthest from the bend, has its dictionary
 # and force SRAM stacked in the west column next to the notch, both facing

@@ -58,10 +58,23 @@ pin_region [port_names {scan_en test_mode scan_in* scan_out*}] \
 # Both enter under the first force channel, where the first top cells stand.
 # The notch edge faces south, so each pin's shape lies just above it.
 lassign [lindex $field_channels 0] channel_west channel_east
-set clock_x [expr {($channel_west + $channel_east) / 2}]
+# Each pin stands on an M5 track: off the track grid, the router marked
+# both pins' shapes.
+proc m5_track {x} {
+    set layer [[ord::get_db_tech] findLayer M5]
+    set tracks [[ord::get_db_block] findTrackGrid $layer]
+    set target [expr {round($x * $::dbu)}]
+    set best ""
+    foreach track [$tracks getGridX] {
+        if {$best eq "" || abs($track - $target) < abs($best - $target)} { set best $track }
+    }
+    um $best
+}
+set clock_x [m5_track [expr {($channel_west + $channel_east) / 2}]]
+set reset_x [m5_track [expr {$clock_x + 1.008}]]
 set notch_pin_y [expr {$half_y + 0.042}]
 place_pin -pin_name core_clk   -layer M5 -pin_size {0.024 0.084} -location [list $clock_x $notch_pin_y]
-place_pin -pin_name core_rst_n -layer M5 -pin_size {0.024 0.084} -location [list [expr {$clock_x + 1.008}] $notch_pin_y]
+place_pin -pin_name core_rst_n -layer M5 -pin_size {0.024 0.084} -location [list $reset_x $notch_pin_y]
 lappend constrained core_clk core_rst_n
 
 # The notch's obstruction abuts both pins, and the router found their shapes
