@@ -9,11 +9,18 @@
 # read 30 to 100 ps apart from the incremental routes that the repair saw,
 # and setup is repaired with a margin. Sign-off's extraction reads hold
 # about 1.5 ps worse than the flow's, so hold keeps the partition's margin.
+# The routing stage gives up before its own round of repair only where
+# setup misses by more than one round mended in the repair stage (-147 ps
+# to +6.3 ps on the stitched netlist). On global routes the strip's long
+# column data nets read about twice the capacitance that extraction gives
+# (lane 6's col_data[39] from the field: 140 fF, against 80 fF extracted
+# on a neighbour of the same length in the previous routed layout), so
+# detailed routing starts from -100 ps and the extracted layout decides.
 set top_setup_margin       30
 set top_hold_margin        8
-set top_route_setup_min    -15
+set top_route_setup_min    -100
 set top_route_hold_min     -2
-set top_route_setup_reach  -80
+set top_route_setup_reach  -160
 set top_route_overflow_max 100
 set top_route_iterations   150
 set top_repair_rounds      2
