@@ -272,6 +272,6 @@ check:
 	bash scripts/run_checks.sh
 
 # Every level from a clean checkout to GDS, then sign-off and the own scripts
-signoff: lane-signoff lane-clocks lane-targets top-signoff sim-checks
+signoff: lane-signoff lane-clocks lane-targets top-signoff top-clocks top-flat top-targets sim-checks scan-shift-top
 
 .PHONY: check signoff

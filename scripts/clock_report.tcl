@@ -148,29 +148,35 @@ proc is_sram_pin {pin} {
 
 # Arrival where the clock enters a partition: at the last driver outside it
 # on the way back from a sink, or at the port of a lane on its own. The way
-# back crosses hierarchical pins into the parent's net.
+# back leaves a partition through the module port that carries the net's own
+# name, into the parent's net. It is found by that name because the pins of
+# a net inside a module leave out the module's own ports, and the parent's
+# net lists the ports of every module on it, so a port taken from there
+# could lead into a sibling.
+proc module_port {net} {
+    foreach pin [get_pins -quiet [get_full_name $net]] {
+        if {[get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} { return $pin }
+    }
+    return ""
+}
+
 proc entry_arrival {sink partition} {
     set pin $sink
     for {set step 0} {$step < 64} {incr step} {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} { return "" }
         set driver ""
-        set upper ""
         foreach other [get_pins -quiet -of_objects $net] {
-            set direction [get_property $other direction]
-            if {[get_property $other is_hierarchical]} {
-                if {$direction eq "input" && [get_full_name $other] ne [get_full_name $pin]} { set upper $other }
-            } elseif {$direction eq "output"} {
-                set driver $other
-            }
+            if {![get_property $other is_hierarchical] && [get_property $other direction] eq "output"} { set driver $other }
         }
+        set upper [module_port $net]
         if {$driver ne ""} {
             set cell [get_cells -of_objects $driver]
             if {![has_prefix [get_full_name $cell] $partition]} { return [late_arrival $driver {rise}] }
             set clock_input [pin_of $cell CLK]
             if {$clock_input eq ""} { set clock_input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0] }
             set pin $clock_input
-        } elseif {$upper ne ""} {
+        } elseif {$upper ne "" && [get_full_name $upper] ne [get_full_name $pin]} {
             set pin $upper
         } elseif {[llength [get_ports -quiet -of_objects $net]]} {
             return 0.0

@@ -158,6 +158,30 @@ $(TOP_DIR)/reports/final_clocks.txt: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/fina
 		status=$$?; grep -E "^(PASS|FAIL|clock report|[0-9]+ passed)" $(TOP_DIR)/clocks.log | tee $@; \
 		[ $$status -eq 0 ] || { rm -f $@; exit $$status; }
 
+# Flat setup and hold across both levels from their netlists and
+# parasitics, each mode at each corner in a session of its own, two at a
+# time. The partition's crossing exceptions are applied in every instance.
+#   $(call flat_session,CORNER,MODE,SDC_FILES)
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC="$(3)" \
+	FLAT_TOP_NETLIST=$(TOP_DIR)/final.v FLAT_TOP_SPEF=$(TOP_DIR)/final.spef \
+	FLAT_PARTITION_NETLIST=$(LANE_DIR)/final.v FLAT_PARTITION_SPEF=$(LANE_DIR)/final.spef \
+	FLAT_PARTITION_SDC=constraints/sre_lane_budgets.sdc \
+	$(call place_and_route,scripts/flat_timing.tcl,$(TOP_DIR)/flat_$(1)_$(2).log)
+FLAT_LOGS := $(foreach session,SS_func FF_func SS_shift FF_shift,$(TOP_DIR)/flat_$(session).log)
+
+$(TOP_DIR)/reports/flat_timing.txt: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out scripts/flat_timing.tcl \
+		$(TOP_SDC_ALL) constraints/sre_lane_budgets.sdc flow/common/kit.tcl
+	mkdir -p $(TOP_DIR)/reports
+	status=0; \
+	$(call flat_session,SS,func,$(TOP_SDC_FUNC)) & slow=$$!; \
+	$(call flat_session,FF,func,$(TOP_SDC_FUNC)) & fast=$$!; \
+	wait $$slow || status=1; wait $$fast || status=1; \
+	$(call flat_session,SS,shift,$(TOP_SDC_SHIFT)) & slow=$$!; \
+	$(call flat_session,FF,shift,$(TOP_SDC_SHIFT)) & fast=$$!; \
+	wait $$slow || status=1; wait $$fast || status=1; \
+	grep -hE "^(flat timing:|PASS|FAIL|[0-9]+ passed)" $(FLAT_LOGS) | tee $@; \
+	[ $$status -eq 0 ] && [ $$(grep -cE "^[0-9]+ passed, 0 failed" $@) -eq 4 ] || { rm -f $@; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Top targets
 # ---------------------------------------------------------------------------
@@ -173,6 +197,10 @@ top-final:     $(TOP_STAMPS)/final.done
 top-gds:       $(TOP_DIR)/final.gds
 top-picture:   $(TOP_DIR)/final.png
 top-clocks:    $(TOP_DIR)/reports/final_clocks.txt
+top-flat:      $(TOP_DIR)/reports/flat_timing.txt
+
+# The scan shift simulation of every chain reads both routed netlists
+scan-shift-top: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out
 
 # Design targets of both routed levels
 top-targets: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out $(TOP_LANE_LEF)
@@ -198,7 +226,7 @@ top-clean:
 	rm -rf $(TOP_DIR) $(BUILD)/signoff_early_top $(BUILD)/signoff_design_top $(BUILD)/signoff_top_full
 
 .PHONY: top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-repair top-route top-final \
-	top-gds top-picture top-clocks top-targets top-signoff top-early top-early-synth top-design top-clean
+	top-gds top-picture top-clocks top-flat top-targets top-signoff top-early top-early-synth top-design top-clean
 
 # Picture of the placed top, for the README
 $(TOP_DIR)/placed.png: $(TOP_STAMPS)/place.done flow/sre_top/picture.tcl
