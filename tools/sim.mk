@@ -42,8 +42,8 @@ SCAN_LANE_CHAINS  ?= scan_in[0]:scan_out[0]:core_clk scan_in[1]:scan_out[1]:core
 lane_chains = scan_in[$(1)]:scan_out[$(1)]:core_clk scan_in[$(2)]:scan_out[$(2)]:core_clk \
               scan_in[$(3)]:scan_out[$(3)]:rx_clk_$(5) scan_in[$(4)]:scan_out[$(4)]:rx_clk_$(5)
 SCAN_TOP_TOP     ?= sre_top
-SCAN_TOP_NETLIST ?= $(BUILD)/sre_top/placed.v $(SCAN_LANE_NETLIST)
-SCAN_TOP_REPORT  ?=
+SCAN_TOP_NETLIST ?= $(BUILD)/sre_top/final.v $(BUILD)/sre_lane/final.v
+SCAN_TOP_REPORT  ?= $(BUILD)/sre_top/place.log
 SCAN_TOP_CHAINS  ?= $(call lane_chains,0,1,2,3,0)     $(call lane_chains,4,5,6,7,1) \
                     $(call lane_chains,8,9,10,11,2)   $(call lane_chains,12,13,14,15,3) \
                     $(call lane_chains,16,17,18,19,4) $(call lane_chains,20,21,22,23,5) \
