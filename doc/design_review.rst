@@ -304,3 +304,22 @@ is entered here with its failing case and covering runs.
      - Global route of the top, with the crossing table and the congestion
        map kept in the run records.
      - built, 91 tracks over the 70% line open
+   * - I5
+     - high
+     - After a core reset the top released the flush as soon as its drain
+       time ran out if no lane showed a passed marker. A lane's passed-marker
+       flag reaches the top three edges after the lane reads the marker, and
+       the lanes stay flushed two edges after the release, so a first marker
+       that the early lane read within about two cycles of the release was
+       dropped unseen. The late lane then hunted the copy that the early lane
+       had passed, the hunt timed out, and the late lane's elastic buffer
+       ended above its depth. The alignment model found it, and a directed
+       simulation at a skew of 24 blocks failed in 5 of 25 release phases
+       (Model Checking of Lane Alignment and Order, section 4.8).
+     - The flush after a core reset ends by the rule of finding I2, only
+       just after the last lane has passed the marker that the others
+       passed. Alignment after a reset takes one to two marker periods.
+     - Reset phase run of the testbench, which releases the core reset at
+       consecutive cycles against the marker stream at a skew of 24 blocks.
+       Alignment model runs with the old release kept as a negative run.
+     - built

@@ -450,9 +450,11 @@ most 4 cycles earlier. Numbers that have been equal for longer are not
 taken, because the next marker may then already be reaching the earliest
 lane. The lanes then hunt the next marker, which is the same one on every
 lane, since marker slots are at least 128 slots apart and the skew is at most
-24 blocks. When no lane has seen a marker since it came up, as after a core
-reset, the flush ends after the 6 cycles. A realignment therefore takes one
-to two marker periods after all lanes are up. The top waits 5 cycles after
+24 blocks. The same rule ends the flush after a core reset. A release that
+does not wait for a passed marker can drop the early lane's first marker
+when it arrives within about two cycles of the release (SRE Design Review,
+finding I5). An alignment therefore takes one to two marker periods after
+all lanes are up. The top waits 5 cycles after
 the release before it acts on ``count_q`` and ``dsk_marker`` again.
 
 A lane that holds a marker for 36 cycles while another lane has none has

@@ -21,9 +21,12 @@ const
   LATE_FAST     : 1;
   MARKER_PERIOD : 16;
   REALIGN       : 0;
-  HUNT_RESTART  : 0;
-  TOP_DRAIN     : 0;
-  HUNT_LIMIT    : 0;
+  COMMON_MARKER : 1;
+  EMPTY_RELEASE : 0;
+  DRAIN_CYCLES  : 6;
+  MOVE_WINDOW   : 4;
+  SETTLE_CYCLES : 5;
+  HUNT_LIMIT    : 10;
   CHECK_LATENCY : 3;
   ALIGN_LIMIT   : 3;
   SEQ_RANGE     : 3 * MARKER_PERIOD;
@@ -37,7 +40,7 @@ type
   deskew_lvl_t  : 0..DESKEW_DEPTH;
   kind_t        : enum { MARKER, LIT_FIRST, LIT_SECOND, CONTROL };
   phase_t       : enum { HUNT, HOLD, RUN };
-  mode_t        : enum { SETTLE, DRAINING, ALIGNING, CHECKING, ALIGNED };
+  mode_t        : enum { DRAINING, SETTLING, ALIGNING, CHECKING, ALIGNED };
 
 var
   -- Host and channels
@@ -54,20 +57,28 @@ var
   el_inserting : array [lane_t] of boolean;
   slip_wait    : array [lane_t] of 0..SLIP_GAP-1;
 
-  -- Deskew buffers
-  dk_phase     : array [lane_t] of phase_t;
-  dk_level     : array [lane_t] of deskew_lvl_t;
-  dk_restart   : array [lane_t] of boolean;
+  -- Deskew buffers and their flush outputs
+  dk_phase      : array [lane_t] of phase_t;
+  dk_level      : array [lane_t] of deskew_lvl_t;
+  flush_q       : boolean;
+  passed        : array [lane_t] of boolean;
+  shown_passed  : array [lane_t] of boolean;
+  shown_number  : array [lane_t] of number_t;
 
   -- Top alignment
-  count_q      : array [lane_t] of deskew_lvl_t;
-  marker_q     : array [lane_t] of boolean;
-  last_pop     : boolean;
-  mode         : mode_t;
-  check_wait   : 0..CHECK_LATENCY;
-  drain_wait   : 0..TOP_DRAIN;
-  hunt_time    : 0..HUNT_LIMIT;
-  first_number : array [lane_t] of number_t;
+  count_q       : array [lane_t] of deskew_lvl_t;
+  marker_q      : array [lane_t] of boolean;
+  number_q      : array [lane_t] of number_t;
+  moved_q       : boolean;
+  last_pop      : boolean;
+  align_q       : boolean;
+  mode          : mode_t;
+  drain_time    : 0..DRAIN_CYCLES;
+  since_move    : 0..MOVE_WINDOW;
+  settle_wait   : 0..SETTLE_CYCLES-1;
+  hunt_time     : 0..HUNT_LIMIT;
+  check_wait    : 0..CHECK_LATENCY;
+  first_number  : array [lane_t] of number_t;
   align_markers : 0..ALIGN_LIMIT;
   stopped       : boolean;
 
@@ -185,9 +196,16 @@ begin
   endif;
 end;
 
+-- While flushed, dsk_marker shows the passed-marker flag and dsk_data the
+-- number of the last marker that left the elastic buffer.
 function shows_marker(l : lane_t) : boolean;
 begin
-  return dk_phase[l] = HOLD;
+  return dk_phase[l] = HOLD | shown_passed[l];
+end;
+
+function passed_number(l : lane_t) : number_t;
+begin
+  return marker_number(tail_seq(l));
 end;
 
 -- ---------------------------------------------------------------------------
@@ -243,57 +261,46 @@ begin
   return HUNT_LIMIT > 0 & mode = ALIGNING & (marker_q[0] | marker_q[1]) & hunt_time = HUNT_LIMIT;
 end;
 
+-- The first marker slot is checked in decode, three cycles after its pop.
+function decode_mismatch() : boolean;
+begin
+  return mode = CHECKING & check_wait = 0 & first_number[0] != first_number[1];
+end;
+
+-- Once the drain time has run out, the flush ends when every lane shows a
+-- passed marker, the numbers are equal and a number or flag moved at most
+-- MOVE_WINDOW cycles ago, and without COMMON_MARKER at once. EMPTY_RELEASE
+-- brings back the earlier rule that also ended it when no lane had passed a
+-- marker since it came up, which drops the early lane's first marker.
+function release() : boolean;
+begin
+  if mode != DRAINING | drain_time != DRAIN_CYCLES then
+    return false;
+  elsif COMMON_MARKER = 0 | (EMPTY_RELEASE = 1 & !marker_q[0] & !marker_q[1]) then
+    return true;
+  else
+    return marker_q[0] & marker_q[1] & number_q[0] = number_q[1] & since_move < MOVE_WINDOW;
+  endif;
+end;
+
 function pop_decision() : boolean;
 begin
   switch mode
-  case SETTLE, DRAINING:
+  case DRAINING, SETTLING:
     return false;
   case ALIGNING:
-    return marker_q[0] & marker_q[1] & !last_pop & !hunt_timeout();
-  case CHECKING:
-    if check_wait = 0 & first_number[0] != first_number[1] then
-      return false;
-    endif;
-    return count_q[0] >= 1 + (last_pop ? 1 : 0) & count_q[1] >= 1 + (last_pop ? 1 : 0);
-  case ALIGNED:
+    return marker_q[0] & marker_q[1] & !last_pop;
+  else
     return count_q[0] >= 1 + (last_pop ? 1 : 0) & count_q[1] >= 1 + (last_pop ? 1 : 0);
   endswitch;
-end;
-
--- The first marker slot is checked in decode, three cycles after its pop.
--- Every lane is held in flush while the top drains.
-function align_decision(l : lane_t) : boolean;
-begin
-  switch mode
-  case DRAINING:
-    return true;
-  case ALIGNING:
-    return hunt_timeout();
-  case CHECKING:
-    return check_wait = 0 & first_number[0] != first_number[1];
-  else
-    return false;
-  endswitch;
-end;
-
--- A stop, an alignment error or a hunt time-out flushes every lane, held
--- for TOP_DRAIN cycles when that is set.
-procedure restart_alignment();
-begin
-  hunt_time := 0;
-  if TOP_DRAIN > 0 then
-    mode := DRAINING;
-    drain_wait := TOP_DRAIN - 1;
-  else
-    mode := SETTLE;
-  endif;
 end;
 
 -- ---------------------------------------------------------------------------
 -- Start
 -- ---------------------------------------------------------------------------
 
--- Both lanes hunt from reset. The host may start anywhere in its stream.
+-- Both lanes come up with the flush held and no marker passed. The host may
+-- start anywhere in its stream.
 ruleset start : 0..MARKER_PERIOD-1 do
   startstate "reset"
   begin
@@ -315,17 +322,25 @@ ruleset start : 0..MARKER_PERIOD-1 do
       slip_wait[l] := 0;
       dk_phase[l] := HUNT;
       dk_level[l] := 0;
-      dk_restart[l] := false;
+      passed[l] := false;
+      shown_passed[l] := false;
+      shown_number[l] := 0;
       count_q[l] := 0;
       marker_q[l] := false;
+      number_q[l] := 0;
     endfor;
 
+    flush_q := true;
+    moved_q := false;
     last_pop := false;
-    mode := SETTLE;
+    align_q := true;
+    mode := DRAINING;
+    drain_time := 0;
+    since_move := MOVE_WINDOW;
+    settle_wait := 0;
+    hunt_time := 0;
     undefine check_wait;
     undefine first_number;
-    drain_wait := 0;
-    hunt_time := 0;
     align_markers := 0;
     stopped := false;
   end;
@@ -352,7 +367,9 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
   ==>
   var
     pop           : boolean;
-    align         : array [lane_t] of boolean;
+    restart       : boolean;
+    released      : boolean;
+    any_marker    : boolean;
     slot          : boolean;
     slip          : boolean;
     blocks        : 0..2;
@@ -367,25 +384,33 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
     data          : array [elastic_idx_t] of boolean;
     next_count    : array [lane_t] of deskew_lvl_t;
     next_marker   : array [lane_t] of boolean;
+    next_passed   : array [lane_t] of boolean;
+    next_number   : array [lane_t] of number_t;
+    next_moved    : boolean;
     head_number   : array [lane_t] of number_t;
     next_read_seq : array [lane_t] of seq_t;
     write_seq_now : array [lane_t] of seq_t;
-    any_marker    : boolean;
   begin
     -- Top decisions and partition outputs before the edge
-    pop := pop_decision() & !stop;
+    restart := stop | decode_mismatch() | hunt_timeout();
+    released := release();
+    pop := pop_decision();
+    next_moved := false;
     for l : lane_t do
-      align[l] := align_decision(l) | stop;
       next_count[l] := releasable(l);
       next_marker[l] := shows_marker(l);
+      next_passed[l] := flush_q & passed[l];
+      next_number[l] := passed_number(l);
       head_number[l] := marker_number(head_seq(l));
       next_read_seq[l] := read_seq(l);
       write_seq_now[l] := write_seq(l);
+      if shown_number[l] != number_q[l] | shows_marker(l) != marker_q[l] then
+        next_moved := true;
+      endif;
     endfor;
 
     if pop then
       for l : lane_t do
-        assert !dk_restart[l] "pop while a lane restarts its hunt";
         assert dk_level[l] >= 1 "pop from an empty deskew buffer";
         assert !(kind(head_seq(l)) = LIT_FIRST & dk_level[l] < 2) "first half popped without its second half";
       endfor;
@@ -463,36 +488,38 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
         slip_wait[l] := slip_wait[l] - 1;
       endif;
 
-      -- Deskew buffer: flush, pop, then write
+      -- Deskew buffer: a flushed lane is emptied, hunts and writes nothing
       out_seq := next_read_seq[l];
-      if align[l] | dk_restart[l] then
+      if flush_q then
         dk_phase[l] := HUNT;
         dk_level[l] := 0;
-      elsif pop then
-        dk_level[l] := dk_level[l] - 1;
-        if dk_phase[l] = HOLD then
-          dk_phase[l] := RUN;
+      else
+        if pop then
+          dk_level[l] := dk_level[l] - 1;
+          if dk_phase[l] = HOLD then
+            dk_phase[l] := RUN;
+          endif;
         endif;
-      endif;
-      if out_data & !dk_restart[l] then
-        if dk_phase[l] = HUNT then
-          if kind(out_seq) = MARKER then
-            dk_phase[l] := HOLD;
-            dk_level[l] := 1;
+        if out_data then
+          if dk_phase[l] = HUNT then
+            if kind(out_seq) = MARKER then
+              dk_phase[l] := HOLD;
+              dk_level[l] := 1;
+            endif;
+          else
+            if dk_level[l] = DESKEW_DEPTH then
+              error "deskew overflow";
+            endif;
+            dk_level[l] := dk_level[l] + 1;
           endif;
-        else
-          if dk_level[l] = DESKEW_DEPTH then
-            error "deskew overflow";
-          endif;
-          dk_level[l] := dk_level[l] + 1;
         endif;
       endif;
 
-      -- A lane that fills up while it holds a marker has caught a copy that
-      -- the other lanes passed before the flush. It is cleared at the next
-      -- edge and hunts again, and writes nothing in that cycle.
-      dk_restart[l] := HUNT_RESTART = 1 & !align[l] & !dk_restart[l]
-                       & dk_phase[l] = HOLD & dk_level[l] >= DESKEW_DEPTH - 1;
+      -- Markers passed, counted whether flushed or not
+      if out_data & kind(out_seq) = MARKER then
+        passed[l] := true;
+      endif;
+      shown_passed[l] := next_passed[l];
     endfor;
 
     -- Host and late channel
@@ -509,56 +536,88 @@ ruleset host_data : boolean; slip0 : boolean; slip1 : boolean; extra_first : boo
       host_gap := IDLE_GAP - 1;
     endif;
 
-    -- Top registers
+    -- Top registers. The partition registers dsk_align once more, so the
+    -- flush starts and ends two edges after the top's decision.
     any_marker := marker_q[0] | marker_q[1];
     count_q := next_count;
     marker_q := next_marker;
+    number_q := shown_number;
+    shown_number := next_number;
     last_pop := pop;
+    flush_q := align_q;
+    align_q := restart | mode = DRAINING;
 
-    switch mode
-    case SETTLE:
-      mode := ALIGNING;
+    -- Moves count only once the drain time has run out, when every lane
+    -- shows its passed marker and no longer its buffer's head. Outside the
+    -- flush dsk_data carries the head entry, which is not modelled, because
+    -- the top reads no number then.
+    if mode != DRAINING | drain_time != DRAIN_CYCLES then
+      since_move := MOVE_WINDOW;
+    elsif moved_q then
+      since_move := 0;
+    elsif since_move < MOVE_WINDOW then
+      since_move := since_move + 1;
+    endif;
+    moved_q := next_moved;
+
+    if restart then
+      mode := DRAINING;
+      drain_time := 0;
       hunt_time := 0;
-    case DRAINING:
-      if drain_wait = 0 then
-        mode := SETTLE;
-      else
-        drain_wait := drain_wait - 1;
-      endif;
-    case ALIGNING:
-      if align[0] then
-        restart_alignment();
-      elsif pop then
-        mode := CHECKING;
-        check_wait := CHECK_LATENCY;
-        for l : lane_t do
-          first_number[l] := head_number[l];
-        endfor;
-      elsif any_marker & hunt_time < HUNT_LIMIT then
-        hunt_time := hunt_time + 1;
-      endif;
-    case CHECKING:
-      if align[0] | align[1] then
-        restart_alignment();
-        undefine check_wait;
-        undefine first_number;
-      elsif check_wait = 0 then
-        mode := ALIGNED;
-        undefine check_wait;
-        undefine first_number;
-      else
-        check_wait := check_wait - 1;
-      endif;
-    case ALIGNED:
+      undefine check_wait;
+      undefine first_number;
       if stop then
-        restart_alignment();
         align_markers := 0;
         stopped := true;
       endif;
-    endswitch;
+    else
+      switch mode
+      case DRAINING:
+        if released then
+          mode := SETTLING;
+          drain_time := 0;
+          settle_wait := SETTLE_CYCLES - 1;
+        elsif drain_time < DRAIN_CYCLES then
+          drain_time := drain_time + 1;
+        endif;
+      case SETTLING:
+        if settle_wait = 0 then
+          mode := ALIGNING;
+        else
+          settle_wait := settle_wait - 1;
+        endif;
+      case ALIGNING:
+        if pop then
+          mode := CHECKING;
+          hunt_time := 0;
+          check_wait := CHECK_LATENCY;
+          for l : lane_t do
+            first_number[l] := head_number[l];
+          endfor;
+        elsif any_marker & hunt_time < HUNT_LIMIT then
+          hunt_time := hunt_time + 1;
+        endif;
+      case CHECKING:
+        if check_wait = 0 then
+          mode := ALIGNED;
+          undefine check_wait;
+          undefine first_number;
+        else
+          check_wait := check_wait - 1;
+        endif;
+      else
+      endswitch;
+    endif;
 
     -- Only differences between positions matter, so the host position is
     -- folded into one marker period to avoid three copies of every state.
+    -- Stored marker numbers move back by one period with it.
+    if host_seq = MARKER_PERIOD then
+      for l : lane_t do
+        shown_number[l] := (shown_number[l] + 2) % 3;
+        number_q[l] := (number_q[l] + 2) % 3;
+      endfor;
+    endif;
     host_seq := host_seq % MARKER_PERIOD;
 
     -- Time to align, counted in host markers

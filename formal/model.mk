@@ -13,9 +13,7 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 RUMUR_FLAGS  := --threads 2 --deadlock-detection off --value-type int16_t
 MODEL_LIMIT  := 300
 
-# Drain and hunt time-out of the top at depth 8, and the realignment at
-# depth 12 and skew 8 without idles or rate slips
-TOP_TIMING   := TOP_DRAIN=12,HUNT_LIMIT=10
+# Realignment at depth 12 and skew 8 without idles or rate slips
 LIVELOCK     := DESKEW_DEPTH=12,SKEW=8,REALIGN=1,HOST_IDLES=0,RATE_SLIPS=0
 
 # ---------------------------------------------------------------------------
@@ -27,16 +25,19 @@ LIVELOCK     := DESKEW_DEPTH=12,SKEW=8,REALIGN=1,HOST_IDLES=0,RATE_SLIPS=0
 # field means no error may be found. A run with an expected message is a
 # negative run: it passes only when the verifier reports exactly that error.
 # lane_align_skew passes only if one block of skew beyond the tolerance
-# overflows a buffer. The two lane_align_stale runs leave out the top's
-# drain and hunt time-out and must still find the stale marker faults of
-# the plain realignment.
+# overflows a buffer. lane_align_empty_release brings back the earlier
+# release of a flush that no marker has passed and must still find the late
+# lane's elastic overflow after a reset. The two lane_align_stale runs end
+# every flush after the drain time, with no common marker and no hunt
+# time-out, and must still find the stale marker faults.
 MODEL_RUNS := \
-  lane_align:lane_align:$(TOP_TIMING): \
-  lane_align_realign:lane_align:$(TOP_TIMING),REALIGN=1,RATE_SLIPS=0,MARKER_PERIOD=32: \
-  lane_align_livelock:lane_align:$(LIVELOCK),TOP_DRAIN=16,HUNT_LIMIT=11,MARKER_PERIOD=48: \
-  lane_align_skew:lane_align:$(TOP_TIMING),SKEW=5:elastic~overflow \
-  lane_align_stale:lane_align:REALIGN=1:elastic~overflow \
-  lane_align_stale_livelock:lane_align:$(LIVELOCK):alignment~does~not~finish \
+  lane_align:lane_align:: \
+  lane_align_realign:lane_align:REALIGN=1,RATE_SLIPS=0,MARKER_PERIOD=32: \
+  lane_align_livelock:lane_align:$(LIVELOCK),HUNT_LIMIT=11,MARKER_PERIOD=48: \
+  lane_align_skew:lane_align:SKEW=5:elastic~overflow \
+  lane_align_empty_release:lane_align:EMPTY_RELEASE=1:elastic~overflow \
+  lane_align_stale:lane_align:REALIGN=1,COMMON_MARKER=0,HUNT_LIMIT=0:elastic~overflow \
+  lane_align_stale_livelock:lane_align:$(LIVELOCK),COMMON_MARKER=0,HUNT_LIMIT=0:alignment~does~not~finish \
   config_order:config_order::
 
 # ---------------------------------------------------------------------------

@@ -71,6 +71,12 @@ class SlotStream:
         self.sequence = (self.sequence + 1) & 0xFF
         self.since_marker = 0
 
+    def preamble(self):
+        # The first marker only ends the flush after reset. The top aligns on
+        # the second one, a whole interval later.
+        for _ in range(MARKER_INTERVAL - 1):
+            self.add([noop_block()] * LANES)
+
     def add(self, *slots):
         # Slots given together (a literal pair) never straddle a marker.
         if self.since_marker is None or self.since_marker + len(slots) > MARKER_INTERVAL - 1:
@@ -161,6 +167,7 @@ def build_case(seed=CASE_SEED):
     dictionary, force, map_words = random_contents(rng)
     columns = random_columns(rng, dictionary)
     stream = SlotStream()
+    stream.preamble()
 
     # configuration, lane 0 also carrying the map
     per_lane = []

@@ -47,12 +47,14 @@ def releasable_count(entries):
 
 
 class LanePartition:
-    """Idle deletion, literal-half classification, deskew buffer and hunting."""
+    """Idle deletion, literal-half classification, deskew buffer, flush and hunting."""
 
     def __init__(self, lane):
         self.lane = lane
         self.entries = deque()
+        self.flushed = True
         self.hunting = True
+        self.passed_marker = None
         self.previous_first = False
         self.dropped_bad_headers = 0
 
@@ -85,8 +87,12 @@ class LanePartition:
         entry = self.classify(block)
         if entry is None:
             return
+        if entry.kind == Kind.MARKER:
+            self.passed_marker = marker_sequence(entry)
 
-        # hunting writes nothing up to the first marker
+        # flushed drops every block, hunting writes nothing up to a marker
+        if self.flushed:
+            return
         if self.hunting:
             if entry.kind != Kind.MARKER:
                 return
@@ -108,4 +114,8 @@ class LanePartition:
 
     def align(self):
         self.entries.clear()
+        self.flushed = True
         self.hunting = True
+
+    def release(self):
+        self.flushed = False

@@ -291,6 +291,7 @@ class SreModel:
         self.state = State.IDLE
         self.stopped = False
         self.last_stop = 0
+        self.flushing = True
         self.aligning = True
         self.last_marker = None
         self.position = 0
@@ -309,14 +310,18 @@ class SreModel:
 
     def write_line(self, blocks):
         """One slot-time: a block (or None) per lane, lane 0 first."""
-        for partition, block in zip(self.lanes, blocks):
+        for lane, block in enumerate(blocks):
             if block is not None:
-                partition.write(block)
+                self.write_block(lane, block)
         self.service()
         self.tick()
 
     def write_block(self, lane, block):
-        self.lanes[lane].write(block)
+        partition = self.lanes[lane]
+        passed = partition.passed_marker
+        partition.write(block)
+        if self.flushing and partition.passed_marker != passed:
+            self._end_flush()
 
     def run(self, lines):
         for blocks in lines:
@@ -444,6 +449,17 @@ class SreModel:
             self.aligning = False
             self._event(Event.ALIGNED, 0, expected)
 
+    def _end_flush(self):
+        # The flush ends when a marker makes all passed numbers equal. A marker
+        # that early lanes passed before the stop therefore ends it as the late
+        # lanes pass it, and every lane hunts the same next marker.
+        passed = {partition.passed_marker for partition in self.lanes}
+        if None in passed or len(passed) > 1:
+            return
+        self.flushing = False
+        for partition in self.lanes:
+            partition.release()
+
     def _event(self, kind, lane, info):
         return self.status.push(kind, lane, info)
 
@@ -460,6 +476,7 @@ class SreModel:
 
         for partition in self.lanes:
             partition.align()
+        self.flushing = True
         self.aligning = True
 
     def _protocol(self, lane, cause, detail=0):

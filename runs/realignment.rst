@@ -10,7 +10,7 @@ Runs
 ====
 
 ``make model`` (the alignment model) and the realign run of the testbench,
-at commits 066caaf, b34b725 and 37ddbc1.
+at commits 066caaf, b34b725 and 37ddbc1, and ``make model`` on the RTL now.
 
 Finding
 =======
@@ -22,8 +22,8 @@ filled, its stop held the elastic read side, and the elastic buffer
 overflowed; at skews over 6 blocks the realignment repeated every marker
 period.
 
-Three fixes
-===========
+Fixes
+=====
 
 The fixes and what checked them are listed below.
 
@@ -39,7 +39,7 @@ The fixes and what checked them are listed below.
   it passed, and the flush ends just after the last lane passes the common
   marker. The realign run passes at skews of 16 and 24 blocks over the whole
   sweep of flush positions and with lane resets under traffic, at seeds 1 to
-  4. The model does not model this rule yet.
+  4. The model checks this rule too.
 
 The third fix first released the flush on numbers that had been equal for
 long. In the realign run at skew 16 with the flush 4 blocks before the early
@@ -50,8 +50,18 @@ lane-reset restores were made 1,024 columns long to keep traffic flowing
 until alignment, and the run accepts alignment up to two markers after the
 one next to the flush.
 
+The third fix also released the flush at once when no lane had passed a
+marker, as after a core reset. A marker that the early lane read within
+about two cycles of that release was dropped, and the late lane's elastic
+buffer overflowed. The model and a directed simulation of the RTL at a skew
+of 24 blocks found this. The RTL now ends the flush after a reset only on a
+common marker too, so alignment after a core reset takes one to two marker
+periods. ``make model`` passes with this rule and keeps the earlier one as
+a negative run.
+
 Still open
 ==========
 
-``make model`` fails: its realign runs model the 48-cycle drain of b34b725,
-and the built release rule is not modelled.
+The testbench results above predate the new release after a reset. The
+realign run and the core reset case of Model Checking of Lane Alignment and
+Order, section 4.8, are still to be run and recorded on the RTL now.

@@ -25,11 +25,12 @@ from model.linecode import (
     LaneReceiver,
     LaneTransmitter,
     TYPE_MARKER,
+    TYPE_NOOP,
     idle_block,
     phy_words,
     split_block,
 )
-from model.sre_model import LANES, SreModel
+from model.sre_model import LANES, Event, SreModel, event_fields
 
 SCRATCH = os.path.join(REPOSITORY, "build", "model", "case")
 
@@ -86,6 +87,7 @@ def test_scenario_contents(case):
     kinds = []
     for partition_lane in range(LANES):
         partition = LanePartition(partition_lane)
+        partition.release()
         for line in case.lines:
             partition.write(line[partition_lane])
         kinds.append([entry.kind for entry in partition.entries])
@@ -100,6 +102,17 @@ def test_scenario_contents(case):
     dictionary_columns = sum(1 for line in case.lines if control_of(line[0]) == TYPE_DICTIONARY)
     assert literal_columns + dictionary_columns == 1024
     assert literal_columns > 100 and dictionary_columns > 100
+
+
+def test_alignment_preamble(case):
+    markers = [index for index, line in enumerate(case.lines) if control_of(line[0]) == TYPE_MARKER]
+    assert markers[0] == 0 and markers[1] >= 128
+    for line in case.lines[:markers[1] + 1]:
+        assert all(control_of(block) == control_of(line[0]) for block in line)
+    assert all(control_of(line[0]) == TYPE_NOOP for line in case.lines[1:markers[1]])
+
+    aligned = event_fields(case.events[0])
+    assert aligned["kind"] == Event.ALIGNED and aligned["info"] == 1
 
 
 def feed_lanes(model, lane_blocks):

@@ -16,6 +16,7 @@ from model.linecode import (
 
 def written(blocks, hunting=False):
     partition = LanePartition(0)
+    partition.release()
     partition.hunting = hunting
     for block in blocks:
         partition.write(block)
@@ -71,13 +72,27 @@ def test_hunting_writes_from_first_marker():
     assert partition.head_is_marker()
 
 
+def test_reset_leaves_partition_flushed():
+    partition = LanePartition(0)
+    for block in (noop_block(), marker_block(9), data_block(1), marker_block(10)):
+        partition.write(block)
+    assert partition.flushed and kinds(partition) == []
+    assert partition.passed_marker == 10
+
+
 def test_align_flushes_and_hunts_again():
     partition = written([noop_block(), data_block(1)])
     partition.align()
     assert partition.releasable() == 0
-    for block in (data_block(2), data_block(3), marker_block(5), noop_block()):
+    for block in (data_block(2), marker_block(5), noop_block()):
+        partition.write(block)
+    assert kinds(partition) == [] and partition.passed_marker == 5
+
+    partition.release()
+    for block in (data_block(3), noop_block(), marker_block(6), noop_block()):
         partition.write(block)
     assert kinds(partition) == [Kind.MARKER, Kind.CONTROL]
+    assert partition.passed_marker == 6
 
 
 def test_deskew_word_layout():

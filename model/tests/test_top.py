@@ -33,6 +33,7 @@ from model.sre_model import (
 
 LANE_MASK = (1 << 128) - 1
 POLYNOMIAL = (1 << 64) | 0x1B
+MARKER_GAP = 128
 
 
 # ---------------------------------------------------------------------------
@@ -50,14 +51,22 @@ def with_blocks(**lanes):
     return slot
 
 
-def aligned(sequence=0):
-    model = SreModel()
-    model.write_line([marker_block(sequence)] * LANES)
-    return model
-
-
 def send(model, slot):
     model.write_line(slot)
+
+
+def realign(model, sequence):
+    # marker sequence - 1 ends the flush, the top aligns on sequence
+    send(model, [marker_block((sequence - 1) & 0xFF)] * LANES)
+    for _ in range(MARKER_GAP - 1):
+        send(model, noops())
+    send(model, [marker_block(sequence)] * LANES)
+
+
+def aligned(sequence=0):
+    model = SreModel()
+    realign(model, sequence)
+    return model
 
 
 def write_word(model, lane, space, address, word, rng=None):
@@ -178,13 +187,72 @@ def copy_restored(restored):
 # Alignment and markers
 # ---------------------------------------------------------------------------
 
-def test_first_marker_slot_aligns():
+def test_first_marker_after_reset_dropped():
     model = SreModel()
     send(model, with_blocks(lane0=data_block(1), lane3=config_block(2, 3, 0, 1)))
+    send(model, [marker_block(0x40)] * LANES)
+    assert events(model) == [] and not model.flushing
+    assert all(partition.hunting and not partition.entries for partition in model.lanes)
+
+    send(model, with_blocks(lane3=config_block(2, 3, 1, 1)))
     send(model, [marker_block(0x41)] * LANES)
     assert events(model) == [(Event.ALIGNED, 0, 0x41)]
     assert model.last_marker == 0x41
-    assert model.dictionary[3][0] is None
+    assert model.dictionary[3][0] is None and model.dictionary[3][1] is None
+
+    send(model, with_blocks(lane3=config_block(2, 3, 2, 1)))
+    assert model.dictionary[3][2] is not None
+
+
+def test_flush_waits_for_equal_numbers():
+    model = SreModel()
+    slot = [marker_block(3)] * LANES
+    slot[6] = marker_block(4)
+    send(model, slot)
+    assert model.flushing
+
+    send(model, [marker_block(4)] * LANES)
+    assert not model.flushing
+    send(model, [marker_block(5)] * LANES)
+    assert events(model) == [(Event.ALIGNED, 0, 5)]
+
+
+def test_first_marker_after_stop_dropped():
+    model = aligned(0x20)
+    send(model, with_blocks(lane2=dictionary_block(1)))
+    assert last_event(model) == protocol(2, Cause.MIXED_SLOT)
+    assert model.flushing and model.aligning
+
+    send(model, noops())
+    send(model, [marker_block(0x21)] * LANES)
+    assert not model.flushing and model.aligning
+    send(model, noops())
+    assert all(not partition.entries for partition in model.lanes)
+
+    send(model, [marker_block(0x22)] * LANES)
+    assert last_event(model) == (Event.ALIGNED, 0, 0x22)
+    assert not model.aligning
+
+
+def test_marker_passed_before_stop_ends_flush():
+    # Lane 0 runs one block ahead and has taken marker 1 when slot 0 stops.
+    model = aligned(0)
+    model.write_block(0, make_block(0b10, 0x77))
+    model.write_block(0, marker_block(1))
+    for lane in range(1, LANES):
+        model.write_block(lane, noop_block())
+    model.service()
+    assert last_event(model) == protocol(0, Cause.CONTROL_TYPE, 0x77)
+    assert model.flushing
+
+    for lane in range(1, LANES):
+        model.write_block(lane, marker_block(1))
+    assert not model.flushing
+    for lane in range(LANES):
+        model.write_block(lane, noop_block())
+        model.write_block(lane, marker_block(2))
+    model.service()
+    assert last_event(model) == (Event.ALIGNED, 0, 2)
 
 
 def test_markers_count_up():
@@ -200,8 +268,7 @@ def test_marker_out_of_sequence_stops_and_realigns():
     assert last_event(model) == (Event.ALIGN_ERROR, 0, 6 << 8 | 0x00)
     assert model.stopped and model.aligning
 
-    send(model, noops())
-    send(model, [marker_block(9)] * LANES)
+    realign(model, 9)
     assert last_event(model) == (Event.ALIGNED, 0, 9)
 
 
@@ -215,22 +282,26 @@ def test_partial_marker_slot():
 
 def test_unequal_markers_at_alignment():
     model = SreModel()
+    send(model, [marker_block(2)] * LANES)
     slot = [marker_block(3)] * LANES
     slot[6] = marker_block(4)
     send(model, slot)
     assert events(model) == [(Event.ALIGN_ERROR, 6, 3 << 8 | 0xBF)]
-    assert model.aligning
+    assert model.aligning and model.flushing
 
 
 def test_skewed_lanes_pop_aligned_slots():
     model = SreModel()
+    lane_blocks = []
     for lane in range(LANES):
-        for _ in range(lane):
-            model.write_block(lane, noop_block())
-        model.write_block(lane, marker_block(0))
-        model.write_block(lane, config_block(2, 3, 10, lane))
+        blocks = [noop_block()] * lane + [marker_block(0)] + [noop_block()] * (MARKER_GAP - 1)
+        blocks += [marker_block(1), config_block(2, 3, 10, lane)]
+        lane_blocks.append(blocks + [noop_block()] * (LANES - lane))
+    for index in range(len(lane_blocks[0])):
+        for lane in range(LANES):
+            model.write_block(lane, lane_blocks[lane][index])
     model.service()
-    assert events(model) == [(Event.ALIGNED, 0, 0)]
+    assert events(model) == [(Event.ALIGNED, 0, 1)]
     assert [model.dictionary[lane][10] >> 96 for lane in range(LANES)] == list(range(LANES))
 
 
@@ -357,7 +428,7 @@ def test_stop_discards_until_resume():
     send(model, with_blocks(lane2=dictionary_block(1)))
     stop_number = numbers(model)[-1]
 
-    send(model, [marker_block(8)] * LANES)
+    realign(model, 9)
     write_word(model, 4, 2, 9, 1234)
     assert model.dictionary[4][9] is None
 
@@ -376,9 +447,9 @@ def test_resume_quotes_latest_stop():
     model = aligned()
     send(model, with_blocks(lane2=dictionary_block(1)))
     first_stop = numbers(model)[-1]
-    send(model, [marker_block(3)] * LANES)
+    realign(model, 3)
     send(model, with_blocks(lane1=make_block(0b10, 0x99)))
-    send(model, [marker_block(4)] * LANES)
+    realign(model, 5)
     command(model, Command.RESUME, first_stop)
     assert model.stopped
     command(model, Command.RESUME, model.last_stop)
@@ -402,7 +473,7 @@ def test_stop_abandons_restore():
     assert last_event(model) == (Event.LANE_ERROR, 2, 0b10)
     assert model.state == State.IDLE and model.aligning
 
-    send(model, [marker_block(0)] * LANES)
+    realign(model, 0)
     command(model, Command.RESUME, model.last_stop)
     send(model, dictionary_slot([0] * LANES))
     assert last_event(model) == protocol(0, Cause.OUTSIDE_RESTORE)

@@ -43,11 +43,11 @@ module top_align #(
   } align_state_t;
 
   // A flush that ends between one lane's marker and another lane's copy of it
-  // makes the lanes hunt different markers. The flush is therefore held until
-  // the last lane has just passed the marker that the others passed, or until
-  // DRAIN_CYCLES have passed while no lane has seen a marker since it came
-  // up. A lane that holds a marker for HUNT_CYCLES while another lane has
-  // none lost a block, and the hunt starts again.
+  // makes the lanes hunt different markers. The flush is therefore held,
+  // after a reset as after a stop, until the last lane has just passed the
+  // marker that the others passed. A lane that holds a marker for
+  // HUNT_CYCLES while another lane has none lost a block, and the hunt
+  // starts again.
   localparam logic [5:0] DRAIN_CYCLES = 6'd6;
   localparam logic [5:0] HUNT_CYCLES  = 6'd36;
 
@@ -188,7 +188,7 @@ module top_align #(
             if (!all_up) begin
               state_q <= WAIT_UP;
             end else if (timer_q == DRAIN_CYCLES) begin
-              if ((&marker_q && same_number && since_move_q < 3'd4) || !(|marker_q)) begin
+              if (&marker_q && same_number && since_move_q < 3'd4) begin
                 state_q <= HOLD;
                 hold_q  <= 3'd4;
                 timer_q <= '0;
