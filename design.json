@@ -146,7 +146,8 @@
       "+test=readback_reject",
       "+test=drift",
       "+test=model_case",
-      "+test=realign"
+      "+test=realign",
+      "+test=reset_phase"
     ],
     "data": [
       "tests/cases/model_case.blocks.hex",

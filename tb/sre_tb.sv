@@ -1253,6 +1253,157 @@ module sre_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: core reset released at each phase of the marker stream
+  // ---------------------------------------------------------------------------
+  // From the release of core_rst_n to the ALIGNED event: 6 cycles out of
+  // reset and 16 more until every lane is up, then up to two marker periods
+  // (the first common marker and the one the lanes hunt), each 500 slots and
+  // at most two host idles, so 503 cycles at -100 ppm. The latest lane shows
+  // the hunted marker within the skew, elastic band and pop loop (29 cycles),
+  // and the elastic set point, the rx and decode pipelines and the status
+  // port add up to 24 cycles.
+  localparam int RESET_ALIGN_CYCLES = 6 + 16 + 2 * 503 + 29 + 24;
+
+  // The lead is the number of cycles from the release to the early lane's
+  // send of the next marker. The lanes wake within 22 cycles and the drain
+  // ends 7 cycles later, and a marker is lost when the early lane reads it
+  // within about two cycles of that end. Leads of 0 to 35 in steps of one
+  // cycle therefore take the marker from before the lanes wake to well past
+  // the drain and place it once at every cycle of that window.
+  localparam int RESET_FIRST_LEAD = 0;
+  localparam int RESET_PHASES     = 36;
+  localparam int PHASE_COLUMNS    = 32;
+
+  // No-op slots keep the deskew buffers filling while a test sets this, so
+  // that a lane holding a marker copy that the others passed fills up
+  bit noop_traffic = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (noop_traffic && link.pending_count() < 16)
+      for (int filler = 0; filler < 16; filler++) model.send(noop_slot(), -1, 1'b0);
+  end
+
+  // Core cycle in which the early lane sends a slot
+  function automatic longint early_send_cycle(longint slot_number);
+    return longint'($floor(real'(link.slot_due(EARLY_LANE, slot_number)) / sre_link::CORE_PERIOD_FS + 0.5));
+  endfunction
+
+  // Core reset released lead cycles before the early lane sends marker M,
+  // then a short literal restore, or a full one and a readback. The flush
+  // ends only on a marker that every lane passed since it came up, so the
+  // lanes align on M + 1 when every lane received M and on M + 2 when a lane
+  // was still waking. Each lane wakes a fixed time after the release, so once
+  // one lead has aligned on M + 1 every larger lead must too.
+  task automatic reset_phase_trial(input int lead, input int tag, input bit full, inout int common_lead);
+    longint    marker;
+    bit [7:0]  number;
+    bit [7:0]  later;
+    longint    send_cycle;
+    longint    released;
+    int        start;
+    int        found;
+    int        waited;
+    int        stops;
+    bit [31:0] word;
+    string     what;
+
+    // Next marker with room for the reset before the release
+    while (link.glue_open) @(posedge core_clk);
+    marker = link.generated;
+    if (link.since_marker < link.marker_interval - 1) marker += link.marker_interval - 1 - link.since_marker;
+    number     = link.marker_number;
+    send_cycle = early_send_cycle(marker);
+    while (send_cycle - lead - MIN_RESET_CYCLES <= cycle + 2) begin
+      marker    += link.marker_interval;
+      number    += 8'd1;
+      send_cycle = early_send_cycle(marker);
+    end
+
+    // Release at the edge that ends cycle send_cycle - lead
+    while (cycle < send_cycle - lead - MIN_RESET_CYCLES) begin
+      @(posedge core_clk);
+      #0.01;
+    end
+    events.allow_stops++;
+    pulse_resets(1'b1, '0);
+    released = cycle;
+    start    = events.size();
+    lead     = int'(send_cycle - released);
+    what     = $sformatf("core reset released %0d cycles before the early lane sends marker %02h", lead, number);
+
+    // Alignment
+    wait_event((1 << EV_ALIGNED) | STOP_KINDS, -1, start, RESET_ALIGN_CYCLES, found);
+    if (found < 0) begin
+      bench_fail($sformatf("%s: no ALIGNED within %0d cycles of the release", what, RESET_ALIGN_CYCLES));
+    end else if (events.kind(found) == EV_ALIGNED) begin
+      later = events.word[found][7:0] - number;
+      bench_note($sformatf("%s: ALIGNED %0d cycles after the release on marker %02h, %0d markers later", what,
+                           events.at[found] - released, events.word[found][7:0], later));
+      if (later == 0)
+        bench_fail($sformatf("%s: aligned on that marker, so the flush ended before the lanes had a common marker",
+                             what));
+      else if (later == 2 && common_lead >= 0)
+        bench_fail($sformatf("%s: aligned two markers later, a marker period late, %s %0d", what,
+                             "although every lane passed the marker from a lead of", common_lead));
+      else if (later > 2)
+        bench_fail($sformatf("%s: aligned %0d markers later, expected one or two", what, later));
+      if (later == 1 && common_lead < 0) common_lead = lead;
+    end
+
+    // Restore on the aligned lanes while no-op traffic flows
+    if (found >= 0 && events.kind(found) == EV_ALIGNED) begin
+      model.push_restore(1'b1, full ? CHAIN_LENGTH : PHASE_COLUMNS, tag, 1'b1);
+      waited = 0;
+      while (model.expect_queue.size() > 0 && events.count(STOP_KINDS, start) == 0 && waited < 6 * CHAIN_LENGTH) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      run_cycles(100);
+    end
+
+    // No stop, one ALIGNED, every column shifted
+    stops = events.count(STOP_KINDS, start);
+    if (stops > 0)
+      bench_fail($sformatf("%s: %0d stops after the release:%s", what, stops, stop_list(start)));
+    if (found >= 0 && events.count(1 << EV_ALIGNED, start) != 1)
+      bench_fail($sformatf("%s: %0d ALIGNED events, expected one", what, events.count(1 << EV_ALIGNED, start)));
+    if (stops == 0 && model.expect_queue.size() > 0)
+      bench_fail($sformatf("%s: %0d restore columns never shifted", what, model.expect_queue.size()));
+    if (stops > 0 || model.expect_queue.size() > 0) begin
+      model.expect_queue.delete();
+      model.set_mode(SB_ANY);
+    end else if (full) begin
+      expect_event(1 << EV_RESTORE_DONE, -1, 200, $sformatf("RESTORE_DONE (%s)", what), word);
+      readback(8'h00, what);
+    end
+    events.allow_stops--;
+  endtask
+
+  task automatic test_reset_phase();
+    int first_lead;
+    int phases;
+    int common_lead;
+    first_lead = RESET_FIRST_LEAD;
+    phases     = RESET_PHASES;
+    void'($value$plusargs("reset_lead=%d", first_lead));
+    void'($value$plusargs("reset_phases=%d", phases));
+    watchdog_cycles = 12000 + 1800 * phases;
+    power_up();
+    model.queue_map(25);
+    model.queue_force_rows();
+    model.flush_writes();
+    while (link.pending_count() > 0) @(posedge core_clk);
+    run_cycles(100);
+
+    noop_traffic = 1'b1;
+    common_lead  = -1;
+    for (int phase = 0; phase < phases; phase++)
+      reset_phase_trial(first_lead + phase, 100000 * (phase + 1), phase == phases - 1, common_lead);
+    noop_traffic = 1'b0;
+    if (common_lead < 0) bench_fail("no lead of the sweep aligned on the marker after the one it names");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: lane reset during readback
   // ---------------------------------------------------------------------------
   task automatic test_readback_reset();
@@ -1523,7 +1674,7 @@ module sre_tb;
     // Lane clocks start at 1 ps, so the lanes are set up now
     if (test_name == "workload" || test_name == "literal" || test_name == "readback_reject") begin
       lanes_nominal(3);
-    end else if (test_name == "skew") begin
+    end else if (test_name == "skew" || test_name == "reset_phase") begin
       lanes_skewed(deskew_depth - 4);
     end else if (test_name == "errors") begin
       lanes_skewed(deskew_depth - 3);
@@ -1552,6 +1703,7 @@ module sre_tb;
     else if (test_name == "drift")           test_drift();
     else if (test_name == "model_case")      test_model_case();
     else if (test_name == "realign")         test_realign();
+    else if (test_name == "reset_phase")     test_reset_phase();
     else bench_fail($sformatf("unknown test %s", test_name));
 
     run_cycles(50);
