@@ -4,7 +4,7 @@
 
 source flow/sre_top/setup.tcl
 
-read_db $top_build/7_route.odb
+read_db $top_build/7_eco.odb
 
 # ---------------------------------------------------------------------------
 # Fill

@@ -121,8 +121,16 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/repair.out \
 	$(call output_stamp,$(TOP_STAMPS)/route,$(TOP_DIR)/7_route.def)
 $(TOP_STAMPS)/route.out: $(TOP_STAMPS)/route.done ;
 
+# Timing ECO on the routed and extracted database
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.out \
+		$(call input_stamp,$(TOP_STAMPS)/eco,$(TOP_FLOW) $(TOP_SDC_ALL) flow/sre_top/stage.tcl flow/sre_top/eco.tcl)
+	$(call top_run,flow/sre_top/eco.tcl,eco,)
+	grep -E "^(extracted before|ECO:)|Number of violations" $(TOP_DIR)/eco.log | tail -3
+	$(call output_stamp,$(TOP_STAMPS)/eco,$(TOP_DIR)/7_eco.def)
+$(TOP_STAMPS)/eco.out: $(TOP_STAMPS)/eco.done ;
+
 # Fill, final database and extracted timing in both modes
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.out \
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.out \
 		$(call input_stamp,$(TOP_STAMPS)/final,$(TOP_STAGE_FLOW) flow/sre_top/final.tcl)
 	$(call top_run,flow/sre_top/final.tcl,final,)
 	$(call top_stage_reports,final)
@@ -193,6 +201,7 @@ top-cts:       $(TOP_STAMPS)/cts.done
 top-cts-groute: $(TOP_STAMPS)/cts_groute.done
 top-repair:    $(TOP_STAMPS)/repair.done
 top-route:     $(TOP_STAMPS)/route.done
+top-eco:       $(TOP_STAMPS)/eco.done
 top-final:     $(TOP_STAMPS)/final.done
 top-gds:       $(TOP_DIR)/final.gds
 top-picture:   $(TOP_DIR)/final.png
@@ -225,7 +234,7 @@ top-design:
 top-clean:
 	rm -rf $(TOP_DIR) $(BUILD)/signoff_early_top $(BUILD)/signoff_design_top $(BUILD)/signoff_top_full
 
-.PHONY: top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-repair top-route top-final \
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-repair top-route top-eco top-final \
 	top-gds top-picture top-clocks top-flat top-targets top-signoff top-early top-early-synth top-design top-clean
 
 # Picture of the placed top, for the README
