@@ -5,10 +5,12 @@
 include = "signoff/sre_top.limits.toml"
 design  = "design.json"
 
-# The partition's views and the top's layout; -D lane_views=FOLDER and
-# -D top_layout=FOLDER point at other ones.
+# The partition's views, its whole sign-off run and the top's layout;
+# -D lane_views=FOLDER, -D lane_run=FOLDER and -D top_layout=FOLDER point at
+# other ones.
 [vars]
 lane_views = "build/sre_lane"
+lane_run   = "build/signoff_lane_full"
 top_layout = "build/sre_top"
 
 [files]
@@ -81,6 +83,7 @@ name = "sre_lane"
 lef  = "$lane_views/sre_lane.lef"
 gds  = "$lane_views/final.gds"
 lib  = { slow = "$lane_views/sre_lane_SS.lib", typical = "$lane_views/sre_lane_TT.lib", fast = "$lane_views/sre_lane_FF.lib" }
+report = "$lane_run/report.json"
 
 # ---------------------------------------------------------------------------
 # Crossings
