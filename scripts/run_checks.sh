@@ -36,6 +36,7 @@ step() {
 # ---------------------------------------------------------------------------
 step model_tests    python3 -m pytest -q -p no:cacheprovider model/tests
 step own_check_negatives bash scripts/test_checks.sh
+step script_negatives make BUILD="$BUILD" script-negatives
 
 # ---------------------------------------------------------------------------
 # Function: lock, design description, bench, coverage and mutants of both levels

@@ -190,6 +190,21 @@ $(TOP_DIR)/reports/flat_timing.txt: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final
 	grep -hE "^(flat timing:|PASS|FAIL|[0-9]+ passed)" $(FLAT_LOGS) | tee $@; \
 	[ $$status -eq 0 ] && [ $$(grep -cE "^[0-9]+ passed, 0 failed" $@) -eq 4 ] || { rm -f $@; exit 1; }
 
+# The flat timing and clock scripts must fail, not pass, when an input is
+# missing.
+CHECKS_DIR := $(BUILD)/checks
+script-negatives:
+	mkdir -p $(CHECKS_DIR)
+	! FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC="$(TOP_SDC_FUNC)" \
+		FLAT_TOP_NETLIST=$(CHECKS_DIR)/absent_top.v FLAT_TOP_SPEF=$(CHECKS_DIR)/absent_top.spef \
+		FLAT_PARTITION_NETLIST=$(CHECKS_DIR)/absent_lane.v FLAT_PARTITION_SPEF=$(CHECKS_DIR)/absent_lane.spef \
+		FLAT_PARTITION_SDC=constraints/sre_lane_budgets.sdc \
+		$(call place_and_route,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_missing.log)
+	grep -q "^FAIL" $(CHECKS_DIR)/flat_missing.log
+	! CLOCK_LEVEL=top CLOCK_TOP=sre_top CLOCK_NETLISTS="$(CHECKS_DIR)/absent_top.v" \
+		CLOCK_SDC="$(TOP_SDC_FUNC)" $(call place_and_route,scripts/clock_report.tcl,$(CHECKS_DIR)/clocks_missing.log)
+	@echo "flat timing and clock report fail on missing inputs"
+
 # ---------------------------------------------------------------------------
 # Top targets
 # ---------------------------------------------------------------------------
@@ -234,7 +249,7 @@ top-design:
 top-clean:
 	rm -rf $(TOP_DIR) $(BUILD)/signoff_early_top $(BUILD)/signoff_design_top $(BUILD)/signoff_top_full
 
-.PHONY: top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-repair top-route top-eco top-final \
+.PHONY: script-negatives top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-repair top-route top-eco top-final \
 	top-gds top-picture top-clocks top-flat top-targets top-signoff top-early top-early-synth top-design top-clean
 
 # Picture of the placed top, for the README
