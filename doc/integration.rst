@@ -69,7 +69,8 @@ the west edge. Bits 4K to 4K+3 belong to partition K, the first two in
 ``core_clk`` and the other two in ``rx_clk_K``, and bits 32 to 35 are the
 top's chains in ``core_clk``. No chain mixes clock domains, so no lockup
 latch is needed. ``scan_en`` and ``test_mode`` must be 0 in func mode and 1
-in shift mode. The chain lengths come with the netlist.
+in shift mode. The chain lengths are listed in SRE Interface,
+section 3.8.
 
 5. Power
 ========

@@ -885,21 +885,21 @@ as listed below.
 ===================  =============================================  ==================================================
 Item                 First estimate (replaced)                      As built
 ===================  =============================================  ==================================================
-partition            about 5,100 um\ :sup:`2`, eight in all about   34.992 x 130.14 um, 4,554 um\ :sup:`2` at 58%
-                     40,800 um\ :sup:`2`                            utilization, eight in all 36,431 um\ :sup:`2`
-top cells            18,500 cells at 52% utilization                19,289 cells at the first synthesis, macros
-                                                                    included, about 34% utilization at placement
+partition            about 5,100 um\ :sup:`2`, eight in all about   36.288 x 132.3 um, 4,801 um\ :sup:`2` at 58%
+                     40,800 um\ :sup:`2`                            utilization, eight in all 38,407 um\ :sup:`2`
+top cells            18,500 cells at 52% utilization                20,511 cells at synthesis, macros included,
+                                                                    34.5% utilization after routing
 SRAMs                24,046 um\ :sup:`2`                            24,046 um\ :sup:`2`
-outline              about 94,000 um\ :sup:`2`, W about 615 um,     117,951 um\ :sup:`2`, W 686.88 um, H 228.96 um
+outline              about 94,000 um\ :sup:`2`, W about 615 um,     127,021 um\ :sup:`2`, W 712.80 um, H 237.60 um
                      H about 205 um
-notch                about 307 um x 102 um                          343.44 um x 114.48 um
-column strip height  about 37 um                                    90.18 um above the lane row, north rows included
+notch                about 307 um x 102 um                          356.40 um x 118.80 um
+column strip height  about 37 um                                    96.66 um above the lane row, north rows included
 ===================  =============================================  ==================================================
 
 The top's utilization is the area of its SRAMs and cells over the outline
 less the partitions. The target of 52% remains open and cannot be reached in
-this outline, because the SRAMs and W = 3H fix the area. At placement the
-SRAMs and the top's cells fill about 34% of it.
+this outline, because the SRAMs and W = 3H fix the area. After routing the
+SRAMs and the top's cells fill 34.5% of it.
 
 17.2 Regions
 ------------
@@ -1066,3 +1066,9 @@ other registered outputs are ``dsk_data``, ``dsk_valid``, ``dsk_count``,
 ``dsk_marker``, ``lane_sig_done``, ``lane_sig_match``, ``lane_status``,
 ``lane_idle_del`` and ``lane_idle_ins``. The test ports are timed in shift
 mode only.
+
+21. RTL freeze
+==============
+
+The RTL is frozen at commit 49e36f0. After it, an RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.
