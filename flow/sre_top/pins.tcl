@@ -79,15 +79,23 @@ lappend constrained core_clk core_rst_n
 
 # The notch's obstruction abuts both pins, and the router found their shapes
 # and wires too close to it (shorts and spacing). A window of 3 by 0.3 um is
-# cut into it under the pins, on every layer.
+# cut into it under the pins on M5 and above. Below M5 the obstruction stays
+# whole and a strip of 0.192 um is added above the edge, so that the pins
+# are reached from M5: an M4 wire that the router ran along the edge from
+# core_clk's pin failed sign-off's spacing check to the notch.
 set window [list [expr {round(($clock_x - 1.0) * $dbu)}] [expr {round(($half_y - 0.3) * $dbu)}] \
     [expr {round(($clock_x + 2.0) * $dbu)}] [lindex $notch 3]]
 lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
 lassign $window window_x0 window_y0 window_x1 window_y1
+set strip_top [expr {$notch_y1 + round(0.192 * $dbu)}]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $notch} continue
     set layer [$box getTechLayer]
+    if {[$layer getRoutingLevel] < 5} {
+        odb::dbObstruction_create $block $layer $window_x0 $notch_y1 $window_x1 $strip_top
+        continue
+    }
     odb::dbObstruction_destroy $obstruction
     odb::dbObstruction_create $block $layer $notch_x0 $notch_y0 $window_x0 $notch_y1
     odb::dbObstruction_create $block $layer $window_x1 $notch_y0 $notch_x1 $notch_y1
