@@ -22,10 +22,13 @@ top_parasitics 7_route
 # ---------------------------------------------------------------------------
 # The global route's estimate and the router's own wires differ by a few ps
 # on the column and configuration paths, so the extracted layout can miss
-# where the routes met. Only what misses the ECO margins is mended here.
-set setup_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_worst  [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "extracted before the ECO: worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
+# where the routes met. Only what misses the ECO margins, or a slew or
+# capacitance limit, is mended here.
+set setup_worst   [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_worst    [expr {[sta::worst_slack_cmd min] * 1e12}]
+set electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "extracted before the ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance misses" \
+    $setup_worst $hold_worst $electrical]
 
 proc cell_states {} {
     set states {}
@@ -35,12 +38,13 @@ proc cell_states {} {
     return $states
 }
 
-if {$setup_worst >= $top_eco_setup_margin && $hold_worst >= $top_eco_hold_margin} {
+if {$setup_worst >= $top_eco_setup_margin && $hold_worst >= $top_eco_hold_margin && $electrical == 0} {
     puts "ECO: nothing to mend"
 } else {
     set before [cell_states]
 
     global_route -start_incremental -allow_congestion
+    repair_design
     repair_timing -setup -setup_margin $top_eco_setup_margin
     top_repair_hold $top_eco_hold_margin
 
