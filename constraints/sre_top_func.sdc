@@ -5,9 +5,9 @@
 set sre_period 941
 
 # The tester reads the chains only while they shift, so in functional
-# operation a scan port is timed against the whole period. The last flop of
-# a partition's chain lies up to 300 um from the west edge.
-set sre_scan_share 0.0
+# operation a scan port keeps only 10% of the period outside. The last flop
+# of a partition's chain lies up to 300 um from the west edge.
+set sre_scan_share 0.1
 
 # ---------------------------------------------------------------------------
 # Mode

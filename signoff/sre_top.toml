@@ -36,8 +36,7 @@ sdc  = ["constraints/sre_top_shift.sdc"]
 # ---------------------------------------------------------------------------
 # The shift mode keeps the functional budgets, which its 10 ns clocks meet
 # with ease. Scan ports give the tester 40% of their chain's period while
-# shifting. In functional operation nothing reads them, and the SDC times
-# them against the whole period.
+# shifting. In functional operation nothing reads them, and they keep 10%.
 [[timing.port]]
 name     = "rx_data_*"
 modes    = ["shift"]
@@ -60,6 +59,12 @@ name       = "scan_*"
 modes      = ["shift"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # ---------------------------------------------------------------------------
 # Macros
