@@ -888,7 +888,7 @@ Item                 First estimate (replaced)                      As built
 partition            about 5,100 um\ :sup:`2`, eight in all about   36.288 x 132.3 um, 4,801 um\ :sup:`2` at 58%
                      40,800 um\ :sup:`2`                            utilization, eight in all 38,407 um\ :sup:`2`
 top cells            18,500 cells at 52% utilization                20,511 cells at synthesis, macros included,
-                                                                    34.5% utilization after routing
+                                                                    34.4% utilization after routing
 SRAMs                24,046 um\ :sup:`2`                            24,046 um\ :sup:`2`
 outline              about 94,000 um\ :sup:`2`, W about 615 um,     127,021 um\ :sup:`2`, W 712.80 um, H 237.60 um
                      H about 205 um
@@ -899,7 +899,7 @@ column strip height  about 37 um                                    96.66 um abo
 The top's utilization is the area of its SRAMs and cells over the outline
 less the partitions. The target of 52% remains open and cannot be reached in
 this outline, because the SRAMs and W = 3H fix the area. After routing the
-SRAMs and the top's cells fill 34.5% of it.
+SRAMs and the top's cells fill 34.4% of it.
 
 17.2 Regions
 ------------

@@ -31,6 +31,10 @@ top clock tree, GR RC   1d150b8  ``top-cts-groute``  -410    -         -7       
 top clock tree, GR RC   4cf1a36  ``top-cts-groute``  -68.3   -479      +5.1     71        -    -
 top clock tree, GR RC   37ddbc1  ``top-cts-groute``  -62.6   -96.6     +2.8     -         -    -
 top routed, sign-off    219538b  ``top-signoff``     +84.7   0         +4.4     37        7    (34.1% own area)
+top routed, stitched    f47a09d  ``top-final``       +22.4   0         +7.7     35        0    (34.5% own area)
+top routed, ECO         c249800  ``top-final``       +11.0   0         +5.3     42        0    (34.5% own area)
+top routed, run 7       24a16cf  ``top-final``       +13.1   0         +10.4    43        0    (34.4% own area)
+lane whole sign-off     d25e221  ``lane-signoff``    +109.3  0         +7.4     -         0    2,662 (58.0%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the
@@ -41,6 +45,7 @@ runs that changed the design.
 * ``top_first_global_route.rst``: the strip's crossing into the memory field.
 * ``top_memory_field.rst``: the field rebuilt around each lane's channel.
 * ``bench_first_runs.rst``: what the first runs of the top-level testbench found.
-* ``realignment.rst``: three fixes for a flush that ends between marker copies.
+* ``realignment.rst``: the fixes for a flush that ends between marker copies.
+* ``top_scan_chains.rst``: the top's scan chains, its ECO and its rebuilds up to sign-off.
 * ``sre_lane_signoff.rst``: the partition's whole sign-off run.
-* ``sre_top_signoff.rst``: the top's first sign-off run.
+* ``sre_top_signoff.rst``: the top's whole sign-off runs.

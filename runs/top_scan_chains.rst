@@ -58,33 +58,43 @@ setup by +22.4 ps at SS and hold by +7.7 ps at FF in both modes.
 Run 5 rebuilt the top from synthesis on the alignment fix of commit 49e36f0
 (20,511 cells). It routed clean but missed setup by 1.6 ps at SS on two
 configuration paths once extracted, so the ECO stage of commit c249800 was
-added. It resized two cells and routed four nets again, with no router
-violation. Run 5 is the layout of the sign-off runs in sre_top_signoff.rst.
+added, which resized two cells and routed four nets again. The top's whole
+sign-off run on run 5 failed four checks: the static drop at the map SRAM
+(2.37% on VDD, 2.77% on VSS, against 1.5%), one pin 38 ps over the slew
+limit, M4 wires of core_clk and core_rst_n along the notch edge, and the
+functional mode's zero budgets on the scan ports (sdc).
 
-Results of run 5
+Run 6 took the map SRAM's own grid (commit 3f9167a), the ECO's slew repair
+(ee332d3) and 10% of the period for the scan ports in functional mode
+(24a16cf). Run 7 added the strip that keeps M1 to M4 wires off the notch
+edge at the two pins (48559d0). Run 7 is the layout of the sign-off runs in
+sre_top_signoff.rst.
+
+Results of run 7
 ================
 
-The figures below come from the flow's extracted reports of run 5 and the
+The figures below come from the flow's extracted reports of run 7 and the
 project's own scripts on the same layout.
 
 ==========================================  ==================  ===================================
 Figure                                      Value               Source
 ==========================================  ==================  ===================================
-setup, SS func                              +11.0 ps            ``reports/final_func.slack.txt``
-hold, FF func and shift                     +5.3 ps             ``reports/final_*.slack.txt``
-flat setup, SS func                         +11.0 ps            ``make top-flat``
-flat hold, FF func and shift                +8.5 ps             ``make top-flat``
-core_clk skew and insertion, flat           92.0 ps, 534.7 ps   ``make top-clocks``
+setup, SS func                              +13.1 ps            ``reports/final_func.slack.txt``
+hold, FF func and shift                     +10.4 ps            ``reports/final_*.slack.txt``
+flat setup, SS func                         +13.1 ps            ``make top-flat``
+flat hold, FF func and shift                +10.4 ps            ``make top-flat``
+core_clk skew and insertion, flat           67.0 ps, 508.5 ps   ``make top-clocks``
 rx_clk_K skew and insertion, flat           5.3 ps, 119.0 ps    ``make top-clocks``
 Gray pointer skew, write and read           12.9 ps, 6.5 ps     ``make top-clocks``
-top utilization of its own area             34.5%               ``make top-targets``
+top utilization of its own area             34.4%               ``make top-targets``
 scan shift, 36 chains                       no wrong bit        ``make scan-shift-top``
 router violations                           0                   ``route.log``, ``eco.log``
 ==========================================  ==================  ===================================
 
-The flat worst setup path runs from ``u_decode.s1_payload_q[149]`` to
-``u_config.sig_commit_q[2]``, the path that the ECO mended. The worst hold
-paths end on scan inputs of the top's configuration staging registers. The
-flat run applies the partition's crossing bounds inside every copy, and the
-top's bound on each partition's ``rx_rst_n`` pin is not timed there, since
-that pin is no endpoint in a flat netlist.
+The ECO of run 7 found setup met by 2.4 ps before its 10 ps margin and
+routed five nets again. The flat worst setup path runs from
+``u_decode.s1_payload_q[456]`` to the map SRAM's address. The worst hold
+paths end on scan inputs of the top's configuration registers. The flat run
+applies the partition's crossing bounds inside every copy, and the top's
+bound on each partition's ``rx_rst_n`` pin is not timed there, since that
+pin is no endpoint in a flat netlist.
