@@ -1,66 +1,79 @@
 .. ============================================================================
-.. sre_top_signoff.rst   First sign-off run of the top
+.. sre_top_signoff.rst   Whole sign-off runs of the top
 .. ============================================================================
 
-================================
-Top level: first sign-off run
-================================
+==============================
+Top level: whole sign-off runs
+==============================
 
 Run
 ===
 
-``make top-signoff`` (``signoff run signoff/sre_top.toml -j 4 --out
-build/signoff_top_full``) on the routed top of ``make top-final top-gds``
-at commit 219538b, with the partition of commit 37ddbc1. The run had not
-ended when this record was written: the lines below are the checks that had
-reported after 42 minutes. Routing, drc, clocks, sdc, constrained,
-exceptions, ir, levels and record had not reported.
+``signoff run signoff/sre_top.toml -j 6 --record --out
+build/signoff_top_full`` at commit 24a16cf, on run 7 of
+``top_scan_chains.rst`` (``make top-final top-gds``), with the partition's
+views of commit 37ddbc1 and the partition's whole run of
+``sre_lane_signoff.rst``, which the levels check read. The run took about
+70 minutes and wrote the top's 17 main figures to ``runs/signoff.csv``. Its
+check lines are below.
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 73 s
-    FAIL  structure    4 of 6 items passed, 75 s
-            fail constant_output: 36 constant outputs not listed under [[allow]] what = "constant_output": scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 31 more
-            fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": scan_in[32], scan_in[33], scan_in[34], scan_in[35]
-    PASS  coverage     7 of 7 items passed, 84 s
-    PASS  design       14 of 14 items passed, 94 s
-    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    6 of 6 items passed, 52 s
+    PASS  coverage     6 of 6 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 65 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  rtl          6 of 6 items passed, 83 s
     N/A   antenna      the kit has no antenna rules
-    PASS  rtl          6 of 6 items passed, 216 s
-    PASS  bench        22 of 22 items passed, 222 s
-    PASS  crossings    7 of 7 items passed, 362 s
-    PASS  placement    4 of 4 items passed, 377 s
-    PASS  gatesim      22 of 22 items passed, 437 s
-    PASS  lvs          7 of 7 items passed, 979 s
-    PASS  mutants      2 of 2 items passed, 1936 s
-    PASS  parasitics   3 of 3 items passed, 2278 s
-    PASS  electrical   13 of 13 items passed, 2278 s
-    PASS  slack        42 of 42 items passed, 2279 s
-    PASS  corners      11 of 11 items passed, 2279 s
-    PASS  grid         7 of 7 items passed, 2397 s
-    PASS  power        11 of 11 items passed, 2514 s
+    PASS  bench        23 of 23 items passed, 96 s
+    PASS  crossings    5 of 5 items passed, 199 s
+    PASS  placement    4 of 4 items passed, 236 s
+    PASS  gatesim      24 of 24 items passed, 248 s
+    PASS  grid         7 of 7 items passed, 502 s
+    PASS  mutants      2 of 2 items passed, 750 s
+    PASS  lvs          7 of 7 items passed, 1014 s
+    PASS  parasitics   3 of 3 items passed, 2156 s
+    PASS  electrical   13 of 13 items passed, 2156 s
+    PASS  slack        42 of 42 items passed, 2157 s
+    PASS  corners      11 of 11 items passed, 2157 s
+    PASS  drc          3 of 3 items passed, 2607 s
+    PASS  power        11 of 11 items passed, 2853 s
+    PASS  exceptions   3 of 3 items passed, 3359 s
+    PASS  clocks       10 of 10 items passed, 3360 s
+    PASS  constrained  19 of 19 items passed, 3360 s
+    PASS  sdc          28 of 28 items passed, 3362 s
+    PASS  ir           2 of 2 items passed, 3901 s
+    PASS  macros       19 of 19 items passed, 3901 s
+    PASS  routing      5 of 5 items passed, 4102 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Figures: setup +84.7 ps (func, SS), hold +4.4 ps (FF, rx_data_5[51] into
-u_lane5), shift hold +4.4 ps. The flow's own router left 7 markers (M4
-spacing at five SRAM pins, and the notch pins off the M5 track grid), so the
-routing check is expected to fail.
+Main figures: setup slack +15.6 ps (func, SS), hold slack +4.4 ps (FF, both
+modes), shift setup +5,297 ps, IR drop 0.98% (limit 1.5%), power 174.7 mW
+on the workload run, lines 99.5% and branches 99.2% covered, mutants 96.7%
+caught and 90.0% in control logic, 20,446 synthesized cells and 136,464 in
+all levels. The top's own utilization (34.4% against 52%) is not a sign-off
+figure. It is the one row of ``signoff/pending``.
 
-The own clock report, flat across both netlists with their parasitics at
-SS, gave core_clk skew 57.7 ps (limit 100) and insertion 485.4 ps (limit
-595), and every Gray pointer figure within its limit (write skew 12.9 ps,
-worst bit 153.8 ps; read skew 6.5 ps, worst bit 136.8 ps). The rx_clk
-figures were not measured: the script's walk back from the partitions'
-registers stops at the partition pin and never reaches the top's net, which
-is a fault of the script. ``scripts/design_targets.py`` gave 34.1% for the
-top's own utilization against 52%.
+Earlier runs
+============
 
-Open
-====
+The first whole run, at commit 219538b, failed on structure (scan chains
+not stitched) and had not ended when its session closed. A run at commit
+418b6c7 on the stitched top was stopped after 42 minutes, with every check
+that had reported passing, when the alignment fix made a rebuild
+necessary. A run at commit d25e221 on run 5 of ``top_scan_chains.rst``
+failed on four checks, each mended before this run:
 
-structure: the top's scan chains are not stitched, so 36 ``scan_out``
-ports stay constant and ``scan_in[32]`` to ``scan_in[35]`` are unread.
-levels: the partition needs a new whole run, since its last one failed on
-mutants and gatesim, which passed afterwards in runs of their own.
+* ir: 2.37% (VDD) and 2.77% (VSS) at the map SRAM, mended by its own grid.
+* electrical: one pin 38 ps over the 320 ps slew limit, mended by the ECO.
+* routing: M4 wires of ``core_clk`` and ``core_rst_n`` along the notch edge,
+  mended by the strip at the pins.
+* sdc: zero functional budgets on the scan ports, now 10% of the period.

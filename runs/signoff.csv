@@ -1,0 +1,35 @@
+name,figure,value
+sre_lane,bench_cycles,10996
+sre_lane,bench_dict_shifts_per_kcycle,995.9
+sre_lane,bench_drift_blocks,201846
+sre_lane,bench_literal_shifts_per_kcycle,497.9
+sre_lane,cell_area_um2,2661.99
+sre_lane,core_area_um2,4648.34
+sre_lane,die_area_um2,4800.9
+sre_lane,excepted_endpoints,340
+sre_lane,exceptions,18
+sre_lane,hold_slack_ns,0.007403
+sre_lane,max_delays_ns,0.47
+sre_lane,period_ns,0.941
+sre_lane,power_mw,8.91043
+sre_lane,setup_slack_ns,0.10932
+sre_lane,synth_cells,14509
+sre_lane,timed_endpoints,17484
+sre_lane,wire_length_um,85417.3
+sre_top,bench_cycles,10996
+sre_top,bench_dict_shifts_per_kcycle,995.9
+sre_top,bench_drift_blocks,201846
+sre_top,bench_literal_shifts_per_kcycle,497.9
+sre_top,cell_area_um2,5381.22
+sre_top,core_area_um2,167313
+sre_top,die_area_um2,169361
+sre_top,excepted_endpoints,78
+sre_top,exceptions,8
+sre_top,hold_slack_ns,0.004375
+sre_top,max_delays_ns,10.941
+sre_top,period_ns,0.941
+sre_top,power_mw,174.699
+sre_top,setup_slack_ns,0.015615
+sre_top,synth_cells,20446
+sre_top,timed_endpoints,40569
+sre_top,wire_length_um,1.33258e+06
