@@ -25,3 +25,9 @@ name = "*"
 modes = ["func"]
 period_ns = 0.941
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at 58% utilization for the RTL as frozen: about 2,700 um2 of
+# cells and taps over the core, plus the core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 4850

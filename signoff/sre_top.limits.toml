@@ -59,3 +59,10 @@ min = 995
 [[goal]]
 figure = "bench_literal_shifts_per_kcycle"
 min = 497
+
+# Outline at 52% utilization: top cells, taps, the 17 SRAMs and the eight
+# partitions over the L's core. The bounding box of that L is about
+# 176,800 um2 for the RTL as frozen.
+[[goal]]
+figure = "die_area_um2"
+max = 176000
