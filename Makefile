@@ -275,3 +275,7 @@ check:
 signoff: lane-signoff lane-clocks lane-targets top-signoff top-clocks top-flat top-targets sim-checks scan-shift-top
 
 .PHONY: check signoff
+
+# Hand-off views and reports
+-include flow/handoff.mk
+-include flow/reports.mk

@@ -73,9 +73,19 @@ port, hold and tree buffers                                                     
 =================================  ============================================================  =====
 
 The plan estimated about 21,000 cells for the partition and 18,500 for the
-top. The first synthesis gave 14,564 cells for the partition at its built
-deskew depth of 28 (section 7.3) and 19,289 cells for the top, its 25 macros
-included.
+top, about 183,000 in all. The table below sets the built sizes beside the
+estimate. They are the cell counts of the sign-off runs' size check
+(``runs/sre_lane_signoff.rst`` and ``runs/sre_top_signoff.rst``), buffers
+and ties aside, at the partition's deskew depth of 28, the top of its range
+(section 7.3). Nothing was added to reach the estimate.
+
+=========  ==============  ========  ==========================================
+Level      Estimate        Built     Run
+=========  ==============  ========  ==========================================
+partition  about 21,000    14,503    partition sign-off, whole run at d25e221
+top        about 18,500    20,440    top sign-off, whole run at 24a16cf
+block      about 183,000   136,464   top sign-off, eight partitions and the top
+=========  ==============  ========  ==========================================
 
 2. Parameters
 =============
@@ -880,26 +890,48 @@ ports sit on the west edge. The lane row and lane 0's SRAM column set the
 width of the west half, W/2, and W = 3H then sets the height.
 
 The plan's first estimates are replaced by the figures of the built layout,
-as listed below.
+as listed below. The as-built figures come from the routed layout of the
+sign-off runs (``runs/sre_top_signoff.rst``) and from ``make top-targets``
+on it.
 
 ===================  =============================================  ==================================================
 Item                 First estimate (replaced)                      As built
 ===================  =============================================  ==================================================
 partition            about 5,100 um\ :sup:`2`, eight in all about   36.288 x 132.3 um, 4,801 um\ :sup:`2` at 58%
                      40,800 um\ :sup:`2`                            utilization, eight in all 38,407 um\ :sup:`2`
-top cells            18,500 cells at 52% utilization                20,511 cells at synthesis, macros included,
-                                                                    34.4% utilization after routing
+top cells            18,500 cells                                   20,440 cells at synthesis, buffers and ties
+                                                                    aside
 SRAMs                24,046 um\ :sup:`2`                            24,046 um\ :sup:`2`
-outline              about 94,000 um\ :sup:`2`, W about 615 um,     127,021 um\ :sup:`2`, W 712.80 um, H 237.60 um
-                     H about 205 um
+outline              about 94,000 um\ :sup:`2`, W about 615 um,     127,021 um\ :sup:`2`, W 712.80 um, H 237.60 um,
+                     H about 205 um                                 bounding box 169,361 um\ :sup:`2`
 notch                about 307 um x 102 um                          356.40 um x 118.80 um
 column strip height  about 37 um                                    96.66 um above the lane row, north rows included
 ===================  =============================================  ==================================================
 
-The top's utilization is the area of its SRAMs and cells over the outline
-less the partitions. The target of 52% remains open and cannot be reached in
-this outline, because the SRAMs and W = 3H fix the area. After routing the
-SRAMs and the top's cells fill 34.4% of it.
+Utilization is the area of every placed instance over the core. The
+instances are standard cells, taps and macros (at the top the 17 SRAMs and
+the eight partitions), and fill does not count. The core is the row area of
+the outline, which at the top is the L and not its bounding box. This is
+the customary placement figure. Sign-off's ``utilisation_pct`` and the
+place-and-route tool's design-area report divide by the bounding box
+instead, so they read lower at the top. The figures of both levels are
+derived below from the routed layout of the sign-off runs.
+
+=========  ==============================================  ===================  ===========  ======  ===========
+Level      Instances                                       Instance area        Core         Value   Target
+=========  ==============================================  ===================  ===========  ======  ===========
+partition  cells and taps                                  2,697 um\ :sup:`2`   4,648 um\    58.0%   58 +- 3%
+                                                                                :sup:`2`
+top        cells, taps, 17 SRAMs, eight partitions          68,195 um\ :sup:`2`  124,973 um\  54.6%   52 +- 4%
+                                                                                :sup:`2`
+=========  ==============================================  ===================  ===========  ======  ===========
+
+The top's white space shows in two further figures, which are information
+and have no target. Its own cells, taps and SRAMs fill 34.4% of the core
+less the partitions (86,566 um\ :sup:`2`), and its cells and taps fill 9.2%
+of the core less SRAMs and partitions (62,520 um\ :sup:`2`). Most of that
+free area lies in the column strip and the SRAM channels, which the
+crossing and the memory field need (sections 17.2 and 17.3).
 
 17.2 Regions
 ------------

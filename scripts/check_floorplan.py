@@ -55,10 +55,9 @@ class Results:
 def check_utilization(design, library, settings, results):
     rule = settings["utilization_pct"]
     percent, area = utilization(design, library, settings)
-    area_name = "own area" if partition_masters(settings) else "core"
     passed = abs(percent - rule["target"]) <= rule["tolerance"]
     results.add("utilization", passed,
-                f"{percent:.1f}% of {area:.0f} um2 {area_name} (target {rule['target']} +- {rule['tolerance']})")
+                f"{percent:.1f}% of {area:.0f} um2 core (target {rule['target']} +- {rule['tolerance']})")
 
 
 # ---------------------------------------------------------------------------

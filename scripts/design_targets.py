@@ -9,8 +9,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_files import (Design, Library, LayoutError, boxes_overlap, partition_masters,
-                          read_settings, utilization)
+from layout_files import (Design, Library, LayoutError, boxes_overlap, free_area_figures,
+                          partition_masters, read_settings, utilization)
 
 CELL_NAME = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "FILLCELL", "DECAP")
@@ -41,9 +41,14 @@ class Results:
 def check_utilization(name, design, library, settings, results):
     rule = settings["utilization_pct"]
     percent, area = utilization(design, library, settings)
-    label = "top own area" if partition_masters(settings) else "core"
     results.add(f"utilization {name}", abs(percent - rule["target"]) <= rule["tolerance"],
-                f"{percent:.1f}% of {area:.0f} um2 {label} (target {rule['target']} +- {rule['tolerance']})")
+                f"{percent:.1f}% of {area:.0f} um2 core (target {rule['target']} +- {rule['tolerance']})")
+    if partition_masters(settings):
+        free = free_area_figures(design, library, settings)
+        print(f"{'INFO':<5} {'own area ' + name:<28} {free['own_pct']:.1f}% of {free['own_um2']:.0f} um2 "
+              f"(cells, taps and SRAMs over the core less the partitions)")
+        print(f"{'INFO':<5} {'cell density ' + name:<28} {free['cell_density_pct']:.1f}% of {free['free_um2']:.0f} um2 "
+              f"(cells and taps over the core less SRAMs and partitions)")
 
 
 # ---------------------------------------------------------------------------

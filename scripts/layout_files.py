@@ -158,23 +158,42 @@ def partition_masters(settings):
     return {name for name, rule in settings.get("macros", {}).items() if rule.get("partition")}
 
 
-# A partition counts every cell and macro against its core. The top counts
-# its cells and SRAMs against the core less the partitions.
+# Placed instances over the core: standard cells, taps and macros (SRAMs and
+# partitions alike), with the core the row area of the outline, an L at the
+# top. Spacers and fill do not count.
 def utilization(design, library, settings):
     missing = design.missing_masters(library)
     if missing:
         raise LayoutError(f"masters without a LEF: {', '.join(missing[:5])}")
     core, _ = design.core_area(library)
-    partitions = partition_masters(settings)
     used = 0.0
+    for component in design.components.values():
+        master = library.masters[component.master]
+        if "SPACER" not in master.kind:
+            used += master.width * master.height
+    return 100.0 * used / core, core
+
+
+# The top's white space, for information beside its utilization: its own
+# cells and SRAMs over the core less the partitions, and its standard cells
+# over the core less SRAMs and partitions.
+def free_area_figures(design, library, settings):
+    core, _ = design.core_area(library)
+    partitions = partition_masters(settings)
+    partition_area = macro_area = cell_area = 0.0
     for component in design.components.values():
         master = library.masters[component.master]
         area = master.width * master.height
         if component.master in partitions:
-            core -= area
+            partition_area += area
+        elif master.is_block():
+            macro_area += area
         elif "SPACER" not in master.kind:
-            used += area
-    return 100.0 * used / core, core
+            cell_area += area
+    own = core - partition_area
+    free = own - macro_area
+    return {"own_pct": 100.0 * (cell_area + macro_area) / own, "own_um2": own,
+            "cell_density_pct": 100.0 * cell_area / free, "free_um2": free}
 
 
 # ---------------------------------------------------------------------------

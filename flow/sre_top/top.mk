@@ -203,7 +203,10 @@ script-negatives:
 	grep -q "^FAIL" $(CHECKS_DIR)/flat_missing.log
 	! CLOCK_LEVEL=top CLOCK_TOP=sre_top CLOCK_NETLISTS="$(CHECKS_DIR)/absent_top.v" \
 		CLOCK_SDC="$(TOP_SDC_FUNC)" $(call place_and_route,scripts/clock_report.tcl,$(CHECKS_DIR)/clocks_missing.log)
-	@echo "flat timing and clock report fail on missing inputs"
+	! python3 scripts/design_targets.py --lane flow/sre_lane/targets.json tests/cases/floorplan_good.def \
+		--top flow/sre_top/targets.json tests/cases/floorplan_good.def > $(CHECKS_DIR)/targets_sparse.log 2>&1
+	grep -q "^FAIL  utilization sre_top .*% of" $(CHECKS_DIR)/targets_sparse.log
+	@echo "flat timing and clock report fail on missing inputs, targets on a sparse top"
 
 # ---------------------------------------------------------------------------
 # Top targets
