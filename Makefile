@@ -221,7 +221,7 @@ lane-design:
 # Whole sign-off of the routed lane, after its views, clock figures and
 # picture. The design targets are held by lane-targets, on both levels.
 lane-signoff: lane-gds lane-views lane-clocks lane-picture
-	signoff run signoff/sre_lane.toml -j 4 --out $(BUILD)/signoff_lane_full
+	signoff run signoff/sre_lane.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_lane_full
 
 # What CI runs for the lane: the flow through placement, its checks, the
 # equivalence of the stitched netlist, and the early sign-off.
@@ -271,11 +271,22 @@ include formal/model.mk
 check:
 	bash scripts/run_checks.sh
 
-# Every level from a clean checkout to GDS, then sign-off and the own scripts
-signoff: lane-signoff lane-clocks lane-targets top-signoff top-clocks top-flat top-targets sim-checks scan-shift-top
+# Every level from a clean checkout to GDS, sign-off of both levels at the
+# release bars with their figures recorded, the own scripts, and the
+# hand-off. The partition's sign-off runs beside the top's layout, and the
+# top's sign-off, which reads the partition's run, beside the own scripts.
+# Every own script runs even when another fails.
+SIGNOFF_FLAGS ?=
+RELEASE_FLAGS := --release --record
+OWN_SCRIPTS   := lane-clocks lane-targets top-clocks top-flat top-targets sim-checks scan-shift-top \
+	xcheck-netlists gray-report clock-tree-report
+signoff:
+	$(MAKE) -j 2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" lane-signoff top-gds top-picture
+	$(MAKE) -j 4 -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" top-signoff $(OWN_SCRIPTS)
+	$(MAKE) handoff
 
 .PHONY: check signoff
 
 # Hand-off views and reports
--include flow/handoff.mk
--include flow/reports.mk
+include flow/handoff.mk
+include flow/reports.mk

@@ -129,3 +129,32 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 module = "lane_elastic"
 text   = ["wr_level_q <= 5'(DELETE_NEGATE)"]
 reason = "the delete thresholds are adjacent (9 and 8), so every write level takes the assert or the negate arm and the hold arm is never reached"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The committed views equal those that make lane-view-files builds from
+# the routed lane ahead of this run.
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane.lef"
+built     = "build/sre_lane/views/sre_lane.lef"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_SS.lib"
+built     = "build/sre_lane/views/sre_lane_SS.lib"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_FF.lib"
+built     = "build/sre_lane/views/sre_lane_FF.lib"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_TT.lib"
+built     = "build/sre_lane/views/sre_lane_TT.lib"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_func.sdc"
+built     = "build/sre_lane/views/sre_lane_func.sdc"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_shift.sdc"
+built     = "build/sre_lane/views/sre_lane_shift.sdc"

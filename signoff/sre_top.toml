@@ -136,3 +136,28 @@ reason = "all_up falls only when a lane's up bit falls, which raises lane_down i
 module = "top_sequencer"
 text   = ["if (lit_pending_q) begin"]
 reason = "a lane classifies a data block as a second half only behind a first half, so a second-half slot is the next slot after a first-half slot, which either stopped the engine or set lit_pending_q, after which a cycle without the second half stops it, and a stopped engine never reaches this test"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The committed views equal those that make top-view-files builds from the
+# routed top ahead of this run.
+[[rebuilt]]
+committed = "views/sre_top/sre_top.lef"
+built     = "$top_layout/views/sre_top.lef"
+
+[[rebuilt]]
+committed = "views/sre_top/sre_top_SS.lib"
+built     = "$top_layout/views/sre_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/sre_top/sre_top_FF.lib"
+built     = "$top_layout/views/sre_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/sre_top/sre_top_func.sdc"
+built     = "$top_layout/views/sre_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/sre_top/sre_top_shift.sdc"
+built     = "$top_layout/views/sre_top_shift.sdc"

@@ -229,6 +229,10 @@ top-flat:      $(TOP_DIR)/reports/flat_timing.txt
 # The scan shift simulation of every chain reads both routed netlists
 scan-shift-top: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out
 
+# Four-state reset simulation of both routed netlists
+xcheck-netlists: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out
+	$(MAKE) xcheck XCHECK_NETLIST="$(TOP_DIR)/final.v $(LANE_DIR)/final.v" XCHECK_DIR=$(BUILD)/sim_checks/xcheck_netlist
+
 # Design targets of both routed levels
 top-targets: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out $(TOP_LANE_LEF)
 	python3 scripts/design_targets.py --lane flow/sre_lane/targets.json $(LANE_DIR)/final.def \
@@ -237,7 +241,7 @@ top-targets: $(TOP_STAMPS)/final.out $(LANE_STAMPS)/final.out $(TOP_LANE_LEF)
 # Whole sign-off of the routed top. Its levels check reads the partition's
 # own whole run, lane-signoff.
 top-signoff: top-gds top-picture lane-gds lane-views
-	signoff run signoff/sre_top.toml -j 4 --out $(BUILD)/signoff_top_full
+	signoff run signoff/sre_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_top_full
 
 # Sign-off reads the partition's view at every corner, not only at SS
 top-early: $(TOP_STAMPS)/place.done $(LANE_LIBS)
@@ -252,7 +256,7 @@ top-design:
 top-clean:
 	rm -rf $(TOP_DIR) $(BUILD)/signoff_early_top $(BUILD)/signoff_design_top $(BUILD)/signoff_top_full
 
-.PHONY: script-negatives top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-repair top-route top-eco top-final \
+.PHONY: script-negatives xcheck-netlists top-synth top-floorplan top-place top-groute top-cts top-cts-groute top-repair top-route top-eco top-final \
 	top-gds top-picture top-clocks top-flat top-targets top-signoff top-early top-early-synth top-design top-clean
 
 # Picture of the placed top, for the README
