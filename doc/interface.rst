@@ -441,6 +441,57 @@ waits is stored once, with the latest ``lane_status`` or with the flags of
 both merged. Events are numbered in the order in which they are stored or
 lost.
 
+5.4 Realignment after a stop
+----------------------------
+
+After a stop the top flushes every lane, ends the flush on a marker that
+every lane has passed, and aligns the lanes on the marker after it
+(specification, section 7.5). The top counts a passed marker only once the
+flush has drained. When the last lane's copy of a marker reaches its deskew
+buffer before then, the marker is passed unseen and the flush ends one
+marker later. The last ``core_clk`` edge at which a copy is not counted is
+listed below for each kind of stop.
+
+=====================  =========  ================================================================
+Stop                   Last edge  Reference edge
+=====================  =========  ================================================================
+ALIGN_ERROR, PROTOCOL  P+6        P, the partitions take the ``dsk_pop`` of the slot that raises
+                                  the stop
+LANE_ERROR             L+5        L, ``lane_status`` of the lane shows the overflow flag
+LANE_DOWN, resets      U+5        U, ``lane_status`` of the last lane to come up shows ``up``
+=====================  =========  ================================================================
+
+The host sees this as follows. Let M be the number of the first marker slot
+that the host sends after the slot that raises a stop, and let k be the
+distance between the two slots, 1 when the marker slot is the next slot. The
+ALIGNED event that ends the realignment names the marker given below.
+
+==========  ===============================  ==============
+k           Idle blocks between the slots    ALIGNED names
+==========  ===============================  ==============
+10 or more  any                              M + 1
+7 to 9      any                              M + 1 or M + 2
+6 or less   none                             M + 2
+6 or less   one or more                      M + 1 or M + 2
+==========  ===============================  ==============
+
+A lane stop has no place in the host's slot stream, so after LANE_ERROR or
+LANE_DOWN the ALIGNED event names M + 1 or M + 2, with M the first marker
+that every lane passes after the cause, or after the lane is up again.
+
+With M + 2 every lane has passed marker M before the top counts markers,
+and the realignment takes one marker period more. Nothing else differs. The
+stop raises its one event with its own cause and detail, and unless another
+event is raised in between, the next event is ALIGNED with the next number.
+No LANE_ERROR or ALIGN_ERROR follows from the unseen marker, because the
+lanes keep draining their elastic buffers while flushed. The slots that
+follow the one that raises the stop are dropped up to the marker slot that
+ALIGNED names, any RESUME among them included, and no column is shifted.
+The host therefore takes the marker number from ALIGNED and sends its
+RESUME only after that event (specification, section 13), and a restore
+started after the RESUME is exact. The testbench's stop_marker run checks
+the distances 5 and 12.
+
 6. Resets at the ports
 ======================
 
@@ -538,7 +589,8 @@ Where requests meet on one address or resource, the outcomes are as below.
      - The slot that raises a stop and all later slots are discarded. After
        a lane event, slots decoded before it complete. Which slots those are
        depends on timing, so the host reloads the configuration and restarts
-       the restore after a stop.
+       the restore after a stop. The marker on which the lanes realign is given
+       in section 5.4.
    * - Literal pair split by an inserted idle
      - The first half is not releasable until the second half is stored, so
        the pair is popped in consecutive slots and the column latency is

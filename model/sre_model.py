@@ -44,6 +44,13 @@ MAP_ROW_MASK = 0x3F
 MISR_MASK = HALF_MASK
 MISR_TAPS = 0x1B
 
+# Lines after a stop in which a marker does not end the flush. The top counts
+# passed markers only once its drain has run, so a marker that the last lane
+# passes within 8 block times of storing the stopping slot, or within 5 of a
+# lane's overflow flag, is passed unseen (SRE Interface, section 5.4).
+SLOT_STOP_LINES = 8
+LANE_STOP_LINES = 5
+
 # A readback occupies the sequencer for this many line-times of model input.
 # The RTL adds its pipeline, so scenarios keep slots that interact with the
 # readback well clear of either end of this window.
@@ -293,6 +300,8 @@ class SreModel:
         self.last_stop = 0
         self.flushing = True
         self.aligning = True
+        self.stop_lines = None
+        self.stop_window = 0
         self.last_marker = None
         self.position = 0
         self.first_halves = None
@@ -310,6 +319,8 @@ class SreModel:
 
     def write_line(self, blocks):
         """One slot-time: a block (or None) per lane, lane 0 first."""
+        if self.stop_lines is not None:
+            self.stop_lines += 1
         for lane, block in enumerate(blocks):
             if block is not None:
                 self.write_block(lane, block)
@@ -320,7 +331,7 @@ class SreModel:
         partition = self.lanes[lane]
         passed = partition.passed_marker
         partition.write(block)
-        if self.flushing and partition.passed_marker != passed:
+        if self.flushing and partition.passed_marker != passed and not self._in_stop_window():
             self._end_flush()
 
     def run(self, lines):
@@ -344,7 +355,7 @@ class SreModel:
 
     def lane_down(self, lane, locked=False):
         status = STATUS_LOCKED if locked else 0
-        self._stop(Event.LANE_DOWN, lane, status)
+        self._stop(Event.LANE_DOWN, lane, status, LANE_STOP_LINES)
 
     def lane_error(self, lane, elastic_overflow=False, deskew_overflow=False):
         which = 0
@@ -352,7 +363,7 @@ class SreModel:
             which |= STATUS_ELASTIC_OVERFLOW
         if deskew_overflow:
             which |= STATUS_DESKEW_OVERFLOW
-        self._stop(Event.LANE_ERROR, lane, which)
+        self._stop(Event.LANE_ERROR, lane, which, LANE_STOP_LINES)
 
     # -----------------------------------------------------------------------
     # Outputs
@@ -449,10 +460,15 @@ class SreModel:
             self.aligning = False
             self._event(Event.ALIGNED, 0, expected)
 
+    def _in_stop_window(self):
+        return self.stop_lines is not None and self.stop_lines <= self.stop_window
+
     def _end_flush(self):
         # The flush ends when a marker makes all passed numbers equal. A marker
         # that early lanes passed before the stop therefore ends it as the late
-        # lanes pass it, and every lane hunts the same next marker.
+        # lanes pass it, and every lane hunts the same next marker. Markers
+        # passed inside the stop window are not seen, so when the last lane
+        # passes one there, the flush ends only on the next marker.
         passed = {partition.passed_marker for partition in self.lanes}
         if None in passed or len(passed) > 1:
             return
@@ -463,7 +479,7 @@ class SreModel:
     def _event(self, kind, lane, info):
         return self.status.push(kind, lane, info)
 
-    def _stop(self, kind, lane, info):
+    def _stop(self, kind, lane, info, window=SLOT_STOP_LINES):
         number = self._event(kind, lane, info)
         self.stopped = True
         self.last_stop = number
@@ -478,6 +494,8 @@ class SreModel:
             partition.align()
         self.flushing = True
         self.aligning = True
+        self.stop_lines = 0
+        self.stop_window = window
 
     def _protocol(self, lane, cause, detail=0):
         self._stop(Event.PROTOCOL, lane, (detail & 0xFF) << 8 | cause)

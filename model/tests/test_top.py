@@ -35,6 +35,11 @@ LANE_MASK = (1 << 128) - 1
 POLYNOMIAL = (1 << 64) | 0x1B
 MARKER_GAP = 128
 
+# Lines in which the top does not count a passed marker after a slot stop
+# and after a lane stop
+SLOT_STOP_WINDOW = 8
+LANE_STOP_WINDOW = 5
+
 
 # ---------------------------------------------------------------------------
 # Host side helpers
@@ -57,6 +62,8 @@ def send(model, slot):
 
 def realign(model, sequence):
     # marker sequence - 1 ends the flush, the top aligns on sequence
+    for _ in range(SLOT_STOP_WINDOW):
+        send(model, noops())
     send(model, [marker_block((sequence - 1) & 0xFF)] * LANES)
     for _ in range(MARKER_GAP - 1):
         send(model, noops())
@@ -223,7 +230,8 @@ def test_first_marker_after_stop_dropped():
     assert last_event(model) == protocol(2, Cause.MIXED_SLOT)
     assert model.flushing and model.aligning
 
-    send(model, noops())
+    for _ in range(SLOT_STOP_WINDOW):
+        send(model, noops())
     send(model, [marker_block(0x21)] * LANES)
     assert not model.flushing and model.aligning
     send(model, noops())
@@ -234,25 +242,178 @@ def test_first_marker_after_stop_dropped():
     assert not model.aligning
 
 
+def skewed_lines(lane_blocks, lead):
+    # lane 0 runs lead lines ahead of the other lanes
+    lines = []
+    for index in range(len(lane_blocks[0]) + lead):
+        line = []
+        for lane, blocks in enumerate(lane_blocks):
+            position = index if lane == 0 else index - lead
+            line.append(blocks[position] if 0 <= position < len(blocks) else None)
+        lines.append(line)
+    return lines
+
+
 def test_marker_passed_before_stop_ends_flush():
-    # Lane 0 runs one block ahead and has taken marker 1 when slot 0 stops.
+    # Lane 0 runs 10 blocks ahead and has taken marker 1 when slot 0 stops.
+    # The others pass it after the stop window, which ends the flush.
     model = aligned(0)
-    model.write_block(0, make_block(0b10, 0x77))
-    model.write_block(0, marker_block(1))
-    for lane in range(1, LANES):
-        model.write_block(lane, noop_block())
-    model.service()
+    stream = [noop_block()] * 9 + [marker_block(1)] + [noop_block()] * (MARKER_GAP - 1) + [marker_block(2)]
+    lane_blocks = [[make_block(0b10, 0x77)] + stream] + [[noop_block()] + stream] * (LANES - 1)
+    lines = skewed_lines(lane_blocks, 10)
+    for line in lines[:11]:
+        send(model, line)
     assert last_event(model) == protocol(0, Cause.CONTROL_TYPE, 0x77)
+    assert model.flushing and model.lanes[0].passed_marker == 1
+
+    for line in lines[11:20]:
+        send(model, line)
+    assert model.flushing
+    send(model, lines[20])
+    assert not model.flushing
+    for line in lines[21:]:
+        send(model, line)
+    assert last_event(model) == (Event.ALIGNED, 0, 2)
+
+
+def stop_then_marker(distance, sequence=0x20):
+    # Mixed slot stop, then marker sequence + 1 distance lines after it
+    model = aligned(sequence)
+    send(model, with_blocks(lane2=dictionary_block(1)))
+    for _ in range(distance - 1):
+        send(model, noops())
+    send(model, [marker_block((sequence + 1) & 0xFF)] * LANES)
+    return model
+
+
+def next_markers(model, first, count):
+    for offset in range(count):
+        for _ in range(MARKER_GAP - 1):
+            send(model, noops())
+        send(model, [marker_block((first + offset) & 0xFF)] * LANES)
+
+
+@pytest.mark.parametrize("distance", range(1, SLOT_STOP_WINDOW + 1))
+def test_marker_inside_stop_window_passed_unseen(distance):
+    model = stop_then_marker(distance)
     assert model.flushing
 
-    for lane in range(1, LANES):
-        model.write_block(lane, marker_block(1))
+    next_markers(model, 0x22, 1)
+    assert not model.flushing and model.aligning
+    next_markers(model, 0x23, 1)
+    assert events(model)[-2:] == [protocol(2, Cause.MIXED_SLOT), (Event.ALIGNED, 0, 0x23)]
+    assert numbers(model)[-1] == numbers(model)[-2] + 1
+
+
+@pytest.mark.parametrize("distance", range(SLOT_STOP_WINDOW + 1, SLOT_STOP_WINDOW + 5))
+def test_marker_after_stop_window_ends_flush(distance):
+    model = stop_then_marker(distance)
     assert not model.flushing
-    for lane in range(LANES):
-        model.write_block(lane, noop_block())
-        model.write_block(lane, marker_block(2))
-    model.service()
-    assert last_event(model) == (Event.ALIGNED, 0, 2)
+
+    next_markers(model, 0x22, 1)
+    assert events(model)[-2:] == [protocol(2, Cause.MIXED_SLOT), (Event.ALIGNED, 0, 0x22)]
+
+
+def test_skewed_lanes_all_pass_marker_inside_stop_window():
+    # Lane K runs K lines ahead of lane 0. Every lane passes marker 0x21
+    # after the stop line, lane 0 on the window's last line.
+    lead = LANES - 1
+    model = aligned(0x20)
+    tail = [noop_block()] * (SLOT_STOP_WINDOW - 1) + [marker_block(0x21)]
+    tail += [noop_block()] * (MARKER_GAP - 1) + [marker_block(0x22)]
+    tail += [noop_block()] * (MARKER_GAP - 1) + [marker_block(0x23)]
+    streams = [[make_block(0b10, 0x77)] + tail] + [[noop_block()] + tail] * (LANES - 1)
+    stop_line = None
+    passed = [None] * LANES
+    for line in range(len(tail) + 1 + lead):
+        blocks = []
+        for lane, stream in enumerate(streams):
+            index = line - (lead - lane)
+            blocks.append(stream[index] if 0 <= index < len(stream) else None)
+        send(model, blocks)
+        if stop_line is None and model.stopped:
+            stop_line = line
+        for lane in range(LANES):
+            if passed[lane] is None and model.lanes[lane].passed_marker == 0x21:
+                passed[lane] = line - stop_line
+    assert sorted(passed) == list(range(1, SLOT_STOP_WINDOW + 1))
+    assert events(model) == [(Event.ALIGNED, 0, 0x20), protocol(0, Cause.CONTROL_TYPE, 0x77),
+                             (Event.ALIGNED, 0, 0x23)]
+
+
+def test_marker_passed_late_by_last_lane_counts():
+    # The early lanes pass 0x21 inside the window, the last lane just after it
+    model = aligned(0x20)
+    send(model, with_blocks(lane2=dictionary_block(1)))
+    for _ in range(SLOT_STOP_WINDOW - 1):
+        send(model, noops())
+    send(model, [marker_block(0x21)] * (LANES - 1) + [noop_block()])
+    send(model, [noop_block()] * (LANES - 1) + [marker_block(0x21)])
+    assert not model.flushing
+
+    next_markers(model, 0x22, 1)
+    assert last_event(model) == (Event.ALIGNED, 0, 0x22)
+
+
+@pytest.mark.parametrize("distance, aligned_on", [(LANE_STOP_WINDOW, 0x23), (LANE_STOP_WINDOW + 1, 0x22)])
+def test_lane_stop_window(distance, aligned_on):
+    model = aligned(0x20)
+    model.lane_error(3, elastic_overflow=True)
+    for _ in range(distance - 1):
+        send(model, noops())
+    send(model, [marker_block(0x21)] * LANES)
+    next_markers(model, 0x22, 2)
+    assert events(model)[-2:] == [(Event.LANE_ERROR, 3, 0b10), (Event.ALIGNED, 0, aligned_on)]
+
+
+def test_stop_inside_window_restarts_it():
+    # The lane error comes 6 lines after the slot stop. The marker 4 lines
+    # after it lies beyond the first window but inside the second.
+    model = aligned(0x20)
+    send(model, with_blocks(lane2=dictionary_block(1)))
+    for _ in range(6):
+        send(model, noops())
+    model.lane_error(5, deskew_overflow=True)
+    for _ in range(3):
+        send(model, noops())
+    send(model, [marker_block(0x21)] * LANES)
+    assert model.flushing
+
+    next_markers(model, 0x22, 2)
+    kinds = [kind for kind, _, _ in events(model)[-3:]]
+    assert kinds == [Event.PROTOCOL, Event.LANE_ERROR, Event.ALIGNED]
+    assert last_event(model) == (Event.ALIGNED, 0, 0x23)
+
+
+def test_resume_before_late_alignment_discarded():
+    # Marker 0x21 fell inside the window, so the lanes hunt 0x23 and drop a
+    # RESUME sent after 0x22. The RESUME after ALIGNED is taken.
+    model = stop_then_marker(3)
+    stop_number = model.last_stop
+    next_markers(model, 0x22, 1)
+    command(model, Command.RESUME, stop_number)
+    assert model.stopped and last_event(model) == protocol(2, Cause.MIXED_SLOT)
+
+    next_markers(model, 0x23, 1)
+    command(model, Command.RESUME, stop_number)
+    assert events(model)[-2:] == [(Event.ALIGNED, 0, 0x23), (Event.RESUMED, 0, stop_number)]
+    assert not model.stopped
+
+
+def test_restore_exact_after_late_alignment():
+    model = stop_then_marker(2)
+    next_markers(model, 0x22, 2)
+    command(model, Command.RESUME, model.last_stop)
+    clear_map(model)
+    command(model, Command.RESTORE)
+    columns = [random.Random(position).getrandbits(128 * LANES) for position in range(CHAIN_LENGTH)]
+    for column in columns:
+        parts = [column >> (128 * lane) & LANE_MASK for lane in range(LANES)]
+        send(model, [data_block(bits) for bits in parts])
+        send(model, [data_block(bits >> 64) for bits in parts])
+    assert model.restore_columns() == columns
+    assert [kind for kind, _, _ in events(model)[-4:]] == [Event.PROTOCOL, Event.ALIGNED, Event.RESUMED,
+                                                            Event.RESTORE_DONE]
 
 
 def test_markers_count_up():
