@@ -489,8 +489,8 @@ follow the one that raises the stop are dropped up to the marker slot that
 ALIGNED names, any RESUME among them included, and no column is shifted.
 The host therefore takes the marker number from ALIGNED and sends its
 RESUME only after that event (specification, section 13), and a restore
-started after the RESUME is exact. The testbench's stop_marker run checks
-the distances 5 and 12.
+started after the RESUME is exact. The testbench's readback_reset run
+begins with the distances 5 and 12.
 
 6. Resets at the ports
 ======================

@@ -49,3 +49,4 @@ runs that changed the design.
 * ``top_scan_chains.rst``: the top's scan chains, its ECO and its rebuilds up to sign-off.
 * ``sre_lane_signoff.rst``: the partition's whole sign-off run.
 * ``sre_top_signoff.rst``: the top's whole sign-off runs.
+* ``mutant_survivors.rst``: tests and written reasons for the surviving mutants.

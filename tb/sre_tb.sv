@@ -957,9 +957,13 @@ module sre_tb;
     bench_note($sformatf("skews used: %0d blocks (depth minus 3) and %0d blocks (beyond both buffers)",
                          deskew_depth - 3, overflow_skew));
 
+    // Header errors and bit slips
+    power_up();
+    header_error_case();
+    bit_slip_case();
+
     // Skew of depth minus 3, aligned on an idle link. The elastic band blurs
     // the measured skew by up to two blocks, so either outcome is correct.
-    power_up();
     model.load_everything(25);
     skew_restore(deskew_depth - 3, 100000, outcome);
     link.set_skew(LATE_LANE, 14);
@@ -1042,6 +1046,7 @@ module sre_tb;
                              events.word[found][15:0]));
       recover("skew beyond both buffers");
     end
+    overflow_flag_case(900000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1409,7 +1414,7 @@ module sre_tb;
   task automatic test_readback_reset();
     int start;
     int found;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     power_up();
     model.queue_map(25);
     model.queue_force_rows();
@@ -1594,6 +1599,135 @@ module sre_tb;
   bit [COLUMN_BITS-1:0] case_array  [CHAIN_LENGTH];
   bit [31:0]            case_events [CASE_EVENTS];
 
+  // ---------------------------------------------------------------------------
+  // Checks: header errors, bit slips and the overflow flag
+  // ---------------------------------------------------------------------------
+  localparam int LOSS_HEADERS        = 16;
+  localparam int SHORT_BURSTS        = 16;
+  localparam int SHORT_BURST_HEADERS = 3;
+  localparam int LONG_BURSTS         = 4;
+  localparam int SLIP_CYCLES         = 300;
+  localparam int FLAG_SKEW           = 45;
+
+  // Until the last marker has reached every lane and the next one is more
+  // than a burst away, so that bad headers fall on idle blocks alone
+  task automatic wait_between_markers(int blocks);
+    int margin;
+    margin = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (link.skew_blocks[lane] > margin) margin = link.skew_blocks[lane];
+    margin += 8;
+    while (link.since_marker < margin || link.since_marker > link.marker_interval - blocks - margin)
+      @(posedge core_clk);
+  endtask
+
+  // On an idle link every block with a bad header is an idle that the lane
+  // drops, and its read side makes up for each with an inserted idle. The
+  // band allows two entries either way and the clock offset one more.
+  task automatic header_error_case();
+    int deleted  [LANES];
+    int inserted [LANES];
+    int dropped;
+    int balance;
+    report_counters(deleted, inserted);
+
+    // Short bursts, at most two in a window
+    for (int burst = 0; burst < SHORT_BURSTS; burst++) begin
+      wait_between_markers(SHORT_BURST_HEADERS);
+      for (int lane = 0; lane < LANES; lane++) link.bad_left[lane] = SHORT_BURST_HEADERS;
+      run_cycles(40 + burst % 3);
+    end
+    run_cycles(100);
+    report_counters(deleted, inserted);
+    dropped = SHORT_BURSTS * SHORT_BURST_HEADERS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      balance = inserted[lane] - deleted[lane];
+      if (balance < dropped - 3 || balance > dropped + 3)
+        bench_fail($sformatf("lane %0d inserted %0d and deleted %0d idles for %0d idles dropped on bad headers",
+                             lane, inserted[lane], deleted[lane], dropped));
+    end
+
+    // 15 bad headers in a window keep lock
+    for (int burst = 0; burst < LONG_BURSTS; burst++) begin
+      wait_between_markers(LOSS_HEADERS - 1);
+      for (int lane = 0; lane < LANES; lane++) link.bad_left[lane] = LOSS_HEADERS - 1;
+      run_cycles(90 + burst);
+    end
+    run_cycles(100);
+  endtask
+
+  // One extra bit on a lane's line moves its blocks to the next offset, the
+  // first that the hunt tries. The lane loses lock within two windows and
+  // relocks 64 headers later, well within SLIP_CYCLES, so a second slip takes
+  // it down again. A lane at a slip of 65 bits is left out, since the link
+  // sends 66 at most.
+  task automatic bit_slip_case();
+    int       start;
+    bit [7:0] lanes;
+    bit [7:0] down;
+    events.allow_stops++;
+    for (int lane = 0; lane < LANES; lane++) lanes[lane] = link.slip[lane] < 65;
+    for (int round = 1; round <= 2; round++) begin
+      start = events.size();
+      for (int lane = 0; lane < LANES; lane++) if (lanes[lane]) link.slip[lane]++;
+      run_cycles(SLIP_CYCLES);
+      down = '0;
+      for (int index = start; index < events.size(); index++)
+        if (events.kind(index) == EV_LANE_DOWN) down[events.lane(index)] = 1'b1;
+      if (down != lanes)
+        bench_fail($sformatf("bit slip %0d: LANE_DOWN from lanes %b within %0d cycles, expected %b", round, down,
+                             SLIP_CYCLES, lanes));
+    end
+    events.allow_stops--;
+    recover("bit slips");
+  endtask
+
+  // At a skew beyond both buffers an early lane's elastic buffer stays full
+  // and goes on overflowing after its LANE_ERROR, into the flush that
+  // follows. The late lane is held in reset to keep that flush on. Once the
+  // traffic has ended, a LANE_DOWN of the overflowing lane must show its
+  // flag cleared by the flush.
+  task automatic overflow_flag_case(int tag);
+    int start;
+    int found;
+    int lane;
+    events.allow_stops++;
+    link.set_skew(LATE_LANE, FLAG_SKEW);
+    run_cycles(100);
+    start = events.size();
+    model.set_mode(SB_ANY);
+    model.push_restore(1'b0, 150, tag, 1'b0);
+    wait_event(1 << EV_LANE_ERROR, -1, start, 2000, found);
+    if (found < 0) begin
+      bench_fail("no LANE_ERROR at a skew beyond both buffers");
+    end else begin
+      lane = events.lane(found);
+      #0.05;
+      rx_rst_n[LATE_LANE] = 1'b0;
+      wait_drained(2000, "overflow flag check");
+      run_cycles(100);
+      start = events.size();
+      pulse_resets(1'b0, 8'(1 << lane));
+      wait_event(1 << EV_LANE_DOWN, lane, start, 1000, found);
+      if (found < 0) bench_fail($sformatf("no LANE_DOWN for the reset of lane %0d", lane));
+      else if (events.word[found][1:0] != 2'b00)
+        bench_fail($sformatf("LANE_DOWN of lane %0d in the flush shows status %04b, overflow flag not cleared", lane,
+                             events.word[found][3:0]));
+      #0.05;
+      rx_rst_n[LATE_LANE] = 1'b1;
+    end
+    wait_drained(2000, "overflow flag check");
+    model.set_mode(SB_IDLE);
+
+    // Back to a skew of 14 blocks. The link delays the other lanes at once,
+    // while a late lane would take 500 slots to gain each block.
+    for (int other = 0; other < LANES; other++)
+      if (other != LATE_LANE) link.set_skew(other, link.skew_blocks[other] + FLAG_SKEW - 14);
+    run_cycles(100);
+    events.allow_stops--;
+    recover("overflow flag check");
+  endtask
+
   task automatic test_model_case();
     int    lines;
     int    expected_events;
@@ -1652,6 +1786,150 @@ module sre_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: marker passed between a stop and its flush
+  // ---------------------------------------------------------------------------
+  // The top counts passed markers only once the flush has drained, 8 block
+  // times after the latest lane stored the slot that raised the stop. A
+  // marker that every lane passes before then ends no flush.
+  localparam int STOP_WINDOW_BLOCKS = 8;
+
+  // A lane's copy of a marker reaches its deskew buffer up to two block
+  // times earlier or later than the send times tell, because the elastic
+  // levels differ by up to two entries. A copy sent 3 to 6 block times after
+  // the last lane sent the stop slot therefore lands inside the window.
+  function automatic int lanes_in_stop_window(longint stop_slot, longint marker_slot, output real first,
+                                              output real last);
+    int     stop_index;
+    int     marker_index;
+    int     count;
+    longint latest;
+    real    lead;
+    stop_index   = int'(stop_slot % longint'(sre_link::RING));
+    marker_index = int'(marker_slot % longint'(sre_link::RING));
+    latest = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (link.sent_fs[stop_index][lane] > latest) latest = link.sent_fs[stop_index][lane];
+    count = 0;
+    first = 1.0e9;
+    last  = -1.0e9;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lead = real'(link.sent_fs[marker_index][lane] - latest) / sre_link::CORE_PERIOD_FS;
+      if (lead < first) first = lead;
+      if (lead > last) last = lead;
+      if (lead >= 3.0 && lead <= real'(STOP_WINDOW_BLOCKS - 2)) count++;
+    end
+    return count;
+  endfunction
+
+  // Map write from lane 1 distance slots ahead of marker M, no-ops around it
+  task automatic stop_marker_trial(int distance, int offset, int tag, int in_window);
+    int        ahead;
+    int        start;
+    int        stop_index;
+    int        aligned_index;
+    int        passed;
+    longint    stop_slot;
+    longint    marker_slot;
+    real       first;
+    real       last;
+    bit [7:0]  marker_number;
+    bit [7:0]  aligned_number;
+    slot_t     slot;
+    bit [65:0] marker;
+    string     what;
+    what = $sformatf("stop %0d slots ahead of a marker", distance);
+
+    // Slots until the link places its next marker, counted on an idle link.
+    // Near a stop the host idle of every 499 slots would add a block time,
+    // so a later marker is taken when that idle falls between the two slots.
+    while (link.pending_count() > 0) @(posedge core_clk);
+    ahead       = link.marker_interval - 1 - link.since_marker;
+    marker_slot = link.generated + longint'(ahead);
+    while (ahead < distance + 8 ||
+           (distance <= 6 && marker_slot % longint'(sre_link::HOST_IDLE_EVERY) < longint'(distance))) begin
+      ahead       += link.marker_interval - 1;
+      marker_slot += longint'(link.marker_interval);
+    end
+
+    start = events.size();
+    events.allow_stops++;
+    for (int filler = 0; filler < ahead - distance; filler++) model.send(noop_slot(), -1, 1'b0);
+    slot    = noop_slot();
+    slot[1] = config_block(4'(SPACE_MAP), 4'd0, 12'd3, 32'(random64()));
+    model.send(slot, tag, 1'b0);
+    for (int filler = 1; filler < distance + 16; filler++) model.send(noop_slot(), -1, 1'b0);
+
+    // The marker's place and the lanes that passed it inside the window
+    wait_tag_sent(tag, 0, 4000);
+    stop_slot = link.slot_of_tag(tag);
+    if (marker_slot != stop_slot + distance)
+      bench_fail($sformatf("%s: stop slot %0d, marker expected in slot %0d", what, stop_slot, marker_slot));
+    for (int lane = 0; lane < LANES; lane++)
+      while (link.next_slot[lane] <= marker_slot) @(posedge core_clk);
+    marker        = link.ring[int'(marker_slot % longint'(sre_link::RING))][0];
+    marker_number = marker[17:10];
+    if (marker[1:0] != HEADER_CONTROL || marker[9:2] != TYPE_MARKER)
+      bench_fail($sformatf("%s: slot %0d after the stop slot is no marker", what, distance));
+    if (distance <= 6 && link.slot_edge(marker_slot) - link.slot_edge(stop_slot) != longint'(distance))
+      bench_fail($sformatf("%s: a host idle lies between the stop slot and the marker", what));
+    passed = lanes_in_stop_window(stop_slot, marker_slot, first, last);
+    if (passed != in_window)
+      bench_fail($sformatf("%s: %0d lanes passed marker %02h inside the window, expected %0d", what, passed,
+                           marker_number, in_window));
+
+    wait_event(1 << EV_PROTOCOL, 1, start, 4000, stop_index);
+    wait_event(1 << EV_ALIGNED, -1, start, 3 * link.marker_interval + 600, aligned_index);
+    wait_quiet(300, 3000);
+    aligned_number = aligned_index < 0 ? 8'h00 : events.word[aligned_index][7:0];
+    bench_note($sformatf("%s: %0d of 8 lanes passed marker %02h inside the window (sent %0.1f to %0.1f block times after the stop slot), ALIGNED %0d cycles after the stop on marker %02h",
+                         what, passed, marker_number, first, last,
+                         aligned_index < 0 || stop_index < 0 ? -1 : events.at[aligned_index] - events.at[stop_index],
+                         aligned_number));
+
+    // The stop, then ALIGNED with the next number, and nothing else
+    if (stop_index < 0 || aligned_index < 0) begin
+      bench_fail($sformatf("%s: no PROTOCOL stop or no ALIGNED event", what));
+    end else begin
+      if (events.word[stop_index][15:0] != 16'h0410)
+        bench_fail($sformatf("%s: PROTOCOL info %04h, expected 0410", what, events.word[stop_index][15:0]));
+      if (events.size() - start != 2 || stop_index != start || aligned_index != start + 1)
+        bench_fail($sformatf("%s: %0d events, expected the stop and ALIGNED", what, events.size() - start));
+      if (events.word[aligned_index][31:24] != events.word[stop_index][31:24] + 8'd1)
+        bench_fail($sformatf("%s: ALIGNED numbered %0d after stop %0d", what, events.word[aligned_index][31:24],
+                             events.word[stop_index][31:24]));
+      if (aligned_number != marker_number + 8'(offset))
+        bench_fail($sformatf("%s: aligned on marker %02h, expected %02h (M + %0d)", what, aligned_number,
+                             marker_number + 8'(offset), offset));
+    end
+    events.allow_stops--;
+    recover(what);
+  endtask
+
+  // Skews of at most one block, so that every lane can pass a marker inside
+  // the window. They are set ahead of the run's power-up.
+  task automatic stop_marker_skews();
+    for (int lane = 0; lane < LANES; lane++) begin
+      link.set_skew(lane, random_below(2));
+      $display("lane %0d: skew now %0d blocks", lane, link.skew_blocks[lane]);
+    end
+  endtask
+
+  // On a configured, idle link after power-up
+  task automatic test_stop_marker();
+    watchdog_cycles = cycle + 40000;
+
+    // Every lane passes M inside the window, ALIGNED on M + 2
+    stop_marker_trial(5, 2, 400000, LANES);
+
+    // M after the window, ALIGNED on M + 1
+    stop_marker_trial(12, 1, 500000, 0);
+
+    model.push_restore(1'b1, CHAIN_LENGTH, 600000, 1'b1);
+    finish_restores(1, "restore after the stops next to a marker");
+    readback(8'h00, "readback after the stops next to a marker");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
   initial begin
@@ -1685,6 +1963,7 @@ module sre_tb;
     end else begin
       lanes_mixed(6);
     end
+    if (test_name == "readback_reset") stop_marker_skews();
     link.finish_setup();
 
     $display("TEST %s seed %0d", test_name, seed);
@@ -1698,7 +1977,7 @@ module sre_tb;
     else if (test_name == "skew")            test_skew();
     else if (test_name == "resets")          test_resets();
     else if (test_name == "errors")          test_errors();
-    else if (test_name == "readback_reset")  test_readback_reset();
+    else if (test_name == "readback_reset")  begin test_readback_reset(); test_stop_marker(); end
     else if (test_name == "readback_reject") test_readback_reject();
     else if (test_name == "drift")           test_drift();
     else if (test_name == "model_case")      test_model_case();
