@@ -42,6 +42,10 @@ $(7) VIEW_LEVEL=$(1) VIEW_KIND=$(2) VIEW_LAYOUT=$(BUILD)/$(1) VIEW_FILE=$(5).raw
 python3 flow/handoff/handoff.py finish $(5).raw $(5) --target $(6) $(8)
 endef
 
+# The routed databases come from each level's final stage
+$(LANE_DIR)/final.odb: $(LANE_STAMPS)/final.out ;
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def: $(TOP_STAMPS)/final.out ;
+
 # Lane views
 $(LANE_VIEW_LEF): $(LANE_DIR)/final.odb $(LANE_HANDOFF_FLOW) $(LANE_SDC_VIEW)
 	$(call view_session,sre_lane,lef,SS,$(LANE_SDC_VIEW),$@,lane-view-files,)
