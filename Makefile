@@ -271,21 +271,27 @@ include formal/model.mk
 check:
 	bash scripts/run_checks.sh
 
-# Every level from a clean checkout to GDS, sign-off of both levels at the
-# release bars with their figures recorded, the own scripts, and the
-# hand-off. The partition's sign-off runs beside the top's layout, and the
-# top's sign-off, which reads the partition's run, beside the own scripts.
-# Every own script runs even when another fails.
+# Every level from a clean checkout to GDS, sign-off of both levels with
+# their figures recorded, the own scripts, and the hand-off. The partition's
+# sign-off runs beside the top's layout, and the top's sign-off, which reads
+# the partition's run, beside the own scripts. Every own script runs even
+# when another fails.
 SIGNOFF_FLAGS ?=
-RELEASE_FLAGS := --release --record
 OWN_SCRIPTS   := lane-clocks lane-targets top-clocks top-flat top-targets sim-checks scan-shift-top \
 	xcheck-netlists gray-report clock-tree-report
 signoff:
-	$(MAKE) -j 2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" lane-signoff top-gds top-picture
-	$(MAKE) -j 4 -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" top-signoff $(OWN_SCRIPTS)
+	$(MAKE) -j 2 SIGNOFF_FLAGS=--record lane-signoff top-gds top-picture
+	$(MAKE) -j 4 -k SIGNOFF_FLAGS=--record top-signoff $(OWN_SCRIPTS)
 	$(MAKE) handoff
 
-.PHONY: check signoff
+# Both levels at the release bars, on the layouts of make signoff and
+# against the figures that it recorded, which must be committed first
+release:
+	signoff run signoff/sre_lane.toml -j 4 --release --out $(BUILD)/signoff_lane_release & lane=$$!; \
+	signoff run signoff/sre_top.toml -j 4 --release --out $(BUILD)/signoff_top_release & top=$$!; \
+	status=0; wait $$lane || status=1; wait $$top || status=1; exit $$status
+
+.PHONY: check signoff release
 
 # Hand-off views and reports
 include flow/handoff.mk
