@@ -18,7 +18,10 @@ Every figure names the run that gave it. Run 7 is the routed top of
 stitched scan chains). The top sign-off is the whole sign-off run on it,
 and the partition sign-off the partition's whole run at commit d25e221,
 both SIGNOFF PASS (run records Top level: whole sign-off runs and Lane
-partition: whole sign-off run). Coordinates are in um from the south-west
+partition: whole sign-off run). One ``make signoff`` from a clean checkout
+of commit 21c9af3 rebuilt both layouts byte for byte equal to these, and
+passed sign-off of both levels and every own script again (run record make
+signoff from a clean checkout), so its figures are the same. Coordinates are in um from the south-west
 corner of the die, with the block in R0.
 
 1. Outline
@@ -256,33 +259,54 @@ run 7 meets setup by +13.1 ps at SS in the functional mode and hold by
 9. Gray-bus and clock-tree figures
 ==================================
 
-The figures below are the worst of the project's own clock report on run 7
-(``make top-clocks``) and on the layout of the partition sign-off (``make
-lane-clocks``). They are late arrivals at SS in the functional mode. The
-report gives no FF or shift-mode figure, no slew and no SRAM clock arrival
-against the registers that the SRAM talks to.
+The figures below are the worst lines of the Gray-bus report (``make
+gray-report``) and the clock-tree report (``make clock-tree-report``) of
+the ``make signoff`` run at commit 21c9af3 (run record ``make signoff``
+from a clean checkout), timed flat on both routed netlists with each
+copy's parasitics, one corner a session. Both reports are written to
+``build/handoff/reports/`` with every line. All eight partitions give the
+same Gray figures, because they are copies of one layout.
 
-The two Gray pointer buses of each elastic buffer give the figures below,
-with limits in parentheses. The flat run reads one partition's parasitics
-into every copy, so all eight lanes give the same figures.
+The Gray pointer buses and the other bounded crossings of each lane give
+the figures below, with limits in parentheses. A bit's delay runs from the
+launching register's clock pin to the first synchronizer flop.
 
-=============  ======================  ==============  ===========
-Bus            Crossing                Worst bit (ps)  Skew (ps)
-=============  ======================  ==============  ===========
-write pointer  ``rx_clk_K`` to core    153.8 (470)     12.9 (100)
-read pointer   core to ``rx_clk_K``    136.8 (470)     6.5 (100)
-=============  ======================  ==============  ===========
+================================  ================  =======  =======
+Crossing                          Figure            SS (ps)  FF (ps)
+================================  ================  =======  =======
+write pointer, rx to core         worst bit (470)   153.8    71.4
+write pointer, rx to core         skew (100)        12.9     6.4
+read pointer, core to rx          worst bit (470)   136.8    63.4
+read pointer, core to rx          skew (100)        6.5      3.9
+FIFO words                        worst path (470)  340.5    158.7
+block lock, toggles               worst path (470)  184.9    85.9
+reset-busy handshake              worst path (470)  157.0    72.2
+lane reset from ``rx_rst_n_K``    worst path (470)  173.2    83.8
+core reset from ``core_rst_n``    worst path (941)  654.4    344.6
+================================  ================  =======  =======
 
-The clock trees give the figures below, in the same form.
+The clock trees give the figures below. Both modes give the same tree
+figures, and each ``rx_clk_K`` is measured from its partition pin.
 
-============  =========================  ======  ===========  =====================
-Clock         Scope                      Sinks   Skew (ps)    Insertion (ps)
-============  =========================  ======  ===========  =====================
-``core_clk``  flat, from the block pin   27,627  67.0 (100)   508.5 (595)
-``rx_clk_K``  partition K, from its pin  1,616   5.3 (80)     118.2 to 119.0 (350)
-``core_clk``  partition alone            2,641   7.7 (100)    142.0 (595)
-``rx_clk``    partition alone            1,616   5.3 (80)     115.5 (350)
-============  =========================  ======  ===========  =====================
+=========================  ======================  ==============  ==============
+Clock                      Figure                  SS (ps)         FF (ps)
+=========================  ======================  ==============  ==============
+``core_clk``, flat         insertion (595)         441.6 to 508.5  258.9 to 288.6
+``core_clk``, flat         skew (100)              67.0            29.7
+``core_clk``, flat         clock pin slew (60)     46.3            26.9
+``core_clk``, flat         tree pin slew (320)     116.0           89.3
+``rx_clk_K``               insertion (350)         113.6 to 119.0  64.4 to 70.3
+``rx_clk_K``               skew (80)               5.3             5.8
+``rx_clk_K``               clock pin slew (60)     45.3            28.1
+=========================  ======================  ==============  ==============
+
+The ``core_clk`` tree has 6 to 10 levels and 1,072 buffers and inverters
+for 27,627 sinks, and each ``rx_clk_K`` tree 3 levels and 35 buffers for
+1,616 sinks. The SRAM clock pins hang on an early branch of ``core_clk``,
+at 231.4 to 254.7 ps at FF against 258.9 to 288.6 ps at their launching
+registers. The least hold slack into an SRAM is +14.3 ps at FF (lane 5's
+dictionary), and the least setup slack +13.1 ps at SS (the map SRAM, whose
+clock arrives at 384.6 ps against 460.0 to 493.8 ps at its registers).
 
 10. Estimates
 =============
@@ -318,10 +342,6 @@ and the IR drop at the SRAMs are on the safe side.
 The points below are known to be open or weak, each with the run or test
 that shows it.
 
-* Both SIGNOFF PASS verdicts were given on layouts built step by step. One
-  ``make signoff`` from a clean checkout that rebuilds both levels and
-  passes sign-off and every own script is still open (project README,
-  section 1), and its figures replace those of sections 4, 8 and 9.
 * Scan chains are balanced within a domain only, 807 flops in a
   partition's rx chains against 1,620 in the top's, so the longest chain
   sets the shift time (SRE Interface, section 3.8).

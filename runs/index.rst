@@ -35,6 +35,8 @@ top routed, stitched    f47a09d  ``top-final``       +22.4   0         +7.7     
 top routed, ECO         c249800  ``top-final``       +11.0   0         +5.3     42        0    (34.5% own area)
 top routed, run 7       24a16cf  ``top-final``       +13.1   0         +10.4    43        0    (34.4% own area)
 lane whole sign-off     d25e221  ``lane-signoff``    +109.3  0         +7.4     -         0    2,662 (58.0%)
+lane, make signoff      21c9af3  ``signoff``         +109.3  0         +7.4     -         0    2,662 (58.0%)
+top, make signoff       21c9af3  ``signoff``         +15.6   0         +4.4     -         0    (54.6%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the
@@ -50,3 +52,4 @@ runs that changed the design.
 * ``sre_lane_signoff.rst``: the partition's whole sign-off run.
 * ``sre_top_signoff.rst``: the top's whole sign-off runs.
 * ``mutant_survivors.rst``: tests and written reasons for the surviving mutants.
+* ``make_signoff.rst``: one ``make signoff`` of both levels from a clean checkout.

@@ -222,3 +222,9 @@ Not checked
 The top's mutants check was not run again, and the errors run was not run on
 the synthesized netlists. Lane 29, 98, 99 and 106 and top 109 remain
 survivors with the reasons above.
+
+The ``make signoff`` run at commit 21c9af3 (``make_signoff.rst``) ran the
+mutants check of both levels on the bench with these checks. The partition
+reached 96.7% of all mutants and 85.0% in control logic (29 of 30, 17 of
+20), with survivors 29, 98, 99 and 106. The top reached 100% and 95.0% (30
+of 30, 19 of 20), with survivor 109.
