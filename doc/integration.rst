@@ -348,9 +348,10 @@ that shows it.
 * Only the functional and shift modes are constrained. A capture cycle
   with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed.
 * The flat timing does not time the top's bound on each partition's
-  ``rx_rst_n`` pin, because that pin is no endpoint in a flat netlist. Only
-  the top sign-off times it, against the partition's Liberty view (run
-  record Top level: stitched scan chains, results of run 7).
+  ``rx_rst_n`` pin, because that pin is no endpoint in a flat netlist. The
+  top sign-off times it against the partition's Liberty view, and the
+  Gray-bus report times the partition's own 470 ps bound from the top's
+  ``rx_rst_n_K`` pin instead, which is stricter (173.2 ps at SS, section 9).
 * SRAM timing and power are estimates from typical-only views, and the
   top's power counts each SRAM twice in effect (section 10).
 * The alignment model's realign runs leave out rate slips. With them the

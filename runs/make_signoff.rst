@@ -163,6 +163,12 @@ check read each mode's view alone and met the sign-off figures within 0.8 ps
 (partition func setup +110.1 against +109.3 ps, top func +15.6 and +4.4 ps
 as in sign-off).
 
+After the run, ``make handoff-negatives reports-negatives`` on the same
+build saw every hand-off and report check fail on its bad input: an SDC
+view without a port budget (+3.7 ps off sign-off), missing parasitics, a
+missing figure, a failed run, a changed layout, views that differ, a
+missing netlist, exceeded limits and a cut results file (56 s).
+
 4. What failed and what followed
 ================================
 
