@@ -190,5 +190,14 @@ same outputs, so no later stage reran.
 ===============
 
 ``make release`` ran both levels at the release bars on the layouts of this
-run, in a clone of commit 21c9af3 inside the project's folder. Its result
-is given in the README's release section.
+run and against its recorded figures, in a clone of commit 21c9af3 inside
+the project's folder, from 03:45 to 05:09 UTC. Both verdicts are below.
+
+::
+
+    SIGNOFF PASS sre_lane: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS sre_top: 31 passed; not applicable: frozen, antenna, faults
+
+The lock check passed at both levels there, and the record check compared
+19 figures of each level with ``runs/signoff.csv``
+and passed. This is release 1.0.
