@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 4850
+
+# Power recovery of release 1.1: the workload run at most 6.0 mW, a third
+# below release 1.0's 8.91 mW.
+[[goal]]
+figure = "power_mw"
+max = 6.0

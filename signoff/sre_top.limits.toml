@@ -66,3 +66,9 @@ min = 497
 [[goal]]
 figure = "die_area_um2"
 max = 176000
+
+# Power recovery of release 1.1: the workload run at most 150 mW for the
+# whole block (release 1.0: 174.7 mW).
+[[goal]]
+figure = "power_mw"
+max = 150
