@@ -148,6 +148,67 @@ Scan chains never mix clock domains, so no lockup latch is needed. With
 ``test_mode`` at 1 the reset synchronizers pass their reset inputs straight
 through, so the scan controls all resets.
 
+3.1 Clock gates
+---------------
+
+Registers that load rarely are clocked through a clock gate, so that they
+take an edge only in the cycles in which they load. A gate is one
+``clock_gate`` instance, a wrapper around the kit's integrated clock gate
+(ICGx1). The gate's latch is open while its clock is low and passes the next
+rising edge when ``enable`` or ``test_enable`` was 1 before that edge. One
+gate serves one register group, and a gated register has no enable
+multiplexer, because it loads at every edge that its gate passes. The gates
+are planned as below, with the load rates of the workload run.
+
+===============================  ==========  =====  ============  =================================================
+Group                            Clock       Gates  Flops a gate  Enable
+===============================  ==========  =====  ============  =================================================
+Deskew entry K                   core_clk    28     66            the entry is written (write, write pointer = K)
+Elastic entry K                  ``rx_clk``  16     66            the entry is written (write, write pointer = K)
+Lane signature                   core_clk    1      64            readback start or capture valid
+Lane expected signature words    core_clk    2      32            its write enable or the core reset
+Top staging word (lane L, W)     core_clk    56     32            staging write of lane L with word index W
+Top signature and status groups  core_clk    few    8 or more     their load condition or the core reset
+===============================  ==========  =====  ============  =================================================
+
+The final list, with each group's flops and measured rate, is given in the
+integration notes. The rules below apply to every gate.
+
+Enable timing
+  The gate's clock pin sees the edge earlier than its flops, by the gate's
+  delay and the tree below it (60 to 120 ps at SS). An enable therefore
+  comes from registers through a decode of a few levels at most, and the
+  latch's setup is timed as clock-gating setup at SS and FF in both modes.
+  No gate is placed on a register that ends the column return path or the
+  decode-to-map and decode-to-alignment paths (+15.6 ps in release 1.0),
+  unless its enable is registered a cycle early.
+
+Test enable
+  ``test_enable`` is ``scan_en`` or ``test_mode``, formed once at each level.
+  Every gate is open in the shift mode and whenever ``test_mode`` is 1, so
+  every gated flop shifts and captures like an ungated one. A gated flop
+  belongs to its gate's root clock, so the 36 chains still never mix clock
+  domains.
+
+Resets
+  The gate itself has no reset. A group with a synchronous reset has the
+  reset condition in its gate's enable, so the reset edge reaches every flop
+  of the group. The deskew and elastic entries have no reset. The write
+  pointers are reset to 0, so in the first cycle after a reset only entry 0
+  can be written, and no entry is read before it has been written.
+
+Crossings
+  The elastic entries are written on gated ``rx_clk`` edges and read on
+  ``core_clk`` only after the write pointer has passed its synchronizer, as
+  in section 6. The gates change when an entry takes its edge, not which
+  entry is read, and the Gray pointer registers stay ungated.
+
+Ungated registers
+  Pointers, Gray pointer buses, synchronizers, the reset path, the lock and
+  descrambler registers, the chain shift registers and every output
+  register that loads in almost every workload cycle stay on the ungated
+  clock.
+
 4. Line code and block lock
 ===========================
 
@@ -1018,6 +1079,16 @@ Clock         Skew    Insertion  Measured from
 ``rx_clk``    80 ps   350 ps     partition pin
 ============  ======  =========  =============
 
+The clock gates are part of the trees. Each gate is placed near its flops
+and the tree builder balances the branches below the gates against the
+ungated branches, so a gated flop meets the same skew and insertion targets
+as any other. A gate adds its own delay, about 30 ps at SS, to the branch
+below it, and the ungated branches are balanced to that. The partition's
+``core_clk`` insertion therefore grows by about one gate delay, within the
+margin that the far partitions leave under 595 ps (508.5 ps in release 1.0).
+The Gray pointer registers stay ungated, so each pointer bus keeps its
+100 ps skew and 470 ps bound with the same margins.
+
 19. Power grid and IR drop
 ==========================
 
@@ -1040,6 +1111,38 @@ total      3%     18.9 mV
 The analysis counts 1.6 mW for each dictionary and force SRAM and 0.8 mW for
 the map, 26.4 mW for all 17. These figures are estimates, because the macro
 views are typical-only.
+
+19.1 Power
+----------
+
+Power is measured on the workload run (section 15.2) with the routed
+netlist and its parasitics. The targets are at most 6.0 mW for a partition
+and at most 150 mW for the whole block. Release 1.0 had no clock gate and
+measured 8.91 mW and 174.7 mW, divided as below.
+
+=========================================  ========  ========
+Part                                       sre_lane  sre_top
+=========================================  ========  ========
+Deskew entries                             2.30      .
+Elastic entries                            1.32      .
+Other flops                                2.48      .
+Clock tree                                 2.00      4.4
+Other logic                                0.82      12.7
+Eight partitions                           .         71.3
+SRAMs, with the counted estimates          .         about 77
+Configuration staging register             .         2.25
+Merge registers                            .         3.0
+Other flops of the top                     .         3.6
+=========================================  ========  ========
+
+A deskew entry loads once in 28 blocks and an elastic entry once in 16
+cycles, yet both took an edge in every cycle, and the clock tree drove every
+one of those flops. The clock gates of section 3.1 remove most of that
+power and the enable multiplexers with it. The partition is expected to fall
+below 5 mW, which brings the eight partitions under 40 mW. The top's own
+gates on the staging register and on the signature and status groups take
+off about 2 mW more. The SRAMs, the merge registers and the column
+pipeline load in almost every workload cycle and stay as they are.
 
 20. Port budgets
 ================
