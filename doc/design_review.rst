@@ -323,3 +323,88 @@ is entered here with its failing case and covering runs.
        consecutive cycles against the marker stream at a skew of 24 blocks.
        Alignment model runs with the old release kept as a negative run.
      - built
+
+4. Clock-gating review
+======================
+
+The clock-gating plan of release 1.1 (sections 3.1, 18 and 19.1) changes
+the clock structure, so it was reviewed in the same way, from the
+requirements and the changed plan alone. The review worked through the
+enable path at SS, a gate's fanout and the insertion that it adds to the far
+partitions, a write in the cycle after a reset, a scan shift through gated
+flops and an elastic entry written while the core side reads it. Its
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 16 7
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - G1
+     - high
+     - The gates make every register's clock 40 to 50 ps later, and the
+       plan left the early SRAM clock branch where it was. A path from a
+       register into an SRAM, such as the stage 1 register into the map's
+       address, would then lose the whole shift at SS, and one with less
+       than 50 ps of slack would fail.
+     - The SRAM branch is taken after the tree is built, at a fixed
+       advance on the mean arrival of the registers, so it moves with them
+       (section 18). The top's own registers are balanced to the
+       partitions' later registers.
+     - Sign-off timing of the top, both modes at SS and FF, and flat
+       timing across both levels.
+     - open
+   * - G2
+     - low
+     - ICGx1 driving 66 flops directly gives 212 ps and 420 ps of slew on
+       the clock pins alone, over its 46 fF limit with wire, and a gate
+       with a leaf buffer adds 37 to 48 ps, not the 30 ps that the plan
+       gave.
+     - Each gate drives leaf buffers, and the plan gives 40 to 50 ps a gate
+       (section 18). The insertion still fits, 508.5 + 50 ps against 595 ps.
+     - Sign-off clock checks of both levels, and the clock-tree report with
+       each gate's level and fanout.
+     - open
+   * - G3
+     - medium
+     - The enable multiplexers that the gates remove are 264 to 397 um2 of
+       the partition's 2,697 um2 of instances, so the release 1.0 outline
+       would fall to 50 to 53% utilization, under the 58 +- 3% target.
+     - The partition's outline is sized again at 58%, and the top's lane
+       row and outline follow it (sections 17.1 and 19.1).
+     - Utilization of both levels on the routed layouts.
+     - open
+   * - G4
+     - low
+     - The lane signature's gate has no core reset in its enable, against
+       the plan's own reset rule and the core reset of section 14.1.
+     - None in the RTL. The signature has had no reset since release 1.0.
+       It is cleared by each readback start and read only at the end of a
+       readback, so no value from before a core reset can be seen. The plan
+       now states the exception (section 3.1).
+     - Readback runs of the testbench, with core resets between restores.
+     - built
+   * - G5
+     - low
+     - The power table gave about 77 mW for the SRAMs "with the counted
+       estimates", while section 19 counts 26.4 mW, so it was unclear
+       whether release 1.0 had met 150 mW.
+     - The row now names both parts, about 51 mW from the typical-only
+       views and the 26.4 mW added (section 19.1). Both count.
+     - Sign-off power of the top.
+     - built
+
+The review found no fault in the other cases that it worked. With three
+levels of decode after a pointer flop, the enable reaches the gate with
+about 350 ps to spare at SS, although the gate's clock is about 100 ps early.
+The first block after a core or lane reset lands in entry 0, and a gate's
+enable changes only after a clock edge, so no entry takes a stray edge. With
+the test enable at 1 every gated flop shifts in its own root clock's chain.
+An elastic entry and its Gray pointer take the same rx edge, and the reader
+uses the entry at least two core cycles later, so gating changes nothing
+that the reader can see.

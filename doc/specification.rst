@@ -165,7 +165,7 @@ Group                            Clock       Gates  Flops a gate  Enable
 ===============================  ==========  =====  ============  =================================================
 Deskew entry K                   core_clk    28     66            the entry is written (write, write pointer = K)
 Elastic entry K                  ``rx_clk``  16     66            the entry is written (write, write pointer = K)
-Lane signature                   core_clk    1      64            readback start or capture valid
+Lane signature                   core_clk    1      64            readback start or capture valid (no reset)
 Lane expected signature words    core_clk    2      32            its write enable or the core reset
 Top staging word (lane L, W)     core_clk    56     32            staging write of lane L with word index W
 Top signature and status groups  core_clk    few    8 or more     their load condition or the core reset
@@ -193,7 +193,10 @@ Test enable
 Resets
   The gate itself has no reset. A group with a synchronous reset has the
   reset condition in its gate's enable, so the reset edge reaches every flop
-  of the group. The deskew and elastic entries have no reset. The write
+  of the group. The deskew and elastic entries have no reset. The lane
+  signature has none either, as in release 1.0: it is cleared by the start
+  of each readback and compared only at the end of one (section 12), so its
+  value across a core reset is never seen. The write
   pointers are reset to 0, so in the first cycle after a reset only entry 0
   can be written, and no entry is read before it has been written.
 
@@ -1080,14 +1083,19 @@ Clock         Skew    Insertion  Measured from
 ============  ======  =========  =============
 
 The clock gates are part of the trees. Each gate is placed near its flops
-and the tree builder balances the branches below the gates against the
-ungated branches, so a gated flop meets the same skew and insertion targets
-as any other. A gate adds its own delay, about 30 ps at SS, to the branch
-below it, and the ungated branches are balanced to that. The partition's
-``core_clk`` insertion therefore grows by about one gate delay, within the
-margin that the far partitions leave under 595 ps (508.5 ps in release 1.0).
-The Gray pointer registers stay ungated, so each pointer bus keeps its
-100 ps skew and 470 ps bound with the same margins.
+and drives one or two leaf buffers, because the kit's ICGx1 cannot drive 66
+clock pins within its capacitance and slew limits. The tree builder balances
+the branches below the gates against the ungated branches, so a gated flop
+meets the same skew and insertion targets as any other. A gate with a leaf
+buffer below it adds 40 to 50 ps at SS, and the ungated branches are
+balanced to that. The partition's ``core_clk`` insertion therefore grows by
+about 50 ps, which the far partitions' 508.5 ps of release 1.0 leaves room
+for under 595 ps. The top's own registers are balanced to the partitions'
+later registers, and the SRAM branch is taken at a fixed advance on the
+registers' mean arrival after the tree is built, so it moves with them and
+every register-to-SRAM path keeps its advance. The Gray pointer registers
+stay ungated, so each pointer bus keeps its 100 ps skew and 470 ps bound
+with the same margins.
 
 19. Power grid and IR drop
 ==========================
@@ -1129,7 +1137,7 @@ Other flops                                2.48      .
 Clock tree                                 2.00      4.4
 Other logic                                0.82      12.7
 Eight partitions                           .         71.3
-SRAMs, with the counted estimates          .         about 77
+SRAMs, Liberty views and the 26.4 mW       .         about 77
 Configuration staging register             .         2.25
 Merge registers                            .         3.0
 Other flops of the top                     .         3.6
@@ -1142,7 +1150,14 @@ power and the enable multiplexers with it. The partition is expected to fall
 below 5 mW, which brings the eight partitions under 40 mW. The top's own
 gates on the staging register and on the signature and status groups take
 off about 2 mW more. The SRAMs, the merge registers and the column
-pipeline load in almost every workload cycle and stay as they are.
+pipeline load in almost every workload cycle and stay as they are. The SRAM
+row holds the typical-only Liberty views' own figure, about 51 mW, and the
+26.4 mW that the analysis adds for them (section 19). Both are counted
+against the 150 mW target.
+
+The enable multiplexers make up about a tenth of the partition's cell area,
+so the partition's outline is sized again for 58% utilization (section
+17.1), and the top's lane row and outline follow it.
 
 20. Port budgets
 ================
