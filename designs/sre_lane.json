@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/sync_bit.sv",
     "rtl/common/sync_reset.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/lane/lane_rx_align.sv",
     "rtl/lane/lane_descramble.sv",
     "rtl/lane/lane_elastic.sv",
@@ -53,6 +54,7 @@
       "rtl/top/top_status.sv",
       "rtl/top/sre_top.sv",
       "tb/models/DFFASRHQNx1_ASAP7_75t_R.v",
+      "tb/models/ICGx1_ASAP7_75t_R.v",
       "tb/models/fakeram7_128x64.v",
       "tb/models/fakeram7_64x256.v",
       "tb/models/fakeram_256x128.v",

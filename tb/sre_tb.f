@@ -7,6 +7,7 @@
 // ---------------------------------------------------------------------------
 rtl/common/sync_bit.sv
 rtl/common/sync_reset.sv
+rtl/common/clock_gate.sv
 rtl/lane/lane_rx_align.sv
 rtl/lane/lane_descramble.sv
 rtl/lane/lane_elastic.sv
@@ -32,6 +33,7 @@ rtl/top/sre_top.sv
 // Cell and memory models
 // ---------------------------------------------------------------------------
 tb/models/DFFASRHQNx1_ASAP7_75t_R.v
+tb/models/ICGx1_ASAP7_75t_R.v
 tb/models/fakeram7_128x64.v
 tb/models/fakeram7_64x256.v
 tb/models/fakeram_256x128.v

@@ -8,6 +8,7 @@ module lane_chain #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic [127:0] col_data,
   input  logic         col_valid,
@@ -111,10 +112,23 @@ module lane_chain #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // capture gate, also open in reset
+  logic capture_load;
+  logic capture_clk;
+
+  assign capture_load = !rst_n || shift_edge;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
       capture <= '0;
-    end else if (shift_edge) begin
+    end else begin
       capture <= chain_in;
     end
   end

@@ -8,8 +8,12 @@ module lane_descramble (
   input  logic [65:0] block_in,
   input  logic        valid_in,
   output logic [65:0] block_out,
+  output logic        idle_out,
   output logic        valid_out
 );
+
+  localparam logic [1:0] HEADER_CONTROL = 2'b10;
+  localparam logic [7:0] TYPE_IDLE      = 8'h1E;
 
   // ---------------------------------------------------------------------------
   // Serial stream
@@ -27,6 +31,15 @@ module lane_descramble (
   always_ff @(posedge clk) begin
     history_q <= block_in[65:8];
     block_out <= {payload, block_in[1:0]};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Idle flag
+  // ---------------------------------------------------------------------------
+  // The idle decode is registered beside the block, so that the elastic
+  // buffer's idle deletion and the entry gate enables behind it start at flops.
+  always_ff @(posedge clk) begin
+    idle_out <= (block_in[1:0] == HEADER_CONTROL) && (payload[7:0] == TYPE_IDLE);
   end
 
   always_ff @(posedge clk) begin

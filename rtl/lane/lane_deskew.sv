@@ -7,6 +7,7 @@ module lane_deskew #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        flush,
 
   // from the elastic buffer
@@ -106,9 +107,26 @@ module lane_deskew #(
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (write) begin
-      memory[wr_pointer_q] <= {kind, in_payload};
+  logic [65:0] entry;
+
+  assign entry = {kind, in_payload};
+
+  // gate per entry
+  for (genvar i = 0; i < DESKEW_DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write && (wr_pointer_q == 5'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      memory[i] <= entry;
     end
   end
 

@@ -9,6 +9,7 @@ module lane_elastic #(
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic [65:0] wr_block,
+  input  logic        wr_idle,
   input  logic        wr_valid,
   input  logic        wr_locked,
 
@@ -24,7 +25,10 @@ module lane_elastic #(
   output logic        rd_locked,
   output logic        rd_overflow,
   output logic        rd_idle_deleted,
-  output logic        rd_idle_inserted
+  output logic        rd_idle_inserted,
+
+  // clock gates
+  input  logic        test_enable
 );
 
   localparam int DEPTH = 16;
@@ -54,7 +58,6 @@ module lane_elastic #(
 
   localparam logic [1:0] HEADER_DATA    = 2'b01;
   localparam logic [1:0] HEADER_CONTROL = 2'b10;
-  localparam logic [7:0] TYPE_IDLE      = 8'h1E;
   localparam logic [7:0] TYPE_MARKER    = 8'h4B;
 
   // Only blocks with a good header are written, so an entry keeps a block
@@ -159,7 +162,6 @@ module lane_elastic #(
   logic [4:0] wr_level_q;
   logic       delete_flag_q;
   logic [1:0] delete_wait_q;
-  logic       wr_idle;
   logic       wr_marker;
   logic [1:0] wr_class;
   logic       wr_full;
@@ -173,7 +175,6 @@ module lane_elastic #(
   end
 
   // block class
-  assign wr_idle   = (wr_block[1:0] == HEADER_CONTROL) && (wr_block[9:2] == TYPE_IDLE);
   assign wr_marker = (wr_block[1:0] == HEADER_CONTROL) && (wr_block[9:2] == TYPE_MARKER);
 
   always_comb begin
@@ -232,9 +233,26 @@ module lane_elastic #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      memory[wr_pointer_q[3:0]] <= {wr_block[65:2], wr_class};
+  logic [65:0] entry;
+
+  assign entry = {wr_block[65:2], wr_class};
+
+  // gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write && (wr_pointer_q[3:0] == 4'(i));
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      memory[i] <= entry;
     end
   end
 

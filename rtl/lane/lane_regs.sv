@@ -5,6 +5,7 @@
 module lane_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic [31:0] sig_data,
   input  logic [1:0]  sig_we,
@@ -27,15 +28,26 @@ module lane_regs (
   // ---------------------------------------------------------------------------
   // Expected signature
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      expected <= '0;
-    end else begin
-      if (sig_we[0]) begin
-        expected[31:0] <= sig_data;
-      end
-      if (sig_we[1]) begin
-        expected[63:32] <= sig_data;
+  // One gate per word, also open in reset. The enable takes sig_we straight
+  // from the port, which the top drives from a register, through one OR gate.
+  for (genvar w = 0; w < 2; w++) begin : g_expected
+    logic word_load;
+    logic word_clk;
+
+    assign word_load = !rst_n || sig_we[w];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        expected[32 * w +: 32] <= '0;
+      end else begin
+        expected[32 * w +: 32] <= sig_data;
       end
     end
   end

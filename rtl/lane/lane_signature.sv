@@ -5,6 +5,7 @@
 module lane_signature (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         readback_start,
   input  logic [127:0] capture,
   input  logic         capture_valid,
@@ -28,11 +29,23 @@ module lane_signature (
   // ---------------------------------------------------------------------------
   // Signature register
   // ---------------------------------------------------------------------------
+  logic signature_load;
+  logic signature_clk;
+
+  assign signature_load = readback_start || capture_valid;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (signature_load),
+    .test_enable (test_enable),
+    .gated_clk   (signature_clk)
+  );
+
   // Cleared by the start of each readback only, since it is compared after one
-  always_ff @(posedge clk) begin
+  always_ff @(posedge signature_clk) begin
     if (readback_start) begin
       signature_q <= '0;
-    end else if (capture_valid) begin
+    end else begin
       signature_q <= stepped ^ folded;
     end
   end

@@ -62,12 +62,22 @@ module sre_lane #(
   );
 
   // ---------------------------------------------------------------------------
+  // Clock gate test enable
+  // ---------------------------------------------------------------------------
+  // Every gate is open in scan shift and in test mode, so each gated flop
+  // shifts and captures like an ungated one.
+  logic test_enable;
+
+  assign test_enable = scan_en || test_mode;
+
+  // ---------------------------------------------------------------------------
   // Block lock and descrambler
   // ---------------------------------------------------------------------------
   logic [65:0] aligned_block;
   logic        aligned_valid;
   logic        locked;
   logic [65:0] plain_block;
+  logic        plain_idle;
   logic        plain_valid;
 
   lane_rx_align u_rx_align (
@@ -85,6 +95,7 @@ module sre_lane #(
     .block_in  (aligned_block),
     .valid_in  (aligned_valid),
     .block_out (plain_block),
+    .idle_out  (plain_idle),
     .valid_out (plain_valid)
   );
 
@@ -106,6 +117,7 @@ module sre_lane #(
     .wr_clk           (rx_clk),
     .wr_rst_n         (rx_reset_n),
     .wr_block         (plain_block),
+    .wr_idle          (plain_idle),
     .wr_valid         (plain_valid),
     .wr_locked        (locked),
     .rd_clk           (core_clk),
@@ -119,7 +131,8 @@ module sre_lane #(
     .rd_locked        (elastic_locked),
     .rd_overflow      (elastic_overflow),
     .rd_idle_deleted  (idle_deleted),
-    .rd_idle_inserted (idle_inserted)
+    .rd_idle_inserted (idle_inserted),
+    .test_enable      (test_enable)
   );
 
   // ---------------------------------------------------------------------------
@@ -133,6 +146,7 @@ module sre_lane #(
   ) u_deskew (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (test_enable),
     .flush        (elastic_busy),
     .in_payload   (elastic_payload),
     .in_valid     (elastic_valid),
@@ -161,6 +175,7 @@ module sre_lane #(
   lane_chain u_chain (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (test_enable),
     .col_data       (col_data),
     .col_valid      (col_valid),
     .col_readback   (col_readback),
@@ -176,6 +191,7 @@ module sre_lane #(
   lane_signature u_signature (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (test_enable),
     .readback_start (readback_start),
     .capture        (capture),
     .capture_valid  (capture_valid),
@@ -191,6 +207,7 @@ module sre_lane #(
   lane_regs u_regs (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .test_enable      (test_enable),
     .sig_data         (lane_sig_data),
     .sig_we           (lane_sig_we),
     .expected         (expected),

@@ -55,6 +55,13 @@ module sre_top (
   localparam int LANES = 8;
 
   // ---------------------------------------------------------------------------
+  // Clock gate test enable
+  // ---------------------------------------------------------------------------
+  logic test_enable;
+
+  assign test_enable = scan_en || test_mode;
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
   logic [LANES-1:0] lane_rst_n;
@@ -369,6 +376,7 @@ module sre_top (
   ) u_align (
     .clk              (core_clk),
     .rst_n            (top_rst_n),
+    .test_enable      (test_enable),
     .dsk_count        (dsk_count),
     .dsk_marker       (dsk_marker),
     .dsk_data         (dsk_data),
@@ -415,6 +423,7 @@ module sre_top (
   ) u_decode (
     .clk                 (core_clk),
     .rst_n               (top_rst_n),
+    .test_enable         (test_enable),
     .dsk_data            (dsk_data),
     .dsk_valid           (dsk_valid),
     .slot_arrive         (slot_arrive),
@@ -463,6 +472,8 @@ module sre_top (
   ) u_config (
     .clk              (core_clk),
     .rst_n            (top_rst_n),
+    .test_enable      (test_enable),
+    .s1_valid         (s1_valid),
     .s1_payload       (s1_payload),
     .s2_payload       (s2_payload),
     .blk_config       (blk_config),
@@ -493,6 +504,7 @@ module sre_top (
   logic        last_column;
   logic        col_dict_accept;
   logic        lit_first_accept;
+  logic        lit_pending;
   logic        pair_confirm;
   logic        pos_clear;
   logic        s2_dict_col;
@@ -543,6 +555,7 @@ module sre_top (
     .last_column         (last_column),
     .col_dict_accept     (col_dict_accept),
     .lit_first_accept    (lit_first_accept),
+    .lit_pending         (lit_pending),
     .pair_confirm        (pair_confirm),
     .pos_clear           (pos_clear),
     .s2_dict_col         (s2_dict_col),
@@ -618,9 +631,11 @@ module sre_top (
   ) u_merge (
     .clk          (core_clk),
     .rst_n        (top_rst_n),
+    .test_enable  (test_enable),
     .s1_payload   (s1_payload),
     .s2_payload   (s2_payload),
     .s2_dict_col  (s2_dict_col),
+    .lit_pending  (lit_pending),
     .pair_confirm (pair_confirm),
     .s2_readback  (s2_readback),
     .dict_we      (dict_we),
@@ -666,6 +681,7 @@ module sre_top (
   ) u_status (
     .clk               (core_clk),
     .rst_n             (top_rst_n),
+    .test_enable       (test_enable),
     .slot_event_valid  (event_valid),
     .slot_event_kind   (event_kind),
     .slot_event_lane   (event_lane),

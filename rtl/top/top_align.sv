@@ -7,6 +7,7 @@ module top_align #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic [LANES-1:0][4:0] dsk_count,
   input  logic [LANES-1:0]      dsk_marker,
@@ -58,14 +59,6 @@ module top_align #(
   logic [LANES-1:0]      marker_q;
   logic [LANES-1:0][3:0] status_q;
   logic [LANES-1:0][3:0] status_prev_q;
-
-  logic [LANES-1:0][7:0] number_q;
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      number_q[lane] <= dsk_data[lane][15:8];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,9 +124,31 @@ module top_align #(
   // may already be reaching the earliest lane, which the flush would drop.
   logic                  same_number;
   logic                  number_moved;
+  logic [LANES-1:0][7:0] number_q;
   logic [LANES-1:0][7:0] number_prev_q;
   logic [LANES-1:0]      marker_prev_q;
   logic [2:0]            since_move_q;
+  logic                  number_we;
+  logic                  number_clk;
+
+  // The numbers are compared only once the drain timer has run out, and
+  // both stages have loaded again by then, so they take edges only in DRAIN.
+  assign number_we = state_q == DRAIN;
+
+  clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (number_we),
+    .test_enable (test_enable),
+    .gated_clk   (number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      number_q[lane] <= dsk_data[lane][15:8];
+    end
+    number_prev_q <= number_q;
+    marker_prev_q <= marker_q;
+  end
 
   always_comb begin
     same_number = 1'b1;
@@ -147,8 +162,6 @@ module top_align #(
   // Moves count only once the drain timer has run out, when the partitions
   // show the markers passed and no longer their buffers' heads.
   always_ff @(posedge clk) begin
-    number_prev_q <= number_q;
-    marker_prev_q <= marker_q;
     if (!rst_n || state_q != DRAIN || timer_q != DRAIN_CYCLES) begin
       since_move_q <= 3'd7;
     end else if (number_moved) begin

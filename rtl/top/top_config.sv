@@ -7,7 +7,9 @@ module top_config #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
+  input  logic                    s1_valid,
   input  logic [LANES-1:0][63:0]  s1_payload,
   input  logic [LANES-1:0][63:0]  s2_payload,
   input  logic [LANES-1:0]        blk_config,
@@ -143,6 +145,8 @@ module top_config #(
   // staging at stage 3, still sees every chunk before it.
   logic [LANES-1:0]            stage_we_q;
   logic [LANES-1:0][6:0][31:0] staging_q;
+  logic [LANES-1:0][6:0]       staging_we;
+  logic [LANES-1:0][6:0]       staging_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,12 +158,20 @@ module top_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int index = 0; index < 7; index++) begin
-        if (stage_we_q[lane] && s2_payload[lane][15:12] == 4'(index)) begin
-          staging_q[lane][index] <= s2_payload[lane][63:32];
-        end
+  // One gate per lane and word
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_staging_lane
+    for (genvar index = 0; index < 7; index++) begin : g_staging_word
+      assign staging_we[lane][index] = stage_we_q[lane] && s2_payload[lane][15:12] == 4'(index);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (staging_we[lane][index]),
+        .test_enable (test_enable),
+        .gated_clk   (staging_clk[lane][index])
+      );
+
+      always_ff @(posedge staging_clk[lane][index]) begin
+        staging_q[lane][index] <= s2_payload[lane][63:32];
       end
     end
   end
@@ -219,13 +231,26 @@ module top_config #(
   // staging chunk 0, which every space shares, and is written at stage 3 like
   // staging.
   logic [LANES-1:0][31:0] sig_word_q;
+  logic [LANES-1:0]       sig_word_we;
+  logic [LANES-1:0]       sig_word_clk;
   logic [LANES-1:0]       sig_low_we_q;
   logic [LANES-1:0][31:0] sig_low_q;
+  logic [LANES-1:0]       sig_low_clk;
   logic [LANES-1:0][31:0] sig_low;
 
-  // Configuration word at stage 3
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  // Configuration word at stage 3, taken from every configuration block
+  // before the slot is accepted
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sig_word
+    assign sig_word_we[lane] = s1_valid && blk_config[lane];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sig_word_we[lane]),
+      .test_enable (test_enable),
+      .gated_clk   (sig_word_clk[lane])
+    );
+
+    always_ff @(posedge sig_word_clk[lane]) begin
       sig_word_q[lane] <= data[lane];
     end
   end
@@ -240,11 +265,16 @@ module top_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (sig_low_we_q[lane]) begin
-        sig_low_q[lane] <= sig_word_q[lane];
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sig_low
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sig_low_we_q[lane]),
+      .test_enable (test_enable),
+      .gated_clk   (sig_low_clk[lane])
+    );
+
+    always_ff @(posedge sig_low_clk[lane]) begin
+      sig_low_q[lane] <= sig_word_q[lane];
     end
   end
 
@@ -261,24 +291,46 @@ module top_config #(
   // Two commits in a row on one lane ask for the port at the same edge. The
   // older high word wins and the younger low word is dropped. Nothing is lost,
   // because no chunk lies between the two commits and that low word equals
-  // the one already written. The data register follows the low word while
-  // no high word is written, so only the write enables wait for acceptance.
+  // the one already written. The data register loads for every valid lane
+  // commit before acceptance is known, so only the write enables wait for
+  // acceptance. The partition reads the data only with a write enable.
   logic [LANES-1:0][31:0] sig_data_q;
+  logic [LANES-1:0]       sig_data_we;
+  logic [LANES-1:0]       sig_data_clk;
   logic [LANES-1:0][1:0]  sig_we_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sig_data_q <= '0;
-      sig_we_q   <= '0;
+      sig_we_q <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (sig_commit_q[lane]) begin
-          sig_we_q[lane]   <= 2'b10;
-          sig_data_q[lane] <= sig_word_q[lane];
+          sig_we_q[lane] <= 2'b10;
         end else begin
-          sig_we_q[lane]   <= {1'b0, cfg_accept && commit[lane] && space[lane] == SPACE_LANE};
-          sig_data_q[lane] <= sig_low[lane];
+          sig_we_q[lane] <= {1'b0, cfg_accept && commit[lane] && space[lane] == SPACE_LANE};
         end
+      end
+    end
+  end
+
+  // The reset edge passes the gate too
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sig_data
+    assign sig_data_we[lane] = !rst_n || sig_commit_q[lane] || (s1_valid && commit[lane] && space[lane] == SPACE_LANE);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sig_data_we[lane]),
+      .test_enable (test_enable),
+      .gated_clk   (sig_data_clk[lane])
+    );
+
+    always_ff @(posedge sig_data_clk[lane]) begin
+      if (!rst_n) begin
+        sig_data_q[lane] <= '0;
+      end else if (sig_commit_q[lane]) begin
+        sig_data_q[lane] <= sig_word_q[lane];
+      end else begin
+        sig_data_q[lane] <= sig_low[lane];
       end
     end
   end

@@ -7,6 +7,7 @@ module top_decode #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   input  logic [LANES-1:0][65:0] dsk_data,
   input  logic [LANES-1:0]       dsk_valid,
@@ -72,11 +73,23 @@ module top_decode #(
   // Stage 2 payload registers
   // ---------------------------------------------------------------------------
   // The first literal half, the dictionary index and the configuration word
-  // of a commit are all taken from here one stage later.
+  // of a commit are all taken from here one stage later. Every reader waits
+  // for a flag that an accepted slot set, so the stage loads only behind a
+  // valid stage 1 slot.
   logic [LANES-1:0][63:0] s2_payload_q;
+  logic [LANES-1:0]       s2_clk;
 
-  always_ff @(posedge clk) begin
-    s2_payload_q <= s1_payload_q;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage2
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s1_valid_q),
+      .test_enable (test_enable),
+      .gated_clk   (s2_clk[lane])
+    );
+
+    always_ff @(posedge s2_clk[lane]) begin
+      s2_payload_q[lane] <= s1_payload_q[lane];
+    end
   end
 
   assign s2_payload = s2_payload_q;

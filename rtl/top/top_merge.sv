@@ -7,10 +7,12 @@ module top_merge #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   input  logic [LANES-1:0][63:0]  s1_payload,
   input  logic [LANES-1:0][63:0]  s2_payload,
   input  logic                    s2_dict_col,
+  input  logic                    lit_pending,
   input  logic                    pair_confirm,
   input  logic                    s2_readback,
 
@@ -47,6 +49,7 @@ module top_merge #(
   logic                    literal3_q;
   logic                    readback3_q;
   logic [LANES-1:0][127:0] literal_q;
+  logic [LANES-1:0]        literal_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,8 +63,17 @@ module top_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  // A pair can be confirmed only in the cycle after a first half was
+  // accepted, so the registered lit_pending opens the gate a cycle early.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_literal
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lit_pending),
+      .test_enable (test_enable),
+      .gated_clk   (literal_clk[lane])
+    );
+
+    always_ff @(posedge literal_clk[lane]) begin
       literal_q[lane] <= {s1_payload[lane], s2_payload[lane]};
     end
   end
@@ -87,11 +99,26 @@ module top_merge #(
   // Merged column registers
   // ---------------------------------------------------------------------------
   logic [LANES-1:0][127:0] col_data_q;
+  logic [LANES-1:0]        col_data_clk;
   logic [LANES-1:0]        col_valid_q;
   logic [LANES-1:0]        col_readback_q;
 
+  // The partitions read col_data only with col_valid, so the column loads
+  // only behind column3_q and holds otherwise.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_column
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (column3_q),
+      .test_enable (test_enable),
+      .gated_clk   (col_data_clk[lane])
+    );
+
+    always_ff @(posedge col_data_clk[lane]) begin
+      col_data_q[lane] <= merged[lane];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    col_data_q <= merged;
     if (!rst_n) begin
       col_valid_q    <= '0;
       col_readback_q <= '0;

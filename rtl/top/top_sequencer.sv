@@ -41,6 +41,7 @@ module top_sequencer #(
   input  logic             last_column,
   output logic             col_dict_accept,
   output logic             lit_first_accept,
+  output logic             lit_pending,
   output logic             pair_confirm,
   output logic             pos_clear,
   output logic             s2_dict_col,
@@ -323,6 +324,7 @@ module top_sequencer #(
     end
   end
 
+  assign lit_pending  = lit_pending_q;
   assign s2_dict_col  = s2_dict_col_q;
   assign s2_readback  = s2_readback_q;
   assign report_start = report_q;

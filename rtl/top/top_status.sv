@@ -7,6 +7,7 @@ module top_status #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  slot_event_valid,
   input  logic [3:0]            slot_event_kind,
@@ -47,32 +48,53 @@ module top_status #(
   // Queue
   // ---------------------------------------------------------------------------
   logic [DEPTH-1:0][31:0] entry_q;
+  logic [DEPTH-1:0][31:0] entry_shifted;
+  logic [DEPTH-1:0]       entry_we;
+  logic [DEPTH-1:0]       entry_clk;
   logic [3:0]             fill_q;
   logic [3:0]             base;
   logic                   pop;
   logic                   room;
+  logic                   push_request;
   logic                   push;
   logic [31:0]            push_data;
 
-  assign status_valid = fill_q != 4'd0;
-  assign status_data  = entry_q[0];
-  assign pop          = status_valid && status_ready;
-  assign base         = fill_q - 4'(pop);
-  assign room         = base != 4'(DEPTH);
+  assign status_valid  = fill_q != 4'd0;
+  assign status_data   = entry_q[0];
+  assign pop           = status_valid && status_ready;
+  assign base          = fill_q - 4'(pop);
+  assign room          = base != 4'(DEPTH);
+  assign entry_shifted = {32'd0, entry_q[DEPTH-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_q <= '0;
-      fill_q  <= '0;
+      fill_q <= '0;
     end else begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (push && base == 4'(index)) begin
-          entry_q[index] <= push_data;
-        end else if (pop) begin
-          entry_q[index] <= index == DEPTH - 1 ? 32'd0 : entry_q[index + 1];
-        end
-      end
       fill_q <= base + 4'(push);
+    end
+  end
+
+  // An entry loads on a pop and on a push into it. The push term compares
+  // fill_q and not base, because every entry loads on a pop anyway. That
+  // keeps status_ready, which arrives late, two gates from the enables.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    assign entry_we[index] = !rst_n || pop || (push_request && fill_q == 4'(index));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_we[index]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      if (!rst_n) begin
+        entry_q[index] <= '0;
+      end else if (push && base == 4'(index)) begin
+        entry_q[index] <= push_data;
+      end else begin
+        entry_q[index] <= entry_shifted[index];
+      end
     end
   end
 
@@ -154,8 +176,6 @@ module top_status #(
       clear_lane_q  <= '0;
       sample_q      <= 1'b0;
       held_q        <= 1'b0;
-      held_lane_q   <= '0;
-      held_info_q   <= '0;
     end else begin
       clear_q  <= '0;
       sample_q <= 1'b0;
@@ -168,12 +188,33 @@ module top_status #(
         sample_q                   <= 1'b1;
       end
       if (sample_q) begin
-        held_q      <= 1'b1;
-        held_lane_q <= clear_lane_q;
-        held_info_q <= {lane_idle_del[clear_lane_q], lane_idle_ins[clear_lane_q]};
+        held_q <= 1'b1;
       end else if (take_held) begin
         held_q <= 1'b0;
       end
+    end
+  end
+
+  // Sampled counters
+  logic held_we;
+  logic held_clk;
+
+  assign held_we = !rst_n || sample_q;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_we),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      held_lane_q <= '0;
+      held_info_q <= '0;
+    end else begin
+      held_lane_q <= clear_lane_q;
+      held_info_q <= {lane_idle_del[clear_lane_q], lane_idle_ins[clear_lane_q]};
     end
   end
 
@@ -214,6 +255,9 @@ module top_status #(
     any_down  = |down_pend_q;
     any_error = |error_pend_q;
   end
+
+  // An event waits for an entry, with or without room
+  assign push_request = slot_event_valid || lost_q != 8'd0 || any_down || any_error || rb_pend_q || held_q;
 
   always_comb begin
     push       = 1'b0;
