@@ -18,6 +18,11 @@ read_liberty -dont_use $kit_dont_use {*}[kit_liberty SS]
 read_liberty {*}$run(macros)
 read_lef $kit_tech_lef {*}$kit_cell_lefs
 
+# The RTL places its clock gates as ICGx1 through the clock_gate wrapper.
+# That one cell is freed, so that the netlist holds no barred cell, and the
+# rest of ICG* stays barred, so that no gate is sized or inferred.
+unset_dont_use ICGx1_ASAP7_75t_R
+
 # ---------------------------------------------------------------------------
 # Design rules
 # ---------------------------------------------------------------------------
@@ -34,6 +39,11 @@ read_rtl -top $run(top) {*}$include_options {*}$run(rtl)
 foreach sdc $run(sdc) {
     read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 }
+
+# Every placed clock gate stays, also one whose enable proves constant.
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *.u_cell]
+if {[llength $clock_gates]} { set_dont_touch $clock_gates }
+puts "clock gates: [llength $clock_gates] kept"
 
 # ---------------------------------------------------------------------------
 # Build and reports
