@@ -56,12 +56,16 @@ LANE_RTL_COPY = $(addprefix $(LANE_DIR)/rtl/,$(notdir $(LANE_RTL)))
 LANE_SDC_FUNC  := constraints/sre_lane_drive.sdc constraints/sre_lane_func.sdc constraints/sre_lane_budgets.sdc
 LANE_SDC_SHIFT := constraints/sre_lane_drive.sdc constraints/sre_lane_shift.sdc constraints/sre_lane_budgets.sdc
 LANE_SDC_VIEW  := constraints/sre_lane_func.sdc constraints/sre_lane_budgets.sdc
-LANE_SDC       := $(sort $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT))
+
+# The flow's own shift sessions leave scan_en and test_mode free, so that
+# the clock gates pass their clocks (constraints/sre_lane_shift_flow.sdc).
+LANE_SDC_SHIFT_FLOW := $(LANE_SDC_SHIFT) constraints/sre_lane_shift_flow.sdc
+LANE_SDC            := $(sort $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT_FLOW))
 
 # Outline at 58% of the routed cell area (make lane-outline), fixed here so
 # that the top's lane row does not move with every synthesis.
-LANE_WIDTH  ?= 36.288
-LANE_HEIGHT ?= 132.3
+LANE_WIDTH  ?= 32.832
+LANE_HEIGHT ?= 123.66
 
 LANE_CORNERS := SS FF TT
 LANE_LEF     := $(LANE_DIR)/sre_lane.lef
@@ -73,7 +77,7 @@ LANE_ENV = FLOW_SDC="$(LANE_SDC_FUNC)" LANE_BUILD=$(LANE_DIR) LANE_NETLIST=$(LAN
 	LANE_WIDTH=$(LANE_WIDTH) LANE_HEIGHT=$(LANE_HEIGHT)
 
 # Synthesis
-$(LANE_STAMPS)/synth.done: $(call input_stamp,$(LANE_STAMPS)/synth,$(LANE_RTL) $(LANE_SDC_FUNC) tools/synth.tcl flow/common/kit.tcl,$(LANE_RTL))
+$(LANE_STAMPS)/synth.done: $(call input_stamp,$(LANE_STAMPS)/synth,$(LANE_RTL) $(LANE_SDC_FUNC) tools/synth.tcl flow/common/kit.tcl flow/sre_lane/outline.tcl,$(LANE_RTL))
 	@test -n "$(strip $(LANE_RTL))" || { echo "no lane RTL under rtl/lane and rtl/common"; exit 1; }
 	rm -rf $(LANE_DIR)/rtl && mkdir -p $(LANE_DIR)/rtl
 	cp $(LANE_RTL) $(LANE_DIR)/rtl/
@@ -97,7 +101,7 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/floorplan.out \
 		$(call input_stamp,$(LANE_STAMPS)/place,$(FLOW_COMMON) $(LANE_SDC) \
 		flow/sre_lane/place.tcl flow/sre_lane/scan_stitch.tcl flow/sre_lane/reports.tcl flow/sre_lane/shift_check.tcl)
 	$(LANE_ENV) LANE_STAGE=place $(call place_and_route,flow/sre_lane/place.tcl,$(LANE_DIR)/place.log) || { tail -20 $(LANE_DIR)/place.log; exit 1; }
-	$(LANE_ENV) FLOW_SDC="$(LANE_SDC_SHIFT)" LANE_STAGE=place_shift \
+	$(LANE_ENV) FLOW_SDC="$(LANE_SDC_SHIFT_FLOW)" LANE_STAGE=place_shift \
 		$(call place_and_route,flow/sre_lane/shift_check.tcl,$(LANE_DIR)/place_shift.log) || { tail -20 $(LANE_DIR)/place_shift.log; exit 1; }
 	$(call output_stamp,$(LANE_STAMPS)/place,$(LANE_DIR)/placed.def $(LANE_DIR)/placed.v)
 $(LANE_STAMPS)/place.out: $(LANE_STAMPS)/place.done ;
@@ -108,7 +112,7 @@ $(LANE_STAMPS)/place.out: $(LANE_STAMPS)/place.done ;
 #   $(call lane_stage_checks,STAGE)
 lane_run = $(LANE_ENV) $(3) $(call place_and_route,$(1),$(LANE_DIR)/$(2).log) || { tail -20 $(LANE_DIR)/$(2).log; exit 1; }
 define lane_stage_checks
-$(call lane_run,flow/sre_lane/shift_repair.tcl,$(1)_shift,FLOW_SDC="$(LANE_SDC_SHIFT)" LANE_STAGE=$(1))
+$(call lane_run,flow/sre_lane/shift_repair.tcl,$(1)_shift,FLOW_SDC="$(LANE_SDC_SHIFT_FLOW)" LANE_STAGE=$(1))
 $(call lane_run,flow/sre_lane/stage_report.tcl,$(1)_report,LANE_STAGE=$(1))
 cat $(LANE_DIR)/reports/$(1)_summary.txt $(LANE_DIR)/reports/$(1)_shift_summary.txt | grep -E "_(SS|FF)_ps|cell_area"
 endef
@@ -144,7 +148,7 @@ $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/route.out \
 		$(call input_stamp,$(LANE_STAMPS)/final,$(LANE_STAGE_FLOW) flow/sre_lane/final.tcl)
 	$(call lane_run,flow/sre_lane/final.tcl,final,)
 	$(call lane_run,flow/sre_lane/stage_report.tcl,final_report,LANE_STAGE=final)
-	$(call lane_run,flow/sre_lane/stage_report.tcl,final_shift_report,FLOW_SDC="$(LANE_SDC_SHIFT)" LANE_STAGE=final_shift)
+	$(call lane_run,flow/sre_lane/stage_report.tcl,final_shift_report,FLOW_SDC="$(LANE_SDC_SHIFT_FLOW)" LANE_STAGE=final_shift)
 	cat $(LANE_DIR)/reports/final_summary.txt $(LANE_DIR)/reports/final_shift_summary.txt | grep -E "_(SS|FF)_ps|cell_area"
 	$(call output_stamp,$(LANE_STAMPS)/final,$(LANE_DIR)/final.def $(LANE_DIR)/final.v)
 $(LANE_STAMPS)/final.out: $(LANE_STAMPS)/final.done ;

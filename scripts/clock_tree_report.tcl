@@ -143,34 +143,52 @@ proc net_loads {net} {
     return $loads
 }
 
-# Gives a dict: sinks (pin, level, is SRAM), cells, nets, and other loads
-# that are neither.
+# Gives a dict: sinks (pin, level, is SRAM), cells, nets, gates (clock pin,
+# level, register sinks below it), and other loads that are none of these.
+# A level counts the buffers and inverters above a pin. The walk passes
+# through clock gates, which count as no level.
 proc tree_walk {root_net} {
     set sinks {}
     set cells {}
     set nets [list $root_net]
     set others {}
-    set queue [list [list $root_net 0]]
+    set gates {}
+    set gate_sinks {}
+    set queue [list [list $root_net 0 ""]]
     for {set next 0} {$next < [llength $queue]} {incr next} {
-        lassign [lindex $queue $next] net level
+        lassign [lindex $queue $next] net level gate
         foreach pin [net_loads $net] {
             set cell [get_cells -of_objects $pin]
+            set step -1
             if {[get_property $pin is_register_clock]} {
                 lappend sinks [list $pin $level [get_property $cell is_memory]]
+                if {$gate ne ""} { dict incr gate_sinks $gate }
             } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
                 lappend cells $cell
-                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                    set output_net [get_nets -quiet -of_objects $output]
-                    if {$output_net eq ""} continue
-                    lappend nets $output_net
-                    lappend queue [list $output_net [expr {$level + 1}]]
-                }
+                set step 1
+                set below $gate
+            } elseif {[get_property $cell is_clock_gate]} {
+                set below [get_full_name $pin]
+                dict set gates $below [list $pin $level]
+                dict set gate_sinks $below 0
+                set step 0
             } else {
                 lappend others $pin
             }
+            if {$step < 0} continue
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set output_net [get_nets -quiet -of_objects $output]
+                if {$output_net eq ""} continue
+                lappend nets $output_net
+                lappend queue [list $output_net [expr {$level + $step}] $below]
+            }
         }
     }
-    dict create sinks $sinks cells $cells nets $nets others $others
+    set gate_list {}
+    dict for {name gate} $gates {
+        lappend gate_list [concat $gate [dict get $gate_sinks $name]]
+    }
+    dict create sinks $sinks cells $cells nets $nets others $others gates $gate_list
 }
 
 proc late_arrival {pin edges} {
@@ -207,6 +225,13 @@ proc tree_slew_limit {nets} {
 # ---------------------------------------------------------------------------
 # Tree figures
 # ---------------------------------------------------------------------------
+# Least slack of the paths that the options select, or "" where none is timed
+proc worst_slack {side options} {
+    set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$options] 0]
+    if {$end eq ""} { return "" }
+    return [get_property $end slack]
+}
+
 # Insertion is the late rising arrival at a register clock pin less the
 # arrival at the origin, skew the spread of insertion over the registers.
 # SRAM clock pins hang on their own early branch and are reported apart.
@@ -244,8 +269,28 @@ proc tree_report {clock root_net origin origin_name skew_limit insertion_limit} 
 
     set sink_count [llength [dict get $walk sinks]]
     set cell_count [llength [lsort -unique [lmap cell [dict get $walk cells] { get_full_name $cell }]]]
+    set gate_count [llength [dict get $walk gates]]
     set others [llength [dict get $walk others]]
     set fault [expr {[llength $faults] ? [lindex $faults 0] : ""}]
+
+    # Each clock gate: its level, the registers below it, and the setup and
+    # hold slack of its enable latch, judged by the lesser of the two
+    set gates [lmap gate [dict get $walk gates] { list [get_full_name [lindex $gate 0]] {*}$gate }]
+    foreach gate [lsort -dictionary -index 0 $gates] {
+        lassign $gate pin_name pin level gated
+        set cell [get_cells -of_objects $pin]
+        set enables [get_pins -of_objects $cell -filter "direction == input"]
+        set enables [lmap enable $enables { if {[get_full_name $enable] eq $pin_name} continue; set enable }]
+        set setup [worst_slack max [list -to $enables]]
+        set hold  [worst_slack min [list -to $enables]]
+        set gate_name [get_full_name $cell]
+        if {$setup eq "" || $hold eq ""} {
+            result $clock tree gate_enable min "" 0 1 "$gate_name: level $level, $gated registers, no timed enable"
+            continue
+        }
+        result $clock tree gate_enable min [expr {min($setup, $hold)}] 0 1 \
+            [format "%s: level %d, %d registers, setup %+.1f, hold %+.1f" $gate_name $level $gated $setup $hold]
+    }
 
     if {$fault ne "" || ![llength $registers]} {
         if {$fault eq ""} { set fault "no register sinks" }
@@ -265,7 +310,7 @@ proc tree_report {clock root_net origin origin_name skew_limit insertion_limit} 
         [format "least %.1f at %s, from %s at %.1f" $least $least_name $origin_name $origin]
     set levels [lsort -integer $levels]
     result $clock tree levels min [lindex $levels 0] 1 1 \
-        "least [lindex $levels 0], most [lindex $levels end], $cell_count buffers and inverters, $sink_count sinks, $others other loads"
+        "least [lindex $levels 0], most [lindex $levels end], $cell_count buffers and inverters, $gate_count clock gates, $sink_count sinks, $others other loads"
     lassign $clock_pin_slew slew name
     result $clock tree clock_pin_slew max $slew $clock_pin_slew_limit $clock_pin_slew_limit "at $name"
     set worst [tree_slew_limit [dict get $walk nets]]
@@ -310,12 +355,6 @@ foreach partition $partitions {
 # Each SRAM's clock arrival against the registers that launch into it and
 # those that capture from it. The early SRAM branch is sound where every
 # path between them meets setup and hold, so the least slack is judged.
-proc worst_slack {side options} {
-    set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$options] 0]
-    if {$end eq ""} { return "" }
-    return [get_property $end slack]
-}
-
 proc with_srams {count srams} {
     if {!$srams} { return "($count)" }
     return [format "(%d) and %d SRAM%s" $count $srams [expr {$srams == 1 ? "" : "s"}]]

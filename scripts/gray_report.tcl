@@ -352,6 +352,73 @@ foreach partition $partitions {
 }
 
 # ---------------------------------------------------------------------------
+# Ungated pointer registers
+# ---------------------------------------------------------------------------
+# The pointer registers and the first synchronizer flops hang on the ungated
+# clocks, so that no clock gate adds its delay to one bit of a bus. Each
+# partition's clocks are walked from its pins through buffers, inverters and
+# clock gates, and every register clock pin reached is marked 1 if a gate
+# lies above it.
+proc clock_pins_below {root_net} {
+    set reached {}
+    set queue [list [list $root_net 0]]
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        lassign [lindex $queue $next] net gated
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin is_register_clock]} {
+                dict set reached [get_full_name $pin] $gated
+                continue
+            }
+            if {[get_property $cell is_clock_gate]} {
+                set below 1
+            } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                set below $gated
+            } else {
+                continue
+            }
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set output_net [get_nets -quiet -of_objects $output]
+                if {$output_net ne ""} { lappend queue [list $output_net $below] }
+            }
+        }
+    }
+    return $reached
+}
+
+foreach partition $partitions {
+    set clock_pins {}
+    foreach port {core_clk rx_clk} {
+        set net [get_nets -quiet $partition/$port]
+        if {$net ne ""} { set clock_pins [dict merge $clock_pins [clock_pins_below $net]] }
+    }
+    foreach {bus launch capture source_pattern target_pattern} $gray_buses {
+        set registers [get_cells -quiet [list $partition/$source_pattern $partition/$target_pattern]]
+        set gated {}
+        set unreached {}
+        foreach register $registers {
+            set pin [clock_pin_of $register]
+            set name [expr {$pin eq "" ? "" : [get_full_name $pin]}]
+            if {$name eq "" || ![dict exists $clock_pins $name]} {
+                lappend unreached [get_full_name $register]
+            } elseif {[dict get $clock_pins $name]} {
+                lappend gated [get_full_name $register]
+            }
+        }
+        if {![llength $registers] || [llength $unreached]} {
+            set fault [expr {[llength $unreached] ? "[lindex $unreached 0] is not reached from the partition's clock pins" : "no register matches"}]
+            result $partition $bus gated_registers max "" 0 1 $fault
+        } elseif {[llength $gated]} {
+            result $partition $bus gated_registers max [llength $gated] 0 1 "such as [lindex $gated 0]"
+        } else {
+            result $partition $bus gated_registers max 0 0 1 \
+                "[llength $registers] pointer and first synchronizer registers, all on the ungated clock"
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Other bounded crossings
 # ---------------------------------------------------------------------------
 # The worst path by slack under each crossing's bound, and the longest

@@ -16,6 +16,9 @@ estimate_parasitics -placement
 # the wire values of M5 (setup.tcl). The skew bound keeps the registers on
 # port paths well inside sign-off's window of 5% of the period around the
 # mean arrival, and stops the builder from spending skew on timing.
+# The builder counts each clock gate's own delay and the tree below it at
+# the gate's clock pin, so the ungated flops are balanced to the gated ones.
+# This adds about one gate delay to the insertion.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \

@@ -71,10 +71,11 @@ close $report
 set utilization 0.58
 set shape       [expr {38.0 / 134.0}]
 
-# Port buffers, the clock trees and hold cells added 6% to the cell area
-# between synthesis and the routed partition of the first full run, so the
-# outline is sized for the routed area.
-set layout_growth 1.06
+# Port buffers, the clock trees and hold cells added 9% to the cell area
+# between synthesis and the routed partition of the first run with clock
+# gates, so the outline is sized for the routed area. The trees below the
+# gates took three times the clock buffer area of the ungated partition.
+set layout_growth 1.09
 set core_side   0.432
 set core_end    0.54
 set tap_area    [master_area [$db findMaster $kit_tap_cell]]
@@ -82,6 +83,26 @@ set tap_area    [master_area [$db findMaster $kit_tap_cell]]
 set needed [expr {($cells_area + $scan_growth) * $layout_growth / $utilization}]
 set width  [expr {0.432 * ceil(sqrt($needed * $shape) / 0.432)}]
 set height [expr {0.54 * ceil($needed / $width / 0.54)}]
+
+# Lane 0's dictionary and force SRAM stand stacked on the top's core floor
+# beside the lane row, and must not rise above the partitions into the
+# column strip. A partition is therefore at least as tall as that stack less
+# the top's south rows, and narrower where the area allows no more.
+set top_core_margin 1.08
+set top_edge_rows   8.64
+set top_stack_gap   0.192
+read_lef $kit_dir/lef/fakeram_256x128.lef
+read_lef $kit_dir/lef/fakeram7_64x256.lef
+set stack_height [expr {$top_core_margin + $top_stack_gap
+    + [[$db findMaster fakeram_256x128] getHeight] / double($dbu)
+    + [[$db findMaster fakeram7_64x256] getHeight] / double($dbu)}]
+set min_height [expr {0.54 * ceil(($stack_height - $top_edge_rows) / 0.54 - 1e-9)}]
+set grow_width 0
+if {$height < $min_height} {
+    set height $min_height
+    set width  [expr {0.432 * ceil($needed / $height / 0.432)}]
+    set grow_width 1
+}
 while 1 {
     set core_width  [expr {$width - 2 * $core_side}]
     set core_height [expr {$height - 2 * $core_end}]
@@ -89,7 +110,11 @@ while 1 {
     set taps [expr {$rows * (2 + int($core_width / 20.0))}]
     set used [expr {(($cells_area + $scan_growth) * $layout_growth + $taps * $tap_area) / ($core_width * $core_height)}]
     if {$used <= $utilization} break
-    set height [expr {$height + 0.54}]
+    if {$grow_width} {
+        set width [expr {$width + 0.432}]
+    } else {
+        set height [expr {$height + 0.54}]
+    }
 }
 
 set outline [open $::env(LANE_BUILD)/outline.txt w]

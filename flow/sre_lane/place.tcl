@@ -20,6 +20,11 @@ global_placement -timing_driven -density 0.68 -random_seed 1
 source flow/sre_lane/scan_stitch.tcl
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+place_clock_gates
+
+# ---------------------------------------------------------------------------
 # Port buffers and electrical repair
 # ---------------------------------------------------------------------------
 # scan_en and test_mode stand under case analysis, which port buffering
@@ -27,6 +32,7 @@ source flow/sre_lane/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -case_ports
+repair_test_enable
 
 # ---------------------------------------------------------------------------
 # Legal placement

@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Chains 0 and 1 hold the core_clk flops and chains 2 and 3 the rx_clk flops,
-# so no chain crosses a clock domain and no lockup latch is needed. Each
-# domain is cut at its median x into a west and an east chain of equal
-# length. A chain snakes through columns, south then north, so that it starts
-# and ends near its scan ports on the north edge. The scan flops have QN
-# only, so the data inverts at every flop of a chain.
+# so no chain crosses a clock domain and no lockup latch is needed. A gated
+# flop belongs to the root clock of its gate. Each domain is cut at its
+# median x into a west and an east chain of equal length. A chain snakes
+# through columns, south then north, so that it starts and ends near its
+# scan ports on the north edge. The scan flops have QN only, so the data
+# inverts at every flop of a chain.
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -129,6 +130,31 @@ proc snake_order {insts} {
     return $order
 }
 
+# The flops of one clock gate are stitched in a run of their own, the
+# ungated flops first. A hop inside a run shares the branch below its gate,
+# whose delay the hold check then takes off as common path. Hops between
+# branches lose that credit to the derates, and took about 80 more hold
+# buffers when the chain followed location alone.
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [get_cells [[$iterm getInst] getName]]
+        if {[get_property $driver is_clock_gate]} { return [get_full_name $driver] }
+    }
+    return ""
+}
+
+proc branch_order {insts} {
+    set branches {}
+    foreach inst $insts { dict lappend branches [clock_branch $inst] $inst }
+    set order {}
+    foreach branch [lsort -dictionary [dict keys $branches]] {
+        lappend order {*}[snake_order [dict get $branches $branch]]
+    }
+    return $order
+}
+
 # ---------------------------------------------------------------------------
 # Wiring
 # ---------------------------------------------------------------------------
@@ -192,7 +218,7 @@ foreach clock {core_clk rx_clk} {
     set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [location $inst] 0] }]]
     set half [expr {([llength $by_x] + 1) / 2}]
     foreach part [list [lrange $by_x 0 $half-1] [lrange $by_x $half end]] {
-        set order [snake_order [lmap entry $part { lindex $entry 0 }]]
+        set order [branch_order [lmap entry $part { lindex $entry 0 }]]
         set order [pair_synchronizers $order $domain_cells]
 
         # Move the last flop that takes only its own domain, and is no second

@@ -6,6 +6,8 @@
 # of a stage never sees the scan paths nor the test reset through the
 # bypassed synchronizer. This session repairs their hold with the shift
 # constraints, on the database that the stage wrote, and writes it again.
+# Make gives it the flow's shift variant, which leaves both controls free so
+# that the gated flops are timed too.
 source flow/common/setup.tcl
 source flow/sre_lane/stage.tcl
 
