@@ -42,7 +42,8 @@ module lane_deskew #(
   // output register, so stopping at one free entry never overfills.
   localparam logic [4:0] NEARLY_FULL = 5'(DESKEW_DEPTH - 1);
 
-  logic [65:0] memory [DESKEW_DEPTH];
+  // Packed, so that each entry is a plain register on its own gated clock
+  logic [DESKEW_DEPTH-1:0][65:0] memory;
 
   logic       align_q;
   logic       clear;

@@ -80,7 +80,8 @@ module lane_elastic #(
     return binary;
   endfunction
 
-  logic [65:0] memory [DEPTH];
+  // Packed, so that each entry is a plain register on its own gated clock
+  logic [DEPTH-1:0][65:0] memory;
 
   logic       wr_busy_q;
   logic       wr_request_q;
