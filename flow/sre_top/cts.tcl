@@ -47,10 +47,12 @@ puts "sram clock pins taken off the tree: [llength $sram_clock_pins]"
 # ---------------------------------------------------------------------------
 # The builder counts each partition's own tree from its model, yet clocks the
 # partitions' registers 50 to 100 ps ahead of the top's. A bound on skew
-# keeps it from spending skew on data paths.
+# keeps it from spending skew on data paths. The trees start at the clock
+# sources, because a tree built on a named net leaves the nets behind the
+# clock gates unbuffered and unbalanced.
 set_cts_config -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_size 24 -sink_clustering_max_diameter 40
-clock_tree_synthesis -max_skew 60 -clk_nets core_clk
+clock_tree_synthesis -max_skew 60
 save_stage 4_1_tree
 
 # ---------------------------------------------------------------------------

@@ -105,9 +105,9 @@ set west_channel 12.0
 # Outline
 # ---------------------------------------------------------------------------
 # An L of W by H, W = 3H, around a notch of W/2 by H/2 at the south-east
-# corner. The lane row and the west column set the west half. The memory
-# field sets the north-east quadrant: its width, and its height through two
-# force SRAMs stacked below the band.
+# corner. The utilization sets its area, and the outline grows further only
+# where the lane row and the west column, or the memory field with two force
+# SRAMs stacked below its band, need more.
 set lane_pitch [snap_up [expr {$lane_width + $lane_gap_min}] $x_grid]
 set lane_gap   [expr {$lane_pitch - $lane_width}]
 if {$lane_gap > $lane_gap_max} { error "lane gap $lane_gap um is over $lane_gap_max" }
@@ -132,8 +132,31 @@ set west_width [expr {$lane_row_end + $west_channel + $force_width + $core_margi
 set field_height [expr {2 * $core_margin + 2 * $force_height + $stack_gap + $band_min + 0.048}]
 
 set half_width [expr {max($west_width, $field_width)}]
+
+# The L's core holds every placed instance at 52% utilization. The top's own
+# cells grew 1.63 times from the scan netlist to the routed layout of
+# release 1.0, taps included. With W = 3H and the core 1.08 um inside the
+# die, the core is 2.25 H^2 - 8 m H + 4 m^2.
+set top_utilization 0.52
+set own_growth      1.63
+set macro_area 0.0
+set own_area   0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set own_area [expr {$own_area + $area}]
+    }
+}
+set needed_core [expr {($macro_area + $own_growth * $own_area) / $top_utilization}]
+set core_height [expr {(8 * $core_margin + sqrt(64 * $core_margin ** 2 - 9 * (4 * $core_margin ** 2 - $needed_core))) / 4.5}]
+puts [format "instances: macros %.0f um2, own cells %.0f um2 grown to %.0f, core for %.0f%% %.0f um2" \
+    $macro_area $own_area [expr {$own_growth * $own_area}] [expr {100 * $top_utilization}] $needed_core]
+
 set height [expr {max($lane_y0 + $lane_height + $strip_min + $edge_rows,
-                      2 * $field_height, 2.0 * $half_width / 3)}]
+                      2 * $field_height, 2.0 * $half_width / 3, $core_height)}]
 set height [snap_up $height 4.32]
 set width  [expr {3 * $height}]
 set half_x [expr {$width / 2}]

@@ -16,16 +16,25 @@ source flow/sre_top/regions.tcl
 # Global placement
 # ---------------------------------------------------------------------------
 # The top's cells fill a small share of the free area, so the target density
-# holds them near their partitions' pins and SRAM edges. Buffers that the
-# placer's own repair adds would join no region, so it leaves the netlist
-# alone, and repair follows once the regions are released.
-global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
+# holds them near their partitions' pins and SRAM edges. Above the narrower
+# partitions of the clock-gated design a density of 0.6 packed the strip's
+# logic into 28 um over the lane row, 1,800 cells in some 40 x 20 um bins,
+# and global routing overflowed there. At 0.5 it spreads further up the
+# strip. Buffers that the placer's own repair adds would join no region, so
+# it leaves the netlist alone, and repair follows once the regions are
+# released.
+global_placement -timing_driven -routability_driven -density 0.5 -keep_resize_below_overflow 0
 release_regions
 
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 source flow/sre_top/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+place_clock_gates
 save_stage 2_1_global_place
 
 # ---------------------------------------------------------------------------
@@ -34,6 +43,7 @@ save_stage 2_1_global_place
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_test_enable
 repair_timing -setup
 save_stage 2_2_repair
 

@@ -70,6 +70,30 @@ proc column_order {entries} {
 # ---------------------------------------------------------------------------
 # Wiring
 # ---------------------------------------------------------------------------
+# The flops of one clock gate are stitched in a run of their own, the
+# ungated flops first. A hop inside a run shares the branch below its gate,
+# whose delay the hold check takes off as common path, while a hop between
+# two gates' branches sees their whole skew.
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [get_cells [[$iterm getInst] getName]]
+        if {[get_property $driver is_clock_gate]} { return [get_full_name $driver] }
+    }
+    return ""
+}
+
+proc branch_order {entries} {
+    set branches {}
+    foreach entry $entries { dict lappend branches [clock_branch [lindex $entry 0]] $entry }
+    set order {}
+    foreach branch [lsort -dictionary [dict keys $branches]] {
+        lappend order {*}[column_order [dict get $branches $branch]]
+    }
+    return $order
+}
+
 proc port_net {name} {
     set port [[ord::get_db_block] findBTerm $name]
     if {$port eq "NULL"} { error "no port $name" }
@@ -133,7 +157,7 @@ set report {}
 for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last  [expr {($part + 1) * $count / $parts - 1}]
-    set order [column_order [lrange $by_x $first $last]]
+    set order [branch_order [lrange $by_x $first $last]]
 
     # The last flop that may end the chain moves to its end.
     for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
