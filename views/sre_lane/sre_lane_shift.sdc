@@ -15,1196 +15,1196 @@ create_clock -name rx_clk -period 10000.000000 [get_ports {rx_clk}]
 set_clock_uncertainty -setup 28.000000 rx_clk
 set_clock_uncertainty -hold 8.000000 rx_clk
 set_propagated_clock [get_clocks {rx_clk}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[0]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[100]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[100]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[101]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[101]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[102]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[102]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[103]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[103]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[104]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[104]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[105]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[105]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[106]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[106]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[107]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[107]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[108]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[108]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[109]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[109]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[10]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[110]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[110]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[111]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[111]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[112]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[112]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[113]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[113]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[114]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[114]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[115]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[115]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[116]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[116]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[117]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[117]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[118]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[118]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[119]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[119]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[11]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[120]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[120]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[121]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[121]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[122]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[122]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[123]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[123]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[124]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[124]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[125]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[125]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[126]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[126]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[127]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[127]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[12]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[13]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[14]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[15]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[16]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[16]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[17]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[17]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[18]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[18]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[19]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[19]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[1]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[20]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[20]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[21]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[21]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[22]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[22]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[23]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[23]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[24]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[24]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[25]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[25]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[26]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[26]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[27]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[27]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[28]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[28]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[29]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[29]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[2]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[30]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[30]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[31]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[31]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[32]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[32]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[33]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[33]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[34]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[34]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[35]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[35]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[36]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[36]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[37]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[37]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[38]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[38]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[39]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[39]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[3]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[40]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[40]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[41]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[41]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[42]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[42]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[43]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[43]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[44]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[44]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[45]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[45]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[46]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[46]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[47]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[47]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[48]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[48]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[49]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[49]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[4]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[50]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[50]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[51]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[51]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[52]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[52]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[53]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[53]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[54]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[54]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[55]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[55]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[56]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[56]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[57]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[57]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[58]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[58]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[59]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[59]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[5]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[60]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[60]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[61]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[61]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[62]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[62]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[63]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[63]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[64]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[64]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[65]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[65]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[66]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[66]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[67]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[67]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[68]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[68]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[69]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[69]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[6]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[70]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[70]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[71]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[71]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[72]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[72]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[73]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[73]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[74]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[74]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[75]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[75]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[76]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[76]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[77]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[77]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[78]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[78]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[79]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[79]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[7]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[80]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[80]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[81]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[81]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[82]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[82]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[83]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[83]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[84]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[84]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[85]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[85]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[86]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[86]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[87]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[87]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[88]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[88]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[89]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[89]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[8]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[90]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[90]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[91]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[91]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[92]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[92]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[93]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[93]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[94]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[94]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[95]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[95]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[96]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[96]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[97]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[97]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[98]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[98]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[99]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[99]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[9]}]
-set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_in[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[0]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[100]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[100]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[101]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[101]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[102]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[102]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[103]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[103]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[104]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[104]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[105]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[105]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[106]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[106]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[107]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[107]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[108]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[108]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[109]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[109]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[10]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[110]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[110]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[111]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[111]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[112]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[112]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[113]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[113]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[114]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[114]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[115]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[115]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[116]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[116]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[117]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[117]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[118]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[118]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[119]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[119]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[11]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[120]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[120]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[121]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[121]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[122]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[122]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[123]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[123]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[124]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[124]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[125]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[125]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[126]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[126]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[127]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[127]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[12]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[13]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[14]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[15]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[16]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[17]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[18]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[19]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[1]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[20]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[21]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[22]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[23]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[24]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[24]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[25]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[25]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[26]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[26]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[27]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[27]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[28]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[28]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[29]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[29]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[2]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[30]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[30]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[31]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[31]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[32]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[32]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[33]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[33]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[34]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[34]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[35]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[35]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[36]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[36]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[37]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[37]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[38]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[38]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[39]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[39]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[3]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[40]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[40]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[41]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[41]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[42]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[42]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[43]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[43]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[44]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[44]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[45]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[45]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[46]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[46]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[47]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[47]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[48]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[48]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[49]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[49]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[4]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[50]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[50]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[51]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[51]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[52]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[52]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[53]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[53]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[54]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[54]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[55]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[55]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[56]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[56]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[57]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[57]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[58]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[58]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[59]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[59]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[5]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[60]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[60]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[61]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[61]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[62]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[62]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[63]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[63]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[64]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[64]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[65]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[65]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[66]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[66]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[67]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[67]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[68]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[68]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[69]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[69]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[6]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[70]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[70]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[71]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[71]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[72]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[72]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[73]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[73]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[74]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[74]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[75]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[75]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[76]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[76]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[77]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[77]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[78]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[78]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[79]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[79]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[7]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[80]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[80]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[81]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[81]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[82]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[82]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[83]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[83]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[84]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[84]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[85]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[85]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[86]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[86]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[87]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[87]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[88]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[88]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[89]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[89]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[8]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[90]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[90]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[91]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[91]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[92]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[92]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[93]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[93]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[94]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[94]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[95]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[95]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[96]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[96]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[97]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[97]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[98]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[98]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[99]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[99]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[9]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_readback}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_readback}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_valid}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {col_valid}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_align}]
-set_input_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_align}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_pop}]
-set_input_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_pop}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_count_clear}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_count_clear}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[0]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[10]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[11]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[12]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[13]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[14]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[15]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[16]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[17]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[18]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[19]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[1]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[20]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[21]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[22]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[23]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[24]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[24]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[25]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[25]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[26]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[26]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[27]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[27]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[28]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[28]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[29]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[29]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[2]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[30]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[30]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[31]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[31]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[3]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[4]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[5]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[6]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[7]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[8]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[9]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_we[0]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_we[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_we[1]}]
-set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_we[1]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[0]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[10]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[11]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[12]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[13]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[14]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[15]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[16]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[17]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[18]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[19]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[1]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[20]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[21]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[22]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[23]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[24]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[24]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[25]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[25]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[26]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[26]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[27]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[27]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[28]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[28]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[29]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[29]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[2]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[30]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[30]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[31]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[31]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[32]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[32]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[33]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[33]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[34]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[34]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[35]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[35]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[36]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[36]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[37]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[37]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[38]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[38]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[39]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[39]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[3]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[40]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[40]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[41]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[41]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[42]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[42]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[43]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[43]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[44]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[44]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[45]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[45]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[46]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[46]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[47]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[47]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[48]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[48]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[49]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[49]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[4]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[50]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[50]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[51]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[51]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[52]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[52]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[53]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[53]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[54]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[54]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[55]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[55]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[56]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[56]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[57]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[57]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[58]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[58]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[59]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[59]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[5]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[60]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[60]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[61]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[61]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[62]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[62]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[63]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[63]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[64]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[64]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[65]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[65]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[6]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[7]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[8]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[9]}]
-set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_rst_n}]
-set_input_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {rx_rst_n}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[0]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[100]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[100]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[101]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[101]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[102]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[102]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[103]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[103]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[104]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[104]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[105]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[105]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[106]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[106]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[107]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[107]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[108]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[108]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[109]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[109]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[10]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[10]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[110]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[110]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[111]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[111]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[112]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[112]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[113]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[113]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[114]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[114]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[115]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[115]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[116]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[116]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[117]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[117]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[118]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[118]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[119]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[119]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[11]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[11]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[120]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[120]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[121]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[121]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[122]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[122]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[123]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[123]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[124]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[124]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[125]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[125]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[126]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[126]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[127]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[127]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[12]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[12]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[13]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[13]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[14]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[14]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[15]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[15]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[16]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[16]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[17]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[17]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[18]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[18]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[19]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[19]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[1]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[20]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[20]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[21]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[21]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[22]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[22]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[23]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[23]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[24]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[24]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[25]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[25]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[26]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[26]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[27]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[27]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[28]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[28]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[29]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[29]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[2]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[30]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[30]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[31]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[31]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[32]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[32]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[33]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[33]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[34]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[34]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[35]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[35]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[36]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[36]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[37]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[37]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[38]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[38]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[39]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[39]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[3]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[40]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[40]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[41]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[41]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[42]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[42]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[43]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[43]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[44]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[44]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[45]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[45]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[46]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[46]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[47]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[47]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[48]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[48]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[49]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[49]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[4]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[50]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[50]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[51]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[51]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[52]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[52]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[53]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[53]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[54]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[54]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[55]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[55]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[56]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[56]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[57]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[57]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[58]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[58]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[59]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[59]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[5]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[5]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[60]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[60]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[61]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[61]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[62]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[62]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[63]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[63]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[64]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[64]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[65]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[65]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[66]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[66]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[67]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[67]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[68]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[68]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[69]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[69]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[6]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[6]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[70]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[70]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[71]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[71]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[72]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[72]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[73]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[73]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[74]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[74]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[75]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[75]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[76]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[76]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[77]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[77]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[78]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[78]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[79]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[79]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[7]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[7]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[80]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[80]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[81]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[81]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[82]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[82]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[83]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[83]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[84]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[84]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[85]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[85]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[86]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[86]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[87]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[87]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[88]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[88]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[89]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[89]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[8]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[8]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[90]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[90]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[91]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[91]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[92]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[92]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[93]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[93]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[94]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[94]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[95]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[95]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[96]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[96]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[97]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[97]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[98]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[98]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[99]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[99]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[9]}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_out[9]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_shift}]
-set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {chain_shift}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[0]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[1]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[2]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[3]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[4]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_count[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[0]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[10]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[11]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[12]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[13]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[14]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[15]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[16]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[17]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[18]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[19]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[1]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[20]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[21]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[22]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[23]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[24]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[24]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[25]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[25]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[26]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[26]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[27]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[27]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[28]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[28]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[29]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[29]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[2]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[30]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[30]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[31]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[31]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[32]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[32]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[33]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[33]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[34]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[34]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[35]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[35]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[36]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[36]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[37]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[37]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[38]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[38]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[39]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[39]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[3]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[40]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[40]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[41]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[41]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[42]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[42]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[43]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[43]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[44]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[44]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[45]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[45]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[46]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[46]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[47]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[47]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[48]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[48]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[49]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[49]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[4]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[50]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[50]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[51]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[51]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[52]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[52]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[53]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[53]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[54]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[54]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[55]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[55]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[56]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[56]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[57]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[57]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[58]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[58]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[59]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[59]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[5]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[60]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[60]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[61]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[61]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[62]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[62]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[63]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[63]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[64]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[64]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[65]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[65]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[6]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[7]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[8]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[9]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_marker}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_marker}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_valid}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {dsk_valid}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[0]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[1]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[2]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[3]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[4]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[5]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[5]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[6]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[6]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[7]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_del[7]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[0]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[1]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[2]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[3]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[4]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[5]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[5]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[6]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[6]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[7]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_idle_ins[7]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_done}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_done}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_match}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_sig_match}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_status[0]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_status[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_status[1]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_status[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_status[2]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_status[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_status[3]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {lane_status[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[19][22]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_align.previous_q[36]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[0]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[100]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[100]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[101]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[101]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[102]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[102]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[103]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[103]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[104]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[104]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[105]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[105]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[106]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[106]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[107]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[107]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[108]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[108]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[109]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[109]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[10]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[110]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[110]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[111]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[111]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[112]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[112]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[113]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[113]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[114]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[114]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[115]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[115]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[116]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[116]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[117]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[117]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[118]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[118]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[119]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[119]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[11]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[120]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[120]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[121]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[121]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[122]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[122]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[123]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[123]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[124]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[124]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[125]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[125]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[126]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[126]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[127]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[127]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[12]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[13]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[14]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[15]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[16]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[16]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[17]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[17]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[18]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[18]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[19]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[19]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[1]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[20]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[20]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[21]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[21]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[22]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[22]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[23]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[23]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[24]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[24]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[25]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[25]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[26]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[26]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[27]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[27]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[28]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[28]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[29]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[29]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[2]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[30]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[30]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[31]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[31]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[32]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[32]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[33]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[33]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[34]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[34]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[35]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[35]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[36]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[36]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[37]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[37]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[38]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[38]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[39]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[39]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[3]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[40]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[40]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[41]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[41]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[42]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[42]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[43]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[43]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[44]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[44]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[45]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[45]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[46]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[46]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[47]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[47]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[48]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[48]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[49]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[49]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[4]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[50]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[50]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[51]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[51]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[52]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[52]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[53]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[53]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[54]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[54]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[55]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[55]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[56]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[56]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[57]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[57]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[58]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[58]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[59]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[59]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[5]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[60]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[60]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[61]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[61]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[62]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[62]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[63]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[63]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[64]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[64]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[65]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[65]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[66]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[66]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[67]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[67]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[68]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[68]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[69]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[69]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[6]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[70]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[70]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[71]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[71]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[72]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[72]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[73]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[73]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[74]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[74]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[75]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[75]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[76]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[76]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[77]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[77]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[78]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[78]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[79]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[79]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[7]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[80]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[80]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[81]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[81]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[82]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[82]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[83]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[83]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[84]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[84]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[85]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[85]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[86]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[86]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[87]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[87]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[88]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[88]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[89]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[89]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[8]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[90]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[90]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[91]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[91]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[92]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[92]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[93]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[93]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[94]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[94]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[95]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[95]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[96]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[96]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[97]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[97]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[98]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[98]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[99]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[99]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[9]}]
+set_input_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_in[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[0]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[100]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[100]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[101]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[101]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[102]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[102]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[103]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[103]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[104]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[104]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[105]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[105]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[106]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[106]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[107]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[107]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[108]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[108]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[109]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[109]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[10]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[110]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[110]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[111]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[111]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[112]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[112]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[113]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[113]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[114]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[114]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[115]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[115]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[116]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[116]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[117]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[117]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[118]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[118]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[119]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[119]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[11]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[120]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[120]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[121]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[121]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[122]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[122]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[123]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[123]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[124]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[124]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[125]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[125]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[126]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[126]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[127]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[127]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[12]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[13]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[14]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[15]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[16]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[17]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[18]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[19]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[1]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[20]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[21]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[22]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[23]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[24]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[24]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[25]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[25]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[26]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[26]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[27]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[27]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[28]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[28]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[29]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[29]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[2]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[30]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[30]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[31]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[31]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[32]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[32]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[33]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[33]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[34]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[34]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[35]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[35]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[36]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[36]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[37]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[37]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[38]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[38]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[39]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[39]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[3]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[40]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[40]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[41]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[41]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[42]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[42]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[43]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[43]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[44]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[44]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[45]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[45]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[46]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[46]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[47]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[47]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[48]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[48]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[49]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[49]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[4]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[50]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[50]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[51]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[51]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[52]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[52]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[53]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[53]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[54]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[54]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[55]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[55]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[56]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[56]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[57]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[57]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[58]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[58]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[59]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[59]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[5]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[60]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[60]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[61]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[61]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[62]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[62]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[63]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[63]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[64]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[64]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[65]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[65]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[66]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[66]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[67]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[67]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[68]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[68]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[69]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[69]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[6]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[70]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[70]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[71]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[71]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[72]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[72]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[73]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[73]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[74]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[74]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[75]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[75]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[76]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[76]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[77]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[77]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[78]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[78]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[79]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[79]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[7]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[80]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[80]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[81]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[81]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[82]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[82]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[83]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[83]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[84]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[84]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[85]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[85]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[86]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[86]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[87]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[87]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[88]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[88]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[89]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[89]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[8]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[90]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[90]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[91]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[91]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[92]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[92]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[93]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[93]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[94]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[94]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[95]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[95]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[96]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[96]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[97]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[97]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[98]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[98]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[99]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[99]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[9]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_readback}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_readback}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_valid}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {col_valid}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_align}]
+set_input_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_align}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_pop}]
+set_input_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_pop}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_count_clear}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_count_clear}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[0]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[10]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[11]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[12]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[13]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[14]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[15]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[16]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[17]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[18]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[19]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[1]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[20]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[21]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[22]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[23]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[24]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[24]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[25]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[25]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[26]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[26]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[27]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[27]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[28]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[28]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[29]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[29]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[2]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[30]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[30]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[31]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[31]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[3]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[4]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[5]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[6]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[7]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[8]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[9]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_we[0]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_we[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_we[1]}]
+set_input_delay 480.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_we[1]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[0]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[10]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[11]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[12]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[13]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[14]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[15]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[16]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[17]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[18]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[19]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[1]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[20]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[21]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[22]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[23]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[24]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[24]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[25]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[25]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[26]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[26]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[27]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[27]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[28]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[28]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[29]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[29]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[2]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[30]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[30]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[31]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[31]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[32]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[32]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[33]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[33]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[34]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[34]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[35]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[35]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[36]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[36]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[37]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[37]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[38]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[38]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[39]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[39]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[3]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[40]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[40]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[41]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[41]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[42]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[42]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[43]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[43]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[44]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[44]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[45]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[45]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[46]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[46]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[47]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[47]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[48]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[48]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[49]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[49]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[4]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[50]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[50]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[51]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[51]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[52]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[52]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[53]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[53]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[54]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[54]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[55]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[55]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[56]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[56]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[57]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[57]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[58]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[58]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[59]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[59]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[5]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[60]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[60]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[61]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[61]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[62]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[62]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[63]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[63]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[64]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[64]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[65]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[65]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[6]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[7]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[8]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[9]}]
+set_input_delay 400.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_rst_n}]
+set_input_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {rx_rst_n}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[0]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[100]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[100]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[101]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[101]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[102]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[102]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[103]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[103]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[104]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[104]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[105]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[105]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[106]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[106]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[107]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[107]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[108]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[108]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[109]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[109]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[10]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[10]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[110]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[110]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[111]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[111]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[112]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[112]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[113]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[113]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[114]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[114]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[115]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[115]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[116]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[116]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[117]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[117]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[118]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[118]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[119]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[119]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[11]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[11]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[120]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[120]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[121]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[121]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[122]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[122]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[123]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[123]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[124]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[124]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[125]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[125]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[126]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[126]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[127]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[127]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[12]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[12]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[13]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[13]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[14]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[14]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[15]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[15]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[16]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[16]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[17]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[17]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[18]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[18]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[19]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[19]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[1]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[20]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[20]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[21]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[21]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[22]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[22]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[23]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[23]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[24]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[24]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[25]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[25]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[26]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[26]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[27]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[27]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[28]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[28]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[29]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[29]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[2]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[30]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[30]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[31]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[31]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[32]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[32]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[33]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[33]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[34]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[34]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[35]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[35]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[36]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[36]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[37]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[37]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[38]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[38]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[39]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[39]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[3]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[40]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[40]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[41]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[41]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[42]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[42]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[43]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[43]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[44]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[44]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[45]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[45]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[46]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[46]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[47]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[47]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[48]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[48]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[49]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[49]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[4]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[50]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[50]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[51]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[51]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[52]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[52]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[53]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[53]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[54]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[54]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[55]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[55]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[56]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[56]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[57]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[57]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[58]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[58]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[59]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[59]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[5]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[5]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[60]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[60]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[61]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[61]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[62]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[62]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[63]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[63]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[64]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[64]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[65]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[65]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[66]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[66]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[67]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[67]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[68]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[68]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[69]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[69]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[6]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[6]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[70]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[70]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[71]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[71]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[72]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[72]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[73]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[73]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[74]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[74]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[75]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[75]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[76]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[76]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[77]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[77]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[78]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[78]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[79]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[79]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[7]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[7]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[80]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[80]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[81]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[81]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[82]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[82]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[83]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[83]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[84]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[84]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[85]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[85]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[86]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[86]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[87]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[87]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[88]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[88]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[89]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[89]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[8]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[8]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[90]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[90]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[91]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[91]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[92]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[92]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[93]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[93]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[94]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[94]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[95]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[95]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[96]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[96]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[97]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[97]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[98]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[98]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[99]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[99]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[9]}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_out[9]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_shift}]
+set_output_delay 540.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {chain_shift}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[0]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[1]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[2]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[3]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[4]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_count[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[0]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[10]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[11]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[12]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[13]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[14]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[15]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[16]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[17]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[18]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[19]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[1]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[20]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[21]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[22]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[23]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[24]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[24]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[25]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[25]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[26]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[26]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[27]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[27]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[28]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[28]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[29]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[29]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[2]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[30]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[30]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[31]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[31]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[32]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[32]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[33]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[33]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[34]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[34]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[35]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[35]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[36]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[36]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[37]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[37]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[38]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[38]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[39]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[39]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[3]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[40]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[40]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[41]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[41]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[42]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[42]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[43]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[43]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[44]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[44]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[45]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[45]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[46]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[46]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[47]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[47]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[48]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[48]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[49]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[49]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[4]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[50]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[50]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[51]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[51]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[52]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[52]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[53]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[53]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[54]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[54]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[55]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[55]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[56]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[56]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[57]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[57]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[58]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[58]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[59]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[59]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[5]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[60]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[60]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[61]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[61]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[62]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[62]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[63]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[63]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[64]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[64]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[65]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[65]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[6]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[7]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[8]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[9]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_marker}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_marker}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_valid}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {dsk_valid}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[0]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[1]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[2]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[3]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[4]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[5]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[5]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[6]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[6]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[7]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_del[7]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[0]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[1]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[2]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[3]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[4]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[5]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[5]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[6]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[6]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[7]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_idle_ins[7]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_done}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_done}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_match}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_sig_match}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_status[0]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_status[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_status[1]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_status[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_status[2]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_status[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_status[3]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {lane_status[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 520.000000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_deskew.memory[495]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.000000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 520.000000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_elastic.memory[70]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_elastic.delete_toggle_q$_DFFE_PP_}]\
            [get_cells {u_elastic.overflow_toggle_q$_DFFE_PP_}]\
@@ -1213,1062 +1213,1062 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_elastic.u_sync_locked.first_q$_DFF_P_/D}]\
            [get_pins {u_elastic.u_sync_overflow.first_q$_DFF_P_/D}]] 470.000000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_elastic.memory[0][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][9]$_DFFE_PP_}]]\
+    -from [list [get_cells {u_elastic.memory[0]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1000]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1001]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1002]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1003]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1004]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1005]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1006]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1007]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1008]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1009]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[100]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1010]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1011]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1012]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1013]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1014]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1015]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1016]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1017]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1018]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1019]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[101]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1020]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1021]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1022]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1023]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1024]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1025]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1026]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1027]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1028]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1029]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[102]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1030]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1031]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1032]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1033]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1034]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1035]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1036]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1037]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1038]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1039]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[103]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1040]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1041]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1042]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1043]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1044]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1045]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1046]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1047]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1048]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1049]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[104]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1050]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1051]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1052]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1053]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1054]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1055]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[105]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[106]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[107]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[108]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[109]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[10]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[110]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[111]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[112]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[113]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[114]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[115]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[116]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[117]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[118]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[119]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[11]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[120]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[121]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[122]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[123]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[124]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[125]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[126]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[127]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[128]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[129]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[12]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[130]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[131]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[132]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[133]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[134]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[135]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[136]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[137]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[138]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[139]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[13]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[140]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[141]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[142]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[143]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[144]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[145]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[146]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[147]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[148]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[149]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[14]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[150]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[151]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[152]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[153]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[154]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[155]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[156]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[157]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[158]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[159]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[15]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[160]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[161]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[162]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[163]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[164]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[165]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[166]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[167]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[168]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[169]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[16]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[170]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[171]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[172]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[173]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[174]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[175]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[176]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[177]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[178]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[179]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[17]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[180]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[181]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[182]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[183]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[184]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[185]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[186]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[187]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[188]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[189]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[18]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[190]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[191]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[192]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[193]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[194]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[195]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[196]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[197]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[198]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[199]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[19]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[200]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[201]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[202]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[203]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[204]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[205]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[206]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[207]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[208]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[209]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[20]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[210]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[211]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[212]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[213]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[214]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[215]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[216]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[217]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[218]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[219]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[21]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[220]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[221]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[222]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[223]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[224]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[225]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[226]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[227]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[228]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[229]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[22]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[230]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[231]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[232]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[233]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[234]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[235]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[236]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[237]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[238]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[239]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[23]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[240]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[241]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[242]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[243]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[244]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[245]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[246]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[247]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[248]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[249]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[24]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[250]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[251]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[252]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[253]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[254]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[255]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[256]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[257]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[258]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[259]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[25]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[260]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[261]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[262]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[263]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[264]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[265]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[266]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[267]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[268]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[269]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[26]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[270]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[271]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[272]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[273]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[274]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[275]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[276]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[277]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[278]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[279]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[27]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[280]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[281]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[282]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[283]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[284]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[285]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[286]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[287]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[288]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[289]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[28]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[290]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[291]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[292]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[293]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[294]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[295]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[296]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[297]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[298]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[299]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[29]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[2]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[300]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[301]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[302]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[303]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[304]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[305]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[306]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[307]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[308]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[309]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[30]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[310]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[311]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[312]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[313]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[314]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[315]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[316]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[317]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[318]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[319]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[31]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[320]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[321]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[322]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[323]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[324]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[325]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[326]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[327]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[328]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[329]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[32]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[330]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[331]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[332]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[333]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[334]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[335]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[336]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[337]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[338]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[339]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[33]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[340]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[341]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[342]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[343]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[344]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[345]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[346]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[347]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[348]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[349]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[34]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[350]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[351]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[352]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[353]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[354]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[355]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[356]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[357]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[358]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[359]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[35]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[360]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[361]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[362]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[363]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[364]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[365]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[366]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[367]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[368]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[369]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[36]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[370]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[371]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[372]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[373]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[374]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[375]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[376]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[377]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[378]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[379]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[37]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[380]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[381]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[382]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[383]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[384]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[385]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[386]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[387]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[388]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[389]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[38]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[390]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[391]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[392]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[393]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[394]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[395]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[396]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[397]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[398]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[399]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[39]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[3]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[400]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[401]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[402]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[403]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[404]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[405]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[406]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[407]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[408]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[409]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[40]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[410]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[411]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[412]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[413]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[414]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[415]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[416]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[417]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[418]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[419]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[41]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[420]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[421]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[422]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[423]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[424]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[425]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[426]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[427]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[428]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[429]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[42]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[430]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[431]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[432]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[433]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[434]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[435]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[436]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[437]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[438]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[439]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[43]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[440]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[441]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[442]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[443]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[444]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[445]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[446]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[447]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[448]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[449]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[44]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[450]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[451]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[452]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[453]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[454]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[455]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[456]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[457]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[458]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[459]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[45]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[460]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[461]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[462]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[463]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[464]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[465]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[466]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[467]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[468]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[469]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[46]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[470]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[471]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[472]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[473]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[474]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[475]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[476]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[477]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[478]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[479]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[47]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[480]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[481]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[482]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[483]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[484]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[485]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[486]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[487]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[488]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[489]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[48]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[490]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[491]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[492]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[493]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[494]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[495]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[496]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[497]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[498]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[499]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[49]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[4]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[500]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[501]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[502]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[503]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[504]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[505]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[506]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[507]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[508]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[509]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[50]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[510]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[511]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[512]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[513]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[514]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[515]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[516]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[517]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[518]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[519]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[51]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[520]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[521]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[522]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[523]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[524]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[525]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[526]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[527]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[528]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[529]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[52]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[530]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[531]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[532]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[533]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[534]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[535]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[536]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[537]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[538]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[539]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[53]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[540]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[541]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[542]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[543]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[544]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[545]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[546]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[547]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[548]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[549]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[54]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[550]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[551]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[552]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[553]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[554]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[555]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[556]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[557]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[558]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[559]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[55]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[560]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[561]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[562]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[563]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[564]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[565]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[566]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[567]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[568]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[569]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[56]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[570]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[571]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[572]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[573]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[574]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[575]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[576]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[577]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[578]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[579]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[57]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[580]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[581]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[582]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[583]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[584]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[585]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[586]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[587]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[588]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[589]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[58]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[590]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[591]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[592]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[593]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[594]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[595]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[596]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[597]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[598]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[599]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[59]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[5]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[600]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[601]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[602]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[603]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[604]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[605]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[606]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[607]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[608]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[609]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[60]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[610]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[611]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[612]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[613]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[614]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[615]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[616]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[617]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[618]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[619]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[61]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[620]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[621]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[622]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[623]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[624]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[625]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[626]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[627]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[628]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[629]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[62]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[630]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[631]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[632]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[633]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[634]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[635]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[636]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[637]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[638]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[639]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[63]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[640]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[641]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[642]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[643]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[644]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[645]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[646]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[647]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[648]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[649]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[64]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[650]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[651]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[652]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[653]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[654]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[655]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[656]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[657]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[658]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[659]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[65]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[660]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[661]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[662]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[663]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[664]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[665]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[666]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[667]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[668]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[669]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[66]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[670]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[671]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[672]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[673]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[674]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[675]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[676]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[677]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[678]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[679]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[67]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[680]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[681]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[682]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[683]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[684]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[685]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[686]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[687]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[688]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[689]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[68]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[690]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[691]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[692]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[693]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[694]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[695]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[696]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[697]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[698]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[699]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[69]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[6]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[700]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[701]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[702]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[703]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[704]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[705]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[706]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[707]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[708]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[709]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[70]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[710]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[711]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[712]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[713]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[714]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[715]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[716]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[717]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[718]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[719]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[71]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[720]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[721]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[722]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[723]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[724]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[725]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[726]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[727]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[728]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[729]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[72]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[730]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[731]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[732]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[733]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[734]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[735]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[736]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[737]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[738]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[739]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[73]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[740]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[741]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[742]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[743]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[744]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[745]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[746]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[747]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[748]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[749]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[74]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[750]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[751]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[752]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[753]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[754]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[755]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[756]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[757]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[758]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[759]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[75]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[760]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[761]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[762]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[763]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[764]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[765]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[766]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[767]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[768]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[769]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[76]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[770]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[771]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[772]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[773]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[774]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[775]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[776]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[777]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[778]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[779]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[77]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[780]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[781]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[782]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[783]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[784]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[785]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[786]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[787]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[788]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[789]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[78]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[790]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[791]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[792]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[793]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[794]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[795]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[796]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[797]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[798]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[799]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[79]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[7]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[800]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[801]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[802]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[803]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[804]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[805]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[806]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[807]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[808]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[809]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[80]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[810]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[811]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[812]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[813]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[814]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[815]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[816]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[817]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[818]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[819]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[81]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[820]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[821]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[822]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[823]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[824]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[825]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[826]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[827]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[828]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[829]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[82]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[830]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[831]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[832]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[833]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[834]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[835]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[836]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[837]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[838]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[839]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[83]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[840]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[841]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[842]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[843]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[844]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[845]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[846]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[847]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[848]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[849]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[84]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[850]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[851]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[852]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[853]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[854]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[855]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[856]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[857]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[858]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[859]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[85]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[860]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[861]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[862]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[863]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[864]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[865]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[866]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[867]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[868]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[869]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[86]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[870]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[871]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[872]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[873]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[874]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[875]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[876]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[877]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[878]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[879]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[87]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[880]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[881]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[882]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[883]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[884]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[885]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[886]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[887]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[888]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[889]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[88]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[890]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[891]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[892]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[893]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[894]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[895]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[896]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[897]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[898]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[899]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[89]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[8]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[900]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[901]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[902]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[903]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[904]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[905]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[906]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[907]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[908]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[909]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[90]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[910]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[911]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[912]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[913]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[914]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[915]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[916]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[917]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[918]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[919]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[91]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[920]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[921]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[922]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[923]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[924]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[925]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[926]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[927]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[928]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[929]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[92]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[930]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[931]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[932]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[933]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[934]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[935]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[936]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[937]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[938]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[939]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[93]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[940]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[941]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[942]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[943]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[944]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[945]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[946]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[947]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[948]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[949]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[94]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[950]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[951]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[952]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[953]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[954]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[955]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[956]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[957]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[958]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[959]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[95]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[960]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[961]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[962]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[963]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[964]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[965]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[966]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[967]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[968]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[969]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[96]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[970]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[971]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[972]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[973]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[974]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[975]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[976]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[977]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[978]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[979]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[97]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[980]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[981]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[982]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[983]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[984]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[985]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[986]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[987]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[988]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[989]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[98]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[990]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[991]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[992]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[993]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[994]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[995]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[996]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[997]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[998]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[999]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[99]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[9]$_DFF_P_}]]\
     -to [list [get_cells {u_elastic.rd_is_data$_DFFE_PP_}]\
            [get_cells {u_elastic.rd_is_marker$_DFFE_PP_}]\
            [get_cells {u_elastic.rd_payload[0]$_DFFE_PP_}]\
@@ -2374,1062 +2374,1062 @@ set_false_path -hold\
            [get_pins {u_elastic.u_sync_locked.first_q$_DFF_P_/D}]\
            [get_pins {u_elastic.u_sync_overflow.first_q$_DFF_P_/D}]]
 set_false_path -hold\
-    -from [list [get_cells {u_elastic.memory[0][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[0][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[10][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[11][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[12][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[13][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[14][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[15][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[1][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[2][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[3][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[4][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[5][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[6][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[7][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[8][9]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][0]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][10]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][11]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][12]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][13]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][14]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][15]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][16]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][17]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][18]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][19]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][1]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][20]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][21]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][22]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][23]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][24]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][25]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][26]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][27]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][28]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][29]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][2]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][30]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][31]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][32]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][33]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][34]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][35]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][36]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][37]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][38]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][39]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][3]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][40]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][41]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][42]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][43]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][44]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][45]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][46]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][47]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][48]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][49]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][4]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][50]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][51]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][52]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][53]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][54]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][55]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][56]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][57]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][58]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][59]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][5]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][60]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][61]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][62]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][63]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][64]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][65]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][6]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][7]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][8]$_DFFE_PP_}]\
-           [get_cells {u_elastic.memory[9][9]$_DFFE_PP_}]]\
+    -from [list [get_cells {u_elastic.memory[0]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1000]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1001]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1002]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1003]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1004]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1005]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1006]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1007]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1008]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1009]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[100]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1010]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1011]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1012]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1013]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1014]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1015]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1016]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1017]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1018]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1019]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[101]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1020]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1021]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1022]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1023]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1024]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1025]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1026]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1027]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1028]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1029]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[102]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1030]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1031]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1032]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1033]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1034]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1035]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1036]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1037]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1038]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1039]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[103]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1040]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1041]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1042]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1043]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1044]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1045]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1046]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1047]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1048]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1049]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[104]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1050]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1051]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1052]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1053]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1054]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1055]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[105]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[106]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[107]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[108]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[109]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[10]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[110]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[111]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[112]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[113]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[114]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[115]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[116]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[117]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[118]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[119]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[11]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[120]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[121]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[122]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[123]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[124]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[125]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[126]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[127]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[128]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[129]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[12]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[130]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[131]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[132]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[133]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[134]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[135]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[136]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[137]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[138]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[139]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[13]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[140]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[141]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[142]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[143]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[144]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[145]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[146]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[147]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[148]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[149]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[14]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[150]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[151]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[152]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[153]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[154]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[155]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[156]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[157]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[158]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[159]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[15]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[160]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[161]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[162]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[163]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[164]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[165]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[166]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[167]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[168]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[169]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[16]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[170]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[171]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[172]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[173]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[174]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[175]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[176]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[177]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[178]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[179]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[17]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[180]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[181]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[182]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[183]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[184]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[185]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[186]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[187]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[188]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[189]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[18]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[190]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[191]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[192]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[193]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[194]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[195]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[196]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[197]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[198]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[199]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[19]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[1]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[200]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[201]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[202]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[203]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[204]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[205]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[206]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[207]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[208]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[209]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[20]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[210]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[211]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[212]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[213]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[214]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[215]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[216]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[217]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[218]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[219]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[21]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[220]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[221]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[222]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[223]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[224]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[225]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[226]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[227]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[228]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[229]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[22]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[230]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[231]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[232]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[233]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[234]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[235]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[236]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[237]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[238]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[239]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[23]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[240]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[241]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[242]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[243]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[244]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[245]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[246]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[247]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[248]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[249]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[24]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[250]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[251]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[252]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[253]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[254]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[255]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[256]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[257]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[258]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[259]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[25]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[260]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[261]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[262]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[263]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[264]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[265]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[266]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[267]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[268]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[269]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[26]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[270]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[271]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[272]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[273]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[274]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[275]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[276]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[277]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[278]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[279]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[27]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[280]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[281]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[282]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[283]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[284]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[285]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[286]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[287]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[288]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[289]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[28]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[290]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[291]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[292]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[293]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[294]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[295]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[296]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[297]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[298]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[299]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[29]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[2]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[300]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[301]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[302]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[303]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[304]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[305]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[306]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[307]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[308]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[309]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[30]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[310]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[311]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[312]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[313]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[314]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[315]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[316]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[317]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[318]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[319]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[31]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[320]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[321]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[322]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[323]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[324]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[325]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[326]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[327]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[328]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[329]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[32]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[330]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[331]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[332]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[333]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[334]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[335]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[336]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[337]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[338]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[339]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[33]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[340]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[341]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[342]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[343]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[344]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[345]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[346]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[347]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[348]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[349]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[34]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[350]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[351]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[352]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[353]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[354]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[355]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[356]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[357]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[358]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[359]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[35]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[360]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[361]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[362]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[363]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[364]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[365]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[366]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[367]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[368]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[369]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[36]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[370]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[371]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[372]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[373]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[374]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[375]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[376]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[377]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[378]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[379]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[37]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[380]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[381]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[382]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[383]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[384]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[385]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[386]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[387]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[388]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[389]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[38]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[390]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[391]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[392]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[393]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[394]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[395]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[396]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[397]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[398]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[399]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[39]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[3]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[400]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[401]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[402]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[403]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[404]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[405]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[406]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[407]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[408]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[409]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[40]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[410]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[411]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[412]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[413]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[414]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[415]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[416]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[417]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[418]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[419]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[41]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[420]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[421]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[422]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[423]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[424]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[425]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[426]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[427]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[428]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[429]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[42]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[430]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[431]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[432]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[433]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[434]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[435]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[436]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[437]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[438]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[439]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[43]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[440]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[441]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[442]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[443]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[444]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[445]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[446]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[447]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[448]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[449]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[44]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[450]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[451]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[452]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[453]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[454]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[455]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[456]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[457]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[458]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[459]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[45]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[460]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[461]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[462]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[463]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[464]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[465]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[466]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[467]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[468]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[469]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[46]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[470]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[471]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[472]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[473]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[474]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[475]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[476]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[477]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[478]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[479]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[47]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[480]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[481]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[482]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[483]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[484]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[485]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[486]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[487]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[488]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[489]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[48]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[490]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[491]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[492]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[493]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[494]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[495]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[496]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[497]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[498]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[499]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[49]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[4]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[500]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[501]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[502]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[503]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[504]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[505]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[506]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[507]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[508]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[509]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[50]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[510]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[511]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[512]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[513]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[514]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[515]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[516]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[517]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[518]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[519]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[51]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[520]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[521]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[522]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[523]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[524]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[525]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[526]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[527]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[528]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[529]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[52]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[530]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[531]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[532]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[533]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[534]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[535]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[536]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[537]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[538]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[539]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[53]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[540]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[541]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[542]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[543]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[544]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[545]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[546]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[547]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[548]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[549]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[54]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[550]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[551]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[552]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[553]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[554]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[555]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[556]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[557]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[558]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[559]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[55]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[560]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[561]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[562]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[563]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[564]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[565]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[566]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[567]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[568]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[569]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[56]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[570]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[571]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[572]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[573]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[574]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[575]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[576]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[577]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[578]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[579]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[57]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[580]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[581]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[582]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[583]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[584]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[585]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[586]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[587]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[588]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[589]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[58]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[590]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[591]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[592]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[593]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[594]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[595]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[596]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[597]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[598]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[599]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[59]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[5]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[600]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[601]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[602]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[603]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[604]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[605]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[606]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[607]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[608]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[609]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[60]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[610]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[611]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[612]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[613]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[614]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[615]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[616]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[617]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[618]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[619]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[61]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[620]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[621]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[622]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[623]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[624]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[625]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[626]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[627]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[628]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[629]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[62]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[630]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[631]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[632]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[633]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[634]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[635]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[636]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[637]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[638]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[639]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[63]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[640]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[641]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[642]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[643]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[644]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[645]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[646]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[647]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[648]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[649]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[64]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[650]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[651]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[652]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[653]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[654]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[655]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[656]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[657]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[658]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[659]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[65]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[660]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[661]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[662]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[663]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[664]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[665]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[666]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[667]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[668]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[669]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[66]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[670]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[671]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[672]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[673]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[674]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[675]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[676]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[677]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[678]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[679]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[67]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[680]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[681]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[682]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[683]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[684]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[685]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[686]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[687]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[688]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[689]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[68]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[690]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[691]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[692]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[693]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[694]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[695]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[696]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[697]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[698]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[699]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[69]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[6]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[700]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[701]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[702]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[703]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[704]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[705]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[706]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[707]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[708]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[709]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[70]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[710]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[711]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[712]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[713]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[714]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[715]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[716]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[717]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[718]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[719]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[71]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[720]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[721]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[722]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[723]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[724]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[725]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[726]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[727]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[728]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[729]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[72]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[730]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[731]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[732]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[733]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[734]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[735]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[736]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[737]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[738]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[739]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[73]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[740]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[741]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[742]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[743]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[744]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[745]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[746]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[747]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[748]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[749]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[74]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[750]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[751]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[752]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[753]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[754]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[755]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[756]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[757]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[758]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[759]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[75]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[760]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[761]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[762]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[763]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[764]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[765]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[766]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[767]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[768]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[769]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[76]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[770]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[771]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[772]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[773]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[774]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[775]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[776]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[777]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[778]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[779]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[77]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[780]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[781]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[782]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[783]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[784]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[785]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[786]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[787]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[788]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[789]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[78]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[790]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[791]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[792]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[793]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[794]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[795]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[796]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[797]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[798]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[799]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[79]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[7]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[800]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[801]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[802]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[803]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[804]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[805]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[806]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[807]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[808]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[809]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[80]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[810]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[811]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[812]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[813]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[814]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[815]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[816]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[817]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[818]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[819]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[81]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[820]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[821]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[822]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[823]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[824]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[825]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[826]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[827]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[828]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[829]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[82]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[830]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[831]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[832]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[833]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[834]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[835]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[836]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[837]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[838]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[839]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[83]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[840]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[841]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[842]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[843]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[844]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[845]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[846]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[847]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[848]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[849]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[84]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[850]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[851]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[852]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[853]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[854]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[855]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[856]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[857]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[858]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[859]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[85]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[860]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[861]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[862]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[863]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[864]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[865]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[866]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[867]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[868]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[869]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[86]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[870]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[871]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[872]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[873]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[874]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[875]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[876]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[877]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[878]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[879]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[87]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[880]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[881]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[882]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[883]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[884]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[885]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[886]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[887]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[888]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[889]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[88]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[890]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[891]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[892]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[893]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[894]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[895]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[896]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[897]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[898]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[899]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[89]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[8]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[900]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[901]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[902]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[903]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[904]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[905]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[906]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[907]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[908]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[909]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[90]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[910]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[911]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[912]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[913]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[914]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[915]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[916]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[917]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[918]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[919]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[91]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[920]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[921]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[922]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[923]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[924]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[925]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[926]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[927]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[928]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[929]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[92]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[930]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[931]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[932]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[933]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[934]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[935]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[936]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[937]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[938]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[939]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[93]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[940]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[941]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[942]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[943]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[944]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[945]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[946]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[947]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[948]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[949]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[94]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[950]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[951]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[952]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[953]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[954]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[955]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[956]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[957]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[958]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[959]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[95]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[960]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[961]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[962]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[963]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[964]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[965]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[966]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[967]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[968]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[969]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[96]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[970]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[971]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[972]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[973]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[974]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[975]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[976]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[977]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[978]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[979]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[97]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[980]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[981]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[982]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[983]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[984]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[985]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[986]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[987]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[988]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[989]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[98]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[990]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[991]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[992]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[993]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[994]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[995]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[996]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[997]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[998]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[999]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[99]$_DFF_P_}]\
+           [get_cells {u_elastic.memory[9]$_DFF_P_}]]\
     -to [list [get_cells {u_elastic.rd_is_data$_DFFE_PP_}]\
            [get_cells {u_elastic.rd_is_marker$_DFFE_PP_}]\
            [get_cells {u_elastic.rd_payload[0]$_DFFE_PP_}]\
