@@ -8,7 +8,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-JOBS=${JOBS:-8}
+JOBS=${JOBS:-7}
 LOG_DIR=$BUILD/ci
 mkdir -p "$LOG_DIR"
 
@@ -16,19 +16,41 @@ passed=0
 failed=0
 failures=()
 
+report() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($seconds s), log $LOG_DIR/$name.log"
+        tail -15 "$LOG_DIR/$name.log" | sed 's/^/      /'
+    fi
+}
+
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    if "$@" > "$LOG_DIR/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s), log $LOG_DIR/$name.log"
-        tail -15 "$LOG_DIR/$name.log" | sed 's/^/      /'
-    fi
+    "$@" > "$LOG_DIR/$name.log" 2>&1
+    report "$name" $? $((SECONDS - start))
+}
+
+# Steps that run side by side: step_start NAME COMMAND..., then step_finish NAME
+declare -A step_pids step_starts
+step_start() {
+    local name=$1
+    shift
+    step_starts[$name]=$SECONDS
+    "$@" > "$LOG_DIR/$name.log" 2>&1 &
+    step_pids[$name]=$!
+}
+
+step_finish() {
+    local name=$1
+    wait "${step_pids[$name]}"
+    report "$name" $? $((SECONDS - ${step_starts[$name]}))
 }
 
 # ---------------------------------------------------------------------------
@@ -41,8 +63,12 @@ step script_negatives make BUILD="$BUILD" script-negatives
 # ---------------------------------------------------------------------------
 # Function: lock, design description, bench, coverage and mutants of both levels
 # ---------------------------------------------------------------------------
-step top_function  signoff run signoff/sre_top.toml  -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff_top_function"
-step lane_function signoff run signoff/sre_lane.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff_lane_function"
+# The clock gates made every simulation about 2.5 times slower, so both
+# levels run side by side, JOBS threads each.
+step_start top_function  signoff run signoff/sre_top.toml  -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff_top_function"
+step_start lane_function signoff run signoff/sre_lane.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff_lane_function"
+step_finish top_function
+step_finish lane_function
 
 # ---------------------------------------------------------------------------
 # Partition flow through placement, equivalence, early sign-off
