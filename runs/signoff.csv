@@ -3,19 +3,19 @@ sre_lane,bench_cycles,10996
 sre_lane,bench_dict_shifts_per_kcycle,995.9
 sre_lane,bench_drift_blocks,201846
 sre_lane,bench_literal_shifts_per_kcycle,497.9
-sre_lane,cell_area_um2,2661.99
-sre_lane,core_area_um2,4648.34
-sre_lane,die_area_um2,4800.9
+sre_lane,cell_area_um2,2206.68
+sre_lane,core_area_um2,3918.64
+sre_lane,die_area_um2,4060.01
 sre_lane,excepted_endpoints,340
 sre_lane,exceptions,18
-sre_lane,hold_slack_ns,0.007403
+sre_lane,hold_slack_ns,0.006457
 sre_lane,max_delays_ns,0.47
 sre_lane,period_ns,0.941
-sre_lane,power_mw,8.91043
-sre_lane,setup_slack_ns,0.10932
-sre_lane,synth_cells,14509
-sre_lane,timed_endpoints,17484
-sre_lane,wire_length_um,85417.3
+sre_lane,power_mw,4.08776
+sre_lane,setup_slack_ns,0.13272
+sre_lane,synth_cells,8424
+sre_lane,timed_endpoints,17584
+sre_lane,wire_length_um,69986
 sre_top,bench_cycles,10996
 sre_top,bench_dict_shifts_per_kcycle,995.9
 sre_top,bench_drift_blocks,201846
