@@ -98,12 +98,12 @@ TOP_SIGNOFF_RUN  := $(BUILD)/signoff_top_full
 
 # The SDC views are read alone, each mode at SS and at FF in a session of
 # its own, with the netlist and parasitics of the hand-off. The top is
-# timed with the lane's Liberty view, as sign-off times it. These sessions
-# run in OpenROAD's own timer, as sign-off's do. The router's timer counts a
-# port budget from the early arrival at its reference pin, with credit for
-# the common clock path, where OpenROAD's takes the late arrival, and it
-# read the top's worst setup in shift mode, on the scan outputs, 32 ps
-# below sign-off's.
+# timed with the lane's Liberty view, as sign-off times it. The top's
+# sessions run in OpenROAD's own timer, as sign-off's do. The router's timer
+# counts a port budget from the early arrival at its reference pin, with
+# credit for the common clock path, where OpenROAD's takes the late
+# arrival, and it read the top's worst setup in shift mode, on the scan
+# outputs, 32 ps below sign-off's.
 HANDOFF_MACROS_sre_lane_SS :=
 HANDOFF_MACROS_sre_lane_FF :=
 HANDOFF_MACROS_sre_top_SS  := $(HANDOFF_DIR)/sre_lane/sre_lane_SS.lib $(TOP_SRAM_LIBS)
@@ -111,11 +111,19 @@ HANDOFF_MACROS_sre_top_FF  := $(HANDOFF_DIR)/sre_lane/sre_lane_FF.lib $(TOP_SRAM
 HANDOFF_LEFS_sre_lane      :=
 HANDOFF_LEFS_sre_top       := $(HANDOFF_DIR)/sre_lane/sre_lane.lef $(TOP_SRAM_LEFS)
 
+# OpenROAD's timer passes no clock edge through a clock gate whose test
+# enable is held at 1, so in the shift mode it leaves the partition's gated
+# flops untimed, and with them the elastic entries' bounded paths that set
+# the partition's worst shift setup. The partition's views are therefore
+# checked in the router's timer, and the top's in OpenROAD's (tools/README.rst).
+SDC_CHECK_TIMER_sre_lane = $(PNR) -exit
+SDC_CHECK_TIMER_sre_top  = openroad -no_init -exit
+
 #   $(call sdc_check,FOLDER,LEVEL,MODE,CORNER,SDC,NETLIST,SPEF)
 sdc_check = CHECK_TOP=$(2) CHECK_CORNER=$(4) CHECK_SDC=$(5) CHECK_NETLIST=$(6) CHECK_SPEF=$(7) \
 	CHECK_MACRO_LIBS="$(HANDOFF_MACROS_$(2)_$(4))" \
 	CHECK_MACRO_LEFS="$(HANDOFF_LEFS_$(2))" CHECK_FIGURES=$(1)/$(2)_$(3)_$(4).txt \
-	openroad -no_init -exit flow/handoff/sdc_check.tcl > $(1)/$(2)_$(3)_$(4).log 2>&1
+	$(SDC_CHECK_TIMER_$(2)) flow/handoff/sdc_check.tcl > $(1)/$(2)_$(3)_$(4).log 2>&1
 
 # One mode of a level at both corners, two sessions at a time
 #   $(call sdc_check_mode,FOLDER,LEVEL,MODE)
