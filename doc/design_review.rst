@@ -357,8 +357,8 @@ findings are listed below.
        (section 18). The top's own registers are balanced to the
        partitions' later registers.
      - Sign-off timing of the top, both modes at SS and FF, and flat
-       timing across both levels.
-     - open
+       timing across both levels (``make signoff`` of release 1.1).
+     - built
    * - G2
      - low
      - ICGx1 driving 66 flops directly gives 212 ps and 420 ps of slew on
@@ -368,8 +368,8 @@ findings are listed below.
      - Each gate drives leaf buffers, and the plan gives 40 to 50 ps a gate
        (section 18). The insertion still fits, 508.5 + 50 ps against 595 ps.
      - Sign-off clock checks of both levels, and the clock-tree report with
-       each gate's level and fanout.
-     - open
+       each gate's level and fanout (``make signoff`` of release 1.1).
+     - built
    * - G3
      - medium
      - The enable multiplexers that the gates remove are 264 to 397 um2 of
@@ -377,8 +377,9 @@ findings are listed below.
        would fall to 50 to 53% utilization, under the 58 +- 3% target.
      - The partition's outline is sized again at 58%, and the top's lane
        row and outline follow it (sections 17.1 and 19.1).
-     - Utilization of both levels on the routed layouts.
-     - open
+     - Utilization of both levels on the routed layouts (``make
+       top-targets`` in ``make signoff`` of release 1.1).
+     - built
    * - G4
      - low
      - The lane signature's gate has no core reset in its enable, against

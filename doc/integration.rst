@@ -13,32 +13,31 @@ the chip places the SerDes PLL and reference-clock block. The design is
 given in the SRE Host-Link Restore Engine Specification, cited below as the
 specification, and the ports, registers and events in SRE Interface.
 
-Every figure names the run that gave it. Run 7 is the routed top of
-``make top-final top-gds`` at commit 24a16cf (run record Top level:
-stitched scan chains). The top sign-off is the whole sign-off run on it,
-and the partition sign-off the partition's whole run at commit d25e221,
-both SIGNOFF PASS (run records Top level: whole sign-off runs and Lane
-partition: whole sign-off run). One ``make signoff`` from a clean checkout
-of commit 21c9af3 rebuilt both layouts byte for byte equal to these, and
-passed sign-off of both levels and every own script again (run record make
-signoff from a clean checkout), so its figures are the same. Coordinates are in um from the south-west
-corner of the die, with the block in R0.
+These notes describe release 1.1, which clocks the rarely loaded registers
+of both levels through clock gates (specification, section 3.1). Every
+figure names the run that gave it. The layouts are those of the ``make
+signoff`` run of release 1.1, which rebuilt both levels from a clean
+checkout of commit 014ec37. The top sign-off and the partition
+sign-off are the sign-off runs of the two levels in that run, and the make
+targets named beside a figure were run on its routed layouts. Coordinates
+are in um from the south-west corner of the die, with the block in R0.
 
 1. Outline
 ==========
 
-The outline is an L of W x H = 712.80 x 237.60 um with W = 3H, whose
+The outline is an L of W x H = 699.84 x 233.28 um with W = 3H, whose
 notch takes the south-east quadrant (specification, section 17.1). The
-boxes of run 7 are listed below.
+boxes are listed below, from the routed DEF and the floorplan log of the
+``make signoff`` run of release 1.1.
 
 ============  =================================================================================  ====================
 Item          Corners                                                                            Area
 ============  =================================================================================  ====================
-die           (0, 0) (356.40, 0) (356.40, 118.80) (712.80, 118.80) (712.80, 237.60) (0, 237.60)  127,021 um\ :sup:`2`
-bounding box  (0, 0) to (712.80, 237.60), the LEF size                                           169,361 um\ :sup:`2`
-core          the die less 1.08 um on every edge                                                 124,973 um\ :sup:`2`
-notch         (356.40, 0) to (712.80, 118.80)                                                    42,340 um\ :sup:`2`
-pin window    (395.732, 118.50) to (398.732, 118.80), on M5 and above                            0.9 um\ :sup:`2`
+die           (0, 0) (349.92, 0) (349.92, 116.64) (699.84, 116.64) (699.84, 233.28) (0, 233.28)  122,444 um\ :sup:`2`
+bounding box  (0, 0) to (699.84, 233.28), the LEF size                                           163,259 um\ :sup:`2`
+core          the die less 1.08 um on every edge                                                 120,433 um\ :sup:`2`
+notch         (349.92, 0) to (699.84, 116.64)                                                    40,815 um\ :sup:`2`
+pin window    (389.252, 116.34) to (392.252, 116.64), on M5 and above                            0.9 um\ :sup:`2`
 ============  =================================================================================  ====================
 
 The block has no cell, wire, via or power shape in the notch. Its layout
@@ -49,63 +48,101 @@ above the obstruction leaves the pin window open under ``core_clk`` and
 above the notch edge at the window keeps wires on those layers off the two
 pins, so the chip reaches them on M5.
 
-The partition is 36.288 x 132.300 um, with its core 0.432 um in from the
+The partition is 32.832 x 123.660 um, with its core 0.432 um in from the
 sides and 0.540 um in from the north and south edges. Its eight copies
 stand R0 in one row in lane order from the west, ``u_laneK`` with its
-south-west corner at (1.728 + 38.016K, 8.640), so the gaps are 1.728 um and
-the row ends at x 304.128. The 17 SRAMs are internal and show no pin or
-supply at the boundary. Lane 0's two stand beside the notch at x 316.13 to
-349.38, and the other 15 fill the north-east quadrant from x 357.48 to
-691.44 and y 142.68 to 236.47. The partitions route on M2 to M6 and the top
-on M2 to M7, and M8 and M9 carry power only.
+south-west corner at (1.728 + 34.560K, 8.640), so the gaps are 1.728 um and
+the row ends at x 276.480. The 17 SRAMs are internal and show no pin or
+supply at the boundary. Lane 0's two stand in a column between the lane row
+and the notch at x 288.48 to 321.73, and the other 15 fill the north-east
+quadrant from x 351.00 to 684.96 and y 138.38 to 232.18. The partitions
+route on M2 to M6 and the top on M2 to M7, and M8 and M9 carry power only.
 
 2. Pins
 =======
 
 The PHYs attach on the south edge with lane 0 at the west, the array tiles
 on the north edge, and the status receiver and the tester on the west edge.
-Signal pins are grouped by interface as below (routed DEF of run 7). Lane K
-and its chains sit over partition K, whose span is x = 1.728 + 38.016K to
-38.016(K + 1).
+Signal pins are grouped by interface as below, from the routed DEF of the
+``make signoff`` run of release 1.1. Lane K and its chains sit over
+partition K, whose span is x = 1.728 + 34.560K to 34.560(K + 1).
 
-================  ========================================================================  ============  =====  ===========================================
-Group             Ports                                                                     Edge          Layer  Place
-================  ========================================================================  ============  =====  ===========================================
-lane K            ``rx_clk_K``, ``rx_rst_n_K``, ``rx_data_K[65:0]``                         south         M5     span of partition K
-chains of lane K  ``chain_out`` and ``chain_in`` bits 128K+127 to 128K, ``chain_shift[K]``  north         M5     span of partition K
-status            ``status_data[31:0]``, ``status_valid``, ``status_ready``                 west          M4     y 185.00 to 188.17
-test              ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``         west          M4     y 141.04 to 184.91
-core              ``core_clk``, ``core_rst_n``                                              notch, north  M5     x 396.732 and 397.740, y 118.800 to 118.884
-================  ========================================================================  ============  =====  ===========================================
+================  ========================================================================  ==========  ============  =====  =========================================
+Group             Ports                                                                     Pins        Edge          Layer  Place
+================  ========================================================================  ==========  ============  =====  =========================================
+lane K            ``rx_clk_K``, ``rx_rst_n_K``, ``rx_data_K[65:0]``                         68 a lane   south         M5     span of partition K
+chains of lane K  ``chain_out`` and ``chain_in`` bits 128K+127 to 128K, ``chain_shift[K]``  257 a lane  north         M5     span of partition K
+status            ``status_data[31:0]``, ``status_valid``, ``status_ready``                 34          west          M4     y 178.48 to 181.64
+test              ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``         74          west          M4     y 132.40 to 172.62
+core              ``core_clk``, ``core_rst_n``                                              2           notch, north  M5     x 390.252 and 391.260, y 116.640 to 116.724
+================  ========================================================================  ==========  ============  =====  =========================================
+
+The block has 2,710 signal pins, 544 on the south edge, 2,056 on the north
+edge, 108 on the west edge and two at the notch.
+
+The partition's pins meet only the top. They are listed below by edge and
+layer, from the partition's LEF of the same run. Its north edge faces the
+column strip and its south edge the top's port buffers for the lane.
+
+=====  ==========  ====  ========================================================================================
+Edge   Layer       Pins  Ports
+=====  ==========  ====  ========================================================================================
+south  M5          68    ``rx_clk``, ``rx_rst_n``, ``rx_data[65:0]``
+north  M3 and M5   531   ``core_clk``, ``core_rst_n``, chain, column, deskew, signature, lane status and test ports
+=====  ==========  ====  ========================================================================================
+
+Of the 531 north pins, 265 are on M3 and 266 on M5. The partition's supply
+pins are its M6 straps (section 3).
 
 3. Power
 ========
 
 The supply nets are ``VDD`` and ``VSS``. The block is fed at its M9
 straps, which are its power pins. The straps of its top grid are listed
-below (routed DEF of run 7), with centres for n from 0 to 32.
+below, from the routed DEF of the ``make signoff`` run of release 1.1.
 
-=====  ==========  ======  =======  ==========================================  ===================================================================
-Layer  Direction   Width   Pitch    Centres                                     Role
-=====  ==========  ======  =======  ==========================================  ===================================================================
-M9     vertical    1.6 um  21.6 um  VSS x = 5.08 + 21.6n, VDD x = 8.28 + 21.6n  pins, y 1.07 to 236.53 west of the notch, 119.80 to 236.53 above it
-M8     horizontal  1.6 um  21.6 um  VSS y = 5.08 + 21.6n, VDD y = 8.28 + 21.6n  internal, joined to M9 at every crossing (cut pitch 0.114 um)
-=====  ==========  ======  =======  ==========================================  ===================================================================
+=====  ==========  ======  =======  ===========================================  ===================================================================
+Layer  Direction   Width   Pitch    Centres                                      Role
+=====  ==========  ======  =======  ===========================================  ===================================================================
+M9     vertical    1.6 um  21.6 um  VSS x = 5.08 + 21.6n, n from 0 to 32,        pins, y 1.07 to 232.21 west of the notch, 117.64 to 232.21 above it
+                                    VDD x = 8.28 + 21.6n, n from 0 to 31
+M8     horizontal  1.6 um  21.6 um  VSS y = 5.08 + 21.6n, VDD y = 8.28 + 21.6n,  internal, joined to M9 at every crossing (cut pitch 0.114 um)
+                                    n from 0 to 10
+=====  ==========  ======  =======  ===========================================  ===================================================================
 
 Below them, M7 straps (0.544 um at a pitch of 10.8 um) join the
-partitions' supply pins, which are their M6 straps (0.288 um at 5.76 um).
-The chip joins the block at the M9 straps only. Its horizontal straps on
-the layer above M9 (Pad in the kit) meet them through V9 cuts, or its own
-M9 straps continue onto them at the same x positions. The M8 straps are
-not pins, so the chip's M8 ends at the outline, and no other chip wire on
-M8 or M9 crosses the block.
+partitions' supply pins, which are their M6 straps (0.288 um at 5.76 um,
+21 for ``VDD`` and 22 for ``VSS``). The chip joins the block at the M9
+straps only. Its horizontal straps on the layer above M9 (Pad in the kit)
+meet them through V9 cuts, or its own M9 straps continue onto them at the
+same x positions. The M8 straps are not pins, so the chip's M8 ends at the
+outline, and no other chip wire on M8 or M9 crosses the block. The grid's
+design is that of release 1.0, and only the number of straps follows the
+smaller outline.
 
 The static IR-drop limit of 3% per rail is split into 1.5% for the top and
 1.5% for a partition, measured from the M9 pins (specification, section
 19). Any drop in the chip grid up to those pins comes on top of it. On the
-workload run at TT (0.70 V) the top sign-off measured 0.98% (6.87 mV) at
-174.7 mW for the whole block, and the partition sign-off 0.31% (2.19 mV)
-at 8.91 mW for one partition.
+workload run at TT (0.70 V) the top sign-off measured 1.10% (7.69 mV) for
+the whole block, and the partition sign-off 0.30% (2.08 mV) for one
+partition. The power of both levels on that run is listed below.
+
+=====================================  =========  ==========
+Part                                   Partition  Block
+=====================================  =========  ==========
+flops                                  2.48 mW    .
+clock tree and gates                   0.91 mW    2.67 mW
+other logic                            0.69 mW    12.90 mW
+eight partitions, at 4.09 mW each      .          32.70 mW
+SRAMs, typical views and 26.4 mW       .          77.47 mW
+top's own flops                        .          2.95 mW
+total                                  4.09 mW    128.69 mW
+=====================================  =========  ==========
+
+Release 1.0 took 8.91 mW in a partition and 174.7 mW in the block on the
+same run. The block's figure counts each partition at its own run's power,
+and each SRAM at its typical Liberty view plus the estimate of section 10,
+so it is an estimate.
 
 4. Clocks
 =========
@@ -126,14 +163,57 @@ so they cover an rx clock at +100 ppm. Every rx clock is asynchronous to
 fit. In shift mode every clock pin runs at 10 ns, so the chip must be able
 to drive each ``rx_clk_K`` from the tester as well.
 
-``core_clk`` reaches the block's registers and SRAMs at most 508.5 ps after
-its pin, and each ``rx_clk_K`` its partition's registers at most 119.0 ps
-after the partition pin (section 9). The port budgets count from the mean
-arrival, which is 453.8 ps at SS, 332.4 ps at TT and 262.6 ps at FF for
-``core_clk`` at the top's registers (top sign-off), and 102.2, 75.2 and
-60.4 ps for ``rx_clk`` at a partition's registers (partition sign-off). The
-largest slew at a clock pin is 26.0 ps in the top and 32.5 ps in a
-partition (the same runs).
+Timed flat at SS, ``core_clk`` reaches the block's registers at most 477.8
+ps after its pin with a skew of 44.6 ps, and each ``rx_clk_K`` its
+partition's registers at most 154.0 ps after the partition pin with a skew
+of 9.9 ps (``make top-clocks``). Section 9 gives the same trees at FF. The
+port budgets count from the mean arrival, which is 422.7 ps at SS, 304.5
+ps at TT and 237.4 ps at FF for ``core_clk`` at the top's registers (top
+sign-off), and 145.6, 104.3 and 81.7 ps for ``rx_clk`` at a partition's
+registers (partition sign-off). The largest slew at a clock pin is 29.6 ps
+in the top and 32.6 ps in a partition (the same runs).
+
+Registers that load rarely are clocked through clock gates, 48 in each
+partition and 114 in the top's own logic. Each gate is a ``clock_gate``
+instance, a wrapper around the kit's ``ICGx1_ASAP7_75t_R``, and drives one
+or two buffers, below which a branch of its own reaches its flops. The
+gates of each tree are listed below from the clock-tree report (section 9).
+The level is the number of buffers and inverters between the gate and the
+clock's origin, which is the block pin for ``core_clk`` and the partition
+pin for ``rx_clk_K``. The enable slack is the least clock-gating setup
+slack at SS and the least hold slack at FF over the gates of a row, and a
+partition's rows count the gates of one partition. Both modes give the same
+hold slack, and in shift mode every setup slack is over 9 ns.
+
+============  =========  =============================  =====  =======  ============  ===================
+Clock         In         Group                          Gates  Level    Flops a gate  Enable setup / hold
+============  =========  =============================  =====  =======  ============  ===================
+``core_clk``  partition  deskew entries                 28     8, 9     66            +238.4 / +138.8 ps
+``core_clk``  partition  lane signature                 1      8, 9     64            +522.8 / +111.4 ps
+``core_clk``  partition  expected signature words       2      9, 10    32            +315.4 / +102.0 ps
+``core_clk``  partition  capture register               1      8, 9     128           +464.0 / +168.1 ps
+``rx_clk_K``  partition  elastic entries                16     1        66            +271.7 / +132.1 ps
+``core_clk``  top        staging words, 7 a lane        56     7 to 9   32            +154.2 / +119.5 ps
+``core_clk``  top        signature registers, 3 a lane  24     7 to 10  32            +143.8 / +120.7 ps
+``core_clk``  top        status entries                 8      8, 9     32            +80.7 / +105.1 ps
+``core_clk``  top        counter sample register        1      10       19            +503.6 / +125.1 ps
+``core_clk``  top        literal registers              8      7, 8     128           +240.9 / +194.9 ps
+``core_clk``  top        column registers               8      7, 8     128           +179.9 / +149.3 ps
+``core_clk``  top        stage 2 registers              8      7, 8     64            +202.6 / +194.8 ps
+``core_clk``  top        alignment numbers              1      7        136           +405.8 / +120.5 ps
+============  =========  =============================  =====  =======  ============  ===================
+
+The flat ``core_clk`` tree holds 370 gates, 32 in each partition and the
+top's 114, and each ``rx_clk_K`` tree the 16 gates of its partition. The
+skew and insertion figures above cover the gated flops with the others. The
+Gray pointer registers and the first synchronizer flops stay on the ungated
+clock (section 9).
+
+A gate's test enable is ``scan_en`` or ``test_mode``, formed once at each
+level. Every gate is therefore open in the shift mode and whenever
+``test_mode`` is 1, and its flops shift and capture like ungated ones. In
+the functional mode both are 0 and each gate passes only the edges in which
+its registers load.
 
 5. Resets
 =========
@@ -193,25 +273,31 @@ the specification, section 20.2, and its SDC views carry them.
 7. Scan
 =======
 
-The block has 36 scan chains, listed below with the lengths of run 7 (SRE
-Interface, section 3.8). No chain mixes clock domains, so none has a lockup
-latch.
+The block has 36 scan chains, listed below with the lengths of the ``make
+signoff`` run of release 1.1 (SRE Interface, section 3.8). No chain mixes
+clock domains, so none has a lockup latch.
 
 =========================  ============================  ============  ==========
 ``scan_in``, ``scan_out``  Chain                         Clock         Flops
 =========================  ============================  ============  ==========
 bit 4K                     partition K, chain 0          ``core_clk``  1,321
 bit 4K+1                   partition K, chain 1          ``core_clk``  1,320
-bits 4K+2 and 4K+3         partition K, chains 2 and 3   ``rx_clk_K``  807 each
+bit 4K+2                   partition K, chain 2          ``rx_clk_K``  808
+bit 4K+3                   partition K, chain 3          ``rx_clk_K``  807
 bits 32 to 35              top chains 0 to 3             ``core_clk``  1,620 each
 =========================  ============================  ============  ==========
+
+The gated flops are in the chains, each in a chain of its gate's root
+clock. Both levels stitch the flops of one gate in a run of their own, so
+that a shift from one flop to the next within the run stays on the branch
+below that gate. Every gate is open while the chains shift (section 4).
 
 ``scan_en`` and ``test_mode`` are 0 in the functional mode and 1 in shift
 mode, and the chip holds both at 0 in operation. Each is a constant of its
 mode in the constraints, so neither carries a timed transition. The scan
 flops have an inverting output, so data inverts at every flop of a chain.
 A full load takes 1,620 shifts, 16.2 us at 10 ns. ``make scan-shift-top``
-shifted all 36 chains of run 7 with no wrong bit.
+shifted all 36 chains of the release 1.1 layouts with no wrong bit.
 
 8. Views
 ========
@@ -222,13 +308,14 @@ unless both sign-off runs say PASS. A ``MANIFEST`` in ``build/handoff/``
 lists every file with its size, checksum, the commit and the run it came
 from. The text views (LEF, Liberty and SDC) are also committed under
 ``views/<level>/``, each with a first line that names its make target, and
-sign-off checks that they match the built ones. The views are listed below.
+sign-off checks that they match the built ones. The views of release 1.1
+are of the same kinds and corners as those of release 1.0, as listed below.
 
 =======  ======================================================================================  ================================
 View     Contents                                                                                Corners
 =======  ======================================================================================  ================================
 GDS      layout merged with the kit's cells, the partition's inside the top's, SRAM cells empty
-LEF      abstract with pins, power pins and obstructions over the L only, the notch free     
+LEF      abstract with pins, power pins and obstructions over the L only, the notch free
 Liberty  timing model of the routed and extracted block                                          top SS, FF, partition SS, FF, TT
 netlist  final Verilog, with and without power pins
 SPEF     parasitics as sign-off extracted them                                                   SS, FF, TT
@@ -238,90 +325,106 @@ SDC      one file for each mode (func, shift), values resolved, read alone      
 The kit's SRAMs are abstracts without a layout, so their cells in the GDS
 are empty, and the chip's GDS merge must supply their layouts. The kit has
 one set of wire parasitics, so the three SPEF files carry the same wire
-capacitance (234.96 pF at the top, top sign-off).
+capacitance (221.57 pF at the top, top sign-off).
 
 The corners and the worst functional slack of each level are listed below.
 
 ======  ======  ===========  =============================  ===================  ===================
 Corner  Supply  Temperature  Use                            Top setup / hold     Partition
 ======  ======  ===========  =============================  ===================  ===================
-SS      0.63 V  100 C        setup                          +15.6 / +35.6 ps     +109.3 / +31.6 ps
-TT      0.70 V  25 C         power, IR drop, SRAM views     +176.3 / +20.6 ps    +195.8 / +17.4 ps
-FF      0.77 V  0 C          hold                           +244.4 / +4.4 ps     +241.0 / +7.4 ps
+SS      0.63 V  100 C        setup                          +48.5 / +35.9 ps     +132.7 / +24.8 ps
+TT      0.70 V  25 C         power, IR drop, SRAM views     +184.5 / +20.9 ps    +216.0 / +14.9 ps
+FF      0.77 V  0 C          hold                           +256.3 / +10.0 ps    +259.2 / +6.5 ps
 ======  ======  ===========  =============================  ===================  ===================
 
 The slack of the top comes from the top sign-off and that of the partition
-from the partition sign-off. The top's shift mode meets setup by +5,297.4
+from the partition sign-off. The top's shift mode meets setup by +5,315.8
 ps at SS and hold as in the functional mode. Timed flat across both levels,
-run 7 meets setup by +13.1 ps at SS in the functional mode and hold by
-+10.4 ps at FF in both modes (``make top-flat``).
+the release 1.1 layouts meet setup by +39.3 ps at SS in the functional mode
+and hold by +6.8 ps at FF in both modes (``make top-flat``).
 
 9. Gray-bus and clock-tree figures
 ==================================
 
 The figures below are the worst lines of the Gray-bus report (``make
-gray-report``) and the clock-tree report (``make clock-tree-report``) of
-the ``make signoff`` run at commit 21c9af3 (run record ``make signoff``
-from a clean checkout), timed flat on both routed netlists with each
-copy's parasitics, one corner a session. Both reports are written to
-``build/handoff/reports/`` with every line. All eight partitions give the
-same Gray figures, because they are copies of one layout.
+gray-report``) and the clock-tree report (``make clock-tree-report``) on
+the routed layouts of the ``make signoff`` run of release 1.1, timed flat
+on both routed netlists with each copy's parasitics, one corner a session.
+Both reports are written to ``build/handoff/reports/`` with every line.
 
 The Gray pointer buses and the other bounded crossings of each lane give
 the figures below, with limits in parentheses. A bit's delay runs from the
-launching register's clock pin to the first synchronizer flop.
+launching register's clock pin to the first synchronizer flop. All eight
+partitions give the same figures, because they are copies of one layout,
+except the lane reset, which is timed from the top's pin and spreads by 0.4
+ps over the lanes. Its row gives the worst lane.
 
 ================================  ================  =======  =======
 Crossing                          Figure            SS (ps)  FF (ps)
 ================================  ================  =======  =======
-write pointer, rx to core         worst bit (470)   153.8    71.4
-write pointer, rx to core         skew (100)        12.9     6.4
-read pointer, core to rx          worst bit (470)   136.8    63.4
-read pointer, core to rx          skew (100)        6.5      3.9
-FIFO words                        worst path (470)  340.5    158.7
-block lock, toggles               worst path (470)  184.9    85.9
-reset-busy handshake              worst path (470)  157.0    72.2
-lane reset from ``rx_rst_n_K``    worst path (470)  173.2    83.8
-core reset from ``core_rst_n``    worst path (941)  654.4    344.6
+write pointer, rx to core         worst bit (470)   146.1    66.7
+write pointer, rx to core         skew (100)        20.6     6.4
+read pointer, core to rx          worst bit (470)   138.4    64.4
+read pointer, core to rx          skew (100)        6.7      3.3
+FIFO words                        worst path (470)  300.6    151.1
+block lock, toggles               worst path (470)  171.6    80.1
+reset-busy handshake              worst path (470)  136.8    63.2
+lane reset from ``rx_rst_n_K``    worst path (470)  202.2    97.6
+core reset from ``core_rst_n``    worst path (941)  620.8    306.4
 ================================  ================  =======  =======
 
-The clock trees give the figures below. Both modes give the same tree
-figures, and each ``rx_clk_K`` is measured from its partition pin.
+The report also checks that the ten pointer and first synchronizer
+registers of each bus are on the ungated clock, and finds no gated one in
+any lane.
 
-=========================  ======================  ==============  ==============
-Clock                      Figure                  SS (ps)         FF (ps)
-=========================  ======================  ==============  ==============
-``core_clk``, flat         insertion (595)         441.6 to 508.5  258.9 to 288.6
-``core_clk``, flat         skew (100)              67.0            29.7
-``core_clk``, flat         clock pin slew (60)     46.3            26.9
-``core_clk``, flat         tree pin slew (320)     116.0           89.3
-``rx_clk_K``               insertion (350)         113.6 to 119.0  64.4 to 70.3
-``rx_clk_K``               skew (80)               5.3             5.8
-``rx_clk_K``               clock pin slew (60)     45.3            28.1
-=========================  ======================  ==============  ==============
+The clock trees give the figures below, with limits in parentheses. Both
+modes give the same figures, except that every gate's enable setup slack is
+over 9 ns in shift mode. Each ``rx_clk_K`` is measured from its partition
+pin.
 
-The ``core_clk`` tree has 6 to 10 levels and 1,072 buffers and inverters
-for 27,627 sinks, and each ``rx_clk_K`` tree 3 levels and 35 buffers for
-1,616 sinks. The SRAM clock pins hang on an early branch of ``core_clk``,
-at 231.4 to 254.7 ps at FF against 258.9 to 288.6 ps at their launching
-registers. The least hold slack into an SRAM is +14.3 ps at FF (lane 5's
-dictionary), and the least setup slack +13.1 ps at SS (the map SRAM, whose
-clock arrives at 384.6 ps against 460.0 to 493.8 ps at its registers).
+==================  =====================  ==============  ==============
+Clock               Figure                 SS (ps)         FF (ps)
+==================  =====================  ==============  ==============
+``core_clk``, flat  insertion (595)        433.2 to 477.8  235.6 to 274.1
+``core_clk``, flat  skew (100)             44.6            38.5
+``core_clk``, flat  clock pin slew (60)    46.5            28.2
+``core_clk``, flat  tree pin slew (320)    75.1            60.2
+``core_clk``, flat  gate enable setup (0)  +80.7           +270.7
+``core_clk``, flat  gate enable hold (0)   +196.7          +102.0
+``rx_clk_K``        insertion (350)        143.9 to 154.0  82.4 to 88.4
+``rx_clk_K``        skew (80)              9.9             5.9
+``rx_clk_K``        clock pin slew (60)    47.9            27.3
+``rx_clk_K``        tree pin slew (320)    55.4            35.2
+``rx_clk_K``        gate enable setup (0)  +271.7          +602.0
+``rx_clk_K``        gate enable hold (0)   +263.5          +132.1
+==================  =====================  ==============  ==============
+
+The ``core_clk`` tree has 8 to 12 levels, 2,257 buffers and inverters and
+370 clock gates for 27,627 sinks, and each ``rx_clk_K`` tree 3 or 4 levels,
+105 buffers and inverters and 16 clock gates for 1,617 sinks. The SRAM
+clock pins hang on an early branch of ``core_clk``, at 203.6 to 238.5 ps at
+FF against 235.6 to 272.1 ps at the registers that launch into them or
+capture from them. The least hold slack into an SRAM is +11.8 ps at FF
+(lane 5's force SRAM), and the least setup slack +87.4 ps at SS (the map
+SRAM, whose clock arrives at 383.2 ps against 434.4 to 472.7 ps at its
+launching registers).
 
 10. Estimates
 =============
 
 The kit's SRAM views are typical only (0.70 V, 25 C), so every figure that
 rests on an SRAM path is an estimate. The constraints derate the SRAMs by
-10% early and late at every corner. The flat worst setup path ends at the
-map SRAM's address pin (+13.1 ps, ``make top-flat``), and the SRAMs' hold
-of 50 ps, which the early SRAM clock branch covers, comes from the same
-views (specification, section 18).
+10% early and late at every corner. The least setup slack into an SRAM is
++87.4 ps at SS and the least hold slack +11.8 ps at FF (section 9). The
+SRAMs' hold of 50 ps, which the early SRAM clock branch covers, comes from
+the same views (specification, section 18).
 
 SRAM power is counted in three ways, as listed below. The first row is the
 specification's section 19, which sign-off's limits of the top give as
-macro power. The other two were read from the top sign-off's power report
-per instance and from the instance powers of its IR-drop analysis.
+macro power. The other two were read from the top sign-off of release 1.0
+(commit 21c9af3), from its power report per instance and from the instance
+powers of its IR-drop analysis. Release 1.1 gates no SRAM clock and leaves
+the SRAM views as they were.
 
 ===============================================  ===================================================================  =======
 Source                                           Per SRAM                                                             All 17
@@ -331,10 +434,9 @@ kit's Liberty, workload run at TT                2.99 to 3.05 mW (internal 2.86,
 sign-off's total power and IR drop, both summed  4.60 to 4.65 mW dictionary and force, 3.79 mW map                    77.5 mW
 ===============================================  ===================================================================  =======
 
-The top's 174.7 mW is therefore 77.0 mW of its own cells and SRAMs from
-Liberty, 26.4 mW of the specification's SRAM figures and 71.3 mW of the
-eight partitions. Each SRAM is counted twice in effect, so the SRAM share
-and the IR drop at the SRAMs are on the safe side.
+The top's power in section 3 holds both the SRAMs' Liberty figures and the
+specification's 26.4 mW. Each SRAM is therefore counted twice in effect, so
+the SRAM share and the IR drop at the SRAMs are on the safe side.
 
 11. Open and weak points
 ========================
@@ -342,16 +444,19 @@ and the IR drop at the SRAMs are on the safe side.
 The points below are known to be open or weak, each with the run or test
 that shows it.
 
-* Scan chains are balanced within a domain only, 807 flops in a
+* Scan chains are balanced within a domain only, 807 or 808 flops in a
   partition's rx chains against 1,620 in the top's, so the longest chain
   sets the shift time (SRE Interface, section 3.8).
 * Only the functional and shift modes are constrained. A capture cycle
   with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed.
+* The enable logic of the clock gates cannot be observed in a scan
+  capture, because every gate is open while ``test_mode`` is 1 (section
+  4).
 * The flat timing does not time the top's bound on each partition's
   ``rx_rst_n`` pin, because that pin is no endpoint in a flat netlist. The
   top sign-off times it against the partition's Liberty view, and the
   Gray-bus report times the partition's own 470 ps bound from the top's
-  ``rx_rst_n_K`` pin instead, which is stricter (173.2 ps at SS, section 9).
+  ``rx_rst_n_K`` pin instead, which is stricter (202.2 ps at SS, section 9).
 * SRAM timing and power are estimates from typical-only views, and the
   top's power counts each SRAM twice in effect (section 10).
 * The alignment model's realign runs leave out rate slips. With them the
@@ -362,10 +467,15 @@ that shows it.
   order of the ALIGNED marker numbers over its sweep, when a lead aligns
   two markers on after a smaller lead aligned one on. It does not see the
   drop itself.
+* The reference model differs from SRE Interface, section 5.2, in the
+  numbering of the PROTOCOL causes, in the layout of the info field of
+  PROTOCOL and ALIGN_ERROR events and in the lane field of ALIGN_ERROR.
+  No comparison in the testbench covers stop events. The testbench was
+  locked for release 1.1, so this is the next change to the tests.
 * The plan's 70% rule for the top's routing tracks is not met everywhere.
-  91 tracks lie over it at the placed top's global route (SRE Design
-  Review, finding I4) and 43 in run 7, while the router reports no
-  violation.
+  91 tracks lay over it when the memory field was rebuilt (SRE Design
+  Review, finding I4), and 21 tracks on 21 gcell edges lie over it at the
+  global route of release 1.1, while the router reports no violation.
 * The block's layout database obstructs every routing layer over the
   notch (section 1), and the abstract writer would carry that into the LEF
   view. The view's obstructions are therefore fitted to the L by the make

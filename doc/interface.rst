@@ -216,10 +216,12 @@ bits 32 to 35              top chains 0 to 3     ``core_clk``
 =========================  ====================  ============
 
 In func mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1
-and every clock runs at 10 ns.
+and every clock runs at 10 ns. Every clock gate is open while ``scan_en``
+or ``test_mode`` is 1, so the gated registers shift like the others.
 
-The chains are stitched by location after placement, and no chain ends on
-the first stage of a synchronizer. The scan flops have an inverting output,
+The chains are stitched by location after placement, the flops of each
+clock gate in a run of their own, and no chain ends on the first stage of a
+synchronizer. The scan flops have an inverting output,
 so data inverts at every flop of a chain. The chain lengths of the built
 layout are listed below.
 
@@ -228,7 +230,8 @@ Chain                    Clock         Flops
 =======================  ============  ==========
 partition K, chain 0     ``core_clk``  1,321
 partition K, chain 1     ``core_clk``  1,320
-partition K, chains 2-3  ``rx_clk_K``  807 each
+partition K, chain 2     ``rx_clk_K``  808
+partition K, chain 3     ``rx_clk_K``  807
 top chains 0 to 3        ``core_clk``  1,620 each
 =======================  ============  ==========
 

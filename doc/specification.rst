@@ -950,26 +950,30 @@ and reference-clock block sits in a notch that takes the south-east quadrant,
 W/2 x H/2, and ``core_clk`` enters on the notch's north edge near the bend.
 Lanes enter on the south edge in PHY order with lane 0 at the west, chain
 ports leave on the north edge toward the array tiles, and status and test
-ports sit on the west edge. The lane row and lane 0's SRAM column set the
-width of the west half, W/2, and W = 3H then sets the height.
+ports sit on the west edge. The outline is sized so that its core is used
+to 52%, as derived below, with W = 3H. The lane row and
+lane 0's SRAM column must fit in the west half, and the memory field in the
+north-east quadrant, and the outline grows where either needs more. Lane
+0's SRAM column also sets the partition's least height, because it stands
+beside the lane row and may not rise into the strip.
 
-The plan's first estimates are replaced by the figures of the built layout,
-as listed below. The as-built figures come from the routed layout of the
-sign-off runs (``runs/sre_top_signoff.rst``) and from ``make top-targets``
-on it.
+The plan's first estimates are replaced by the figures of the built layout
+of release 1.1, as listed below. They come from the routed layouts of the
+``make signoff`` run (``runs/power_recovery.rst``) and from ``make
+top-targets`` on them.
 
 ===================  =============================================  ==================================================
 Item                 First estimate (replaced)                      As built
 ===================  =============================================  ==================================================
-partition            about 5,100 um\ :sup:`2`, eight in all about   36.288 x 132.3 um, 4,801 um\ :sup:`2` at 58%
-                     40,800 um\ :sup:`2`                            utilization, eight in all 38,407 um\ :sup:`2`
-top cells            18,500 cells                                   20,440 cells at synthesis, buffers and ties
+partition            about 5,100 um\ :sup:`2`, eight in all about   32.832 x 123.66 um, 4,060 um\ :sup:`2` at 58%
+                     40,800 um\ :sup:`2`                            utilization, eight in all 32,480 um\ :sup:`2`
+top cells            18,500 cells                                   18,289 cells at synthesis, buffers and ties
                                                                     aside
 SRAMs                24,046 um\ :sup:`2`                            24,046 um\ :sup:`2`
-outline              about 94,000 um\ :sup:`2`, W about 615 um,     127,021 um\ :sup:`2`, W 712.80 um, H 237.60 um,
-                     H about 205 um                                 bounding box 169,361 um\ :sup:`2`
-notch                about 307 um x 102 um                          356.40 um x 118.80 um
-column strip height  about 37 um                                    96.66 um above the lane row, north rows included
+outline              about 94,000 um\ :sup:`2`, W about 615 um,     122,444 um\ :sup:`2`, W 699.84 um, H 233.28 um,
+                     H about 205 um                                 bounding box 163,259 um\ :sup:`2`
+notch                about 307 um x 102 um                          349.92 um x 116.64 um
+column strip height  about 37 um                                    100.98 um above the lane row, north rows included
 ===================  =============================================  ==================================================
 
 Utilization is the area of every placed instance over the core. The
@@ -984,16 +988,20 @@ derived below from the routed layout of the sign-off runs.
 =========  ==============================================  ===================  ===========  ======  ===========
 Level      Instances                                       Instance area        Core         Value   Target
 =========  ==============================================  ===================  ===========  ======  ===========
-partition  cells and taps                                  2,697 um\ :sup:`2`   4,648 um\    58.0%   58 +- 3%
+partition  cells and taps                                  2,242 um\ :sup:`2`   3,919 um\    57.2%   58 +- 3%
                                                                                 :sup:`2`
-top        cells, taps, 17 SRAMs, eight partitions          68,195 um\ :sup:`2`  124,973 um\  54.6%   52 +- 4%
+top        cells, taps, 17 SRAMs, eight partitions         62,384 um\ :sup:`2`  120,433 um\  51.8%   52 +- 4%
                                                                                 :sup:`2`
 =========  ==============================================  ===================  ===========  ======  ===========
 
-The top's white space shows in two further figures, which are information
-and have no target. Its own cells, taps and SRAMs fill 34.4% of the core
-less the partitions (86,566 um\ :sup:`2`), and its cells and taps fill 9.2%
-of the core less SRAMs and partitions (62,520 um\ :sup:`2`). Most of that
+The top's floorplan sizes its core for 52% before placement. It counts the
+partitions and SRAMs at their outlines and its own scan netlist at 1.63
+times its area, the growth to the routed layout, taps included, that
+release 1.0 showed. The top's white space shows in two further figures,
+which are information and have no target. Its own cells, taps and SRAMs
+fill 34.0% of the core less the partitions (87,953 um\ :sup:`2`), and its
+cells and taps fill 9.1% of the core less SRAMs and partitions (63,907
+um\ :sup:`2`). Most of that
 free area lies in the column strip and the SRAM channels, which the
 crossing and the memory field need (sections 17.2 and 17.3).
 
@@ -1070,8 +1078,8 @@ about 325 ps for the tree inside a partition. The SRAM clock pins hang on a sepa
 taken early off the macro tree. The early SRAM clock gives the stage 4 read
 path its advance and covers the macros' 50 ps hold without buffer chains.
 That hold figure comes from the typical-only views and is an estimate. Each
-``rx_clk`` runs from its south edge port straight to its partition's pin, and
-the partition builds the rest of its tree.
+``rx_clk`` runs from its south edge port through one buffer to its
+partition's pin, and the partition builds the rest of its tree.
 
 The clock tree targets are listed below.
 
@@ -1220,5 +1228,8 @@ mode only.
 21. RTL freeze
 ==============
 
-The RTL is frozen at commit 49e36f0. After it, an RTL change needs a reason
-from a report, a review or a failing test, and its commit names that reason.
+The RTL of release 1.0 was frozen at commit 49e36f0. The freeze was lifted
+for the clock gates of release 1.1 alone, and the RTL is frozen again at
+commit 9922f75, the last change of that work. After it, an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+names that reason.

@@ -37,6 +37,8 @@ top routed, run 7       24a16cf  ``top-final``       +13.1   0         +10.4    
 lane whole sign-off     d25e221  ``lane-signoff``    +109.3  0         +7.4     -         0    2,662 (58.0%)
 lane, make signoff      21c9af3  ``signoff``         +109.3  0         +7.4     -         0    2,662 (58.0%)
 top, make signoff       21c9af3  ``signoff``         +15.6   0         +4.4     -         0    (54.6%)
+lane, clock gates       014ec37  ``signoff``         +132.7  0         +6.5     -         0    2,242 (57.2%)
+top, clock gates        014ec37  ``signoff``         +48.5   0         +10.0    -         0    (51.8%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the
@@ -53,3 +55,4 @@ runs that changed the design.
 * ``sre_top_signoff.rst``: the top's whole sign-off runs.
 * ``mutant_survivors.rst``: tests and written reasons for the surviving mutants.
 * ``make_signoff.rst``: one ``make signoff`` of both levels from a clean checkout.
+* ``power_recovery.rst``: the clock gates of release 1.1, their power, clocks and paths, and the clean ``make signoff`` of that release.

@@ -228,3 +228,88 @@ mutants check of both levels on the bench with these checks. The partition
 reached 96.7% of all mutants and 85.0% in control logic (29 of 30, 17 of
 20), with survivors 29, 98, 99 and 106. The top reached 100% and 95.0% (30
 of 30, 19 of 20), with survivor 109.
+
+Release 1.1
+===========
+
+The clock gates of release 1.1 changed the RTL, and the ``make signoff``
+run of release 1.1 at commit 014ec37 (``power_recovery.rst``) drew the
+mutants again. The testbench was not changed for that release. The
+partition reached 93.3% of all mutants and 85.0% in control logic (28 of
+30, 17 of 20), and the top 100% and 95.0% (30 of 30, 19 of 20). The
+survivors are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 5 34 34 16
+
+   * - Level
+     - No.
+     - Change
+     - Effect at the ports
+     - Verdict
+   * - lane
+     - 10
+     - ``sre_lane.sv:71``, test enable of deskew entry 0's gate stuck at 0
+     - none while ``scan_en`` and ``test_mode`` are 0
+     - reason below
+   * - lane
+     - 25
+     - ``lane_deskew.sv:120``, ``write`` stuck at 1 in entry 5's gate enable
+     - the partition's ``dsk_data`` while ``dsk_valid`` is 0
+     - reason below
+   * - lane
+     - 99
+     - ``lane_elastic.sv:144``, busy value
+     - as lane 98 of release 1.0
+     - reason above (98)
+   * - lane
+     - 100
+     - ``lane_deskew.sv:244``, ``pop_accept``
+     - as lane 99 of release 1.0
+     - reason above (99)
+   * - lane
+     - 106
+     - ``lane_elastic.sv:144``, write request
+     - as lane 106 of release 1.0
+     - reason above (106)
+   * - top
+     - 110
+     - ``lane_regs.sv:37``, ``u_lane4``, the high expected word's gate enable stuck at 1
+     - lane 4's high expected word after a lane-space commit that is not accepted
+     - listed for a test
+
+Lanes 99, 100 and 106 are the mutants 98, 99 and 106 of release 1.0. The
+gate wiring moved their lines, and their written reasons above still hold.
+
+Lane 10. The mutant ties the test enable of one deskew entry's gate to 0.
+Both test controls are 0 in the functional mode, where the test enable is 0
+anyway. The bench raises ``test_mode`` only during one core reset of the
+resets run, and there the mutant keeps entry 0 from loading in every cycle.
+A core reset clears both pointers and the stored count, so no entry is read
+before it has been written again, and nothing at the ports changes. The
+gate's test enable matters in the scan shift, where ``make scan-shift-top``
+shifts every chain through the routed netlists, gated flops included.
+
+Lane 25. The mutant loads deskew entry 5 whenever the write pointer is 5,
+with or without a write. The entry at the write pointer is free in every
+cycle: the buffer never holds all 28 entries (lane 29 of release 1.0), so
+the entry at the write pointer is not among those that the read pointer
+has still to reach, and the next real write loads it again before the read
+pointer gets there. The partition's ``dsk_data`` shows the entry at the
+read pointer in every cycle, so while the buffer is empty and both pointers
+are 5 it shows the extra load with ``dsk_valid`` at 0. The top's stage 1
+registers take ``dsk_data`` in every cycle, but the decode acts on them only
+behind a slot that it popped from every lane, and the alignment numbers load
+only in DRAIN, where the partition drives the marker number in place of the
+entry. The gate's enable is therefore redundant at the top's ports, and all
+events and chain bits of the 12 runs are the same with the mutant.
+
+Top 110. The mutant loads lane 4's high expected signature word in every
+cycle. The top's signature data register loads for every lane-space commit
+before its acceptance is known, and only the write enables wait for it. A
+commit that is not accepted therefore changes the data without a write,
+and with the mutant the high word would then take that data. No run of the
+bench sends such a commit followed by a readback, so the mutant survives.
+It is not redundant at the ports, and it is listed for a test in the next
+change of the bench, which was locked for release 1.1.

@@ -49,7 +49,11 @@ def main():
     parser.add_argument("--lane-runs", nargs="*", type=pathlib.Path, default=[],
                         help="the partition's run for each top run, whose power each partition counts")
     parser.add_argument("--limits", type=pathlib.Path, default=pathlib.Path("signoff/sre_top.limits.toml"))
+    parser.add_argument("--labels", nargs="*", default=[], help="a column title for each run")
     args = parser.parse_args()
+    labels = args.labels or [run.name for run in args.runs]
+    if len(labels) != len(args.runs):
+        sys.exit("give one label for each run")
     if args.level == "sre_top" and len(args.lane_runs) != len(args.runs):
         sys.exit("give one partition run for each top run")
 
@@ -79,7 +83,7 @@ def main():
     names = sorted({name for groups in columns for name in groups if name != "total"},
                    key=lambda name: -columns[0].get(name, 0.0)) + ["total"]
     width = max(len(name) for name in names)
-    print(f"{'group':<{width}}  " + "  ".join(f"{run.name:>20}" for run in args.runs))
+    print(f"{'group':<{width}}  " + "  ".join(f"{label:>20}" for label in labels))
     for name in names:
         print(f"{name:<{width}}  " + "  ".join(f"{groups.get(name, 0.0):17.2f} mW" for groups in columns))
 
