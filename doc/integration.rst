@@ -452,6 +452,13 @@ that shows it.
 * The enable logic of the clock gates cannot be observed in a scan
   capture, because every gate is open while ``test_mode`` is 1 (section
   4).
+* The partition's functional SDC view counts its port budgets from one
+  register for all corners, the one nearest the mean arrival over all
+  three, where sign-off takes the one nearest at each corner. With the
+  gated trees the two stand 2.4 ps apart at SS, so the view reads the
+  partition's setup at SS 2.6 ps below sign-off, over the 2 ps that the
+  hand-off's own check allows (``make handoff``). The view errs on the safe
+  side.
 * The flat timing does not time the top's bound on each partition's
   ``rx_rst_n`` pin, because that pin is no endpoint in a flat netlist. The
   top sign-off times it against the partition's Liberty view, and the
