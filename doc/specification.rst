@@ -74,18 +74,20 @@ port, hold and tree buffers                                                     
 
 The plan estimated about 21,000 cells for the partition and 18,500 for the
 top, about 183,000 in all. The table below sets the built sizes beside the
-estimate. They are the cell counts of the sign-off runs' size check
-(``runs/sre_lane_signoff.rst`` and ``runs/sre_top_signoff.rst``), buffers
+estimate. They are the cell counts of the sign-off runs' size check, buffers
 and ties aside, at the partition's deskew depth of 28, the top of its range
-(section 7.3). Nothing was added to reach the estimate.
+(section 7.3), in release 1.0 (``runs/sre_lane_signoff.rst`` and
+``runs/sre_top_signoff.rst``) and in release 1.1, whose clock gates
+replaced the enable multiplexers (``runs/power_recovery.rst``). Nothing was
+added to reach the estimate.
 
-=========  ==============  ========  ==========================================
-Level      Estimate        Built     Run
-=========  ==============  ========  ==========================================
-partition  about 21,000    14,503    partition sign-off, whole run at d25e221
-top        about 18,500    20,440    top sign-off, whole run at 24a16cf
-block      about 183,000   136,464   top sign-off, eight partitions and the top
-=========  ==============  ========  ==========================================
+=========  ==============  ===========  ===========  ==========================================
+Level      Estimate        Release 1.0  Release 1.1  Run
+=========  ==============  ===========  ===========  ==========================================
+partition  about 21,000    14,503       8,418        partition sign-off, size
+top        about 18,500    20,440       18,283       top sign-off, size
+block      about 183,000   136,464      85,627       top sign-off, eight partitions and the top
+=========  ==============  ===========  ===========  ==========================================
 
 2. Parameters
 =============
@@ -967,7 +969,7 @@ Item                 First estimate (replaced)                      As built
 ===================  =============================================  ==================================================
 partition            about 5,100 um\ :sup:`2`, eight in all about   32.832 x 123.66 um, 4,060 um\ :sup:`2` at 58%
                      40,800 um\ :sup:`2`                            utilization, eight in all 32,480 um\ :sup:`2`
-top cells            18,500 cells                                   18,289 cells at synthesis, buffers and ties
+top cells            18,500 cells                                   18,283 cells at synthesis, buffers and ties
                                                                     aside
 SRAMs                24,046 um\ :sup:`2`                            24,046 um\ :sup:`2`
 outline              about 94,000 um\ :sup:`2`, W about 615 um,     122,444 um\ :sup:`2`, W 699.84 um, H 233.28 um,
