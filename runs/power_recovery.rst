@@ -171,8 +171,9 @@ Gray pointer worst bit                 153.8 ps     146.1 ps
 The gates add 40 to 50 ps below them, and the tree builder padded the
 ungated branches to match, so the partition's insertion grew by 47 ps in
 ``core_clk`` and 53 ps in ``rx_clk``. The top's tree was built again
-against the later partitions and came out shorter, because the smaller
-outline brings the far partitions nearer the clock entry.
+against the later partitions and came out shorter, most likely because
+the shorter lane row brings the far partitions nearer the clock entry,
+which was not analysed further.
 
 5. Paths
 ========
