@@ -97,6 +97,19 @@ passed (+145.2 ps) and the functional item failed again (+130.1 ps against
 their budgets for each corner, and the committed views are those that
 both sign-off runs judged, so they were not changed for the release.
 
+``make release``'s two runs then judged both levels at the release bars on
+the same layouts, in a clone inside the project folder, so that the lock
+check applied, against the recorded figures. The partition's run at commit
+e44449b (its record) said SIGNOFF PASS in 29 checks from 10:46 to 11:14
+UTC, and the top's at commit 1923481 (both records) SIGNOFF PASS in 31
+checks from 12:01 to 13:24 UTC, each with the lock and record checks and
+nothing open. Their last lines are below.
+
+::
+
+    SIGNOFF PASS sre_lane: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS sre_top: 31 passed; not applicable: frozen, antenna, faults
+
 3. Power
 ========
 
