@@ -32,7 +32,6 @@ lines are below.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      6 of 6 items passed, 2 s
     N/A   antenna      the kit has no antenna rules
@@ -74,7 +73,6 @@ partition's run in its levels check. Its check lines are below.
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  rebuilt      5 of 5 items passed, 9 s
     PASS  size         2 of 2 items passed, 68 s
