@@ -379,14 +379,26 @@ Code  Kind           Stop              Info                                     
 7     COUNTERS       no                [15:8] idles deleted, [7:0] idles inserted      after a REPORT, one event per lane in lane order
 8     RESUMED        no                [7:0] quoted number                             a RESUME is accepted
 9     LOST           no                [15:8] events lost, [7:0] latest stop number    the queue has room after events were lost
-10    ALIGNED        no                [7:0] marker sequence number                    the first marker slot after a hunt is accepted
+10    ALIGNED        no                [15:8] lane skew (release 1.2 on),              the first marker slot after a hunt is accepted
+                                       [7:0] marker sequence number
 ====  =============  ================  ==============================================  =================================================
 
 Info bits not named are 0. The lane field names the lane of LANE_DOWN,
 LANE_ERROR and COUNTERS, and the lowest lane at fault for PROTOCOL causes 1,
 4, 5 and 6. It is 0 for all other events. A lane mask has bit K for lane K.
 The latest stop number in LOST is 0 when no stop has happened since the core
-reset. Lanes that come up after a reset raise no event, and ALIGNED tells
+reset.
+
+From release 1.2 the lane skew in ALIGNED is the spread, largest minus
+smallest, of the eight lanes' ``dsk_count`` in the cycle in which the top
+pops the aligning marker slot, in blocks, from 0 to 27. It is captured at
+that pop, so it stays with the event when the event waits in the queue, and
+it is lost with the event when the queue is full. A realignment after a stop
+or a lane reset reports the skew of its own pop. For a link whose lanes are
+skewed by S blocks the field reads S - 5 to S + 3, within 0 and 27, because
+the elastic buffers' phase, a first literal half still waiting for its
+second half and an idle between the markers move it (specification, section
+7.6). Releases 1.0 and 1.1 set bits 15:8 of ALIGNED to 0. Lanes that come up after a reset raise no event, and ALIGNED tells
 the host that the link is ready.
 
 The ALIGN_ERROR causes are listed below.
