@@ -1,0 +1,134 @@
+.. ============================================================================
+.. releases.rst   Release sections and target tables
+.. ============================================================================
+
+========
+Releases
+========
+
+A release of the SRE is one commit whose ``make signoff`` run rebuilt both
+levels to GDS and passed sign-off, and whose ``make release`` runs passed
+both levels at the release bars. Each release has one section below, the
+newest first, and each table names the run that made its figures. The
+README gives the current release's targets and one row for every earlier
+release.
+
+1. Release 1.1
+==============
+
+Release 1.1 is commit 1923481, the sources of the ``make signoff``
+run at commit 014ec37 with that run's recorded figures added. It clocks the
+rarely loaded registers of both levels through clock gates and removes the
+enable multiplexers that they replace: 48 gates in each partition (the 28
+deskew and 16 elastic entries, the signature, the expected signature words
+and the capture register) and 114 in the top's own logic (the staging
+words, the signature and status registers, and the literal, column, stage 2
+and alignment registers). The partition shrank to 32.832 x 123.66 um at
+58% utilization, and the top's outline, now sized for 52%, to 699.84 x
+233.28 um. On the workload run a partition takes 4.09 mW (8.91 mW in
+release 1.0) and the whole block 128.7 mW (174.7 mW). The design
+review of the gates, the runs and what failed on the way are in
+``doc/design_review.rst`` (section 4) and ``runs/power_recovery.rst``.
+
+``make release``'s two runs judged both levels at the release bars on the
+layouts of that ``make signoff`` run and against its recorded figures, in
+a clone inside the project folder, so that the lock check applied. The
+partition's run, at commit e44449b, which held the partition's record and
+differs from 1923481 only in the top's rows of ``runs/signoff.csv``, said
+SIGNOFF PASS in 29 checks (10:46 to 11:14 UTC). The top's, at 1923481,
+said SIGNOFF PASS in 31 checks (12:01 to 13:24 UTC). Both included the
+lock and record checks, and nothing was open.
+
+The release holds the same kinds of files and hand-off as release 1.0
+(section 2), and the integration notes (``doc/integration.rst``) give the
+new outline, the gates in each clock tree and the power of release 1.1.
+
+The targets of release 1.1, measured by the ``make signoff`` run at commit
+014ec37, are given in the README (section 2).
+
+The hand-off's own check of the SDC views, in ``make handoff``, did not
+pass for release 1.1. The partition's functional view reads setup at SS
+2.6 ps below sign-off, over the check's 2 ps, because it counts its port
+budgets from one reference register for all corners
+(``runs/power_recovery.rst``, section 2). The view errs on the safe side.
+The release 1.1 sizes stand beside the plan's estimate below, from the
+same run's size checks, buffers and ties aside.
+
+=========  ==============  ========  =====================================
+Level      Estimate        Built     Check in that run
+=========  ==============  ========  =====================================
+partition  about 21,000    8,418     partition sign-off, size
+top        about 18,500    18,283    top sign-off, size
+block      about 183,000   85,627    top sign-off, all levels
+=========  ==============  ========  =====================================
+
+2. Release 1.0
+==============
+
+Release 1.0 is commit 21c9af3, the commit of the ``make signoff`` run
+recorded in ``runs/make_signoff.rst``, and a checkout of it still rebuilds
+that release. ``make release`` ran both levels at the release bars on that
+run's layouts and against its recorded figures, in a clone of the same
+commit. Both said SIGNOFF PASS with nothing open, the partition in 29 checks
+and the top in 31, the lock and the record checks included (record in
+``runs/make_signoff.rst``, section 5).
+
+The release holds the RTL, the testbench and reference model, the
+constraints and the flow that rebuild both levels, and the hand-off that
+``make handoff`` builds into ``build/handoff/``. For each level the
+hand-off gives the GDS, the LEF, Liberty views (partition SS, FF and TT,
+top SS and FF), the netlist with and without power pins, the SPEF at SS,
+FF and TT, one SDC a mode that reads alone, and a ``MANIFEST`` of every file
+with its checksum. The LEF, Liberty and SDC views are also committed under
+``views/``, and sign-off checks them against the layout. The Gray-bus and
+clock-tree reports go to ``build/handoff/reports/``, and the integration
+notes are ``doc/integration.rst``.
+
+The table below gives each target of the specification with the figure
+that the ``make signoff`` run at commit 21c9af3 measured, and the check or
+make target within that run that gave it. Figures that rest on the
+typical-only SRAM views are estimates.
+
+=================================  ==============  ==========================  ===================================
+Target                             Limit           Measured                    Check in that run
+=================================  ==============  ==========================  ===================================
+Dictionary shifts per 1,000 cyc.   >= 995          995.9                       sign-off bench, workload run
+Literal shifts per 1,000 cycles    >= 497          497.9                       sign-off bench, literal run
+Skew and ppm acceptance restore    bit-exact       bit-exact at 24 blocks      sign-off bench, skew run
+Column latency                     <= 7 cycles     6 cycles, both kinds        RTL assertion, every bench run
+Partition setup / hold (SS / FF)   >= 0            +109.3 / +7.4 ps            partition sign-off, slack
+Partition utilization              58 +- 3%        58.0%                       ``make top-targets``
+Partition die area                 <= 4,850 um2    4,800.9 um2                 partition sign-off, goals
+Partition IR drop                  <= 1.5%         0.31%                       partition sign-off, ir
+rx_clk skew / insertion, flat      80 / 350 ps     5.3 / 119.0 ps              ``make clock-tree-report``
+Gray pointer skew / worst bit      100 / 470 ps    12.9 / 153.8 ps             ``make gray-report``
+core_clk skew / insertion, flat    100 / 595 ps    67.0 / 508.5 ps (est.)      ``make clock-tree-report``
+Top setup / hold (SS / FF)         >= 0            +15.6 / +4.4 ps (est.)      top sign-off, slack
+Flat setup / hold (SS / FF)        >= 0            +13.1 / +10.4 ps (est.)     ``make top-flat``
+Top utilization                    52 +- 4%        54.6%                       ``make top-targets``
+Top die area                       <= 176,000 um2  169,361 um2                 top sign-off, goals
+Top IR drop                        <= 1.5%         0.98%                       top sign-off, ir
+Channels                           <= 12 um        12.00 um                    ``make top-targets``
+SLVT share                         <= 35%          0.0%                        ``make top-targets``
+Scan shift, 36 chains              no wrong bit    no wrong bit                ``make scan-shift-top``
+Unknowns after reset, netlists     none            0 of 1,056 output bits      ``make xcheck-netlists``
+Mutants, partition (all / ctrl.)   85% / 70%       96.7% / 85.0%               partition sign-off, mutants
+Mutants, top (all / control)       85% / 70%       100% / 95.0%                top sign-off, mutants
+Coverage, partition (lines / br.)  90% / 90%       100% / 98.9%                partition sign-off, coverage
+Coverage, top (lines / branches)   90% / 90%       99.5% / 99.2%               top sign-off, coverage
+Power, partition / top             none then       8.91 / 174.7 mW             sign-off power, workload run
+=================================  ==============  ==========================  ===================================
+
+Utilization counts every placed instance over the core, which at the top
+is the L (specification, section 17.1). The built sizes stand beside the
+plan's estimate below. They are the cell counts of the same run's size
+check, buffers and ties aside, at the partition's deskew depth of 28, the
+top of its range. Nothing was added to reach the estimate.
+
+=========  ==============  ========  =====================================
+Level      Estimate        Built     Check in that run
+=========  ==============  ========  =====================================
+partition  about 21,000    14,503    partition sign-off, size
+top        about 18,500    20,440    top sign-off, size
+block      about 183,000   136,464   top sign-off, all levels
+=========  ==============  ========  =====================================
