@@ -409,3 +409,74 @@ the test enable at 1 every gated flop shifts in its own root clock's chain.
 An elastic entry and its Gray pointer take the same rx edge, and the reader
 uses the entry at least two core cycles later, so gating changes nothing
 that the reader can see.
+
+5. Lane skew figure review
+==========================
+
+The lane skew figure of release 1.2 (section 7.6 and SRE Interface, section
+5.2) changes the status path, so it was reviewed from the requirements and
+the changed plan alone. The plan under review took the spread of the eight
+lanes' ``dsk_count`` at the aligning pop, formed from ``count_q`` in a
+stage of its own. The review worked through an aligning pop in a cycle in
+which a lane pushes, a link skew of 24 and of 25 blocks, a realignment after
+a lane reset and after a stop, the event against a full queue and against
+another event, a scan shift through the new registers, a link without skew
+and lanes 200 ppm apart. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 16 7
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - K1
+     - high
+     - Idles never enter the deskew buffers, so the spread of the counts
+       follows the blocks that the host sends after the marker. A link
+       skewed by 24 blocks whose host sends the marker slot and then only
+       idles, which the host rules allow, has every count at 1 at the pop,
+       and the figure reads 0 where the plan gave 19 to 27.
+     - The figure is the hunt timer at the aligning pop, which counts
+       cycles from the earliest lane's marker flag to the pop and equals D
+       whatever follows the marker. The comparator stage goes, and the
+       figure takes 6 bits, since an aligning pop finds the timer at 35 or
+       less. The range is now S - 2 to S + 2 (section 7.6).
+     - Testbench, skew run (24 blocks, +-100 ppm), a run without skew, the
+       realignment after a stop, and a case with idles after the aligning
+       marker.
+     - planned
+   * - K2
+     - medium
+     - The plan did not say whether the new flops are scan flops. Left
+       out, they and their logic cannot be reached by scan and the scan
+       shift simulation would not notice. Stitched in, the top's chains of
+       1,620 flops no longer have equal lengths, and the integration notes
+       and SRE Interface, section 3.8, give the old lengths.
+     - The ECO makes every new flop a scan flop and stitches it into the
+       nearest top chain of ``core_clk``. The changed chain lengths are
+       given in the integration notes and SRE Interface.
+     - Scan shift simulation of all 36 chains on the ECO netlist.
+     - planned
+   * - K3
+     - low
+     - The plan's derivation of the range had an idle that the earliest
+       lane's elastic buffer deletes lowering its count, where it raises
+       it, and left out the padding idles of section 15.3.
+     - Void with the fix of K1, which counts cycles and not entries.
+     - None needed.
+     - planned
+
+The review found no fault in the other cases. A count at the pop leaves out
+a block written at the pop edge and a trailing first literal half, as the
+plan said. Every ALIGNED follows its own aligning pop, which loads the
+figure before the sequencer reads it at P+3, so neither a restarted hunt, a
+stop in the same cycle nor a value shifted in by scan can reach an event.
+ALIGNED is a slot event, stored at P+4 or lost and counted. Lanes 200 ppm
+apart move the figure by 0.005 blocks over the longest hunt. The top's worst
+path, from ``status_ready`` into the status entries, does not pass through
+the new logic. The review estimated the spread stage at +61 ps before wires
+and derates, a risk that the fix of K1 removes.

@@ -379,7 +379,7 @@ Code  Kind           Stop              Info                                     
 7     COUNTERS       no                [15:8] idles deleted, [7:0] idles inserted      after a REPORT, one event per lane in lane order
 8     RESUMED        no                [7:0] quoted number                             a RESUME is accepted
 9     LOST           no                [15:8] events lost, [7:0] latest stop number    the queue has room after events were lost
-10    ALIGNED        no                [15:8] lane skew (release 1.2 on),              the first marker slot after a hunt is accepted
+10    ALIGNED        no                [13:8] lane skew (release 1.2 on),              the first marker slot after a hunt is accepted
                                        [7:0] marker sequence number
 ====  =============  ================  ==============================================  =================================================
 
@@ -389,16 +389,16 @@ LANE_ERROR and COUNTERS, and the lowest lane at fault for PROTOCOL causes 1,
 The latest stop number in LOST is 0 when no stop has happened since the core
 reset.
 
-From release 1.2 the lane skew in ALIGNED is the spread, largest minus
-smallest, of the eight lanes' ``dsk_count`` in the cycle in which the top
-pops the aligning marker slot, in blocks, from 0 to 27. It is captured at
-that pop, so it stays with the event when the event waits in the queue, and
-it is lost with the event when the queue is full. A realignment after a stop
-or a lane reset reports the skew of its own pop. For a link whose lanes are
-skewed by S blocks the field reads S - 5 to S + 3, within 0 and 27, because
-the elastic buffers' phase, a first literal half still waiting for its
-second half and an idle between the markers move it (specification, section
-7.6). Releases 1.0 and 1.1 set bits 15:8 of ALIGNED to 0. Lanes that come up after a reset raise no event, and ALIGNED tells
+From release 1.2 the lane skew in ALIGNED is the number of core cycles
+between the edges at which the earliest and the latest lane stored their
+copy of the aligning marker, from 0 to 35. It is captured at the aligning
+pop, so it stays with the event while the event waits in the queue, and it
+is lost with the event when the queue is full. A realignment after a stop or
+a lane reset reports the skew of its own pop. For a link whose lanes are
+skewed by S blocks the field reads S - 2 to S + 2, and not less than 0,
+because the elastic buffers' phase moves it (specification, section 7.6).
+It does not depend on the blocks that follow the marker. Releases 1.0 and
+1.1 set bits 15:8 of ALIGNED to 0. Lanes that come up after a reset raise no event, and ALIGNED tells
 the host that the link is ready.
 
 The ALIGN_ERROR causes are listed below.

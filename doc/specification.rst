@@ -550,49 +550,48 @@ the next marker slot.
 7.6 Lane skew figure
 --------------------
 
-From release 1.2 the ALIGNED event reports in its info bits 15:8 the lane
+From release 1.2 the ALIGNED event reports in its info bits 13:8 the lane
 skew that the deskew buffers absorbed at that alignment, in blocks, so that
 the host can see how much of the tolerated 24 blocks a link uses without a
-probe. Releases 1.0 and 1.1 leave these bits at 0.
+probe. Releases 1.0 and 1.1 leave bits 15:8 at 0.
 
-The figure is the spread, largest minus smallest, of the eight lanes'
-``dsk_count`` in the cycle in which the top pops the aligning marker slot,
-that is the cycle before edge P at which the partitions capture that
-``dsk_pop``. ``count_q`` captures these counts at edge P. A register loaded
-at P (``first_pop_q``) marks them, and the 5-bit spread is formed from
-``count_q`` in a stage of its own and captured at edge P+1
-(``aligned_skew_q``). It holds that value until the next alignment. The
-registers use the ungated ``core_clk`` with a load enable, because a new
-clock gate would add a branch to the routed clock tree. The aligning slot
-reaches stage 2 at P+3, where the sequencer takes the figure into the event
-word, and the event is stored at P+4 or lost (SRE Interface, section 5.3).
+The figure is D, the number of core cycles between the edges at which the
+earliest and the latest lane store their copy of the aligning marker. The
+top measures it with the hunt timer ``timer_q``, which counts the cycles in
+which any lane's registered marker flag (``marker_q``) is 1 and no pop is
+made, from 0 at the start of the hunt. Each flag rises one edge after its
+lane stores the marker, and the pop follows one cycle after the last flag
+rises, so the timer holds D in the cycle in which the top pops the aligning
+marker slot. At edge P, which takes that pop into the partitions, the
+6-bit register ``aligned_skew_q`` loads the timer. It holds that value
+until the next alignment. It uses the ungated ``core_clk`` with a load
+enable, because a new clock gate would add a branch to the routed clock
+tree, and it is a scan flop in a top chain of ``core_clk``. The aligning
+slot reaches stage 2 at P+3, where the sequencer takes the figure into the
+event word, and the event is stored at P+4 or lost (SRE Interface, section
+5.3).
 
-Let D be the number of core cycles between the edges at which the earliest
-and the latest lane store their copy of the aligning marker. At the pop the
-latest lane holds its marker and at most one more releasable entry, and the
-earliest lane holds its marker and the entries stored after it. Each lane
-loses one count for a first literal half that waits for its second half, and
-the earliest lane loses one for each idle that its elastic buffer drops or
-inserts between its marker and the pop. In that window of at most 27 cycles
-the host sends at most one idle line (one in 499 slots), and an elastic
-buffer inserts at most one idle, so the figure lies within D - 3 to D + 1.
-The deskew buffers see the link's skew S as D = S + b with -2 <= b <= 2
-(section 7.4). The figure therefore reads S - 5 to S + 3, within 0 and 27:
+D does not depend on what the host sends after the marker, because the
+timer counts cycles and not entries. The deskew buffers see the link's skew
+S as D = S + b with -2 <= b <= 2 (section 7.4), so the field reads as
+below.
 
 ============  ============  ==========================================
 Link skew S   Figure        Note
 ============  ============  ==========================================
-0             0 to 3        D is 0 to 2
-24            19 to 27      the tolerated skew
-25            20 to 27      beyond the tolerance (section 7.4)
+0             0 to 2        b cannot make D negative
+24            22 to 26      the tolerated skew
+25            23 to 27      beyond the tolerance (section 7.4)
 ============  ============  ==========================================
 
-A count never exceeds ``DESKEW_DEPTH`` and the latest lane counts at least
-its marker, so the figure is at most 27 and fits in 5 bits. Bits 15:13 are 0.
-A realignment after a stop, a lane reset or a restarted hunt measures the
+A hunt in which a lane holds a marker for 36 cycles while another lane has
+none starts again without a pop (section 7.5), so an aligning pop finds the
+timer at 35 or less, and the figure fits in 6 bits. Bits 15:14 are 0. A
+realignment after a stop, a lane reset or a restarted hunt measures the
 skew again at its own aligning pop. An aligning slot that fails its marker
-check raises ALIGN_ERROR and no ALIGNED, and the figure it captured is
-replaced at the next alignment.
+check, or that a stop in the same cycle discards, raises no ALIGNED, and the
+value it loaded is replaced at the next alignment before any ALIGNED reads
+it.
 
 8. Slots
 ========
