@@ -438,6 +438,30 @@ Cause  Rule broken                                         Detail
 Cause 9 does not stop the engine. While the engine is stopped only marker
 slots, the presence of all lanes' entries and RESUME commands are checked.
 
+A slot is checked in the order below, and the first check that fails gives
+its event. Every release makes the checks in this order.
+
+=====  ======================================================  ====================
+Order  Check                                                   Event when it fails
+=====  ======================================================  ====================
+1      a slot after a first literal half holds second halves   PROTOCOL 3
+       on all lanes (not made while stopped)
+2      every lane delivered an entry                           ALIGN_ERROR 4
+3      a slot holding a marker holds one on every lane         ALIGN_ERROR 1
+4      the marker numbers are equal, then in sequence          ALIGN_ERROR 2, then 3
+5      while stopped, only a RESUME is judged                  PROTOCOL 9
+6      every control block's type is known                     PROTOCOL 1
+7      a dictionary or first literal slot comes in a restore   PROTOCOL 8
+8      a second literal slot follows a first                   PROTOCOL 3
+9      each lane's configuration block is in range, on the     PROTOCOL 4, 5 or 6
+       lowest lane at fault with that lane's own cause
+10     the command is known and allowed in the current state   PROTOCOL 7, 8 or 9
+11     all lanes hold blocks of one kind                       PROTOCOL 2
+=====  ======================================================  ====================
+
+Check 9 takes, of the lanes whose configuration block fails, the lowest one,
+and reports the first cause of that lane in the order 4, 5, 6.
+
 5.3 Order and queue
 -------------------
 
