@@ -74,20 +74,27 @@ class Event(IntEnum):
     ALIGNED       = 10
 
 
-class Cause(IntEnum):
-    """PROTOCOL info[7:0]; info[15:8] carries the detail named per cause."""
+class AlignCause(IntEnum):
+    PARTIAL_MARKER  = 1     # detail: lanes whose entry is a marker
+    MARKER_NUMBERS  = 2     # detail: lanes whose number differs from lane 0
+    MARKER_SEQUENCE = 3     # detail: number received
+    DROPPED_SLOT    = 4     # detail: lanes that delivered an entry
 
-    CONTROL_TYPE    = 1     # detail: control type byte
-    LONE_HALF       = 2
-    MIXED_SLOT      = 3
-    SPACE_LANE      = 4     # detail: space
-    SPACE           = 5     # detail: space
-    ADDRESS         = 6     # detail: space
-    CHUNK           = 7     # detail: chunk
-    COMMAND         = 8     # detail: command code
-    BUSY            = 9     # detail: command code, 0 for a column slot
-    OUTSIDE_RESTORE = 10
-    STALE_RESUME    = 11    # detail: quoted event number, never stops
+
+class Cause(IntEnum):
+    CONTROL_TYPE = 1        # detail: type byte
+    MIXED_SLOT   = 2        # detail: lanes whose kind differs from lane 0
+    LONE_HALF    = 3
+    SPACE        = 4        # detail: {space, chunk}
+    ADDRESS      = 5        # detail: {space, chunk}
+    CHUNK        = 6        # detail: {space, chunk}
+    COMMAND      = 7        # detail: command code
+    STATE        = 8        # detail: command code, 0 for a column slot
+    STALE_RESUME = 9        # detail: quoted number, never stops
+
+
+# Lane field of PROTOCOL: the lowest lane at fault for these causes, else 0
+LANE_CAUSES = frozenset((Cause.CONTROL_TYPE, Cause.SPACE, Cause.ADDRESS, Cause.CHUNK))
 
 
 class Command(IntEnum):
@@ -192,10 +199,6 @@ def misr_update(signature, chain_bits):
     return misr_step(signature) ^ misr_fold(chain_bits)
 
 
-def lowest_clear_lane(mask):
-    return next(lane for lane in range(LANES) if not mask >> lane & 1)
-
-
 # ---------------------------------------------------------------------------
 # Emulation array
 # ---------------------------------------------------------------------------
@@ -231,9 +234,9 @@ class ChainArray:
 class EventQueue:
     """Eight-entry status queue with event numbers and loss reporting.
 
-    Every event takes a number, lost ones too, so a gap in the numbers shows
-    the loss. When an entry leaves a queue that had lost events, one LOST
-    event with {lost count, last stop number} is queued in its place.
+    The model stores waiting events right after the slot event of the same
+    step, while there is room. It has no cycles, so a waiting event never
+    stays behind the slot events of later slots for lack of a free cycle.
     """
 
     def __init__(self, depth=STATUS_QUEUE_DEPTH, ready=True):
@@ -245,32 +248,98 @@ class EventQueue:
         self.lost = 0
         self.last_stop = 0
 
-    def _enqueue(self, kind, lane, info):
+        # waiting events
+        self.lane_down = {}
+        self.lane_error = {}
+        self.readback = None
+        self.counters = deque()
+
+    def room(self):
+        return len(self.pending) < self.depth
+
+    @property
+    def stop_pending(self):
+        return bool(self.lane_down or self.lane_error)
+
+    def _take_number(self):
         number = self.number
         self.number = (number + 1) & 0xFF
-        if len(self.pending) < self.depth:
-            self.pending.append(event_word(number, kind, lane, info))
+        return number
+
+    def _store(self, kind, lane, info):
+        number = self._take_number()
+        self.pending.append(event_word(number, kind, lane, info))
+        return number
+
+    # Raising
+    def slot_event(self, kind, lane, info, stop=False):
+        if self.room():
+            number = self._store(kind, lane, info)
         else:
+            number = self._take_number()
             self.lost = min(self.lost + 1, COUNTER_MAX)
+        if stop:
+            self.last_stop = number
+        self.settle()
         return number
 
-    def push(self, kind, lane, info):
-        number = self._enqueue(kind, lane, info)
-        if self.ready:
-            self.drain()
-        return number
+    def lane_event(self, kind, lane, info):
+        if kind == Event.LANE_DOWN:
+            self.lane_down[lane] = info
+        else:
+            self.lane_error[lane] = self.lane_error.get(lane, 0) | info
+        self.settle()
 
+    def readback_done(self, mismatch):
+        self.readback = mismatch
+        self.settle()
+
+    def counter_report(self, reports):
+        self.counters.extend(reports)
+        self.settle()
+
+    # Storing waiting events
+    def _next_waiting(self):
+        if self.lost:
+            lost, self.lost = self.lost, 0
+            return Event.LOST, 0, lost << 8 | self.last_stop
+        if self.lane_down:
+            lane = min(self.lane_down)
+            return Event.LANE_DOWN, lane, self.lane_down.pop(lane)
+        if self.lane_error:
+            lane = min(self.lane_error)
+            return Event.LANE_ERROR, lane, self.lane_error.pop(lane)
+        if self.readback is not None:
+            mismatch, self.readback = self.readback, None
+            return Event.READBACK_DONE, 0, mismatch
+        if self.counters:
+            lane, info = self.counters.popleft()
+            return Event.COUNTERS, lane, info
+        return None
+
+    def settle(self):
+        while True:
+            if self.ready:
+                self.drain()
+            if not self.room():
+                return
+            waiting = self._next_waiting()
+            if waiting is None:
+                return
+            number = self._store(*waiting)
+            if waiting[0] in (Event.LANE_DOWN, Event.LANE_ERROR):
+                self.last_stop = number
+
+    # Host side
     def transfer(self):
         word = self.pending.popleft()
         self.delivered.append(word)
-        if self.lost:
-            self._enqueue(Event.LOST, 0, self.lost << 8 | self.last_stop)
-            self.lost = 0
+        self.settle()
         return word
 
     def drain(self):
         while self.pending:
-            self.transfer()
+            self.delivered.append(self.pending.popleft())
 
 
 # ---------------------------------------------------------------------------
@@ -297,7 +366,6 @@ class SreModel:
         # sequencer
         self.state = State.IDLE
         self.stopped = False
-        self.last_stop = 0
         self.flushing = True
         self.aligning = True
         self.stop_lines = None
@@ -353,17 +421,16 @@ class SreModel:
         self.idles_deleted[lane] = min(self.idles_deleted[lane] + deleted, COUNTER_MAX)
         self.idles_inserted[lane] = min(self.idles_inserted[lane] + inserted, COUNTER_MAX)
 
-    def lane_down(self, lane, locked=False):
-        status = STATUS_LOCKED if locked else 0
-        self._stop(Event.LANE_DOWN, lane, status, LANE_STOP_LINES)
+    def lane_down(self, lane, locked=False, elastic_overflow=False, deskew_overflow=False):
+        status = overflow_flags(elastic_overflow, deskew_overflow)
+        if locked:
+            status |= STATUS_LOCKED
+        self._halt(LANE_STOP_LINES)
+        self.status.lane_event(Event.LANE_DOWN, lane, status)
 
     def lane_error(self, lane, elastic_overflow=False, deskew_overflow=False):
-        which = 0
-        if elastic_overflow:
-            which |= STATUS_ELASTIC_OVERFLOW
-        if deskew_overflow:
-            which |= STATUS_DESKEW_OVERFLOW
-        self._stop(Event.LANE_ERROR, lane, which, LANE_STOP_LINES)
+        self._halt(LANE_STOP_LINES)
+        self.status.lane_event(Event.LANE_ERROR, lane, overflow_flags(elastic_overflow, deskew_overflow))
 
     # -----------------------------------------------------------------------
     # Outputs
@@ -372,6 +439,10 @@ class SreModel:
     @property
     def events(self):
         return self.status.delivered
+
+    @property
+    def last_stop(self):
+        return self.status.last_stop
 
     def restore_columns(self):
         return [column for tag, column in self.chain_log if tag == "restore"]
@@ -389,76 +460,106 @@ class SreModel:
                 return
             self.process_slot([partition.pop() for partition in self.lanes])
 
+    def pop_slot(self, absent=()):
+        """Pop one slot in which the lanes in `absent` deliver no entry."""
+        entries = [None if lane in absent else partition.pop() for lane, partition in enumerate(self.lanes)]
+        self.process_slot(entries)
+
     # -----------------------------------------------------------------------
-    # Slot classification
+    # Slot checks
     # -----------------------------------------------------------------------
 
+    # A slot raises at most one event. The checks run in the order of the
+    # cause tables of SRE Interface, section 5.2: the ALIGN_ERROR causes 1 to
+    # 4 first, then the PROTOCOL causes 1 to 9, and the first that fails is
+    # reported. While stopped only the ALIGN_ERROR checks and RESUME remain.
     def process_slot(self, entries):
-        kinds = [entry.kind for entry in entries]
+        present = lane_mask(entry is not None for entry in entries)
+        markers = lane_mask(entry is not None and entry.kind == Kind.MARKER for entry in entries)
 
-        # second half of a literal pair
-        if self.first_halves is not None:
-            first_halves = self.first_halves
-            self.first_halves = None
-            lone = [lane for lane in range(LANES) if kinds[lane] != Kind.LIT_SECOND]
-            if lone:
-                self._protocol(lone[0], Cause.LONE_HALF)
-                return
-            parts = [first | entry.payload << 64 for first, entry in zip(first_halves, entries)]
-            if self._column_allowed():
-                self._shift_column(parts)
+        if markers:
+            self._marker_slot(entries, markers)
             return
-
-        if Kind.MARKER in kinds:
-            self._marker_slot(entries)
+        if present != ALL_LANES:
+            self._align_error(AlignCause.DROPPED_SLOT, present)
             return
-
-        if Kind.LIT_SECOND in kinds:
-            self._protocol(kinds.index(Kind.LIT_SECOND), Cause.LONE_HALF)
+        if self.stopped:
+            self._stopped_slot(entries)
             return
-
-        for lane, entry in enumerate(entries):
-            block_type = control_type(entry.payload)
-            if entry.kind == Kind.CONTROL and block_type not in (TYPE_DICTIONARY, TYPE_CONFIG, TYPE_NOOP):
-                self._protocol(lane, Cause.CONTROL_TYPE, block_type)
-                return
 
         classes = [slot_class(entry) for entry in entries]
-        odd = [lane for lane in range(LANES) if classes[lane] != classes[0]]
-        if odd:
-            self._protocol(odd[0], Cause.MIXED_SLOT)
-            return
-
-        if classes[0] == "literal":
-            self.first_halves = [entry.payload for entry in entries]
-        elif classes[0] == "dictionary":
-            self._dictionary_column(entries)
-        else:
-            self._control_slot(entries)
-
-    # -----------------------------------------------------------------------
-    # Markers and stops
-    # -----------------------------------------------------------------------
-
-    def _marker_slot(self, entries):
-        first = self.aligning
-        if first:
-            expected = marker_sequence(entries[0])
-        else:
-            expected = (self.last_marker + 1) & 0xFF
-
-        matching = 0
         for lane, entry in enumerate(entries):
-            if entry.kind == Kind.MARKER and marker_sequence(entry) == expected:
-                matching |= 1 << lane
-        if matching != ALL_LANES:
-            self._stop(Event.ALIGN_ERROR, lowest_clear_lane(matching), expected << 8 | matching)
+            if classes[lane] == "unknown":
+                self._protocol(Cause.CONTROL_TYPE, control_type(entry.payload), lane)
+                return
+
+        odd = lane_mask(kind != classes[0] for kind in classes)
+        if odd:
+            self._protocol(Cause.MIXED_SLOT, odd, lowest_lane(odd))
             return
 
-        self.last_marker = expected
+        first_halves, self.first_halves = self.first_halves, None
+        if (first_halves is None) == (classes[0] == "second"):
+            self._protocol(Cause.LONE_HALF)
+            return
+
+        if classes[0] == "control":
+            self._control_slot(entries)
+            return
+
+        if classes[0] == "second":
+            parts = [first | entry.payload << 64 for first, entry in zip(first_halves, entries)]
+            self._shift_column(parts)
+        elif self.state != State.RESTORE:
+            self._protocol(Cause.STATE)
+        elif classes[0] == "first":
+            self.first_halves = [entry.payload for entry in entries]
+        else:
+            self._dictionary_column(entries)
+
+    def _marker_slot(self, entries, markers):
+        if markers != ALL_LANES:
+            self._align_error(AlignCause.PARTIAL_MARKER, markers)
+            return
+
+        numbers = [marker_sequence(entry) for entry in entries]
+        differ = lane_mask(number != numbers[0] for number in numbers)
+        if differ:
+            self._align_error(AlignCause.MARKER_NUMBERS, differ)
+            return
+        first = self.aligning
+        if not first and numbers[0] != (self.last_marker + 1) & 0xFF:
+            self._align_error(AlignCause.MARKER_SEQUENCE, numbers[0])
+            return
+
+        # A first half followed by a marker slot is a lone half
+        if self.first_halves is not None:
+            self.first_halves = None
+            self._protocol(Cause.LONE_HALF)
+            return
+
+        self.last_marker = numbers[0]
         if first:
             self.aligning = False
-            self._event(Event.ALIGNED, 0, expected)
+            self._event(Event.ALIGNED, 0, numbers[0])
+
+    def _stopped_slot(self, entries):
+        # Only a RESUME in a control slot is looked at, the rest is dropped
+        if not all(slot_class(entry) == "control" for entry in entries):
+            return
+        fields = command_fields(entries[0])
+        if fields is None or fields["data"] & 0xF != Command.RESUME:
+            return
+        number = fields["data"] >> 8 & 0xFF
+        if number == self.last_stop and not self.status.stop_pending:
+            self.stopped = False
+            self._event(Event.RESUMED, 0, number)
+        else:
+            self._protocol(Cause.STALE_RESUME, number)
+
+    # -----------------------------------------------------------------------
+    # Flush and stops
+    # -----------------------------------------------------------------------
 
     def _in_stop_window(self):
         return self.stop_lines is not None and self.stop_lines <= self.stop_window
@@ -477,13 +578,10 @@ class SreModel:
             partition.release()
 
     def _event(self, kind, lane, info):
-        return self.status.push(kind, lane, info)
+        return self.status.slot_event(kind, lane, info)
 
-    def _stop(self, kind, lane, info, window=SLOT_STOP_LINES):
-        number = self._event(kind, lane, info)
+    def _halt(self, window):
         self.stopped = True
-        self.last_stop = number
-        self.status.last_stop = number
 
         # a restore is abandoned, a readback runs on
         if self.state == State.RESTORE:
@@ -497,27 +595,25 @@ class SreModel:
         self.stop_lines = 0
         self.stop_window = window
 
-    def _protocol(self, lane, cause, detail=0):
-        self._stop(Event.PROTOCOL, lane, (detail & 0xFF) << 8 | cause)
+    def _align_error(self, cause, detail):
+        self.status.slot_event(Event.ALIGN_ERROR, 0, cause << 8 | detail & 0xFF, stop=True)
+        self._halt(SLOT_STOP_LINES)
+
+    def _protocol(self, cause, detail=0, lane=0):
+        if cause not in LANE_CAUSES:
+            lane = 0
+        info = cause << 8 | detail & 0xFF
+        if cause == Cause.STALE_RESUME:
+            self._event(Event.PROTOCOL, lane, info)
+            return
+        self.status.slot_event(Event.PROTOCOL, lane, info, stop=True)
+        self._halt(SLOT_STOP_LINES)
 
     # -----------------------------------------------------------------------
     # Columns
     # -----------------------------------------------------------------------
 
-    def _column_allowed(self):
-        if self.stopped:
-            return False
-        if self.state == State.READBACK:
-            self._protocol(0, Cause.BUSY)
-            return False
-        if self.state != State.RESTORE:
-            self._protocol(0, Cause.OUTSIDE_RESTORE)
-            return False
-        return True
-
     def _dictionary_column(self, entries):
-        if not self._column_allowed():
-            return
         parts = []
         for lane, entry in enumerate(entries):
             index = entry.payload >> 8 & 0xFF
@@ -563,41 +659,25 @@ class SreModel:
             if control_type(entry.payload) == TYPE_CONFIG:
                 configs.append((lane, config_fields(entry.payload)))
 
-        if self.stopped:
-            self._stopped_control(configs)
-            return
-
         # a slot with any bad block is rejected whole
-        for lane, fields in configs:
-            error = self._config_error(lane, fields)
-            if error is not None:
-                self._protocol(lane, *error)
+        for cause in (Cause.SPACE, Cause.ADDRESS, Cause.CHUNK):
+            for lane, fields in configs:
+                if config_breaks(lane, fields, cause):
+                    self._protocol(cause, fields["space"] << 4 | fields["chunk"], lane)
+                    return
+
+        command = command_fields(entries[0])
+        if command is not None:
+            code = command["data"] & 0xF
+            if code not in COMMAND_CODES:
+                self._protocol(Cause.COMMAND, code)
+                return
+            if code in (Command.RESTORE, Command.READBACK) and self.state != State.IDLE:
+                self._protocol(Cause.STATE, code)
                 return
 
         for lane, fields in configs:
             self._config_write(lane, fields)
-
-    def _config_error(self, lane, fields):
-        space = fields["space"]
-        rule = SPACES.get(space)
-        if rule is None:
-            return Cause.SPACE, space
-        if rule.lane_zero_only and lane != 0:
-            return Cause.SPACE_LANE, space
-        if fields["address"] >= rule.addresses:
-            return Cause.ADDRESS, space
-        if fields["chunk"] >= rule.chunks:
-            return Cause.CHUNK, fields["chunk"]
-        if space == SPACE_GLOBAL:
-            return self._command_error(fields["data"] & 0xF)
-        return None
-
-    def _command_error(self, code):
-        if code not in COMMAND_CODES:
-            return Cause.COMMAND, code
-        if code in (Command.RESTORE, Command.READBACK) and self.state != State.IDLE:
-            return Cause.BUSY, code
-        return None
 
     def _config_write(self, lane, fields):
         space = fields["space"]
@@ -625,17 +705,6 @@ class SreModel:
         else:
             self.expected_signature[lane] = word
 
-    def _stopped_control(self, configs):
-        # Only a RESUME on lane 0 is looked at, every other block is dropped.
-        for lane, fields in configs:
-            if lane == 0 and is_resume(fields):
-                number = fields["data"] >> 8 & 0xFF
-                if number == self.last_stop:
-                    self.stopped = False
-                    self._event(Event.RESUMED, 0, number)
-                else:
-                    self._event(Event.PROTOCOL, 0, number << 8 | Cause.STALE_RESUME)
-
     # -----------------------------------------------------------------------
     # Commands
     # -----------------------------------------------------------------------
@@ -648,12 +717,12 @@ class SreModel:
         elif code == Command.READBACK:
             self._start_readback()
         elif code == Command.RESUME:
-            number = data >> 8 & 0xFF
-            self._event(Event.PROTOCOL, 0, number << 8 | Cause.STALE_RESUME)
+            self._protocol(Cause.STALE_RESUME, data >> 8 & 0xFF)
         else:
+            reports = []
             for lane in range(LANES):
-                info = self.idles_deleted[lane] << 8 | self.idles_inserted[lane]
-                self._event(Event.COUNTERS, lane, info)
+                reports.append((lane, self.idles_deleted[lane] << 8 | self.idles_inserted[lane]))
+            self.status.counter_report(reports)
             self.idles_deleted = [0] * LANES
             self.idles_inserted = [0] * LANES
 
@@ -685,24 +754,63 @@ class SreModel:
             if self.readback_signatures[lane] != self.expected_signature[lane]:
                 mismatch |= 1 << lane
         self.state = State.IDLE
-        self._event(Event.READBACK_DONE, 0, mismatch)
+        self.status.readback_done(mismatch)
+
+
+def lane_mask(flags):
+    mask = 0
+    for lane, flag in enumerate(flags):
+        if flag:
+            mask |= 1 << lane
+    return mask
+
+
+def lowest_lane(mask):
+    return (mask & -mask).bit_length() - 1
+
+
+def overflow_flags(elastic_overflow, deskew_overflow):
+    flags = 0
+    if elastic_overflow:
+        flags |= STATUS_ELASTIC_OVERFLOW
+    if deskew_overflow:
+        flags |= STATUS_DESKEW_OVERFLOW
+    return flags
 
 
 def slot_class(entry):
+    """Kind of a lane's entry as the mixed-slot check compares it."""
     if entry.kind == Kind.LIT_FIRST:
-        return "literal"
-    if control_type(entry.payload) == TYPE_DICTIONARY:
+        return "first"
+    if entry.kind == Kind.LIT_SECOND:
+        return "second"
+    if entry.kind == Kind.MARKER:
+        return "marker"
+    block_type = control_type(entry.payload)
+    if block_type == TYPE_DICTIONARY:
         return "dictionary"
-    return "control"
+    if block_type in (TYPE_CONFIG, TYPE_NOOP):
+        return "control"
+    return "unknown"
 
 
-def is_resume(fields):
-    return (
-        fields["space"] == SPACE_GLOBAL
-        and fields["address"] == REGISTER_COMMAND
-        and fields["chunk"] == 0
-        and fields["data"] & 0xF == Command.RESUME
-    )
+def config_breaks(lane, fields, cause):
+    rule = SPACES.get(fields["space"])
+    if cause == Cause.SPACE:
+        return rule is None or rule.lane_zero_only and lane != 0
+    if cause == Cause.ADDRESS:
+        return fields["address"] >= rule.addresses
+    return fields["chunk"] >= rule.chunks
+
+
+def command_fields(entry):
+    """Fields of a COMMAND write in lane 0's block, None for any other block."""
+    if entry.kind != Kind.CONTROL or control_type(entry.payload) != TYPE_CONFIG:
+        return None
+    fields = config_fields(entry.payload)
+    if fields["space"] != SPACE_GLOBAL or fields["address"] != REGISTER_COMMAND or fields["chunk"] != 0:
+        return None
+    return fields
 
 
 def lane_signatures(columns):

@@ -2,7 +2,6 @@
 # test_gen_case.py   Case files against the generator and line code
 # ============================================================================
 
-import os
 import random
 
 import pytest
@@ -11,7 +10,6 @@ from model.gen_case import (
     CASE_FOLDER,
     CASE_NAME,
     MARKER_INTERVAL,
-    REPOSITORY,
     build_case,
     case_paths,
     read_blocks,
@@ -32,9 +30,6 @@ from model.linecode import (
 )
 from model.sre_model import LANES, Event, SreModel, event_fields
 
-SCRATCH = os.path.join(REPOSITORY, "build", "model", "case")
-
-
 @pytest.fixture(scope="module")
 def case():
     return build_case()
@@ -54,8 +49,8 @@ def outcome(model):
     return list(model.events), model.array.shift_order()
 
 
-def test_committed_files_match_generator(case, committed):
-    written = write_case(case, SCRATCH)
+def test_committed_files_match_generator(case, committed, tmp_path):
+    written = write_case(case, str(tmp_path))
     for key, path in committed.items():
         with open(path, "rb") as handle, open(written[key], "rb") as fresh:
             assert handle.read() == fresh.read(), f"{path} differs from the generator"

@@ -20,6 +20,7 @@ from model.sre_model import (
     CHAIN_LENGTH,
     LANES,
     READBACK_BUSY_LINES,
+    AlignCause,
     Cause,
     Command,
     Event,
@@ -96,7 +97,11 @@ def numbers(model):
 
 
 def protocol(lane, cause, detail=0):
-    return (Event.PROTOCOL, lane, detail << 8 | cause)
+    return (Event.PROTOCOL, lane, cause << 8 | detail)
+
+
+def align_error(cause, detail):
+    return (Event.ALIGN_ERROR, 0, cause << 8 | detail)
 
 
 def last_event(model):
@@ -227,7 +232,7 @@ def test_flush_waits_for_equal_numbers():
 def test_first_marker_after_stop_dropped():
     model = aligned(0x20)
     send(model, with_blocks(lane2=dictionary_block(1)))
-    assert last_event(model) == protocol(2, Cause.MIXED_SLOT)
+    assert last_event(model) == protocol(0, Cause.MIXED_SLOT, 0x04)
     assert model.flushing and model.aligning
 
     for _ in range(SLOT_STOP_WINDOW):
@@ -301,7 +306,7 @@ def test_marker_inside_stop_window_passed_unseen(distance):
     next_markers(model, 0x22, 1)
     assert not model.flushing and model.aligning
     next_markers(model, 0x23, 1)
-    assert events(model)[-2:] == [protocol(2, Cause.MIXED_SLOT), (Event.ALIGNED, 0, 0x23)]
+    assert events(model)[-2:] == [protocol(0, Cause.MIXED_SLOT, 0x04), (Event.ALIGNED, 0, 0x23)]
     assert numbers(model)[-1] == numbers(model)[-2] + 1
 
 
@@ -311,7 +316,7 @@ def test_marker_after_stop_window_ends_flush(distance):
     assert not model.flushing
 
     next_markers(model, 0x22, 1)
-    assert events(model)[-2:] == [protocol(2, Cause.MIXED_SLOT), (Event.ALIGNED, 0, 0x22)]
+    assert events(model)[-2:] == [protocol(0, Cause.MIXED_SLOT, 0x04), (Event.ALIGNED, 0, 0x22)]
 
 
 def test_skewed_lanes_all_pass_marker_inside_stop_window():
@@ -392,7 +397,7 @@ def test_resume_before_late_alignment_discarded():
     stop_number = model.last_stop
     next_markers(model, 0x22, 1)
     command(model, Command.RESUME, stop_number)
-    assert model.stopped and last_event(model) == protocol(2, Cause.MIXED_SLOT)
+    assert model.stopped and last_event(model) == protocol(0, Cause.MIXED_SLOT, 0x04)
 
     next_markers(model, 0x23, 1)
     command(model, Command.RESUME, stop_number)
@@ -426,7 +431,7 @@ def test_markers_count_up():
 def test_marker_out_of_sequence_stops_and_realigns():
     model = aligned(5)
     send(model, [marker_block(7)] * LANES)
-    assert last_event(model) == (Event.ALIGN_ERROR, 0, 6 << 8 | 0x00)
+    assert last_event(model) == align_error(AlignCause.MARKER_SEQUENCE, 7)
     assert model.stopped and model.aligning
 
     realign(model, 9)
@@ -438,7 +443,7 @@ def test_partial_marker_slot():
     slot = [marker_block(2)] * LANES
     slot[4] = noop_block()
     send(model, slot)
-    assert last_event(model) == (Event.ALIGN_ERROR, 4, 2 << 8 | 0xEF)
+    assert last_event(model) == align_error(AlignCause.PARTIAL_MARKER, 0xEF)
 
 
 def test_unequal_markers_at_alignment():
@@ -447,7 +452,7 @@ def test_unequal_markers_at_alignment():
     slot = [marker_block(3)] * LANES
     slot[6] = marker_block(4)
     send(model, slot)
-    assert events(model) == [(Event.ALIGN_ERROR, 6, 3 << 8 | 0xBF)]
+    assert events(model) == [align_error(AlignCause.MARKER_NUMBERS, 0x40)]
     assert model.aligning and model.flushing
 
 
@@ -480,10 +485,19 @@ def test_unknown_control_type():
 def test_mixed_slot():
     model = aligned()
     send(model, with_blocks(lane2=dictionary_block(1)))
-    assert last_event(model) == protocol(2, Cause.MIXED_SLOT)
+    assert last_event(model) == protocol(0, Cause.MIXED_SLOT, 0x04)
 
 
 def test_lone_half():
+    model = aligned()
+    command(model, Command.RESTORE)
+    send(model, [data_block(1)] * LANES)
+    send(model, noops())
+    assert last_event(model) == protocol(0, Cause.LONE_HALF)
+    assert model.state == State.IDLE
+
+
+def test_half_pair_with_other_kinds_is_mixed():
     model = aligned()
     command(model, Command.RESTORE)
     send(model, [data_block(1)] * LANES)
@@ -491,22 +505,29 @@ def test_lone_half():
     slot[3] = noop_block()
     send(model, slot)
     send(model, [data_block(3)] * LANES)
-    assert last_event(model) == protocol(3, Cause.LONE_HALF)
+    assert last_event(model) == protocol(0, Cause.MIXED_SLOT, 0x08)
     assert model.state == State.IDLE
 
 
 def test_column_outside_restore():
     model = aligned()
     send(model, dictionary_slot([0] * LANES))
-    assert last_event(model) == protocol(0, Cause.OUTSIDE_RESTORE)
+    assert last_event(model) == protocol(0, Cause.STATE)
 
 
-def test_literal_column_outside_restore_reported_at_second_half():
+def test_literal_column_outside_restore_reported_at_first_half():
     model = aligned()
     send(model, [data_block(1)] * LANES)
     assert events(model) == [(Event.ALIGNED, 0, 0)]
     send(model, [data_block(2)] * LANES)
-    assert last_event(model) == protocol(0, Cause.OUTSIDE_RESTORE)
+    assert events(model) == [(Event.ALIGNED, 0, 0), protocol(0, Cause.STATE)]
+
+
+def test_lone_first_half_outside_restore_is_a_state_error():
+    model = aligned()
+    send(model, [data_block(1)] * LANES)
+    send(model, noops())
+    assert events(model) == [(Event.ALIGNED, 0, 0), protocol(0, Cause.STATE)]
 
 
 # ---------------------------------------------------------------------------
@@ -548,7 +569,7 @@ def test_commit_uses_stale_staging():
 def test_map_from_other_lane_rejects_whole_slot():
     model = aligned()
     send(model, with_blocks(lane1=config_block(2, 3, 1, 5), lane3=config_block(1, 1, 0, 9)))
-    assert last_event(model) == protocol(3, Cause.SPACE_LANE, 1)
+    assert last_event(model) == protocol(3, Cause.SPACE, 0x11)
     assert model.dictionary[1][1] is None and model.map[0] is None
 
 
@@ -557,14 +578,14 @@ def test_map_from_other_lane_rejects_whole_slot():
     [
         (config_block(0, 0, 0, 9), protocol(0, Cause.COMMAND, 9)),
         (config_block(0, 0, 0, 0), protocol(0, Cause.COMMAND, 0)),
-        (config_block(0, 0, 1, 1), protocol(0, Cause.ADDRESS, 0)),
-        (config_block(1, 0, 128, 1), protocol(0, Cause.ADDRESS, 1)),
-        (config_block(2, 0, 256, 1), protocol(0, Cause.ADDRESS, 2)),
-        (config_block(3, 0, 64, 1), protocol(0, Cause.ADDRESS, 3)),
-        (config_block(4, 0, 1, 1), protocol(0, Cause.ADDRESS, 4)),
-        (config_block(5, 0, 0, 1), protocol(0, Cause.SPACE, 5)),
-        (config_block(1, 2, 0, 1), protocol(0, Cause.CHUNK, 2)),
-        (config_block(0, 1, 0, 1), protocol(0, Cause.CHUNK, 1)),
+        (config_block(0, 0, 1, 1), protocol(0, Cause.ADDRESS, 0x00)),
+        (config_block(1, 0, 128, 1), protocol(0, Cause.ADDRESS, 0x10)),
+        (config_block(2, 0, 256, 1), protocol(0, Cause.ADDRESS, 0x20)),
+        (config_block(3, 0, 64, 1), protocol(0, Cause.ADDRESS, 0x30)),
+        (config_block(4, 0, 1, 1), protocol(0, Cause.ADDRESS, 0x40)),
+        (config_block(5, 0, 0, 1), protocol(0, Cause.SPACE, 0x50)),
+        (config_block(1, 2, 0, 1), protocol(0, Cause.CHUNK, 0x12)),
+        (config_block(0, 1, 0, 1), protocol(0, Cause.CHUNK, 0x01)),
     ],
 )
 def test_configuration_errors(block, expected):
@@ -577,7 +598,7 @@ def test_configuration_errors(block, expected):
 def test_global_registers_from_other_lane():
     model = aligned()
     send(model, with_blocks(lane7=config_block(0, 0, 0, Command.REPORT)))
-    assert last_event(model) == protocol(7, Cause.SPACE_LANE, 0)
+    assert last_event(model) == protocol(7, Cause.SPACE, 0x00)
 
 
 # ---------------------------------------------------------------------------
@@ -609,7 +630,8 @@ def test_resume_quotes_latest_stop():
     send(model, with_blocks(lane2=dictionary_block(1)))
     first_stop = numbers(model)[-1]
     realign(model, 3)
-    send(model, with_blocks(lane1=make_block(0b10, 0x99)))
+    send(model, [marker_block(9)] * LANES)
+    assert last_event(model) == align_error(AlignCause.MARKER_SEQUENCE, 9)
     realign(model, 5)
     command(model, Command.RESUME, first_stop)
     assert model.stopped
@@ -637,7 +659,7 @@ def test_stop_abandons_restore():
     realign(model, 0)
     command(model, Command.RESUME, model.last_stop)
     send(model, dictionary_slot([0] * LANES))
-    assert last_event(model) == protocol(0, Cause.OUTSIDE_RESTORE)
+    assert last_event(model) == protocol(0, Cause.STATE)
 
 
 def test_lane_down_event():
@@ -686,7 +708,7 @@ def test_slots_during_readback_rejected(restored):
     command(model, Command.READBACK)
     send(model, [marker_block(model.last_marker + 1)] * LANES)
     send(model, dictionary_slot([0] * LANES))
-    assert last_event(model) == protocol(0, Cause.BUSY)
+    assert last_event(model) == protocol(0, Cause.STATE)
     assert model.state == State.READBACK
     model.lane_down(1)
     for _ in range(READBACK_BUSY_LINES):
@@ -701,7 +723,7 @@ def test_commands_during_readback(restored):
         model, _ = copy_restored(restored)
         command(model, Command.READBACK)
         command(model, code)
-        assert last_event(model) == protocol(0, Cause.BUSY, code)
+        assert last_event(model) == protocol(0, Cause.STATE, code)
         assert model.state == State.READBACK
 
 
@@ -709,7 +731,7 @@ def test_restore_during_restore_rejected():
     model = aligned()
     command(model, Command.RESTORE)
     command(model, Command.RESTORE)
-    assert last_event(model) == protocol(0, Cause.BUSY, Command.RESTORE)
+    assert last_event(model) == protocol(0, Cause.STATE, Command.RESTORE)
     assert model.state == State.IDLE
 
 
@@ -765,7 +787,7 @@ def test_lost_events_reported():
     queue = EventQueue(ready=False)
     queue.last_stop = 0x21
     for index in range(11):
-        queue.push(Event.COUNTERS, index % LANES, index)
+        queue.slot_event(Event.RESUMED, 0, index)
     assert len(queue.pending) == 8 and queue.lost == 3
     queue.transfer()
     queue.drain()
