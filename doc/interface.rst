@@ -449,13 +449,16 @@ Order  Check                                                   Event when it fai
 2      every lane delivered an entry                           ALIGN_ERROR 4
 3      a slot holding a marker holds one on every lane         ALIGN_ERROR 1
 4      the marker numbers are equal, then in sequence          ALIGN_ERROR 2, then 3
-5      while stopped, only a RESUME is judged                  PROTOCOL 9
+5      while stopped, only a RESUME in a control slot is       PROTOCOL 9
+       judged, and other slots are discarded
 6      every control block's type is known                     PROTOCOL 1
 7      a dictionary or first literal slot comes in a restore   PROTOCOL 8
 8      a second literal slot follows a first                   PROTOCOL 3
-9      each lane's configuration block is in range, on the     PROTOCOL 4, 5 or 6
-       lowest lane at fault with that lane's own cause
-10     the command is known and allowed in the current state   PROTOCOL 7, 8 or 9
+9      in a control slot, each lane's configuration block is   PROTOCOL 4, 5 or 6
+       in range, on the lowest lane at fault with that lane's
+       own cause
+10     in a control slot, the command is known and allowed in  PROTOCOL 7, 8 or 9
+       the current state
 11     all lanes hold blocks of one kind                       PROTOCOL 2
 =====  ======================================================  ====================
 

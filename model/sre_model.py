@@ -422,15 +422,14 @@ class SreModel:
         self.idles_inserted[lane] = min(self.idles_inserted[lane] + inserted, COUNTER_MAX)
 
     def lane_down(self, lane, locked=False, elastic_overflow=False, deskew_overflow=False):
-        status = overflow_flags(elastic_overflow, deskew_overflow)
-        if locked:
-            status |= STATUS_LOCKED
-        self._halt(LANE_STOP_LINES)
-        self.status.lane_event(Event.LANE_DOWN, lane, status)
+        self.lane_stop(down_stop(lane, locked, elastic_overflow, deskew_overflow))
 
     def lane_error(self, lane, elastic_overflow=False, deskew_overflow=False):
+        self.lane_stop(error_stop(lane, elastic_overflow, deskew_overflow))
+
+    def lane_stop(self, stop):
         self._halt(LANE_STOP_LINES)
-        self.status.lane_event(Event.LANE_ERROR, lane, overflow_flags(elastic_overflow, deskew_overflow))
+        self.status.lane_event(*stop)
 
     # -----------------------------------------------------------------------
     # Outputs
@@ -460,64 +459,85 @@ class SreModel:
                 return
             self.process_slot([partition.pop() for partition in self.lanes])
 
-    def pop_slot(self, absent=()):
-        """Pop one slot in which the lanes in `absent` deliver no entry."""
+    def pop_slot(self, absent=(), lane_stops=()):
+        """Pop one slot in which the lanes in `absent` deliver no entry.
+
+        `lane_stops` are raised in the cycle in which the slot is checked,
+        each as made by down_stop() or error_stop().
+        """
         entries = [None if lane in absent else partition.pop() for lane, partition in enumerate(self.lanes)]
-        self.process_slot(entries)
+        self.process_slot(entries, lane_stops)
 
     # -----------------------------------------------------------------------
     # Slot checks
     # -----------------------------------------------------------------------
 
-    # A slot raises at most one event. The checks run in the order of the
-    # cause tables of SRE Interface, section 5.2: the ALIGN_ERROR causes 1 to
-    # 4 first, then the PROTOCOL causes 1 to 9, and the first that fails is
-    # reported. While stopped only the ALIGN_ERROR checks and RESUME remain.
-    def process_slot(self, entries):
+    # A slot raises at most one event, that of the first check to fail in the
+    # order of SRE Interface, section 5.2. The numbers below are that order.
+    # Lane stops of the same cycle are stored after the slot event, because
+    # they wait for a cycle without one.
+    def process_slot(self, entries, lane_stops=()):
+        self._check_slot(entries, bool(lane_stops))
+        for stop in lane_stops:
+            self.lane_stop(stop)
+
+    def _check_slot(self, entries, stop_raised):
         present = lane_mask(entry is not None for entry in entries)
         markers = lane_mask(entry is not None and entry.kind == Kind.MARKER for entry in entries)
+        classes = [None if entry is None else slot_class(entry) for entry in entries]
 
-        if markers:
-            self._marker_slot(entries, markers)
+        # 1 second halves after a first
+        first_halves, self.first_halves = self.first_halves, None
+        if first_halves is not None and not self.stopped:
+            if classes != ["second"] * LANES:
+                self._protocol(Cause.LONE_HALF)
+                return
+            parts = [first | entry.payload << 64 for first, entry in zip(first_halves, entries)]
+            self._shift_column(parts)
             return
+
+        # 2 presence
         if present != ALL_LANES:
             self._align_error(AlignCause.DROPPED_SLOT, present)
             return
-        if self.stopped:
-            self._stopped_slot(entries)
+
+        # 3 and 4 markers
+        if markers:
+            self._marker_slot(entries, markers, stop_raised)
             return
 
-        classes = [slot_class(entry) for entry in entries]
+        # 5 stopped
+        if self.stopped:
+            self._stopped_slot(entries, stop_raised)
+            return
+
+        # 6 control block types
         for lane, entry in enumerate(entries):
             if classes[lane] == "unknown":
                 self._protocol(Cause.CONTROL_TYPE, control_type(entry.payload), lane)
                 return
 
-        odd = lane_mask(kind != classes[0] for kind in classes)
-        if odd:
-            self._protocol(Cause.MIXED_SLOT, odd, lowest_lane(odd))
+        # 7 to 10 slots of one kind
+        kind = classes[0]
+        if classes == [kind] * LANES:
+            if kind in ("dictionary", "first"):
+                if self.state != State.RESTORE:
+                    self._protocol(Cause.STATE)
+                elif kind == "first":
+                    self.first_halves = [entry.payload for entry in entries]
+                else:
+                    self._dictionary_column(entries)
+            elif kind == "second":
+                self._protocol(Cause.LONE_HALF)
+            else:
+                self._control_slot(entries)
             return
 
-        first_halves, self.first_halves = self.first_halves, None
-        if (first_halves is None) == (classes[0] == "second"):
-            self._protocol(Cause.LONE_HALF)
-            return
+        # 11 mixed slot
+        odd = lane_mask(block_kind != kind for block_kind in classes)
+        self._protocol(Cause.MIXED_SLOT, odd)
 
-        if classes[0] == "control":
-            self._control_slot(entries)
-            return
-
-        if classes[0] == "second":
-            parts = [first | entry.payload << 64 for first, entry in zip(first_halves, entries)]
-            self._shift_column(parts)
-        elif self.state != State.RESTORE:
-            self._protocol(Cause.STATE)
-        elif classes[0] == "first":
-            self.first_halves = [entry.payload for entry in entries]
-        else:
-            self._dictionary_column(entries)
-
-    def _marker_slot(self, entries, markers):
+    def _marker_slot(self, entries, markers, stop_raised):
         if markers != ALL_LANES:
             self._align_error(AlignCause.PARTIAL_MARKER, markers)
             return
@@ -532,18 +552,13 @@ class SreModel:
             self._align_error(AlignCause.MARKER_SEQUENCE, numbers[0])
             return
 
-        # A first half followed by a marker slot is a lone half
-        if self.first_halves is not None:
-            self.first_halves = None
-            self._protocol(Cause.LONE_HALF)
-            return
-
+        # A stop in the same cycle discards an aligning slot
         self.last_marker = numbers[0]
-        if first:
+        if first and not stop_raised:
             self.aligning = False
             self._event(Event.ALIGNED, 0, numbers[0])
 
-    def _stopped_slot(self, entries):
+    def _stopped_slot(self, entries, stop_raised):
         # Only a RESUME in a control slot is looked at, the rest is dropped
         if not all(slot_class(entry) == "control" for entry in entries):
             return
@@ -551,7 +566,7 @@ class SreModel:
         if fields is None or fields["data"] & 0xF != Command.RESUME:
             return
         number = fields["data"] >> 8 & 0xFF
-        if number == self.last_stop and not self.status.stop_pending:
+        if number == self.last_stop and not self.status.stop_pending and not stop_raised:
             self.stopped = False
             self._event(Event.RESUMED, 0, number)
         else:
@@ -581,6 +596,9 @@ class SreModel:
         return self.status.slot_event(kind, lane, info)
 
     def _halt(self, window):
+        # A second stop in the same line keeps the longer window of the two
+        if self.stopped and self.stop_lines == 0:
+            window = max(window, self.stop_window)
         self.stopped = True
 
         # a restore is abandoned, a readback runs on
@@ -659,13 +677,14 @@ class SreModel:
             if control_type(entry.payload) == TYPE_CONFIG:
                 configs.append((lane, config_fields(entry.payload)))
 
-        # a slot with any bad block is rejected whole
-        for cause in (Cause.SPACE, Cause.ADDRESS, Cause.CHUNK):
-            for lane, fields in configs:
-                if config_breaks(lane, fields, cause):
-                    self._protocol(cause, fields["space"] << 4 | fields["chunk"], lane)
-                    return
+        # 9 ranges, a slot with any bad block is rejected whole
+        for lane, fields in configs:
+            cause = config_fault(lane, fields)
+            if cause is not None:
+                self._protocol(cause, fields["space"] << 4 | fields["chunk"], lane)
+                return
 
+        # 10 command
         command = command_fields(entries[0])
         if command is not None:
             code = command["data"] & 0xF
@@ -765,10 +784,6 @@ def lane_mask(flags):
     return mask
 
 
-def lowest_lane(mask):
-    return (mask & -mask).bit_length() - 1
-
-
 def overflow_flags(elastic_overflow, deskew_overflow):
     flags = 0
     if elastic_overflow:
@@ -776,6 +791,17 @@ def overflow_flags(elastic_overflow, deskew_overflow):
     if deskew_overflow:
         flags |= STATUS_DESKEW_OVERFLOW
     return flags
+
+
+def down_stop(lane, locked=False, elastic_overflow=False, deskew_overflow=False):
+    status = overflow_flags(elastic_overflow, deskew_overflow)
+    if locked:
+        status |= STATUS_LOCKED
+    return Event.LANE_DOWN, lane, status
+
+
+def error_stop(lane, elastic_overflow=False, deskew_overflow=False):
+    return Event.LANE_ERROR, lane, overflow_flags(elastic_overflow, deskew_overflow)
 
 
 def slot_class(entry):
@@ -794,13 +820,16 @@ def slot_class(entry):
     return "unknown"
 
 
-def config_breaks(lane, fields, cause):
+def config_fault(lane, fields):
+    """First cause of a lane's configuration block in the order 4, 5, 6."""
     rule = SPACES.get(fields["space"])
-    if cause == Cause.SPACE:
-        return rule is None or rule.lane_zero_only and lane != 0
-    if cause == Cause.ADDRESS:
-        return fields["address"] >= rule.addresses
-    return fields["chunk"] >= rule.chunks
+    if rule is None or rule.lane_zero_only and lane != 0:
+        return Cause.SPACE
+    if fields["address"] >= rule.addresses:
+        return Cause.ADDRESS
+    if fields["chunk"] >= rule.chunks:
+        return Cause.CHUNK
+    return None
 
 
 def command_fields(entry):

@@ -6,9 +6,13 @@ import copy
 
 import pytest
 
+from model.gen_case import command_slot
+from model.lane import Entry, Kind
 from model.linecode import config_block, data_block, dictionary_block, make_block, marker_block, noop_block
-from model.sre_model import LANES, Command, Event, SreModel, State
+from model.sre_model import LANES, Command, Event, SreModel, State, down_stop, error_stop
 from model.tests.test_top import (
+    MARKER_GAP,
+    SLOT_STOP_WINDOW,
     command,
     noops,
     poly_signature,
@@ -350,14 +354,77 @@ def test_protocol_stale_resume_with_lane_stop_waiting():
 # One event per slot, first failing check
 # ---------------------------------------------------------------------------
 
-def test_partial_marker_before_dropped_slot():
-    model = aligned(1)
-    stage_blocks(model, [marker_block(2)] * LANES)
+# The check numbers in the test names are those of the slot check order in
+# SRE Interface, section 5.2.
+
+def first_halves_sent():
+    # a restore whose slot of first halves waits in the deskew buffers
+    model = aligned()
+    command(model, Command.RESTORE)
+    send(model, [data_block(1)] * LANES)
+    return model
+
+
+def with_halves(**lanes):
+    slot = [data_block(2)] * LANES
+    for name, block in lanes.items():
+        slot[int(name[4:])] = block
+    return slot
+
+
+@pytest.mark.parametrize(
+    "slot",
+    [
+        with_halves(lane1=marker_block(1), lane2=marker_block(1)),
+        [marker_block(5)] * LANES,
+        with_halves(lane4=bad_type(0x5D)),
+        [dictionary_block(0)] * LANES,
+        with_blocks(lane2=config_block(9, 0, 0, 1)),
+        with_halves(lane5=dictionary_block(1)),
+    ],
+    ids=["partial_marker", "marker_sequence", "control_type", "dictionary_slot", "space", "mixed_slot"],
+)
+def test_check_1_lone_half_first(slot):
+    model = first_halves_sent()
+    send(model, slot)
+    assert model.events == [ALIGNED_0, 0x01600300]
+    assert model.stopped and model.state == State.IDLE
+
+
+def test_check_1_lone_half_before_dropped_slot():
+    model = first_halves_sent()
+    stage_blocks(model, [data_block(2)] * LANES)
+    model.pop_slot()
     model.pop_slot(absent=(3,))
-    assert model.events == [0x00A00001, 0x015001F7]
+    assert model.events == [ALIGNED_0, 0x01600300]
 
 
-def test_partial_marker_before_control_type():
+def test_check_1_not_made_while_stopped():
+    # The first halves are taken in the cycle in which lane 6 goes down
+    model = first_halves_sent()
+    model.pop_slot(lane_stops=[down_stop(6)])
+    realign(model, 9)
+    assert model.events == [ALIGNED_0, 0x01360000, 0x02A00009]
+
+
+@pytest.mark.parametrize(
+    "slot, absent, word",
+    [
+        ([marker_block(2)] * LANES, (3,), 0x015004F7),
+        ([marker_block(2)] * 6 + [noop_block()] * 2, (7,), 0x0150047F),
+        (with_blocks(lane6=bad_type(0x12)), (0,), 0x015004FE),
+    ],
+    ids=["all_markers", "partial_marker", "control_type"],
+)
+def test_check_2_dropped_slot_first(slot, absent, word):
+    model = aligned(1)
+    stage_blocks(model, slot)
+    model.pop_slot(absent=absent)
+    assert model.events == [0x00A00001, word]
+    assert model.stopped
+
+
+def test_check_3_partial_marker_before_control_type():
     model = aligned(1)
     slot = [marker_block(2)] * LANES
     slot[1] = bad_type(0x12)
@@ -365,57 +432,71 @@ def test_partial_marker_before_control_type():
     assert model.events == [0x00A00001, 0x015001FD]
 
 
-def test_dropped_slot_before_protocol_checks():
+def test_check_6_control_type_before_mixed_slot():
     model = aligned()
-    stage_blocks(model, with_blocks(lane6=bad_type(0x12)))
-    model.pop_slot(absent=(0,))
-    assert model.events == [ALIGNED_0, 0x015004FE]
-
-
-def test_control_type_before_mixed_slot():
-    model = aligned()
-    send(model, with_blocks(lane1=dictionary_block(1), lane4=bad_type(0xE1)))
+    send(model, with_blocks(lane1=dictionary_block(1), lane4=bad_type(0xE1), lane6=bad_type(0x99)))
     assert model.events == [ALIGNED_0, 0x016401E1]
 
 
-def test_mixed_slot_before_lone_half():
+def test_check_7_state_before_lone_half_for_first_half_outside_restore():
     model = aligned()
-    command(model, Command.RESTORE)
     send(model, [data_block(1)] * LANES)
-    send(model, with_blocks(lane5=dictionary_block(1)))
-    assert model.events == [ALIGNED_0, 0x01600220]
+    send(model, noops())
+    assert model.events == [ALIGNED_0, 0x01600800]
 
 
-def test_space_before_address_on_a_lower_lane():
+def test_check_8_second_halves_without_first():
     model = aligned()
-    send(model, with_blocks(lane2=config_block(2, 3, 300, 1), lane5=config_block(1, 1, 0, 1)))
-    assert model.events == [ALIGNED_0, 0x01650411]
+    model.process_slot([Entry(Kind.LIT_SECOND, 0)] * LANES)
+    assert model.events == [ALIGNED_0, 0x01600300]
 
 
-def test_address_before_chunk_on_a_lower_lane():
+def test_check_8_judges_whole_slots():
     model = aligned()
-    send(model, with_blocks(lane1=config_block(3, 8, 0, 1), lane6=config_block(3, 7, 64, 1)))
-    assert model.events == [ALIGNED_0, 0x01660537]
+    model.process_slot([Entry(Kind.LIT_SECOND, 0)] * (LANES - 1) + [Entry(Kind.CONTROL, 0x33)])
+    assert model.events == [ALIGNED_0, 0x01600280]
 
 
-def test_chunk_before_command():
+@pytest.mark.parametrize(
+    "lanes, word",
+    [
+        ({"lane2": config_block(2, 3, 300, 1), "lane5": config_block(1, 1, 0, 1)}, 0x01620523),
+        ({"lane1": config_block(3, 8, 0, 1), "lane6": config_block(3, 7, 64, 1)}, 0x01610638),
+        ({"lane3": config_block(2, 9, 256, 1), "lane4": config_block(7, 0, 0, 1)}, 0x01630529),
+        ({"lane1": config_block(0, 5, 3, 1), "lane2": config_block(3, 7, 64, 1)}, 0x01610405),
+        ({"lane6": config_block(15, 0, 0, 1), "lane7": config_block(3, 9, 0, 1)}, 0x016604F0),
+    ],
+    ids=["lane2_address_lane5_space", "lane1_chunk_lane6_address", "address_and_chunk_on_one_lane",
+         "all_three_on_one_lane", "lane6_space_lane7_chunk"],
+)
+def test_check_9_lowest_lane_with_its_own_cause(lanes, word):
+    model = aligned()
+    send(model, with_blocks(**lanes))
+    assert model.events == [ALIGNED_0, word]
+    assert model.stopped
+
+
+def test_check_9_chunk_before_command():
     model = aligned()
     send(model, with_blocks(lane0=config_block(0, 0, 0, 9), lane3=config_block(4, 2, 0, 1)))
     assert model.events == [ALIGNED_0, 0x01630642]
 
 
-def test_address_before_stale_resume():
+def test_check_9_address_before_stale_resume():
     model = aligned()
     send(model, with_blocks(lane0=config_block(0, 0, 0, Command.RESUME | 7 << 8), lane4=config_block(2, 3, 256, 1)))
     assert model.events == [ALIGNED_0, 0x01640523]
     assert model.stopped
 
 
-def test_state_before_lone_half_for_first_half_outside_restore():
+def test_checks_9_and_10_judge_control_slots_only():
+    # Configuration and command checks apply to a slot of configuration and
+    # no-op blocks, so in a slot that also holds a dictionary block only the
+    # mix is reported.
     model = aligned()
-    send(model, [data_block(1)] * LANES)
-    send(model, noops())
-    assert model.events == [ALIGNED_0, 0x01600800]
+    send(model, with_blocks(lane0=config_block(0, 0, 0, 9), lane3=config_block(7, 0, 0, 1),
+                            lane5=dictionary_block(1)))
+    assert model.events == [ALIGNED_0, 0x01600220]
 
 
 def test_stopped_checks_only_markers_presence_and_resume():
@@ -444,6 +525,74 @@ def test_resume_outside_a_control_slot_is_dropped_while_stopped():
     send(model, with_blocks(lane0=config_block(0, 0, 0, Command.RESUME | 1 << 8), lane4=dictionary_block(1)))
     assert model.events == [ALIGNED_0, 0x01600204, 0x02A00009]
     assert model.stopped
+
+
+# ---------------------------------------------------------------------------
+# Lane stops in the cycle of a slot
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize(
+    "stop, words",
+    [
+        (down_stop(3, locked=True), [0x03600901, 0x04330004]),
+        (error_stop(6, elastic_overflow=True), [0x03600901, 0x04460002]),
+        (error_stop(1, deskew_overflow=True), [0x03600901, 0x04410001]),
+    ],
+    ids=["lane_down", "lane_error_elastic", "lane_error_deskew"],
+)
+def test_resume_with_lane_stop_in_same_cycle_is_stale(stop, words):
+    model = stopped_and_aligned()
+    stage_blocks(model, command_slot(Command.RESUME, 1))
+    model.pop_slot(lane_stops=[stop])
+    assert model.events == [ALIGNED_0, 0x01600204, 0x02A00009] + words
+    assert model.stopped and model.aligning and model.last_stop == 4
+
+    realign(model, 30)
+    command(model, Command.RESUME, 4)
+    assert model.events[-2:] == [0x05A0001E, 0x06800004]
+    assert not model.stopped
+
+
+def test_resume_without_lane_stop_is_taken():
+    model = stopped_and_aligned()
+    stage_blocks(model, command_slot(Command.RESUME, 1))
+    model.pop_slot()
+    assert model.events == [ALIGNED_0, 0x01600204, 0x02A00009, 0x03800001]
+    assert not model.stopped
+
+
+def test_resume_while_running_with_lane_stop_in_same_cycle():
+    model = aligned()
+    stage_blocks(model, command_slot(Command.RESUME, 0))
+    model.pop_slot(lane_stops=[error_stop(2, elastic_overflow=True)])
+    assert model.events == [ALIGNED_0, 0x01600900, 0x02420002]
+    assert model.stopped and model.last_stop == 2
+
+
+def test_aligning_slot_with_lane_stop_in_same_cycle_raises_no_aligned():
+    model = aligned()
+    model.lane_error(2, elastic_overflow=True)
+    for _ in range(SLOT_STOP_WINDOW):
+        send(model, noops())
+    send(model, [marker_block(8)] * LANES)
+    for _ in range(MARKER_GAP - 1):
+        send(model, noops())
+    stage_blocks(model, [marker_block(9)] * LANES)
+    model.pop_slot(lane_stops=[down_stop(4)])
+    assert model.events == [ALIGNED_0, 0x01420002, 0x02340000]
+    assert model.aligning and model.flushing
+
+
+def test_slot_stop_and_lane_stop_in_one_cycle_keep_slot_window():
+    # With the lane stop's shorter window alone, marker 0x21 would end the flush
+    model = aligned(0x20)
+    stage_blocks(model, with_blocks(lane2=dictionary_block(1)))
+    model.pop_slot(lane_stops=[error_stop(5, deskew_overflow=True)])
+    for _ in range(SLOT_STOP_WINDOW - 1):
+        send(model, noops())
+    send(model, [marker_block(0x21)] * LANES)
+    assert model.events == [0x00A00020, 0x01600204, 0x02450001]
+    assert model.flushing
 
 
 # ---------------------------------------------------------------------------

@@ -497,7 +497,7 @@ def test_lone_half():
     assert model.state == State.IDLE
 
 
-def test_half_pair_with_other_kinds_is_mixed():
+def test_half_pair_with_other_kinds_is_a_lone_half():
     model = aligned()
     command(model, Command.RESTORE)
     send(model, [data_block(1)] * LANES)
@@ -505,7 +505,7 @@ def test_half_pair_with_other_kinds_is_mixed():
     slot[3] = noop_block()
     send(model, slot)
     send(model, [data_block(3)] * LANES)
-    assert last_event(model) == protocol(0, Cause.MIXED_SLOT, 0x08)
+    assert last_event(model) == protocol(0, Cause.LONE_HALF)
     assert model.state == State.IDLE
 
 
