@@ -11,18 +11,24 @@
 # They depend on the layout files alone, not on the stage stamps, so that a
 # hand-off never reruns a stage of the layout. The top's views read these
 # lane views, which equal the lane's own views but for their first line.
+# An SDC view is written for one mode and one corner, at each corner that
+# the level has a Liberty view at, in an OpenROAD session that reads the
+# routed DEF as sign-off does (flow/handoff/view.tcl).
 LANE_HANDOFF_FLOW := flow/handoff/view.tcl flow/handoff/handoff.py $(FLOW_COMMON)
 TOP_HANDOFF_FLOW  := $(LANE_HANDOFF_FLOW) flow/sre_top/setup.tcl
 
+LANE_VIEW_CORNERS := SS FF TT
+TOP_VIEW_CORNERS  := SS FF
+
 LANE_VIEW_DIR   := $(LANE_DIR)/views
 LANE_VIEW_LEF   := $(LANE_VIEW_DIR)/sre_lane.lef
-LANE_VIEW_LIBS  := $(foreach corner,SS FF TT,$(LANE_VIEW_DIR)/sre_lane_$(corner).lib)
-LANE_VIEW_SDC   := $(foreach mode,func shift,$(LANE_VIEW_DIR)/sre_lane_$(mode).sdc)
+LANE_VIEW_LIBS  := $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEW_DIR)/sre_lane_$(corner).lib)
+LANE_VIEW_SDC   := $(foreach mode,func shift,$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEW_DIR)/sre_lane_$(mode)_$(corner).sdc))
 LANE_VIEW_FILES := $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) $(LANE_VIEW_SDC)
 
 TOP_VIEW_DIR    := $(TOP_DIR)/views
-TOP_VIEW_FILES  := $(TOP_VIEW_DIR)/sre_top.lef $(foreach corner,SS FF,$(TOP_VIEW_DIR)/sre_top_$(corner).lib) \
-	$(foreach mode,func shift,$(TOP_VIEW_DIR)/sre_top_$(mode).sdc)
+TOP_VIEW_FILES  := $(TOP_VIEW_DIR)/sre_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/sre_top_$(corner).lib) \
+	$(foreach mode,func shift,$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/sre_top_$(mode)_$(corner).sdc))
 
 VIEW_SDC_sre_lane_func  := $(LANE_SDC_FUNC)
 VIEW_SDC_sre_lane_shift := $(LANE_SDC_SHIFT)
@@ -32,18 +38,35 @@ VIEW_SDC_sre_top_shift  := $(TOP_SDC_SHIFT)
 TOP_VIEW_ENV = LANE_LEF=$(LANE_VIEW_LEF) \
 	LANE_LIBS="SS $(LANE_VIEW_DIR)/sre_lane_SS.lib FF $(LANE_VIEW_DIR)/sre_lane_FF.lib TT $(LANE_VIEW_DIR)/sre_lane_TT.lib"
 
+# Mode and corner of an SDC view's stem, such as func_SS
+view_mode   = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+
 # A session writes VIEW.raw, and handoff.py puts the make target's line in
-# place of the writer's stamps.
+# place of the writer's stamps. LEF and Liberty views are written in the
+# router, SDC views in OpenROAD.
 #   $(call view_session,LEVEL,KIND,CORNERS,SDC_FILES,VIEW,TARGET,SETTINGS,FINISH_OPTIONS)
+view_tool_lef     = $(call place_and_route,flow/handoff/view.tcl,$(1))
+view_tool_liberty = $(call place_and_route,flow/handoff/view.tcl,$(1))
+view_tool_sdc     = openroad -no_init -exit flow/handoff/view.tcl > $(1) 2>&1
+
 define view_session
 mkdir -p $(dir $(5))
 $(7) VIEW_LEVEL=$(1) VIEW_KIND=$(2) VIEW_LAYOUT=$(BUILD)/$(1) VIEW_FILE=$(5).raw FLOW_CORNERS="$(3)" FLOW_SDC="$(4)" \
-	$(call place_and_route,flow/handoff/view.tcl,$(5).log) || { tail -20 $(5).log; exit 1; }
+	$(call view_tool_$(2),$(5).log) || { tail -20 $(5).log; exit 1; }
 python3 flow/handoff/handoff.py finish $(5).raw $(5) --target $(6) $(8)
 endef
 
-# The routed databases come from each level's final stage
-$(LANE_DIR)/final.odb: $(LANE_STAMPS)/final.out ;
+# Macros of an SDC view's session, with their views of the corner
+#   $(call sdc_view_macros,LEVEL,CORNER)
+sdc_view_macros = VIEW_MACRO_LEFS="$(SDC_VIEW_LEFS_$(1))" VIEW_MACRO_LIBS="$(call SDC_VIEW_LIBS_$(1),$(2))"
+SDC_VIEW_LEFS_sre_lane :=
+SDC_VIEW_LEFS_sre_top  = $(TOP_SRAM_LEFS) $(LANE_VIEW_LEF)
+SDC_VIEW_LIBS_sre_lane :=
+SDC_VIEW_LIBS_sre_top  = $(TOP_SRAM_LIBS) $(LANE_VIEW_DIR)/sre_lane_$(1).lib
+
+# The routed layouts come from each level's final stage
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def: $(LANE_STAMPS)/final.out ;
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def: $(TOP_STAMPS)/final.out ;
 
 # Lane views
@@ -51,16 +74,16 @@ $(LANE_VIEW_LEF): $(LANE_DIR)/final.odb $(LANE_HANDOFF_FLOW) $(LANE_SDC_VIEW)
 	$(call view_session,sre_lane,lef,SS,$(LANE_SDC_VIEW),$@,lane-view-files,)
 $(LANE_VIEW_DIR)/sre_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_HANDOFF_FLOW) $(LANE_SDC_VIEW)
 	$(call view_session,sre_lane,liberty,$*,$(LANE_SDC_VIEW),$@,lane-view-files,)
-$(LANE_VIEW_DIR)/sre_lane_%.sdc: $(LANE_DIR)/final.odb $(LANE_HANDOFF_FLOW) $(LANE_SDC)
-	$(call view_session,sre_lane,sdc,SS FF TT,$(VIEW_SDC_sre_lane_$*),$@,lane-view-files,)
+$(LANE_VIEW_DIR)/sre_lane_%.sdc: $(LANE_DIR)/final.def $(LANE_HANDOFF_FLOW) $(LANE_SDC)
+	$(call view_session,sre_lane,sdc,$(call view_corner,$*),$(VIEW_SDC_sre_lane_$(call view_mode,$*)),$@,lane-view-files,$(call sdc_view_macros,sre_lane,))
 
 # Top views, with the lane views and the SRAMs' one view loaded
 $(TOP_VIEW_DIR)/sre_top.lef: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_HANDOFF_FLOW) $(TOP_SDC_ALL) $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS)
 	$(call view_session,sre_top,lef,SS,$(TOP_SDC_FUNC),$@,top-view-files,$(TOP_VIEW_ENV),--die $(TOP_DIR)/final.def)
 $(TOP_VIEW_DIR)/sre_top_%.lib: $(TOP_DIR)/final.odb $(TOP_HANDOFF_FLOW) $(TOP_SDC_ALL) $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS)
 	$(call view_session,sre_top,liberty,$*,$(TOP_SDC_FUNC),$@,top-view-files,$(TOP_VIEW_ENV))
-$(TOP_VIEW_DIR)/sre_top_%.sdc: $(TOP_DIR)/final.odb $(TOP_HANDOFF_FLOW) $(TOP_SDC_ALL) $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS)
-	$(call view_session,sre_top,sdc,SS FF TT,$(VIEW_SDC_sre_top_$*),$@,top-view-files,$(TOP_VIEW_ENV))
+$(TOP_VIEW_DIR)/sre_top_%.sdc: $(TOP_DIR)/final.def $(TOP_HANDOFF_FLOW) $(TOP_SDC_ALL) $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS)
+	$(call view_session,sre_top,sdc,$(call view_corner,$*),$(VIEW_SDC_sre_top_$(call view_mode,$*)),$@,top-view-files,$(call sdc_view_macros,sre_top,$(call view_corner,$*)))
 
 lane-view-files: $(LANE_VIEW_FILES)
 top-view-files:  $(TOP_VIEW_FILES)
@@ -97,13 +120,13 @@ LANE_SIGNOFF_RUN := $(BUILD)/signoff_lane_full
 TOP_SIGNOFF_RUN  := $(BUILD)/signoff_top_full
 
 # The SDC views are read alone, each mode at SS and at FF in a session of
-# its own, with the netlist and parasitics of the hand-off. The top is
-# timed with the lane's Liberty view, as sign-off times it. The top's
-# sessions run in OpenROAD's own timer, as sign-off's do. The router's timer
-# counts a port budget from the early arrival at its reference pin, with
-# credit for the common clock path, where OpenROAD's takes the late
-# arrival, and it read the top's worst setup in shift mode, on the scan
-# outputs, 32 ps below sign-off's.
+# its own, with that corner's view and the netlist and parasitics of the
+# hand-off. The top is timed with the lane's Liberty view, as sign-off
+# times it. The top's sessions run in OpenROAD's own timer, as sign-off's
+# do. The router's timer counts a port budget from the early arrival at its
+# reference pin, with credit for the common clock path, where OpenROAD's
+# takes the late arrival, and it read the top's worst setup in shift mode,
+# on the scan outputs, 32 ps below sign-off's.
 HANDOFF_MACROS_sre_lane_SS :=
 HANDOFF_MACROS_sre_lane_FF :=
 HANDOFF_MACROS_sre_top_SS  := $(HANDOFF_DIR)/sre_lane/sre_lane_SS.lib $(TOP_SRAM_LIBS)
@@ -128,8 +151,8 @@ sdc_check = CHECK_TOP=$(2) CHECK_CORNER=$(4) CHECK_SDC=$(5) CHECK_NETLIST=$(6) C
 # One mode of a level at both corners, two sessions at a time
 #   $(call sdc_check_mode,FOLDER,LEVEL,MODE)
 sdc_check_mode = \
-	$(call sdc_check,$(1),$(2),$(3),SS,$(HANDOFF_DIR)/$(2)/$(2)_$(3).sdc,$(HANDOFF_DIR)/$(2)/$(2).v,$(HANDOFF_DIR)/$(2)/$(2)_SS.spef) & slow=$$!; \
-	$(call sdc_check,$(1),$(2),$(3),FF,$(HANDOFF_DIR)/$(2)/$(2)_$(3).sdc,$(HANDOFF_DIR)/$(2)/$(2).v,$(HANDOFF_DIR)/$(2)/$(2)_FF.spef) & fast=$$!; \
+	$(call sdc_check,$(1),$(2),$(3),SS,$(HANDOFF_DIR)/$(2)/$(2)_$(3)_SS.sdc,$(HANDOFF_DIR)/$(2)/$(2).v,$(HANDOFF_DIR)/$(2)/$(2)_SS.spef) & slow=$$!; \
+	$(call sdc_check,$(1),$(2),$(3),FF,$(HANDOFF_DIR)/$(2)/$(2)_$(3)_FF.sdc,$(HANDOFF_DIR)/$(2)/$(2).v,$(HANDOFF_DIR)/$(2)/$(2)_FF.spef) & fast=$$!; \
 	wait $$slow || status=1; wait $$fast || status=1;
 
 # Files of one level: GDS, LEF, Liberty, netlists, parasitics, SDC
@@ -180,28 +203,30 @@ handoff-files: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) flow/handoff/sdc_check.tcl f
 # ---------------------------------------------------------------------------
 # Negative checks
 # ---------------------------------------------------------------------------
-# Each must fail. The lane's functional view loses the budget of its deskew
+# Each must fail. The lane's functional views lose the budget of their deskew
 # handshake inputs, whose paths hold the worst setup slack at SS; a check
 # session misses its parasitics; sign-off's report lacks a figure; a run
 # that did not pass, or one that judged another layout, stops the hand-off;
 # a second build of a view differs in one table value; and a lane view is
 # set against another corner's view that the top was signed off with.
 HANDOFF_NEGATIVES := $(HANDOFF_DIR)/negatives
-NEGATIVE_SDC      := $(HANDOFF_NEGATIVES)/sre_lane_func.sdc
+NEGATIVE_SDC      := $(HANDOFF_NEGATIVES)/sre_lane_func
 
 handoff-negatives: $(LANE_VIEW_FILES) flow/handoff/sdc_check.tcl flow/handoff/handoff.py
 	rm -rf $(HANDOFF_NEGATIVES) && mkdir -p $(HANDOFF_NEGATIVES)/older
-	grep -v "^set_input_delay .*get_ports {dsk_\(pop\|align\)}" $(LANE_VIEW_DIR)/sre_lane_func.sdc > $(NEGATIVE_SDC)
-	test $$(( $$(wc -l < $(LANE_VIEW_DIR)/sre_lane_func.sdc) - $$(wc -l < $(NEGATIVE_SDC)) )) -eq 4
+	for corner in SS FF; do \
+		grep -v "^set_input_delay .*get_ports {dsk_\(pop\|align\)}" $(LANE_VIEW_DIR)/sre_lane_func_$$corner.sdc > $(NEGATIVE_SDC)_$$corner.sdc; \
+		test $$(( $$(wc -l < $(LANE_VIEW_DIR)/sre_lane_func_$$corner.sdc) - $$(wc -l < $(NEGATIVE_SDC)_$$corner.sdc) )) -eq 4 || exit 1; \
+	done
 	status=0; \
-	$(call sdc_check,$(HANDOFF_NEGATIVES),sre_lane,func,SS,$(NEGATIVE_SDC),$(LANE_DIR)/final.v,$(LANE_SIGNOFF_RUN)/parasitics/SS.spef) & slow=$$!; \
-	$(call sdc_check,$(HANDOFF_NEGATIVES),sre_lane,func,FF,$(NEGATIVE_SDC),$(LANE_DIR)/final.v,$(LANE_SIGNOFF_RUN)/parasitics/FF.spef) & fast=$$!; \
+	$(call sdc_check,$(HANDOFF_NEGATIVES),sre_lane,func,SS,$(NEGATIVE_SDC)_SS.sdc,$(LANE_DIR)/final.v,$(LANE_SIGNOFF_RUN)/parasitics/SS.spef) & slow=$$!; \
+	$(call sdc_check,$(HANDOFF_NEGATIVES),sre_lane,func,FF,$(NEGATIVE_SDC)_FF.sdc,$(LANE_DIR)/final.v,$(LANE_SIGNOFF_RUN)/parasitics/FF.spef) & fast=$$!; \
 	wait $$slow || status=1; wait $$fast || status=1; [ $$status -eq 0 ]
 	python3 flow/handoff/handoff.py compare --levels sre_lane --reports $(LANE_SIGNOFF_RUN)/report.json \
 		--modes func --figures $(HANDOFF_NEGATIVES) > $(HANDOFF_NEGATIVES)/budget.txt; [ $$? -eq 1 ]
 	cat $(HANDOFF_NEGATIVES)/budget.txt
 	grep -q "^FAIL  sre_lane func  setup SS .* gap" $(HANDOFF_NEGATIVES)/budget.txt
-	! $(call sdc_check,$(HANDOFF_NEGATIVES),sre_lane,absent,SS,$(LANE_VIEW_DIR)/sre_lane_func.sdc,$(LANE_DIR)/final.v,$(HANDOFF_NEGATIVES)/absent.spef)
+	! $(call sdc_check,$(HANDOFF_NEGATIVES),sre_lane,absent,SS,$(LANE_VIEW_DIR)/sre_lane_func_SS.sdc,$(LANE_DIR)/final.v,$(HANDOFF_NEGATIVES)/absent.spef)
 	grep "^FAIL CHECK_SPEF missing" $(HANDOFF_NEGATIVES)/sre_lane_absent_SS.log
 	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
 		del report['figures']['hold_slack_func_FF_ns']; json.dump(report, open(sys.argv[2], 'w'))" \

@@ -152,9 +152,25 @@ committed = "views/sre_lane/sre_lane_TT.lib"
 built     = "build/sre_lane/views/sre_lane_TT.lib"
 
 [[rebuilt]]
-committed = "views/sre_lane/sre_lane_func.sdc"
-built     = "build/sre_lane/views/sre_lane_func.sdc"
+committed = "views/sre_lane/sre_lane_func_SS.sdc"
+built     = "build/sre_lane/views/sre_lane_func_SS.sdc"
 
 [[rebuilt]]
-committed = "views/sre_lane/sre_lane_shift.sdc"
-built     = "build/sre_lane/views/sre_lane_shift.sdc"
+committed = "views/sre_lane/sre_lane_func_FF.sdc"
+built     = "build/sre_lane/views/sre_lane_func_FF.sdc"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_func_TT.sdc"
+built     = "build/sre_lane/views/sre_lane_func_TT.sdc"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_shift_SS.sdc"
+built     = "build/sre_lane/views/sre_lane_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_shift_FF.sdc"
+built     = "build/sre_lane/views/sre_lane_shift_FF.sdc"
+
+[[rebuilt]]
+committed = "views/sre_lane/sre_lane_shift_TT.sdc"
+built     = "build/sre_lane/views/sre_lane_shift_TT.sdc"

@@ -155,9 +155,17 @@ committed = "views/sre_top/sre_top_FF.lib"
 built     = "$top_layout/views/sre_top_FF.lib"
 
 [[rebuilt]]
-committed = "views/sre_top/sre_top_func.sdc"
-built     = "$top_layout/views/sre_top_func.sdc"
+committed = "views/sre_top/sre_top_func_SS.sdc"
+built     = "$top_layout/views/sre_top_func_SS.sdc"
 
 [[rebuilt]]
-committed = "views/sre_top/sre_top_shift.sdc"
-built     = "$top_layout/views/sre_top_shift.sdc"
+committed = "views/sre_top/sre_top_func_FF.sdc"
+built     = "$top_layout/views/sre_top_func_FF.sdc"
+
+[[rebuilt]]
+committed = "views/sre_top/sre_top_shift_SS.sdc"
+built     = "$top_layout/views/sre_top_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/sre_top/sre_top_shift_FF.sdc"
+built     = "$top_layout/views/sre_top_shift_FF.sdc"

@@ -26,6 +26,14 @@ MACHINE_PATH = re.compile(r"(?<![\w.$\]])/(opt|var|work|home|tmp|usr|root|mnt|sr
 DATE_STAMP = re.compile(r"\b(19|20)\d\d[-/]\d\d[-/]\d\d\b|\b\d\d:\d\d:\d\d\b|^\s*date\s*:")
 HELPER = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival|sdc\.tcl|^\s*source\s")
 
+# OpenROAD's SDC writer dates its header, which the router's leaves
+# undated, so that line is dropped from the head of an SDC view.
+WRITER_DATE = re.compile(r"^#\s*(Mon|Tue|Wed|Thu|Fri|Sat|Sun) \w{3} +\d+ \d\d:\d\d:\d\d \d{4}\s*$")
+
+# OpenROAD writes the derates of library cells in an order that changes
+# from one session to the next, so each run of them is sorted.
+LIBRARY_DERATE = re.compile(r"^set_timing_derate .*\[get_lib_cells ")
+
 # Each SDC view names the driving cell without its corner's library, so
 # that the view serves every corner.
 DRIVER_LIBRARY = re.compile(r"(set_driving_cell) -library \S+ ")
@@ -116,6 +124,18 @@ def fit_obstructions(lines, die):
     return fitted
 
 
+def sorted_derates(lines):
+    ordered = []
+    derates = []
+    for line in lines:
+        if LIBRARY_DERATE.match(line):
+            derates.append(line)
+            continue
+        ordered.extend(sorted(derates) + [line])
+        derates = []
+    return ordered + sorted(derates)
+
+
 def finish_view(args):
     if not os.path.isfile(args.raw):
         fail(f"{args.raw} was not written")
@@ -129,7 +149,8 @@ def finish_view(args):
     head = [stamp_line(args.view, args.target)]
     if args.view.endswith(".sdc"):
         head.append("# Times in ps and loads in fF, the units of the ASAP7 libraries")
-        lines = [DRIVER_LIBRARY.sub(r"\1 ", line) for line in lines]
+        lines = [line for number, line in enumerate(lines) if number >= 5 or not WRITER_DATE.match(line)]
+        lines = sorted_derates([DRIVER_LIBRARY.sub(r"\1 ", line) for line in lines])
 
     if args.die:
         lines = fit_obstructions(lines, args.die)
@@ -250,12 +271,12 @@ def check_runs(args):
 # ---------------------------------------------------------------------------
 # SDC view slack against sign-off
 # ---------------------------------------------------------------------------
-# Setup is compared at SS and hold at FF, in each mode. The check reads
-# sign-off's own parasitics in the same timer, so the one difference left is
-# the reference register of each clock, which the view names once for all
-# corners, where sign-off takes the nearest one at each corner. On the
-# layouts of the runs signoff_lane_full and signoff_top_full, every figure
-# came within 0.8 ps of sign-off's (the lane's functional setup at SS).
+# Setup is compared at SS and hold at FF, in each mode, each from that
+# corner's SDC view. The check reads sign-off's own parasitics, and the view
+# was written on the same extraction in the same timer, so it names the
+# reference register that sign-off's session of the corner takes. What is
+# left is the timer's rounding and, for the partition, the router's timer
+# in place of OpenROAD's.
 TOLERANCE_PS = {"setup": 2.0, "hold": 2.0}
 CORNER = {"setup": "SS", "hold": "FF"}
 
