@@ -45,7 +45,7 @@ $(ECO_STAMPS)/synth.out: $(ECO_STAMPS)/synth.done ;
 # the cells that the change leaves without loads
 ECO_LEFS := $(LANE_KIT_LEFS) $(TOP_SRAM_LEFS) $(TOP_LANE_LEF)
 
-$(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/synth.out $(TOP_STAMPS)/final.out \
+$(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/synth.out $(TOP_STAMPS)/final.out $(BUILD)/release11.ok \
 		$(call input_stamp,$(ECO_STAMPS)/patch,scripts/eco_patch.py eco/eco1/registers.txt eco/eco1/inserts.txt $(TOP_LANE_LEF))
 	python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --new $(ECO_DIR)/synth.v --registers eco/eco1/registers.txt \
 		--inserts eco/eco1/inserts.txt \
@@ -224,6 +224,35 @@ eco1-clock-tree-report: $(ECO_STAMPS)/final.out
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Release 1.1 layouts
+# ---------------------------------------------------------------------------
+# The ECO starts from the release's routed top, so both levels must rebuild
+# to the DEFs that release 1.1 was signed off with.
+$(BUILD)/release11.ok: $(LANE_STAMPS)/final.out $(TOP_STAMPS)/final.out eco/release11.sha256
+	while read hash file; do echo "$$hash  $(BUILD)/$$file"; done < eco/release11.sha256 | sha256sum -c -
+	touch $@
+
+release11-check: $(BUILD)/release11.ok
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+# The hand-off of the partition and the ECO top. The top's rules of the
+# hand-off are pointed at the ECO's folder, with stamps of their own so
+# that no stage of the release top is judged or rerun there.
+ECO_AS_TOP = $(MAKE) --no-print-directory ECO_AS_TOP_SESSION=1 TOP_DIR=$(ECO_DIR) \
+	TOP_STAMPS=$(ECO_DIR)/handoff_stamps TOP_SIGNOFF_RUN=$(BUILD)/signoff_eco1_full \
+	VIEWS_TOP_FOLDER=views/sre_top_eco1 -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def
+handoff: $(ECO_STAMPS)/final.out $(BUILD)/release11.ok
+	$(ECO_AS_TOP) handoff-levels
+
+eco1-view-files: $(ECO_STAMPS)/final.out
+	$(ECO_AS_TOP) top-view-files
+
+eco1-views-update: $(ECO_STAMPS)/final.out
+	$(ECO_AS_TOP) views-update
+
+# ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 eco1-src:     $(ECO_STAMPS)/src.done
@@ -238,9 +267,12 @@ eco1-flat:    $(ECO_DIR)/reports/flat_timing.txt
 eco1-paths:   $(ECO_DIR)/reports/eco_paths.txt
 eco1-checks:  eco1-scan-shift eco1-xcheck eco1-clocks eco1-flat eco1-paths eco1-targets eco1-gray-report eco1-clock-tree-report
 
+# The ECO top's layout, picture and views on the checked release layouts
+eco1-layout: release11-check eco1-gds eco1-picture eco1-view-files
+
 # Whole sign-off of the ECO top, with the release's partition run
-eco1-signoff: eco1-gds eco1-picture lane-gds lane-views
+eco1-signoff: eco1-gds eco1-picture eco1-view-files lane-gds lane-views lane-view-files
 	signoff run signoff/sre_top_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco1_full
 
-.PHONY: eco1-except eco1-src eco1-synth eco1-patch eco1-eco eco1-final eco1-gds eco1-picture eco1-clocks eco1-flat eco1-paths \
+.PHONY: release11-check eco1-layout handoff eco1-view-files eco1-views-update eco1-except eco1-src eco1-synth eco1-patch eco1-eco eco1-final eco1-gds eco1-picture eco1-clocks eco1-flat eco1-paths \
 	eco1-targets eco1-scan-shift eco1-xcheck eco1-gray-report eco1-clock-tree-report eco1-checks eco1-signoff

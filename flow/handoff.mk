@@ -42,6 +42,11 @@ TOP_VIEW_ENV = LANE_LEF=$(LANE_VIEW_LEF) \
 view_mode   = $(firstword $(subst _, ,$(1)))
 view_corner = $(lastword $(subst _, ,$(1)))
 
+# Each level's views come from its layout folder, which for the top is the
+# ECO's folder when make handoff points the top at it.
+VIEW_LAYOUT_sre_lane = $(LANE_DIR)
+VIEW_LAYOUT_sre_top  = $(TOP_DIR)
+
 # A session writes VIEW.raw, and handoff.py puts the make target's line in
 # place of the writer's stamps. LEF and Liberty views are written in the
 # router, SDC views in OpenROAD.
@@ -52,7 +57,7 @@ view_tool_sdc     = openroad -no_init -exit flow/handoff/view.tcl > $(1) 2>&1
 
 define view_session
 mkdir -p $(dir $(5))
-$(7) VIEW_LEVEL=$(1) VIEW_KIND=$(2) VIEW_LAYOUT=$(BUILD)/$(1) VIEW_FILE=$(5).raw FLOW_CORNERS="$(3)" FLOW_SDC="$(4)" \
+$(7) VIEW_LEVEL=$(1) VIEW_KIND=$(2) VIEW_LAYOUT=$(VIEW_LAYOUT_$(1)) VIEW_FILE=$(5).raw FLOW_CORNERS="$(3)" FLOW_SDC="$(4)" \
 	$(call view_tool_$(2),$(5).log) || { tail -20 $(5).log; exit 1; }
 python3 flow/handoff/handoff.py finish $(5).raw $(5) --target $(6) $(8)
 endef
@@ -93,10 +98,11 @@ lane-signoff: lane-view-files
 top-signoff: top-view-files
 
 # Copies of the built views for committing
+VIEWS_TOP_FOLDER ?= views/sre_top
 views-update: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES)
-	mkdir -p views/sre_lane views/sre_top
+	mkdir -p views/sre_lane $(VIEWS_TOP_FOLDER)
 	cp $(LANE_VIEW_FILES) views/sre_lane/
-	cp $(TOP_VIEW_FILES) views/sre_top/
+	cp $(TOP_VIEW_FILES) $(VIEWS_TOP_FOLDER)/
 
 # Every view built a second time from the same layouts must equal the
 # first, byte for byte.
@@ -107,7 +113,7 @@ views-repeat: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES)
 		LANE_VIEW_DIR=$(LANE_VIEW_DIR)/$(VIEW_REPEAT) TOP_VIEW_DIR=$(TOP_VIEW_DIR)/$(VIEW_REPEAT)
 	python3 flow/handoff/handoff.py same --again $(VIEW_REPEAT) $(LANE_VIEW_FILES) $(TOP_VIEW_FILES)
 
-.PHONY: lane-view-files top-view-files views-update views-repeat
+.PHONY: lane-view-files top-view-files views-update views-repeat handoff-levels
 
 # ---------------------------------------------------------------------------
 # Hand-off folders
@@ -117,7 +123,7 @@ views-repeat: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES)
 # and the layouts, views and constraints that they judged are unchanged.
 HANDOFF_DIR      := $(BUILD)/handoff
 LANE_SIGNOFF_RUN := $(BUILD)/signoff_lane_full
-TOP_SIGNOFF_RUN  := $(BUILD)/signoff_top_full
+TOP_SIGNOFF_RUN  ?= $(BUILD)/signoff_top_full
 
 # The SDC views are read alone, each mode at SS and at FF in a session of
 # its own, with that corner's view and the netlist and parasitics of the
@@ -165,7 +171,9 @@ cp $(4) $(HANDOFF_DIR)/$(1)/
 for corner in SS FF TT; do cp $(3)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; done
 endef
 
-handoff:
+# make handoff (Makefile) runs this with the top pointed at the current
+# release's layout and sign-off run.
+handoff-levels:
 	python3 flow/handoff/handoff.py runs $(LANE_SIGNOFF_RUN)/report.json $(TOP_SIGNOFF_RUN)/report.json
 	$(MAKE) --no-print-directory handoff-files
 

@@ -145,8 +145,35 @@ reason = "a lane classifies a data block as a second half only behind a first ha
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# No [[rebuilt]] entry: the committed views are the release's, and the
-# hand-off rules write views of the release folder only.
+# The committed views of the ECO top equal those that make eco1-view-files
+# builds from the ECO's layout ahead of this run.
+[[rebuilt]]
+committed = "views/sre_top_eco1/sre_top.lef"
+built     = "$eco_layout/views/sre_top.lef"
+
+[[rebuilt]]
+committed = "views/sre_top_eco1/sre_top_SS.lib"
+built     = "$eco_layout/views/sre_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/sre_top_eco1/sre_top_FF.lib"
+built     = "$eco_layout/views/sre_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/sre_top_eco1/sre_top_func_SS.sdc"
+built     = "$eco_layout/views/sre_top_func_SS.sdc"
+
+[[rebuilt]]
+committed = "views/sre_top_eco1/sre_top_func_FF.sdc"
+built     = "$eco_layout/views/sre_top_func_FF.sdc"
+
+[[rebuilt]]
+committed = "views/sre_top_eco1/sre_top_shift_SS.sdc"
+built     = "$eco_layout/views/sre_top_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/sre_top_eco1/sre_top_shift_FF.sdc"
+built     = "$eco_layout/views/sre_top_shift_FF.sdc"
 
 # ---------------------------------------------------------------------------
 # Frozen layout
