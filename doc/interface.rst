@@ -223,17 +223,20 @@ The chains are stitched by location after placement, the flops of each
 clock gate in a run of their own, and no chain ends on the first stage of a
 synchronizer. The scan flops have an inverting output,
 so data inverts at every flop of a chain. The chain lengths of the built
-layout are listed below.
+layout are listed below. ECO 1 of release 1.2 adds the six flops of the lane
+skew figure to top chain 0, next to the nearest flop on an ungated
+``core_clk`` leaf.
 
-=======================  ============  ==========
-Chain                    Clock         Flops
-=======================  ============  ==========
-partition K, chain 0     ``core_clk``  1,321
-partition K, chain 1     ``core_clk``  1,320
-partition K, chain 2     ``rx_clk_K``  808
-partition K, chain 3     ``rx_clk_K``  807
-top chains 0 to 3        ``core_clk``  1,620 each
-=======================  ============  ==========
+=======================  ============  ==================  ============
+Chain                    Clock         Release 1.1         Release 1.2
+=======================  ============  ==================  ============
+partition K, chain 0     ``core_clk``  1,321               1,321
+partition K, chain 1     ``core_clk``  1,320               1,320
+partition K, chain 2     ``rx_clk_K``  808                 808
+partition K, chain 3     ``rx_clk_K``  807                 807
+top chain 0              ``core_clk``  1,620               1,626
+top chains 1 to 3        ``core_clk``  1,620 each          1,620 each
+=======================  ============  ==================  ============
 
 4. Register map
 ===============
@@ -395,8 +398,10 @@ copy of the aligning marker, from 0 to 35. It is captured at the aligning
 pop, so it stays with the event while the event waits in the queue, and it
 is lost with the event when the queue is full. A realignment after a stop or
 a lane reset reports the skew of its own pop. For a link whose lanes are
-skewed by S blocks the field reads S - 2 to S + 2, and not less than 0,
-because the elastic buffers' phase moves it (specification, section 7.6).
+skewed by S blocks, up to 25, the field reads S - 2 to S + 2, and not
+less than 0, because the elastic buffers' phase moves it (specification,
+section 7.6). A larger skew breaks the host rules, and the field then
+reads a value from 0 to 35 that the skew does not define.
 It does not depend on the blocks that follow the marker. Releases 1.0 and
 1.1 set bits 15:8 of ALIGNED to 0. Lanes that come up after a reset raise no event, and ALIGNED tells
 the host that the link is ready.

@@ -582,7 +582,14 @@ Link skew S   Figure        Note
 0             0 to 2        b cannot make D negative
 24            22 to 26      the tolerated skew
 25            23 to 27      beyond the tolerance (section 7.4)
+26 or more    0 to 35       the host rules are broken, not defined
 ============  ============  ==========================================
+
+A skew of more than 25 blocks breaks the host rules. The earliest lane's
+excess then waits in its elastic buffer or overflows it (section 7.4), so
+its marker reaches the deskew buffer later than the link's skew says, and
+the figure is bounded only by its range. The testbench's errors run read
+26 and 27 after its overflow case at 33 blocks.
 
 A hunt in which a lane holds a marker for 36 cycles while another lane has
 none starts again without a pop (section 7.5), so an aligning pop finds the
@@ -1282,3 +1289,10 @@ for the clock gates of release 1.1 alone, and the RTL is frozen again at
 commit 9922f75, the last change of that work. After it, an RTL change
 needs a reason from a report, a review or a failing test, and its commit
 names that reason.
+
+Release 1.2 keeps the frozen RTL of release 1.1, which the project holds
+unchanged, and changes the top by ECO 1 on the routed release 1.1 top. Its
+RTL change is the patch ``eco/eco1/rtl.patch`` (the lane skew figure of
+section 7.6), which make applies to a copy of the sources. The partition
+does not change. The RTL of release 1.2 is the patched copy, and the test
+change that goes with it is ``eco/eco1/tests.patch``.
