@@ -42,6 +42,13 @@ package sre_link_pkg;
     longint    tag_index    [int];
     longint    markers_sent;
 
+    // Marker slots in sending order, with the latest lane's send time
+    longint    marker_slots   [$];
+    bit [7:0]  marker_numbers [$];
+    longint    marker_last_fs [$];
+    int        marker_lanes   [$];
+    int        marker_of_slot [longint];
+
     // Lane-to-lane skew of the slots sent while skew_measure is set
     longint    sent_fs      [RING][LANES];
     int        sent_count   [RING];
@@ -185,6 +192,11 @@ package sre_link_pkg;
         tag = -1;
         if (markers_on && since_marker >= marker_interval - 1 && !glue_open) begin
           slot          = marker_slot(marker_number);
+          marker_of_slot[generated] = marker_slots.size();
+          marker_slots.push_back(generated);
+          marker_numbers.push_back(marker_number);
+          marker_last_fs.push_back(0);
+          marker_lanes.push_back(0);
           marker_number = marker_number + 8'd1;
           since_marker  = 0;
           markers_sent++;
@@ -224,6 +236,37 @@ package sre_link_pkg;
       end
     endfunction
 
+    // First marker slot after a slot, or -1 if none is built yet
+    function int marker_after_slot(longint slot_number);
+      for (int index = 0; index < marker_slots.size(); index++)
+        if (marker_slots[index] > slot_number) return index;
+      return -1;
+    endfunction
+
+    // First marker whose last copy leaves after a time, counting a marker
+    // that some lane has still to send
+    function int marker_after_time(longint time_fs);
+      for (int index = 0; index < marker_slots.size(); index++)
+        if (marker_lanes[index] < LANES || marker_last_fs[index] > time_fs) return index;
+      return -1;
+    endfunction
+
+    // Marker numbers of a slot that holds a marker on every lane, for a
+    // slot still in the ring
+    function bit slot_markers(longint slot_number, output bit [7:0] numbers [LANES]);
+      block_t block;
+      if (slot_number < 0 || slot_number >= generated || generated - slot_number > longint'(RING)) begin
+        bench_fail($sformatf("slot %0d is no longer in the host ring", slot_number));
+        return 1'b0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        block         = ring[int'(slot_number % longint'(RING))][lane];
+        numbers[lane] = block[17:10];
+        if (block[1:0] != HEADER_CONTROL || block[9:2] != TYPE_MARKER) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     function real skew_blocks_max();
       return real'(skew_max_fs) / CORE_PERIOD_FS;
     endfunction
@@ -252,6 +295,10 @@ package sre_link_pkg;
         block = ring[int'(slot_number % longint'(RING))][lane];
         tag   = ring_tag[int'(slot_number % longint'(RING))];
         note_sent(int'(slot_number % longint'(RING)), lane, rise_fs);
+        if (marker_of_slot.exists(slot_number)) begin
+          marker_lanes[marker_of_slot[slot_number]]++;
+          if (rise_fs > marker_last_fs[marker_of_slot[slot_number]]) marker_last_fs[marker_of_slot[slot_number]] = rise_fs;
+        end
         next_slot[lane]++;
         if (tag >= 0 && tag == drop_tag[lane]) begin
           block          = idle_block();

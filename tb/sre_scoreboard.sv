@@ -41,6 +41,82 @@ package sre_scoreboard_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
+  // Expected status events
+  // ---------------------------------------------------------------------------
+  // One allowed form of an event word: kind, a mask of lanes, and a range
+  // for each info byte. The low byte's range runs modulo 256, so that marker
+  // numbers may wrap.
+  class sre_form;
+    int       kind;
+    bit [7:0] lanes;
+    bit [7:0] high_low;
+    bit [7:0] high_high;
+    bit [7:0] low_low;
+    bit [7:0] low_high;
+
+    function new(int event_kind, bit [7:0] lane_mask, bit [7:0] high_from, bit [7:0] high_to,
+                 bit [7:0] low_from, bit [7:0] low_to);
+      kind      = event_kind;
+      lanes     = lane_mask;
+      high_low  = high_from;
+      high_high = high_to;
+      low_low   = low_from;
+      low_high  = low_to;
+    endfunction
+
+    function bit accepts(bit [31:0] value);
+      if (int'(value[23:20]) != kind) return 1'b0;
+      if (value[19] || !lanes[value[18:16]]) return 1'b0;
+      if (value[15:8] < high_low || value[15:8] > high_high) return 1'b0;
+      return 8'(value[7:0] - low_low) <= 8'(low_high - low_low);
+    endfunction
+
+    function string text();
+      return $sformatf("%s lanes %b info %02h..%02h/%02h..%02h", kind_name(kind), lanes, high_low, high_high,
+                       low_low, low_high);
+    endfunction
+  endclass
+
+  // How the marker number of an expected ALIGNED is found once it arrives
+  localparam int RULE_NONE       = 0;
+  localparam int RULE_SLOT       = 1;
+  localparam int RULE_TIME       = 2;
+  localparam int RULE_AFTER_STOP = 3;
+  localparam int RULE_LOST       = 4;
+  localparam int RULE_MARKER     = 5;
+
+  class sre_expected;
+    sre_form forms [$];
+    bit      optional;
+    bit      waiting;
+    int      chain;
+    int      id;
+    int      after_id;
+    int      lost_before;
+    int      rule;
+    longint  rule_from;
+    longint  rule_to;
+    string   what;
+
+    function new(string description);
+      what        = description;
+      optional    = 1'b0;
+      waiting     = 1'b0;
+      chain       = 0;
+      after_id    = -1;
+      lost_before = 0;
+      rule        = RULE_NONE;
+    endfunction
+
+    function string text();
+      string list;
+      list = "";
+      foreach (forms[index]) list = {list, index == 0 ? "" : " or ", forms[index].text()};
+      return {what, ": ", list};
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
   // Status events
   // ---------------------------------------------------------------------------
   class sre_events;
@@ -58,9 +134,23 @@ package sre_scoreboard_pkg;
     // or -1 to take the count from the skipped numbers
     int        lost_expected;
 
+    // Event model: words still to be matched, expected events still open
+    sre_link      link;
+    sre_expected  pending      [$];
+    int           open_words   [$];
+    int           next_number;
+    int           model_stop_number;
+    bit           model_stop_seen;
+    longint       model_stop_cycle;
+    int           next_id;
+    int           dropped_ids  [int];
+    int           matched_count;
+
     function new();
       allow_stops   = 0;
       lost_expected = -1;
+      next_id       = 0;
+      matched_count = 0;
       core_reset();
     endfunction
 
@@ -82,6 +172,7 @@ package sre_scoreboard_pkg;
 
     // Numbering restarts at 0 and the engine is not stopped after a core reset
     function void core_reset();
+      model_reset();
       expect_number    = 0;
       missing_numbers  = 0;
       stopped          = 1'b0;
@@ -135,6 +226,7 @@ package sre_scoreboard_pkg;
       code   = value[23:20];
       word.push_back(value);
       at.push_back(bench_cycle);
+      open_words.push_back(word.size() - 1);
       $display("EVENT cycle %0d: number %0d %s lane %0d info %04h", bench_cycle, number, kind_name(code),
                value[19:16], value[15:0]);
 
@@ -165,6 +257,309 @@ package sre_scoreboard_pkg;
           bench_fail($sformatf("unexpected stop event %s lane %0d info %04h", kind_name(code), value[19:16], value[15:0]));
       end
       if (code == EV_RESUMED) stopped = 1'b0;
+      match_words();
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Event model
+    // -------------------------------------------------------------------------
+    // Info bits 15:8 of ALIGNED: the lane skew measured at the alignment,
+    // held at 0 until the design reports it
+    function void aligned_skew_range(output bit [7:0] low, output bit [7:0] high);
+      low  = 8'd0;
+      high = 8'd0;
+    endfunction
+
+    function sre_expected add(string what, sre_form form, bit waiting = 1'b0, bit optional = 1'b0, int chain = 0);
+      sre_expected entry;
+      entry          = new(what);
+      entry.waiting  = waiting;
+      entry.optional = optional;
+      entry.chain    = chain;
+      entry.id       = next_id++;
+      if (form != null) entry.forms.push_back(form);
+      pending.push_back(entry);
+      match_words();
+      return entry;
+    endfunction
+
+    // The whole word of one event
+    function sre_expected add_word(string what, int kind, int lane, bit [15:0] info, bit waiting = 1'b0);
+      sre_form form;
+      form = new(kind, 8'(1 << lane), info[15:8], info[15:8], info[7:0], info[7:0]);
+      return add(what, form, waiting);
+    endfunction
+
+    // Forms added after the entry was made, before any word can match it
+    function void add_form(sre_expected entry, int kind, bit [7:0] lanes, bit [7:0] high_low, bit [7:0] high_high,
+                           bit [7:0] low_low, bit [7:0] low_high);
+      sre_form form;
+      form = new(kind, lanes, high_low, high_high, low_low, low_high);
+      entry.forms.push_back(form);
+      match_words();
+    endfunction
+
+    // ALIGNED after a stop raised by a slot: the marker named follows from
+    // the distance k from the stop slot to the next marker slot and the
+    // idles between them (SRE Interface, section 5.4). Slot numbers from
+    // first to last give the union of the sets. A stop slot that holds a
+    // marker on every lane leaves the distance aside, see resolve().
+    function sre_expected add_aligned_slot(string what, int tag, int span = 0);
+      sre_expected entry;
+      entry           = add(what, null);
+      entry.rule      = RULE_SLOT;
+      entry.rule_from = tag;
+      entry.rule_to   = span;
+      return entry;
+    endfunction
+
+    // The stop raised by the first marker slot after a tagged slot, where a
+    // lane one entry ahead or behind shows its copy one slot early or late
+    function sre_expected add_aligned_marker(string what, int tag);
+      sre_expected entry;
+      entry           = add(what, null);
+      entry.rule      = RULE_MARKER;
+      entry.rule_from = tag;
+      entry.rule_to   = 0;
+      return entry;
+    endfunction
+
+    // ALIGNED after a lane event or a reset: M + 1 or M + 2, where M is the
+    // first marker that every lane passes after the cause, known to lie
+    // between two times
+    function sre_expected add_aligned_time(string what, longint from_cycle, longint to_cycle,
+                                           bit optional = 1'b0);
+      sre_expected entry;
+      entry           = add(what, null, 1'b0, optional);
+      entry.rule      = RULE_TIME;
+      entry.rule_from = from_cycle;
+      entry.rule_to   = to_cycle;
+      return entry;
+    endfunction
+
+    // As above, with the cause taken from the latest stop that was matched
+    function sre_expected add_aligned_after_stop(string what, longint lead, longint trail, bit optional = 1'b0);
+      sre_expected entry;
+      entry           = add(what, null, 1'b0, optional);
+      entry.rule      = RULE_AFTER_STOP;
+      entry.rule_from = lead;
+      entry.rule_to   = trail;
+      return entry;
+    endfunction
+
+    // LOST with its count, the latest stop number and the numbers skipped
+    function sre_expected add_lost(string what, int lost, bit waiting = 1'b1);
+      sre_expected entry;
+      sre_form     form;
+      form              = new(EV_LOST, 8'h01, 8'(lost > 255 ? 255 : lost), 8'(lost > 255 ? 255 : lost), 0, 0);
+      entry             = add(what, null, waiting);
+      entry.rule        = RULE_LOST;
+      entry.lost_before = lost;
+      entry.forms.push_back(form);
+      return entry;
+    endfunction
+
+    // Marker numbers from the marker at index first plus low to the marker
+    // at index last plus high
+    function void marker_range(int first, int last, int low, int high, sre_form form);
+      if (first < 0) first = link.marker_numbers.size() - 1;
+      if (last < 0) last = link.marker_numbers.size() - 1;
+      form.low_low  = link.marker_numbers[first] + 8'(low);
+      form.low_high = link.marker_numbers[last] + 8'(high);
+    endfunction
+
+    // Core cycle of a time in femtoseconds
+    function longint cycle_time(longint cycles);
+      return longint'(real'(cycles) * sre_link::CORE_PERIOD_FS);
+    endfunction
+
+    function void resolve(sre_expected entry);
+      sre_form form;
+      bit [7:0] skew_low;
+      bit [7:0] skew_high;
+      int       first = -1;
+      int       last = -1;
+      int       low;
+      int       high;
+      int       marker;
+      longint   distance;
+      longint   idles;
+      longint   from_slot;
+      longint   to_slot;
+      bit [7:0] numbers [LANES];
+      bit       carried;
+      string    share;
+      if (entry.rule == RULE_NONE) return;
+      if (entry.rule == RULE_LOST) begin
+        entry.forms[0].low_low  = 8'(model_stop_seen ? model_stop_number : 0);
+        entry.forms[0].low_high = entry.forms[0].low_low;
+        entry.rule              = RULE_NONE;
+        return;
+      end
+      aligned_skew_range(skew_low, skew_high);
+      form = new(EV_ALIGNED, 8'h01, skew_low, skew_high, 0, 0);
+      if (entry.rule == RULE_MARKER) begin
+        marker = link.marker_after_slot(link.slot_of_tag(int'(entry.rule_from)));
+        if (marker < 0) return;
+        from_slot = link.marker_slots[marker] - 1;
+        to_slot   = link.marker_slots[marker];
+      end else if (entry.rule == RULE_SLOT) begin
+        from_slot = link.slot_of_tag(int'(entry.rule_from));
+        to_slot   = from_slot + entry.rule_to;
+        if (from_slot < 0) return;
+      end
+      case (entry.rule)
+        RULE_SLOT, RULE_MARKER: begin
+          low  = 3;
+          high = 0;
+          for (longint slot = from_slot; slot <= to_slot; slot++) begin
+            marker = link.marker_after_slot(slot);
+            if (marker < 0) continue;
+            distance = link.marker_slots[marker] - slot;
+            idles    = link.slot_edge(link.marker_slots[marker]) - link.slot_edge(slot) - distance;
+            if (slot == from_slot) first = marker;
+            last = marker;
+            bench_note($sformatf("%s: marker %02h is %0d slots after slot %0d with %0d idles between", entry.what,
+                                 link.marker_numbers[marker], distance, slot, idles));
+            // A marker slot that stops (ALIGN_ERROR cause 2 or 3) can show
+            // M's number already on some lanes, which then pass M unseen.
+            // That gives M + 1 or M + 2 at any distance, and M + 2 when
+            // every lane carries M's number.
+            if (entry.rule == RULE_SLOT && link.slot_markers(slot, numbers)) begin
+              carried = 1'b1;
+              foreach (numbers[lane]) carried &= numbers[lane] == link.marker_numbers[marker];
+              share = carried ? "all" : "not all";
+              bench_note($sformatf("%s: stop slot %0d holds markers %p, %s with M's number", entry.what, slot,
+                                   numbers, share));
+              if (slot == from_slot) low = carried ? 2 : 1;
+              high = 2;
+            end else if (distance >= 10) begin
+              if (slot == from_slot) low = 1;
+              high = 1;
+            end else if (distance >= 7 || idles > 0) begin
+              if (slot == from_slot) low = 1;
+              high = 2;
+            end else begin
+              if (slot == from_slot) low = 2;
+              high = 2;
+            end
+          end
+          marker_range(first, last, low, high, form);
+        end
+        RULE_TIME:
+          marker_range(link.marker_after_time(cycle_time(entry.rule_from)),
+                       link.marker_after_time(cycle_time(entry.rule_to)), 1, 2, form);
+        RULE_AFTER_STOP:
+          marker_range(link.marker_after_time(cycle_time(model_stop_cycle - entry.rule_from)),
+                       link.marker_after_time(cycle_time(model_stop_cycle + entry.rule_to)), 1, 2, form);
+        default: ;
+      endcase
+      entry.forms.delete();
+      entry.forms.push_back(form);
+      entry.rule = RULE_NONE;
+    endfunction
+
+    // An entry that follows another matches only once that one has matched,
+    // and is dropped with it
+    function bit can_match(int position);
+      sre_expected entry;
+      entry = pending[position];
+      if (entry.after_id >= 0) begin
+        if (dropped_ids.exists(entry.after_id)) return 1'b0;
+        for (int other = 0; other < position; other++) if (pending[other].id == entry.after_id) return 1'b0;
+      end
+      for (int other = 0; other < position; other++) begin
+        if (entry.waiting && pending[other].waiting && entry.chain != 0 && pending[other].chain == entry.chain)
+          return 1'b0;
+        if (!entry.waiting && !pending[other].waiting && !pending[other].optional) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Waiting events may pass slot events (section 5.3), so only slot
+    // events keep their order against each other
+    function void match_words();
+      bit [31:0] value;
+      int        found;
+      int        expected;
+      sre_expected entry;
+      while (open_words.size() > 0) begin
+        value = word[open_words[0]];
+        found = -1;
+        for (int position = 0; position < pending.size() && found < 0; position++) begin
+          if (!can_match(position)) continue;
+          if (value[23:20] == EV_ALIGNED || value[23:20] == EV_LOST) resolve(pending[position]);
+          if (pending[position].rule != RULE_NONE) continue;
+          foreach (pending[position].forms[index])
+            if (pending[position].forms[index].accepts(value)) found = position;
+        end
+        if (found < 0) break;
+        entry    = pending[found];
+        expected = (next_number + entry.lost_before) % 256;
+        if (int'(value[31:24]) != expected)
+          bench_fail($sformatf("event model: %s word %08h numbered %0d, expected %0d", entry.what, value,
+                               value[31:24], expected));
+        next_number = (int'(value[31:24]) + 1) % 256;
+        if (is_stop(value)) begin
+          model_stop_number = value[31:24];
+          model_stop_seen   = 1'b1;
+          model_stop_cycle  = at[open_words[0]];
+        end
+        for (int position = found - 1; position >= 0; position--)
+          if (!pending[position].waiting && pending[position].optional) begin
+            dropped_ids[pending[position].id] = 1;
+            pending.delete(position);
+            found--;
+          end
+        pending.delete(found);
+        open_words.pop_front();
+        matched_count++;
+        drop_orphans();
+      end
+    endfunction
+
+    function void drop_orphans();
+      for (int position = pending.size() - 1; position >= 0; position--)
+        if (pending[position].after_id >= 0 && dropped_ids.exists(pending[position].after_id)) begin
+          dropped_ids[pending[position].id] = 1;
+          pending.delete(position);
+        end
+    endfunction
+
+    // Every word seen so far must have matched and every event expected so
+    // far must have come
+    function void checkpoint(string where);
+      match_words();
+      foreach (open_words[index])
+        bench_fail($sformatf("event model (%s): unexpected event %08h, %s lane %0d info %04h at cycle %0d, next expected %s",
+                             where, word[open_words[index]], kind_name(kind(open_words[index])),
+                             lane(open_words[index]), word[open_words[index]][15:0], at[open_words[index]],
+                             pending.size() > 0 ? pending[0].text() : "none"));
+      foreach (pending[index])
+        if (!pending[index].optional)
+          bench_fail($sformatf("event model (%s): missing event %s", where, pending[index].text()));
+      if (open_words.size() > 0) next_number = (int'(word[open_words[open_words.size() - 1]][31:24]) + 1) % 256;
+      open_words.delete();
+      pending.delete();
+    endfunction
+
+    // A core reset empties the queue: waiting events not yet stored are
+    // gone, and the numbers restart at 0
+    function void model_reset();
+      match_words();
+      foreach (open_words[index])
+        bench_fail($sformatf("event model (core reset): unexpected event %08h, %s lane %0d info %04h at cycle %0d",
+                             word[open_words[index]], kind_name(kind(open_words[index])), lane(open_words[index]),
+                             word[open_words[index]][15:0], at[open_words[index]]));
+      foreach (pending[index])
+        if (!pending[index].optional && !pending[index].waiting)
+          bench_fail($sformatf("event model (core reset): missing event %s", pending[index].text()));
+      open_words.delete();
+      pending.delete();
+      next_number       = 0;
+      model_stop_number = 0;
+      model_stop_seen   = 1'b0;
+      model_stop_cycle  = 0;
     endfunction
 
     // Numbers skipped without a LOST event to account for them
@@ -223,6 +618,7 @@ package sre_scoreboard_pkg;
     bit [7:0]   map_mirror   [CHAIN_LENGTH];
     int         position;
     write_t     write_list   [LANES][$];
+    int         first_chunk  [LANES];
 
     int         mode;
     column_t    expect_queue [$];
@@ -414,7 +810,9 @@ package sre_scoreboard_pkg;
 
     // Lanes write in parallel. A word sends its chunks in a shuffled order,
     // commit chunk last; the mirror takes the word at its commit.
-    function void flush_writes();
+    // The first slot sent carries tag, so that a rejected write's slot can
+    // be found in the stream
+    function void flush_writes(int tag = -1);
       write_t current [LANES];
       int     order   [LANES][16];
       int     step    [LANES];
@@ -446,6 +844,7 @@ package sre_scoreboard_pkg;
         for (int lane = 0; lane < LANES; lane++) begin
           if (busy[lane] && current[lane].space >= 0) begin
             chunk      = order[lane][step[lane]];
+            if (step[lane] == 0) first_chunk[lane] = chunk;
             slot[lane] = config_block(4'(current[lane].space), 4'(chunk), 12'(current[lane].address),
                                       current[lane].data[32*chunk +: 32]);
           end else begin
@@ -459,7 +858,8 @@ package sre_scoreboard_pkg;
             end
           end
         end
-        send(slot, -1, 1'b0);
+        send(slot, tag, 1'b0);
+        tag = -1;
       end
     endfunction
 

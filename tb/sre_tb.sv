@@ -86,6 +86,88 @@ module sre_tb;
   sre_model  model;
 
   // ---------------------------------------------------------------------------
+  // Expected events
+  // ---------------------------------------------------------------------------
+  // Release of a reset to the last lane up: 22 cycles for the core alone,
+  // and with a lane reset 64 headers for lock and the handshake on top.
+  // A marker copy reaches its deskew buffer within the skew, the elastic
+  // band and the rx pipeline after the latest lane sends it.
+  localparam int WAKE_CORE_CYCLES = 40;
+  localparam int WAKE_LANE_CYCLES = 160;
+  localparam int PASS_MARGIN      = 40;
+
+  int     stop_tag      = 90000000;
+  int     report_chain  = 100;
+  longint counters_from = 0;
+  int     header_drops  [LANES] = '{default: 0};
+
+  function automatic bit waiting_kind(int kind);
+    return kind == EV_LOST || kind == EV_LANE_DOWN || kind == EV_LANE_ERROR || kind == EV_READBACK_DONE ||
+           kind == EV_COUNTERS;
+  endfunction
+
+  function automatic void expect_word(int kind, int lane, bit [15:0] info, string what);
+    void'(events.add_word(what, kind, lane, info, waiting_kind(kind)));
+  endfunction
+
+  function automatic int next_stop_tag();
+    stop_tag++;
+    return stop_tag;
+  endfunction
+
+  // LANE_DOWN gives lane_status with up at 0 and the flags clear. Whether
+  // the synchronized lock has fallen by then is free.
+  function automatic sre_expected expect_lane_down(int lane, string what);
+    sre_expected entry;
+    entry = events.add(what, null, 1'b1, 1'b0, 200 + lane);
+    events.add_form(entry, EV_LANE_DOWN, 8'(1 << lane), 0, 0, 8'h0, 8'h0);
+    events.add_form(entry, EV_LANE_DOWN, 8'(1 << lane), 0, 0, 8'h4, 8'h4);
+    return entry;
+  endfunction
+
+  // An overflow of an early lane's elastic buffer, with or without the
+  // deskew flag
+  function automatic bit [7:0] early_lanes();
+    int least;
+    bit [7:0] lanes;
+    least = link.skew_blocks[0];
+    for (int lane = 1; lane < LANES; lane++) if (link.skew_blocks[lane] < least) least = link.skew_blocks[lane];
+    for (int lane = 0; lane < LANES; lane++) lanes[lane] = link.skew_blocks[lane] <= least + 2;
+    return lanes;
+  endfunction
+
+  // A lane stop or a reset released now, and the lanes up again within wake cycles
+  function automatic void expect_aligned_wake(int wake, string what);
+    void'(events.add_aligned_time(what, cycle - PASS_MARGIN, cycle + wake));
+  endfunction
+
+  // Idle counts of a REPORT: at most what the clock offsets need since the
+  // last clear, plus the band, the start-up fill, the dropped blocks and
+  // the idles an early lane deletes while it holds back the link's skew
+  function automatic void expect_counters(string what);
+    sre_expected entry;
+    real         needed;
+    int          most [2];
+    longint      cycles;
+    int          skew;
+    cycles = cycle - counters_from + 400;
+    skew   = 0;
+    for (int lane = 0; lane < LANES; lane++) if (link.skew_blocks[lane] > skew) skew = link.skew_blocks[lane];
+    report_chain++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int side = 0; side < 2; side++) begin
+        needed     = real'(side == 0 ? link.ppm[lane] : -link.ppm[lane]) * real'(cycles) * 1.0e-6;
+        most[side] = (needed > 0.0 ? int'($ceil(needed)) : 0) + 4 + skew + header_drops[lane];
+        if (most[side] > 255) most[side] = 255;
+      end
+      entry = events.add($sformatf("%s, lane %0d", what, lane), null, 1'b1, 1'b0, report_chain);
+      events.add_form(entry, EV_COUNTERS, 8'(1 << lane), 0, 8'(most[0]), 0, 8'(most[1]));
+      header_drops[lane] = 0;
+    end
+    counters_from = cycle;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Core clock, cycle count and watchdog
   // ---------------------------------------------------------------------------
   longint cycle           = 0;
@@ -304,6 +386,7 @@ module sre_tb;
       end
       wait_quiet(300, 6000);
       start = events.size();
+      expect_word(EV_RESUMED, 0, 16'(events.last_stop_number), $sformatf("RESUMED (%s)", what));
       model.push_command(CMD_RESUME, events.last_stop_number);
       wait_event((1 << EV_RESUMED) | STOP_KINDS, -1, start, 4000, found);
       if (found >= 0 && events.kind(found) == EV_RESUMED) begin
@@ -318,6 +401,7 @@ module sre_tb;
     if (!resumed) bench_fail($sformatf("RESUME after the stop not accepted (%s)", what));
     wait_quiet(100, 2000);
     event_cursor = events.size();
+    events.checkpoint(what);
   endtask
 
   task automatic power_up();
@@ -325,12 +409,15 @@ module sre_tb;
     rx_rst_n   = '0;
     run_cycles(2);
     pulse_resets(1'b1, '1);
+    expect_aligned_wake(WAKE_LANE_CYCLES, "ALIGNED after power-up");
+    counters_from = cycle;
     run_cycles(8);
     monitor_on = 1'b1;
     events.allow_stops++;
     wait_aligned(0, "after power-up");
     recover("power-up");
     events.allow_stops--;
+    events.checkpoint("power-up");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -338,6 +425,7 @@ module sre_tb;
   // ---------------------------------------------------------------------------
   task automatic finish_restores(int count, string what);
     bit [31:0] word;
+    for (int index = 0; index < count; index++) expect_word(EV_RESTORE_DONE, 0, 16'h0, $sformatf("RESTORE_DONE (%s)", what));
     for (int index = 0; index < count; index++)
       expect_event(1 << EV_RESTORE_DONE, -1, 6 * CHAIN_LENGTH, $sformatf("RESTORE_DONE (%s)", what), word);
     wait_drained(6 * CHAIN_LENGTH, what);
@@ -354,6 +442,7 @@ module sre_tb;
   task automatic finish_readback(bit [7:0] corrupt, string what);
     bit [31:0] word;
     int        waited;
+    expect_word(EV_READBACK_DONE, 0, {8'h0, corrupt}, $sformatf("READBACK_DONE (%s)", what));
     expect_event(1 << EV_READBACK_DONE, -1, 6000, $sformatf("READBACK_DONE (%s)", what), word);
     if (word[23:20] == EV_READBACK_DONE && word[7:0] != corrupt)
       bench_fail($sformatf("%s: READBACK_DONE mismatch lanes %b, expected %b", what, word[7:0], corrupt));
@@ -380,6 +469,7 @@ module sre_tb;
       deleted[index]  = -1;
       inserted[index] = -1;
     end
+    expect_counters("COUNTERS of a REPORT");
     model.push_command(CMD_REPORT);
     for (int index = 0; index < LANES; index++) begin
       expect_event(1 << EV_COUNTERS, -1, 3000, "COUNTERS event", word);
@@ -415,6 +505,30 @@ module sre_tb;
         if (count < least || count > most)
           bench_fail($sformatf("%s: lane %0d at %0d ppm %s %0d idles in %0d cycles, expected %0d to %0d", what, lane,
                                link.ppm[lane], side == 0 ? "deleted" : "inserted", count, cycles, least, most));
+      end
+    end
+  endfunction
+
+  // Columns of a restore that a core reset abandoned reach an engine in IDLE
+  // if the host sends them after the marker the lanes aligned on, and the
+  // first of them is rejected (PROTOCOL cause 8)
+  function automatic void expect_columns_after_alignment(int first_tag, int columns, int from, string what);
+    int     found;
+    int     marker;
+    longint slot;
+    found  = -1;
+    for (int index = from; index < events.size(); index++) if (events.kind(index) == EV_ALIGNED) found = index;
+    if (found < 0) return;
+    marker = -1;
+    for (int index = link.marker_numbers.size() - 1; index >= 0 && marker < 0; index--)
+      if (link.marker_numbers[index] == events.word[found][7:0]) marker = index;
+    if (marker < 0) return;
+    for (int tag = first_tag; tag < first_tag + columns; tag++) begin
+      slot = link.slot_of_tag(tag);
+      if (slot < 0 || slot > link.marker_slots[marker]) begin
+        expect_word(EV_PROTOCOL, 0, 16'h0800, $sformatf("PROTOCOL for a column after %s", what));
+        void'(events.add_aligned_slot($sformatf("ALIGNED after the column after %s", what), tag));
+        return;
       end
     end
   endfunction
@@ -544,6 +658,7 @@ module sre_tb;
     slot_t     first;
     slot_t     second;
     int        start;
+    int        tag;
     watchdog_cycles = 30000;
     power_up();
     model.queue_map(25);
@@ -568,7 +683,10 @@ module sre_tb;
     start = events.size();
     start_broken_restore(1'b1, 10, 300000);
     for (int lane = 0; lane < LANES; lane++) first[lane] = data_block(random64());
-    model.send(first, -1, 1'b1);
+    tag = next_stop_tag();
+    expect_word(EV_PROTOCOL, 0, 16'h0300, "PROTOCOL lone literal half");
+    void'(events.add_aligned_slot("ALIGNED after the lone literal half", tag, 1));
+    model.send(first, tag, 1'b1);
     model.send(noop_slot(), -1, 1'b0);
     for (int column = 0; column < 20; column++) model.push_literal_column(model.random_column(), -1, 1'b0);
     expect_stop(1 << EV_PROTOCOL, -1, "PROTOCOL event for lone literal halves");
@@ -582,7 +700,10 @@ module sre_tb;
       first[lane]  = lane == 7 ? noop_block() : data_block(random64());
       second[lane] = lane == 7 ? noop_block() : data_block(random64());
     end
-    model.send(first, -1, 1'b1);
+    tag = next_stop_tag();
+    expect_word(EV_PROTOCOL, 0, 16'h0280, "PROTOCOL mixed slot");
+    void'(events.add_aligned_slot("ALIGNED after the mixed slot", tag));
+    model.send(first, tag, 1'b1);
     model.send(second, -1, 1'b0);
     for (int column = 0; column < 20; column++) model.push_literal_column(model.random_column(), -1, 1'b0);
     expect_stop(1 << EV_PROTOCOL, -1, "PROTOCOL event for a mixed slot");
@@ -605,17 +726,25 @@ module sre_tb;
     bit [31:0]  word;
     bit [255:0] data;
     slot_t      slot;
+    int         tag;
+    int         chunk;
     events.allow_stops++;
     data = random256();
     if (space == SPACE_GLOBAL) data[31:0] = command;
+    tag = next_stop_tag();
     if (chunks < 0) begin
       slot       = noop_slot();
       slot[lane] = config_block(4'(space), 4'(-chunks), 12'(address), data[31:0]);
-      model.send(slot, -1, 1'b0);
+      model.send(slot, tag, 1'b0);
+      chunk = -chunks;
     end else begin
       model.queue_write(lane, space, address, data, 1'b1, chunks);
-      model.flush_writes();
+      model.flush_writes(tag);
+      chunk = model.first_chunk[lane];
     end
+    if (cause == 7) expect_word(EV_PROTOCOL, 0, {8'(cause), 8'(command)}, $sformatf("PROTOCOL for %s", what));
+    else expect_word(EV_PROTOCOL, lane, {8'(cause), 4'(space), 4'(chunk)}, $sformatf("PROTOCOL for %s", what));
+    void'(events.add_aligned_slot($sformatf("ALIGNED after %s", what), tag));
     expect_event(1 << EV_PROTOCOL, -1, 3000, $sformatf("PROTOCOL event for %s", what), word);
     if (word[23:20] == EV_PROTOCOL && word[15:8] != 8'(cause))
       bench_fail($sformatf("%s reported as PROTOCOL cause %0d, expected %0d", what, word[15:8], cause));
@@ -632,6 +761,7 @@ module sre_tb;
     bit [31:0] word;
     slot_t     slot;
     int        lowest;
+    int        tag;
     events.allow_stops++;
     slot   = noop_slot();
     lowest = -1;
@@ -641,7 +771,10 @@ module sre_tb;
         lowest     = lane;
       end
     end
-    model.send(slot, -1, 1'b0);
+    tag = next_stop_tag();
+    expect_word(EV_PROTOCOL, lowest, {8'd1, first_type + 8'(lowest)}, $sformatf("PROTOCOL for %s", what));
+    void'(events.add_aligned_slot($sformatf("ALIGNED after %s", what), tag));
+    model.send(slot, tag, 1'b0);
     expect_event(1 << EV_PROTOCOL, -1, 3000, $sformatf("PROTOCOL event for %s", what), word);
     if (word[23:20] == EV_PROTOCOL && (word[15:0] != {8'd1, first_type + 8'(lowest)} || int'(word[19:16]) != lowest))
       bench_fail($sformatf("%s reported on lane %0d with info %04h, expected lane %0d info 01%02h", what, word[19:16],
@@ -661,6 +794,7 @@ module sre_tb;
     int         counters;
     int         start;
     int         found;
+    int         tag;
     bit [63:0]  map_word;
     watchdog_cycles = 60000;
     power_up();
@@ -701,7 +835,10 @@ module sre_tb;
     start = events.size();
     start_broken_restore(1'b0, 100, 710000);
     model.queue_write(5, SPACE_MAP, 3, {192'h0, 64'h8181_8181_8181_8181}, 1'b1);
-    model.flush_writes();
+    tag = next_stop_tag();
+    model.flush_writes(tag);
+    expect_word(EV_PROTOCOL, 5, {8'd4, 4'(SPACE_MAP), 4'(model.first_chunk[5])}, "PROTOCOL map write from lane 5");
+    void'(events.add_aligned_slot("ALIGNED after the map write from lane 5", tag));
     for (int column = 0; column < 200; column++) model.push_dict_column(model.random_index(), -1, 1'b0);
     expect_stop(1 << EV_PROTOCOL, -1, "PROTOCOL event for a map write from lane 5");
     if (events.find(1 << EV_PROTOCOL, 5, start) < 0) bench_fail("map write from lane 5 not reported on lane 5");
@@ -722,6 +859,8 @@ module sre_tb;
     // Twelve stale RESUMEs against the eight-entry queue while the port is held off
     ready_low = 1'b1;
     start     = events.size();
+    for (int item = 0; item < 8; item++) expect_word(EV_PROTOCOL, 0, 16'h094D, "PROTOCOL stale RESUME");
+    void'(events.add_lost("LOST after 12 stale RESUMEs", 4));
     for (int item = 0; item < 12; item++) model.push_command(CMD_RESUME, 77);
     wait_drained(2000, "stale RESUMEs");
     run_cycles(100);
@@ -742,6 +881,8 @@ module sre_tb;
     ready_low            = 1'b1;
     start                = events.size();
     events.lost_expected = 300;
+    for (int item = 0; item < 8; item++) expect_word(EV_PROTOCOL, 0, 16'h094D, "PROTOCOL stale RESUME");
+    void'(events.add_lost("LOST after 308 stale RESUMEs", 300));
     for (int item = 0; item < 308; item++) model.push_command(CMD_RESUME, 77);
     wait_drained(2000, "stale RESUMEs beyond the lost count");
     run_cycles(100);
@@ -760,7 +901,7 @@ module sre_tb;
 
     model.push_restore(1'b0, CHAIN_LENGTH, 720000, 1'b1);
     finish_restores(1, "restore after rejected writes");
-    readback(8'h00, "readback after rejected writes");
+    rejected_signature_case();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -816,12 +957,15 @@ module sre_tb;
       start = events.size();
       if (lane == 5) begin
         ready_low = 1'b1;
+        expect_counters("COUNTERS held back by the status port");
         model.push_command(CMD_REPORT);
       end
       start_broken_restore(1'b1, 400, 100000 * (trial + 1));
       wait_tag_sent(100000 * (trial + 1) + 40, 0, 4000);
       run_cycles(7 * trial + 3);
+      void'(expect_lane_down(lane, $sformatf("LANE_DOWN for the reset of lane %0d", lane)));
       pulse_resets(1'b0, 8'(1 << lane));
+      expect_aligned_wake(WAKE_LANE_CYCLES, $sformatf("ALIGNED after the reset of lane %0d", lane));
       if (lane == 5) begin
         run_cycles(100);
         ready_low = 1'b0;
@@ -836,6 +980,7 @@ module sre_tb;
       start = events.size();
       if (trial == 1) begin
         ready_low = 1'b1;
+        expect_counters("COUNTERS that a core reset discards");
         model.push_command(CMD_REPORT);
       end
       start_broken_restore(1'b1, 400, 800000 + 10000 * trial);
@@ -847,11 +992,13 @@ module sre_tb;
       // synchronizer bypass, and cleared once the synchronizer is released
       test_mode = trial == 2;
       pulse_resets(1'b1, '0);
+      expect_aligned_wake(WAKE_CORE_CYCLES, $sformatf("ALIGNED after core reset %0d", trial));
       run_cycles(4);
       test_mode = 1'b0;
       model.set_mode(SB_IDLE);
       ready_low = 1'b0;
       wait_aligned(start, $sformatf("after core reset %0d", trial));
+      expect_columns_after_alignment(800000 + 10000 * trial, 400, start, $sformatf("core reset %0d", trial));
       if (events.count(1 << EV_COUNTERS, start) > 0)
         bench_fail("COUNTERS event from before the core reset delivered after it");
       end_broken_restore(start, $sformatf("core reset %0d", trial));
@@ -866,8 +1013,10 @@ module sre_tb;
       repeat (offset) @(posedge core_clk);
       start = events.size();
       pulse_resets(1'b1, '1);
+      expect_aligned_wake(WAKE_LANE_CYCLES, $sformatf("ALIGNED after both resets at offset %0d", offset));
       model.set_mode(SB_IDLE);
       wait_aligned(start, $sformatf("after both resets at offset %0d", offset));
+      expect_columns_after_alignment(900000 + 1000 * offset, 300, start, $sformatf("both resets at offset %0d", offset));
       end_broken_restore(start, $sformatf("both resets at offset %0d", offset));
     end
 
@@ -887,10 +1036,15 @@ module sre_tb;
   // ways: every column bit-exact with no stop, or a reported stop and no
   // RESTORE_DONE after it. Columns before the stop are only counted, because
   // a stopped restore is reloaded by the host. Outcome 0 exact, 1 reported.
-  task automatic skew_restore(input int skew, input int tag_base, output int outcome);
-    int start;
-    int found;
+  task automatic skew_restore(input int skew, input int tag_base, input bit may_absorb, output int outcome);
+    int          start;
+    int          found;
+    sre_expected entry;
+    sre_expected previous;
     start   = events.size();
+    entry   = events.add($sformatf("restore at a skew of %0d blocks", skew), null);
+    if (may_absorb) events.add_form(entry, EV_RESTORE_DONE, 8'h01, 0, 0, 0, 0);
+    events.add_form(entry, EV_LANE_ERROR, early_lanes(), 0, 0, 8'h2, 8'h3);
     outcome = -1;
     events.allow_stops++;
     link.skew_max_fs         = 0;
@@ -902,6 +1056,20 @@ module sre_tb;
     wait_event(STOP_KINDS | (1 << EV_RESTORE_DONE), -1, start, 3 * CHAIN_LENGTH, found);
     if (found >= 0 && events.kind(found) != EV_RESTORE_DONE) begin
       outcome = 1;
+
+      // While the traffic flows on, each realignment can meet the early
+      // lane's buffer still over its depth, so a further LANE_ERROR and
+      // ALIGNED may follow
+      previous = events.add_aligned_after_stop($sformatf("ALIGNED after the skew of %0d blocks", skew),
+                                                PASS_MARGIN + 10, 10);
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+        entry = events.add($sformatf("further overflow at a skew of %0d blocks", skew), null, 1'b0, 1'b1);
+        events.add_form(entry, EV_LANE_ERROR, early_lanes(), 0, 0, 8'h2, 8'h3);
+        entry.after_id = previous.id;
+        previous = events.add_aligned_after_stop($sformatf("ALIGNED after a further overflow at %0d blocks", skew),
+                                                  PASS_MARGIN + 10, 10, 1'b1);
+        previous.after_id = entry.id;
+      end
       model.set_mode(SB_ANY);
       model.expect_queue.delete();
       bench_note($sformatf("skew of %0d blocks reported as %s lane %0d info %04h, %0d wrong columns before the stop",
@@ -930,11 +1098,67 @@ module sre_tb;
     events.allow_stops--;
   endtask
 
-  // A marker slot that fails its check: ALIGN_ERROR with cause and detail
-  task automatic marker_case(slot_t slot, int cause, bit [7:0] detail, string what);
-    bit [31:0] word;
+  // A lane one entry ahead shows its marker copy one slot early, a lane one
+  // entry behind one slot late, and the next marker slot is partial. Only
+  // a restore that ends before that marker leaves a lane without an entry.
+  task automatic missing_block_case(int lane, int tag, bit [7:0] markers, bit [7:0] present, string what);
+    sre_expected entry;
+    int          found;
+    entry = events.add($sformatf("ALIGN_ERROR after %s", what), null);
+    events.add_form(entry, EV_ALIGN_ERROR, 8'h01, 8'd1, 8'd1, markers, markers);
+    events.add_form(entry, EV_ALIGN_ERROR, 8'h01, 8'd4, 8'd4, present, present);
+    wait_event(STOP_KINDS, -1, event_cursor, 5000, found);
+    if (found >= 0 && events.kind(found) == EV_ALIGN_ERROR && events.cause(found) == 1)
+      void'(events.add_aligned_marker($sformatf("ALIGNED after %s", what), tag));
+    else
+      void'(events.add_aligned_after_stop($sformatf("ALIGNED after %s", what), PASS_MARGIN + 10, 10));
+    expect_stop(STOP_KINDS, -1, $sformatf("stop after %s", what));
+  endtask
+
+  // Lane-space commits that are not accepted, one with an address out of
+  // range and one in the stopped engine, between the signature writes and
+  // the READBACK. The top's data register loads for both, while the
+  // expected signature must keep its value.
+  task automatic rejected_signature_case();
+    slot_t slot;
+    int    tag;
+    int    found;
+    if (model.expected_valid < CHAIN_LENGTH) bench_fail("readback without a complete restore");
+    model.push_signatures(8'h00);
     events.allow_stops++;
+    tag     = next_stop_tag();
+    slot    = noop_slot();
+    slot[4] = config_block(4'(SPACE_LANE), 4'd1, 12'd1, 32'(random64()));
+    expect_word(EV_PROTOCOL, 4, {8'd5, 4'(SPACE_LANE), 4'd1}, "PROTOCOL lane register 1 commit on lane 4");
+    void'(events.add_aligned_slot("ALIGNED after the lane register 1 commit", tag));
+    model.send(slot, tag, 1'b0);
+    wait_event(1 << EV_ALIGNED, -1, event_cursor, 12000, found);
+    if (found < 0) bench_fail("no ALIGNED after the lane register 1 commit");
+    slot    = noop_slot();
+    slot[4] = config_block(4'(SPACE_LANE), 4'd0, 12'd0, 32'(random64()));
     model.send(slot, -1, 1'b0);
+    slot[4] = config_block(4'(SPACE_LANE), 4'd1, 12'd0, 32'(random64()));
+    model.send(slot, -1, 1'b0);
+    wait_drained(2000, "lane-space commits not accepted");
+    events.allow_stops--;
+    recover("lane-space commits not accepted");
+    model.readback_shifts = 0;
+    model.set_mode(SB_READBACK);
+    model.push_command(CMD_READBACK);
+    finish_readback(8'h00, "readback after lane-space commits that were not accepted");
+  endtask
+
+  // A marker slot that fails its check: ALIGN_ERROR with cause and detail.
+  // With copies above 1 the slot goes out that often and the last copy fails.
+  task automatic marker_case(slot_t slot, int cause, bit [7:0] detail, string what, int copies = 1);
+    bit [31:0] word;
+    int        tag;
+    events.allow_stops++;
+    tag = next_stop_tag();
+    expect_word(EV_ALIGN_ERROR, 0, {8'(cause), detail}, $sformatf("ALIGN_ERROR for %s", what));
+    void'(events.add_aligned_slot($sformatf("ALIGNED after %s", what), tag));
+    for (int copy = 1; copy < copies; copy++) model.send(slot, -1, 1'b0);
+    model.send(slot, tag, 1'b0);
     expect_event(1 << EV_ALIGN_ERROR, -1, 3000, $sformatf("ALIGN_ERROR for %s", what), word);
     if (word[23:20] == EV_ALIGN_ERROR && word[15:0] != {8'(cause), detail})
       bench_fail($sformatf("%s reported as ALIGN_ERROR info %04h, expected %02h%02h", what, word[15:0], 8'(cause), detail));
@@ -965,7 +1189,7 @@ module sre_tb;
     // Skew of depth minus 3, aligned on an idle link. The elastic band blurs
     // the measured skew by up to two blocks, so either outcome is correct.
     model.load_everything(25);
-    skew_restore(deskew_depth - 3, 100000, outcome);
+    skew_restore(deskew_depth - 3, 100000, 1'b1, outcome);
     link.set_skew(LATE_LANE, 14);
     run_cycles(600);
     recover("skew of depth minus 3");
@@ -981,6 +1205,12 @@ module sre_tb;
     model.push_restore(1'b0, CHAIN_LENGTH, 300000, 1'b0);
     link.bad_length[3] = 48;
     link.bad_tag[3]    = 200000 + 300;
+    header_drops[3]   += 48;
+
+    // Lane 3 relocks after the burst, a hunt over the bit offsets and 64
+    // good headers, so the marker M lies up to 600 cycles after the stop
+    void'(expect_lane_down(3, "LANE_DOWN after the lost lock of lane 3"));
+    void'(events.add_aligned_after_stop("ALIGNED after the lost lock of lane 3", PASS_MARGIN + 10, 600));
     expect_stop((1 << EV_LANE_DOWN) | (1 << EV_LANE_ERROR), 3, "lane 3 down or lane error after lost lock");
     wait_drained(8000, "lost lock");
     if (events.count(1 << EV_RESTORE_DONE, start) > 0) bench_fail("restore completed after lost lock");
@@ -991,6 +1221,7 @@ module sre_tb;
     wait_quiet(300, 6000);
     number = (events.last_stop_number + 255) % 256;
     start  = events.size();
+    expect_word(EV_PROTOCOL, 0, {8'd9, 8'(number)}, "PROTOCOL stale RESUME after the lost lock");
     model.push_command(CMD_RESUME, number);
     wait_event(~0, -1, start, 2000, found);
     if (found < 0) bench_fail("stale RESUME raised no event");
@@ -1007,14 +1238,14 @@ module sre_tb;
     start = events.size();
     start_broken_restore(1'b0, CHAIN_LENGTH, 500000);
     link.drop_tag[6] = 500000 + 200;
-    expect_stop(STOP_KINDS, -1, "stop after a missing block on lane 6");
+    missing_block_case(6, 500000 + 200, 8'h40, 8'hBF, "a missing block on lane 6");
     end_broken_restore(start, "a missing block");
 
     // One extra block on lane 1
     start = events.size();
     start_broken_restore(1'b0, CHAIN_LENGTH, 600000);
     link.extra_tag[1] = 600000 + 400;
-    expect_stop(STOP_KINDS, -1, "stop after an extra block on lane 1");
+    missing_block_case(1, 600000 + 400, 8'hFD, 8'h02, "an extra block on lane 1");
     end_broken_restore(start, "an extra block");
 
     model.push_restore(1'b0, CHAIN_LENGTH, 700000, 1'b1);
@@ -1028,6 +1259,11 @@ module sre_tb;
     slot[4] = marker_block(link.marker_number + 8'd1);
     marker_case(slot, 2, 8'h10, "a marker number differing on lane 4");
 
+    // The first extra copy of the next number passes, the second is out of
+    // sequence and carries M's number on every lane
+    slot = marker_slot(link.marker_number);
+    marker_case(slot, 3, link.marker_number, "a marker number repeated ahead of its marker", 2);
+
     // Skew that the deskew and elastic buffers cannot hold together. The
     // elastic buffer of an early lane overflows and that is the stop, also
     // the second time, with no lane reset in between.
@@ -1035,7 +1271,7 @@ module sre_tb;
     run_cycles(100);
     for (int trial = 0; trial < 2; trial++) begin
       start = events.size();
-      skew_restore(overflow_skew, 800000 + 50000 * trial, outcome);
+      skew_restore(overflow_skew, 800000 + 50000 * trial, 1'b0, outcome);
       if (outcome != 1)
         bench_fail($sformatf("skew of %0d blocks not reported, the restore was not stopped", overflow_skew));
       found = events.find(STOP_KINDS, -1, start);
@@ -1099,6 +1335,8 @@ module sre_tb;
     send_literal_filler(ahead - lead - 1);
     slot    = noop_slot();
     slot[1] = config_block(4'(SPACE_MAP), 4'd0, 12'd3, 32'(random64()));
+    expect_word(EV_PROTOCOL, 1, 16'h0410, $sformatf("PROTOCOL map write from lane 1 (%s)", what));
+    void'(events.add_aligned_slot($sformatf("ALIGNED (%s)", what), tag + 1));
     model.send(slot, tag + 1, 1'b0);
     send_literal_filler(lead - 1);
     send_literal_filler(1200);
@@ -1162,7 +1400,9 @@ module sre_tb;
     model.set_mode(SB_ANY);
     model.push_restore(1'b1, 1024, tag, 1'b0);
     wait_tag_sent(tag + column, lane, 4000);
+    void'(expect_lane_down(lane, $sformatf("LANE_DOWN (%s)", what)));
     pulse_resets(1'b0, 8'(1 << lane));
+    expect_aligned_wake(WAKE_LANE_CYCLES, $sformatf("ALIGNED (%s)", what));
     wait_event(1 << EV_LANE_DOWN, lane, start, 2000, down_index);
     if (down_index < 0) bench_fail($sformatf("%s: no LANE_DOWN", what));
     wait_event(1 << EV_ALIGNED, -1, start, 6000, aligned_index);
@@ -1331,6 +1571,7 @@ module sre_tb;
     end
     events.allow_stops++;
     pulse_resets(1'b1, '0);
+    expect_aligned_wake(WAKE_CORE_CYCLES, "ALIGNED after a core reset at a marker phase");
     released = cycle;
     start    = events.size();
     lead     = int'(send_cycle - released);
@@ -1378,6 +1619,7 @@ module sre_tb;
       model.expect_queue.delete();
       model.set_mode(SB_ANY);
     end else if (full) begin
+      expect_word(EV_RESTORE_DONE, 0, 16'h0, $sformatf("RESTORE_DONE (%s)", what));
       expect_event(1 << EV_RESTORE_DONE, -1, 200, $sformatf("RESTORE_DONE (%s)", what), word);
       readback(8'h00, what);
     end
@@ -1426,7 +1668,9 @@ module sre_tb;
     start = events.size();
     start_readback(8'h00, -1);
     while (model.readback_shifts < 300) @(posedge core_clk);
+    void'(expect_lane_down(4, "LANE_DOWN of lane 4 during the readback"));
     pulse_resets(1'b0, 8'h10);
+    expect_aligned_wake(WAKE_LANE_CYCLES, "ALIGNED after the reset of lane 4 during the readback");
     finish_readback(8'h00, "readback with lane 4 reset");
     wait_event(1 << EV_LANE_DOWN, 4, start, 2000, found);
     if (found < 0) bench_fail("lane 4 reset during readback not reported as LANE_DOWN");
@@ -1443,9 +1687,12 @@ module sre_tb;
   // ---------------------------------------------------------------------------
   // The offending slot follows the READBACK command after some no-op slots.
   // Its distance in core cycles comes from the host schedule.
+  localparam int REJECT_BAND = 16;
+
   task automatic reject_during_readback(bit restore_command, int leading, int fillers, int tag,
                                         output int distance, output bit rejected);
-    int start;
+    int          start;
+    sre_expected entry;
     events.allow_stops++;
     start = events.size();
     for (int filler = 0; filler < leading; filler++) model.send(noop_slot(), -1, 1'b0);
@@ -1458,7 +1705,19 @@ module sre_tb;
     wait_drained(2000, "slot during readback");
     run_cycles(100);
     distance = int'(link.slot_edge(link.slot_of_tag(tag + 1)) - link.slot_edge(link.slot_of_tag(tag)));
+
+    // A column slot is rejected in any state but RESTORE. A RESTORE is
+    // rejected within the readback's shifts, and the few cycles to the
+    // sequencer's return to IDLE may go either way.
+    if (!restore_command || distance <= READBACK_SHIFTS + REJECT_BAND) begin
+      entry = events.add($sformatf("PROTOCOL for a %s %0d cycles after READBACK", restore_command ? "RESTORE" : "column",
+                                   distance), null, 1'b0, restore_command && distance > READBACK_SHIFTS);
+      events.add_form(entry, EV_PROTOCOL, 8'h01, 8'd8, 8'd8, restore_command ? 8'd1 : 8'd0,
+                      restore_command ? 8'd1 : 8'd0);
+    end
+    events.match_words();
     rejected = events.find(1 << EV_PROTOCOL, -1, start) >= 0;
+    if (rejected) void'(events.add_aligned_slot("ALIGNED after the slot during readback", tag + 1));
     if (rejected && events.find_cause(EV_PROTOCOL, 8, start) < 0)
       bench_fail("slot during readback reported with a PROTOCOL cause other than 8");
     events.allow_stops--;
@@ -1503,7 +1762,10 @@ module sre_tb;
     start = events.size();
     events.allow_stops++;
     start_readback(8'h00, -1);
-    model.push_command(CMD_READBACK);
+    tag = next_stop_tag();
+    expect_word(EV_PROTOCOL, 0, 16'h0802, "PROTOCOL second READBACK");
+    void'(events.add_aligned_slot("ALIGNED after the second READBACK", tag));
+    model.push_command(CMD_READBACK, 0, tag);
     finish_readback(8'h00, "readback with a second READBACK behind it");
     wait_drained(2000, "second READBACK");
     found = events.find(1 << EV_PROTOCOL, -1, start);
@@ -1634,7 +1896,10 @@ module sre_tb;
     // Short bursts, at most two in a window
     for (int burst = 0; burst < SHORT_BURSTS; burst++) begin
       wait_between_markers(SHORT_BURST_HEADERS);
-      for (int lane = 0; lane < LANES; lane++) link.bad_left[lane] = SHORT_BURST_HEADERS;
+      for (int lane = 0; lane < LANES; lane++) begin
+        link.bad_left[lane] = SHORT_BURST_HEADERS;
+        header_drops[lane] += SHORT_BURST_HEADERS;
+      end
       run_cycles(40 + burst % 3);
     end
     run_cycles(100);
@@ -1650,7 +1915,10 @@ module sre_tb;
     // 15 bad headers in a window keep lock
     for (int burst = 0; burst < LONG_BURSTS; burst++) begin
       wait_between_markers(LOSS_HEADERS - 1);
-      for (int lane = 0; lane < LANES; lane++) link.bad_left[lane] = LOSS_HEADERS - 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        link.bad_left[lane] = LOSS_HEADERS - 1;
+        header_drops[lane] += LOSS_HEADERS - 1;
+      end
       run_cycles(90 + burst);
     end
     run_cycles(100);
@@ -1662,13 +1930,26 @@ module sre_tb;
   // it down again. A lane at a slip of 65 bits is left out, since the link
   // sends 66 at most.
   task automatic bit_slip_case();
-    int       start;
-    bit [7:0] lanes;
-    bit [7:0] down;
+    int          start;
+    bit [7:0]    lanes;
+    bit [7:0]    down;
+    sre_expected entry;
     events.allow_stops++;
     for (int lane = 0; lane < LANES; lane++) lanes[lane] = link.slip[lane] < 65;
     for (int round = 1; round <= 2; round++) begin
       start = events.size();
+
+      // Until lock is lost, the blocks at the new offset that pass their
+      // header check reach the slots, so the first round may raise one stop
+      // of any slot cause before the lanes go down
+      if (round == 1) begin
+        entry = events.add("stop on blocks from a slipped offset", null, 1'b0, 1'b1);
+        events.add_form(entry, EV_PROTOCOL, 8'hFF, 8'd1, 8'd8, 8'h00, 8'hFF);
+        events.add_form(entry, EV_ALIGN_ERROR, 8'h01, 8'd1, 8'd4, 8'h00, 8'hFF);
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane]) void'(expect_lane_down(lane, $sformatf("LANE_DOWN of lane %0d in bit slip %0d", lane, round)));
+      if (round == 2) void'(events.add_aligned_time("ALIGNED after the bit slips", cycle - PASS_MARGIN, cycle + SLIP_CYCLES));
       for (int lane = 0; lane < LANES; lane++) if (lanes[lane]) link.slip[lane]++;
       run_cycles(SLIP_CYCLES);
       down = '0;
@@ -1688,25 +1969,30 @@ module sre_tb;
   // traffic has ended, a LANE_DOWN of the overflowing lane must show its
   // flag cleared by the flush.
   task automatic overflow_flag_case(int tag);
-    int start;
-    int found;
-    int lane;
+    int          start;
+    int          found;
+    int          lane;
+    sre_expected entry;
     events.allow_stops++;
     link.set_skew(LATE_LANE, FLAG_SKEW);
     run_cycles(100);
     start = events.size();
     model.set_mode(SB_ANY);
+    entry = events.add("LANE_ERROR at a skew beyond both buffers", null);
+    events.add_form(entry, EV_LANE_ERROR, early_lanes(), 0, 0, 8'h2, 8'h3);
     model.push_restore(1'b0, 150, tag, 1'b0);
     wait_event(1 << EV_LANE_ERROR, -1, start, 2000, found);
     if (found < 0) begin
       bench_fail("no LANE_ERROR at a skew beyond both buffers");
     end else begin
       lane = events.lane(found);
+      void'(expect_lane_down(LATE_LANE, "LANE_DOWN of the late lane held in reset"));
       #0.05;
       rx_rst_n[LATE_LANE] = 1'b0;
       wait_drained(2000, "overflow flag check");
       run_cycles(100);
       start = events.size();
+      void'(expect_lane_down(lane, "LANE_DOWN of the overflowing lane in the flush"));
       pulse_resets(1'b0, 8'(1 << lane));
       wait_event(1 << EV_LANE_DOWN, lane, start, 1000, found);
       if (found < 0) bench_fail($sformatf("no LANE_DOWN for the reset of lane %0d", lane));
@@ -1715,6 +2001,7 @@ module sre_tb;
                              events.word[found][3:0]));
       #0.05;
       rx_rst_n[LATE_LANE] = 1'b1;
+      expect_aligned_wake(WAKE_LANE_CYCLES, "ALIGNED once the late lane is up again");
     end
     wait_drained(2000, "overflow flag check");
     model.set_mode(SB_IDLE);
@@ -1732,8 +2019,9 @@ module sre_tb;
     int    lines;
     int    expected_events;
     int    mismatches;
-    int    first_event;
-    slot_t slot;
+    int          first_event;
+    slot_t       slot;
+    sre_expected entry;
     watchdog_cycles = 3 * CASE_LINES + 40000;
     for (int line = 0; line < CASE_LINES; line++) case_blocks[line] = '1;
     for (int line = 0; line < CHAIN_LENGTH; line++) case_array[line] = '1;
@@ -1762,6 +2050,13 @@ module sre_tb;
     run_cycles(8);
     monitor_on  = 1'b1;
     first_event = events.size();
+
+    // The case's own words, numbers included
+    for (int item = 0; item < expected_events; item++) begin
+      entry = events.add_word($sformatf("model case event %0d", item), case_events[item][23:20],
+                              case_events[item][19:16], case_events[item][15:0]);
+      entry.lost_before = (int'(case_events[item][31:24]) - (item == 0 ? 0 : int'(case_events[item - 1][31:24]) + 1) + 256) % 256;
+    end
     run_cycles(1500);
     for (int line = 0; line < lines; line++) begin
       for (int lane = 0; lane < LANES; lane++) slot[lane] = case_blocks[line][68*lane +: 66];
@@ -1856,6 +2151,8 @@ module sre_tb;
     for (int filler = 0; filler < ahead - distance; filler++) model.send(noop_slot(), -1, 1'b0);
     slot    = noop_slot();
     slot[1] = config_block(4'(SPACE_MAP), 4'd0, 12'd3, 32'(random64()));
+    expect_word(EV_PROTOCOL, 1, 16'h0410, $sformatf("PROTOCOL map write from lane 1 (%s)", what));
+    void'(events.add_aligned_slot($sformatf("ALIGNED (%s)", what), tag));
     model.send(slot, tag, 1'b0);
     for (int filler = 1; filler < distance + 16; filler++) model.send(noop_slot(), -1, 1'b0);
 
@@ -1947,6 +2244,7 @@ module sre_tb;
     events        = new();
     model         = new(link);
     u_host.link   = link;
+    events.link   = link;
     u_array.cells = cells;
 
     // Lane clocks start at 1 ps, so the lanes are set up now
@@ -1986,6 +2284,8 @@ module sre_tb;
     else bench_fail($sformatf("unknown test %s", test_name));
 
     run_cycles(50);
+    events.checkpoint("end of run");
+    $display("event model: %0d event words compared", events.matched_count);
     events.check_numbers();
     $display("FIGURE cycles %0d", cycle);
     $display("errors %0d", bench_errors);
