@@ -19,6 +19,7 @@ from .sre_model import (
     CHAIN_BITS,
     CHAIN_LENGTH,
     COLUMN_BITS,
+    DEFAULT_RELEASE,
     DICT_ENTRIES,
     FORCE_ROWS,
     LANES,
@@ -33,6 +34,7 @@ from .sre_model import (
     Command,
     Event,
     REGISTER_COMMAND,
+    RELEASES,
     SreModel,
     event_fields,
     lane_signatures,
@@ -162,7 +164,7 @@ def random_columns(rng, dictionary):
     return columns
 
 
-def build_case(seed=CASE_SEED):
+def build_case(seed=CASE_SEED, release=DEFAULT_RELEASE, block_offsets=None):
     rng = random.Random(seed)
     dictionary, force, map_words = random_contents(rng)
     columns = random_columns(rng, dictionary)
@@ -203,7 +205,8 @@ def build_case(seed=CASE_SEED):
         stream.add(slot)
     stream.add(command_slot(Command.READBACK))
 
-    model = SreModel()
+    # Offsets are not applied to the lines, they only set the ALIGNED figure
+    model = SreModel(release=release, block_offsets=block_offsets)
     model.run(stream.lines)
     check_case(model)
     return Case(stream.lines, model.array.shift_order(), list(model.events))
@@ -275,14 +278,24 @@ def read_words(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
+def lane_offsets(text):
+    offsets = [int(value) for value in text.split(",")]
+    if len(offsets) != LANES:
+        raise argparse.ArgumentTypeError(f"{len(offsets)} offsets, expected {LANES}")
+    return offsets
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the model case files.")
     parser.add_argument("--out", default=CASE_FOLDER, help="output folder")
     parser.add_argument("--name", default=CASE_NAME, help="case name")
     parser.add_argument("--seed", type=int, default=CASE_SEED, help="random seed")
+    parser.add_argument("--release", choices=RELEASES, default=DEFAULT_RELEASE, help="release of the event words")
+    parser.add_argument("--offsets", type=lane_offsets, default=None,
+                        help="block offsets of lanes 0 to 7, comma separated, for the lane skew of ALIGNED")
     arguments = parser.parse_args()
 
-    case = build_case(arguments.seed)
+    case = build_case(arguments.seed, arguments.release, arguments.offsets)
     for path in write_case(case, arguments.out, arguments.name).values():
         print(path)
 

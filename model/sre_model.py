@@ -51,6 +51,18 @@ MISR_TAPS = 0x1B
 SLOT_STOP_LINES = 8
 LANE_STOP_LINES = 5
 
+# Releases. From release 1.2 ALIGNED carries the lane skew in info[13:8]
+# (specification, section 7.6).
+RELEASES        = ("1.0", "1.1", "1.2")
+DEFAULT_RELEASE = "1.1"
+SKEW_RELEASES   = frozenset(("1.2",))
+
+SKEW_SHIFT       = 8
+SKEW_FIELD_MASK  = 0x3F
+SKEW_PHASE       = 2        # b in D = S + b, from the elastic buffers' phase
+SKEW_DEFINED_MAX = 25       # largest link skew with a defined figure
+SKEW_FIGURE_MAX  = 35
+
 # A readback occupies the sequencer for this many line-times of model input.
 # The RTL adds its pipeline, so scenarios keep slots that interact with the
 # readback well clear of either end of this window.
@@ -162,6 +174,49 @@ def event_fields(word):
         "lane":   word >> 16 & 0xF,
         "info":   word & 0xFFFF,
     }
+
+
+def link_skew(offsets):
+    """Link skew S in blocks, largest less smallest per-lane block offset."""
+    return max(offsets) - min(offsets)
+
+
+def skew_range(skew):
+    """Allowed lane skew figure (low, high) of ALIGNED for a link skew S."""
+    if skew > SKEW_DEFINED_MAX:
+        return 0, SKEW_FIGURE_MAX
+    return max(skew - SKEW_PHASE, 0), skew + SKEW_PHASE
+
+
+def skew_figure(skew):
+    """Nominal figure that the model writes, S clipped to the field's range.
+
+    skew_range() of the figure equals skew_range() of S, so the allowed range
+    can be recovered from the model's event word alone.
+    """
+    return min(skew, SKEW_FIGURE_MAX)
+
+
+def skew_field(word):
+    return word >> SKEW_SHIFT & SKEW_FIELD_MASK
+
+
+def aligned_skew_range(word, release):
+    """Allowed info[13:8] of an observed ALIGNED, from the model's ALIGNED word."""
+    if release not in SKEW_RELEASES:
+        return 0, 0
+    return skew_range(skew_field(word))
+
+
+def event_matches(expected, observed, release):
+    """Observed event word against the model's, with the lane skew range of ALIGNED."""
+    if event_fields(expected)["kind"] != Event.ALIGNED or release not in SKEW_RELEASES:
+        return observed == expected
+    field = SKEW_FIELD_MASK << SKEW_SHIFT
+    if observed & ~field != expected & ~field:
+        return False
+    low, high = aligned_skew_range(expected, release)
+    return low <= skew_field(observed) <= high
 
 
 def lane_bits(column, lane):
@@ -347,7 +402,15 @@ class EventQueue:
 # ---------------------------------------------------------------------------
 
 class SreModel:
-    def __init__(self, status_ready=True):
+    def __init__(self, status_ready=True, release=DEFAULT_RELEASE, block_offsets=None):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release!r}")
+        self.release = release
+        self.block_offsets = [0] * LANES
+        self.aligned_skew = 0
+        if block_offsets is not None:
+            self.set_block_offsets(block_offsets)
+
         self.lanes = [LanePartition(lane) for lane in range(LANES)]
         self.status = EventQueue(ready=status_ready)
         self.array = ChainArray()
@@ -416,6 +479,17 @@ class SreModel:
     def finish(self):
         if self.state == State.READBACK:
             self._finish_readback()
+
+    def set_block_offsets(self, offsets):
+        """Per-lane block offsets of the link, lane 0 first, for later alignments.
+
+        The lanes' streams are not delayed by them. They only set the lane
+        skew that ALIGNED reports from release 1.2.
+        """
+        offsets = [int(offset) for offset in offsets]
+        if len(offsets) != LANES:
+            raise ValueError(f"{len(offsets)} block offsets, expected {LANES}")
+        self.block_offsets = offsets
 
     def count_idles(self, lane, deleted=0, inserted=0):
         self.idles_deleted[lane] = min(self.idles_deleted[lane] + deleted, COUNTER_MAX)
@@ -556,7 +630,13 @@ class SreModel:
         self.last_marker = numbers[0]
         if first and not stop_raised:
             self.aligning = False
-            self._event(Event.ALIGNED, 0, numbers[0])
+            self._event(Event.ALIGNED, 0, self._aligned_info(numbers[0]))
+
+    def _aligned_info(self, sequence):
+        if self.release not in SKEW_RELEASES:
+            return sequence
+        self.aligned_skew = link_skew(self.block_offsets)
+        return skew_figure(self.aligned_skew) << SKEW_SHIFT | sequence
 
     def _stopped_slot(self, entries, stop_raised):
         # Only a RESUME in a control slot is looked at, the rest is dropped
