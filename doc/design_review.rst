@@ -445,10 +445,11 @@ and lanes 200 ppm apart. Its findings are listed below.
        whatever follows the marker. The comparator stage goes, and the
        figure takes 6 bits, since an aligning pop finds the timer at 35 or
        less. The range is now S - 2 to S + 2 (section 7.6).
-     - Testbench, skew run (24 blocks, +-100 ppm), a run without skew, the
-       realignment after a stop, and a case with idles after the aligning
-       marker.
-     - planned
+     - Testbench of release 1.2 (``eco/eco1/tests.patch``): every ALIGNED
+       of every run, the skew run's power-up at 24 blocks and -100 and +100
+       ppm, a stop on an idle link at 24 blocks with idles around the
+       aligning marker, a stop at no skew, and the realign run.
+     - built
    * - K2
      - medium
      - The plan did not say whether the new flops are scan flops. Left
@@ -459,8 +460,9 @@ and lanes 200 ppm apart. Its findings are listed below.
      - The ECO makes every new flop a scan flop and stitches it into the
        nearest top chain of ``core_clk``. The changed chain lengths are
        given in the integration notes and SRE Interface.
-     - Scan shift simulation of all 36 chains on the ECO netlist.
-     - planned
+     - Scan shift simulation of all 36 chains on the ECO netlist, and the
+       ECO stage's chain listing (top chain 0 holds 1,626 flops).
+     - built
    * - K3
      - low
      - The plan's derivation of the range had an idle that the earliest
@@ -468,7 +470,7 @@ and lanes 200 ppm apart. Its findings are listed below.
        it, and left out the padding idles of section 15.3.
      - Void with the fix of K1, which counts cycles and not entries.
      - None needed.
-     - planned
+     - built
 
 The review found no fault in the other cases. A count at the pop leaves out
 a block written at the pop edge and a trailing first literal half, as the
@@ -480,3 +482,45 @@ apart move the figure by 0.005 blocks over the longest hunt. The top's worst
 path, from ``status_ready`` into the status entries, does not pass through
 the new logic. The review estimated the spread stage at +61 ps before wires
 and derates, a risk that the fix of K1 removes.
+
+Two findings followed during the work on release 1.2, from the comparison
+of every event word with the testbench's event model and from the reference
+model's reading of the RTL. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 16 7
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - K4
+     - low
+     - SRE Interface, section 5.4, gave ALIGNED on M + 1 at a distance of 10
+       or more slots after any stop. After a marker slot whose lanes but
+       lane 4 carried the next marker's number, the errors run read M + 2,
+       because a flushed lane shows only the number of its last marker and
+       the lanes that already showed M's number passed M unseen. The design
+       follows the rule of section 7.5, and no change of the top alone can
+       see such a pass.
+     - SRE Interface, section 5.4, now gives M + 1 or M + 2 after a stop
+       raised by a marker slot, and M + 2 when every lane of the stop slot
+       carries M's number. The behaviour is that of every release.
+     - Errors run, with both cases.
+     - built
+   * - K5
+     - low
+     - SRE Interface, cause 9, makes a RESUME stale when a stop is raised in
+       its cycle. The RTL of every release accepts a RESUME judged in the
+       cycle in which a lane stop is raised, raises RESUMED, and stays
+       stopped, and the lane's stop event follows. The reference model
+       follows the document.
+     - None. The cycle of a lane stop is not seen at the ports, so the host
+       reads the same words as for a RESUME judged one cycle before that
+       stop, after which the engine is stopped again in both cases. The
+       integration notes list the difference.
+     - Reading of the RTL only. No run can tell the two cases apart.
+     - open
