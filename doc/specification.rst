@@ -567,8 +567,9 @@ marker slot. At edge P, which takes that pop into the partitions, the
 until the next alignment. It uses the ungated ``core_clk`` with a load
 enable, because a new clock gate would add a branch to the routed clock
 tree, and it is a scan flop in a top chain of ``core_clk``. The aligning
-slot reaches stage 2 at P+3, where the sequencer takes the figure into the
-event word, and the event is stored at P+4 or lost (SRE Interface, section
+slot's event enters the sequencer's event register at P+3. The figure joins
+the ALIGNED word behind that register, so the slot evaluation ahead of it is
+unchanged, and the event is stored at P+4 or lost (SRE Interface, section
 5.3).
 
 D does not depend on what the host sends after the marker, because the
