@@ -270,9 +270,14 @@ eco1-checks:  eco1-scan-shift eco1-xcheck eco1-clocks eco1-flat eco1-paths eco1-
 # The ECO top's layout, picture and views on the checked release layouts
 eco1-layout: release11-check eco1-gds eco1-picture eco1-view-files
 
+# Early sign-off of the ECO's synthesis, for CI
+eco1-early-synth: $(ECO_STAMPS)/synth.done $(LANE_LIBS)
+	signoff run signoff/sre_top_eco1.toml --early $(ECO_DIR)/synth.v -D eco_layout=$(ECO_DIR) \
+		--out $(BUILD)/signoff_early_eco1
+
 # Whole sign-off of the ECO top, with the release's partition run
 eco1-signoff: eco1-gds eco1-picture eco1-view-files lane-gds lane-views lane-view-files
 	signoff run signoff/sre_top_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco1_full
 
-.PHONY: release11-check eco1-layout handoff eco1-view-files eco1-views-update eco1-except eco1-src eco1-synth eco1-patch eco1-eco eco1-final eco1-gds eco1-picture eco1-clocks eco1-flat eco1-paths \
+.PHONY: eco1-early-synth release11-check eco1-layout handoff eco1-view-files eco1-views-update eco1-except eco1-src eco1-synth eco1-patch eco1-eco eco1-final eco1-gds eco1-picture eco1-clocks eco1-flat eco1-paths \
 	eco1-targets eco1-scan-shift eco1-xcheck eco1-gray-report eco1-clock-tree-report eco1-checks eco1-signoff

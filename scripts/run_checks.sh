@@ -81,5 +81,12 @@ step lane_floorplan python3 scripts/check_floorplan.py --settings flow/sre_lane/
 # ---------------------------------------------------------------------------
 step top_early      make BUILD="$BUILD" top-early-synth
 
+# ---------------------------------------------------------------------------
+# ECO 1: the patched sources' bench, and early sign-off of their synthesis
+# ---------------------------------------------------------------------------
+step eco1_src       make BUILD="$BUILD" eco1-src
+step eco1_function  signoff run signoff/sre_top_eco1.toml -j "$JOBS" --only lock,design,bench -D eco_layout="$BUILD/eco1" --out "$BUILD/ci/signoff_eco1_function"
+step eco1_early     make BUILD="$BUILD" eco1-early-synth
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
