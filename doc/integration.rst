@@ -274,8 +274,9 @@ the specification, section 20.2, and its SDC views carry them.
 =======
 
 The block has 36 scan chains, listed below with the lengths of the ``make
-signoff`` run of release 1.1 (SRE Interface, section 3.8). No chain mixes
-clock domains, so none has a lockup latch.
+signoff`` run of release 1.2 (SRE Interface, section 3.8). ECO 1 put its six
+new flops into top chain 0, which grew from 1,620 flops in release 1.1 to
+1,626. No chain mixes clock domains, so none has a lockup latch.
 
 =========================  ============================  ============  ==========
 ``scan_in``, ``scan_out``  Chain                         Clock         Flops
@@ -284,7 +285,8 @@ bit 4K                     partition K, chain 0          ``core_clk``  1,321
 bit 4K+1                   partition K, chain 1          ``core_clk``  1,320
 bit 4K+2                   partition K, chain 2          ``rx_clk_K``  808
 bit 4K+3                   partition K, chain 3          ``rx_clk_K``  807
-bits 32 to 35              top chains 0 to 3             ``core_clk``  1,620 each
+bit 32                     top chain 0                   ``core_clk``  1,626
+bits 33 to 35              top chains 1 to 3             ``core_clk``  1,620 each
 =========================  ============================  ============  ==========
 
 The gated flops are in the chains, each in a chain of its gate's root
@@ -296,8 +298,8 @@ below that gate. Every gate is open while the chains shift (section 4).
 mode, and the chip holds both at 0 in operation. Each is a constant of its
 mode in the constraints, so neither carries a timed transition. The scan
 flops have an inverting output, so data inverts at every flop of a chain.
-A full load takes 1,620 shifts, 16.2 us at 10 ns. ``make scan-shift-top``
-shifted all 36 chains of the release 1.1 layouts with no wrong bit.
+A full load takes 1,626 shifts, 16.26 us at 10 ns. ``make eco1-scan-shift``
+shifted all 36 chains of the release 1.2 layouts with no wrong bit.
 
 8. Views
 ========
@@ -306,10 +308,12 @@ shifted all 36 chains of the release 1.1 layouts with no wrong bit.
 ``build/handoff/<level>/`` from the layouts of the sign-off runs, and fails
 unless both sign-off runs say PASS. A ``MANIFEST`` in ``build/handoff/``
 lists every file with its size, checksum, the commit and the run it came
-from. The text views (LEF, Liberty and SDC) are also committed under
-``views/<level>/``, each with a first line that names its make target, and
-sign-off checks that they match the built ones. The views of release 1.1
-are of the same kinds and corners as those of release 1.0, as listed below.
+from. The text views (LEF, Liberty and SDC) are also committed, each with a
+first line that names its make target, and sign-off checks that they match
+the built ones. The partition's views of release 1.2 are those of release
+1.1, under ``views/sre_lane/``. The top's are built from the ECO 1 layout
+and committed under ``views/sre_top_eco1/``, while ``views/sre_top/``
+keeps release 1.1's. The views are listed below.
 
 =======  ======================================================================================  ================================
 View     Contents                                                                                Corners
@@ -319,8 +323,21 @@ LEF      abstract with pins, power pins and obstructions over the L only, the no
 Liberty  timing model of the routed and extracted block                                          top SS, FF, partition SS, FF, TT
 netlist  final Verilog, with and without power pins
 SPEF     parasitics as sign-off extracted them                                                   SS, FF, TT
-SDC      one file for each mode (func, shift), values resolved, read alone                       none, one per mode
+SDC      one file for each mode (func, shift) and corner, values resolved, read alone            top SS, FF, partition SS, FF, TT
 =======  ======================================================================================  ================================
+
+Each SDC view holds the port budgets of one mode at one corner, counted from
+the register nearest the mean clock arrival at that corner, which is the
+register that sign-off takes there. A view is therefore read only at its
+own corner (``<level>_<mode>_<corner>.sdc``). One file cannot serve every
+corner, because OpenROAD's timer keeps one reference pin for each port and
+clock edge, the last one read, for its minimum and maximum delays alike.
+The views are written in OpenROAD from the routed DEF, on the extraction
+that sign-off makes, and ``make handoff`` times each mode from its views
+alone at SS for setup and at FF for hold, and requires sign-off's figures
+within 2 ps. Release 1.1's single SDC file a mode took one reference
+register for all corners and read the partition's setup at SS 2.6 ps below
+sign-off.
 
 The kit's SRAMs are abstracts without a layout, so their cells in the GDS
 are empty, and the chip's GDS merge must supply their layouts. The kit has
@@ -452,13 +469,6 @@ that shows it.
 * The enable logic of the clock gates cannot be observed in a scan
   capture, because every gate is open while ``test_mode`` is 1 (section
   4).
-* The partition's functional SDC view counts its port budgets from one
-  register for all corners, the one nearest the mean arrival over all
-  three, where sign-off takes the one nearest at each corner. With the
-  gated trees the two stand 2.4 ps apart at SS, so the view reads the
-  partition's setup at SS 2.6 ps below sign-off, over the 2 ps that the
-  hand-off's own check allows (``make handoff``). The view errs on the safe
-  side.
 * The flat timing does not time the top's bound on each partition's
   ``rx_rst_n`` pin, because that pin is no endpoint in a flat netlist. The
   top sign-off times it against the partition's Liberty view, and the
@@ -474,11 +484,17 @@ that shows it.
   order of the ALIGNED marker numbers over its sweep, when a lead aligns
   two markers on after a smaller lead aligned one on. It does not see the
   drop itself.
-* The reference model differs from SRE Interface, section 5.2, in the
-  numbering of the PROTOCOL causes, in the layout of the info field of
-  PROTOCOL and ALIGN_ERROR events and in the lane field of ALIGN_ERROR.
-  No comparison in the testbench covers stop events. The testbench was
-  locked for release 1.1, so this is the next change to the tests.
+* SRE Interface, cause 9, makes a RESUME stale when a stop is raised in
+  its cycle. Every release accepts a RESUME judged in the cycle in which a
+  lane stop is raised, raises RESUMED and stays stopped, and the lane's
+  stop event follows (SRE Design Review, finding K5). The cycle of a lane
+  stop is not seen at the ports, so the host reads the same words as for a
+  RESUME judged one cycle earlier. The reference model follows the
+  document, and no testbench run can tell the two apart.
+* The testbench reads the reference model's case files from
+  ``tests/cases`` of the checkout, also when sign-off runs the ECO's patched
+  copy, so a patch that changed the case files would not be seen. ECO 1
+  changes none.
 * The plan's 70% rule for the top's routing tracks is not met everywhere.
   91 tracks lay over it when the memory field was rebuilt (SRE Design
   Review, finding I4), and 21 tracks on 21 gcell edges lie over it at the
@@ -488,3 +504,32 @@ that shows it.
   view. The view's obstructions are therefore fitted to the L by the make
   target that writes it, and the notch holds no obstruction of the block.
   Nothing checks the chip's own use of the notch against the block's GDS.
+
+12. Release 1.2
+===============
+
+Release 1.2 is release 1.1 with ECO 1 on the routed top, and changes one
+event word. The ALIGNED event carries in its info bits 13:8 the lane skew
+that the deskew buffers absorbed at that alignment, the number of core
+cycles between the earliest and the latest lane's copy of the aligning
+marker (specification, section 7.6, and SRE Interface, section 5.2). A
+host reads from it how much of the tolerated 24 blocks a link uses. For a
+link skewed by S blocks, up to 25, it reads S - 2 to S + 2 and not less
+than 0. In releases 1.0 and 1.1 these bits are 0, so a host that ignores
+them sees no other change.
+
+The partition, the top's outline, pins, power grid, clock sources and every
+cell of the release 1.1 top are unchanged, except for the cells and wires
+that ECO 1 adds. It adds the six flops of the figure, which are scan flops
+in top chain 0 (section 7), and the gates that join the figure to the
+ALIGNED word behind the sequencer's event register, with the buffers that
+their nets need. The record of the ECO is ``runs/eco1.rst``.
+
+The event words of every release were compared with SRE Interface, section
+5, in all twelve runs of the testbench, every word of every run. The RTL of
+release 1.1 agreed with the document in every word. The comparison found
+one case that the document had wrong, the realignment after a stop raised
+by a marker slot whose lanes already carry the next marker's number, which
+ends one marker later than section 5.4 used to say. The document now gives
+the design's behaviour, which is that of every release. It also states the
+order of the slot checks, which it left open before.
