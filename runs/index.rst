@@ -57,4 +57,5 @@ runs that changed the design.
 * ``make_signoff.rst``: one ``make signoff`` of both levels from a clean checkout.
 * ``power_recovery.rst``: the clock gates of release 1.1, their power, clocks and paths, and the clean ``make signoff`` of that release.
 * ``releases.rst``: each release's section, newest first, with the tables that the README leaves out.
+* ``handoff_views.rst``: the SDC views written for one mode and corner, from sign-off's reference registers.
 * ``status_events.rst``: every event word compared with SRE Interface, the realignment case that it found, and mutant 110.
