@@ -242,7 +242,7 @@ release11-check: $(BUILD)/release11.ok
 # that no stage of the release top is judged or rerun there.
 ECO_AS_TOP = $(MAKE) --no-print-directory ECO_AS_TOP_SESSION=1 TOP_DIR=$(ECO_DIR) \
 	TOP_STAMPS=$(ECO_DIR)/handoff_stamps TOP_SIGNOFF_RUN=$(BUILD)/signoff_eco1_full \
-	VIEWS_TOP_FOLDER=views/sre_top_eco1 -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def
+	VIEWS_TOP_FOLDER=views/sre_top_eco1 -o $(ECO_DIR)/handoff_stamps/final.out
 handoff: $(ECO_STAMPS)/final.out $(BUILD)/release11.ok
 	$(ECO_AS_TOP) handoff-levels
 

@@ -523,6 +523,12 @@ def tcl_word(text):
     return "{%s}" % text
 
 
+def layout_name(name):
+    """Name of a new register in the layout database, which escapes the
+    brackets of a flattened register's name as it does for the release's."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def patch_name(prefix, name):
     return "%s_%s" % (prefix, re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_"))
 
@@ -570,7 +576,7 @@ def write_tcl(path, prefix, old, new, listed, added, cone, leaves, dead, removed
     add("# Cells of the patch")
     for cell in patch_cells:
         master, connections = new.cells[cell]
-        instance = cell if cell in added else patch_name(prefix, cell)
+        instance = layout_name(cell) if cell in added else patch_name(prefix, cell)
         add("set inst [odb::dbInst_create $block [$db findMaster %s] %s]" % (master, tcl_word(instance)))
         for pin, net in sorted(connections.items()):
             if cell in added and pin in clock_pins:
@@ -624,8 +630,8 @@ def write_tcl(path, prefix, old, new, listed, added, cone, leaves, dead, removed
         add("odb::dbNet_destroy [$block findNet %s]" % tcl_word(net))
     add("")
 
-    add("set patch_flops {%s}" % " ".join(tcl_word(name) for name in sorted(added)))
-    add("set patch_cells {%s}" % " ".join([tcl_word(name if name in added else patch_name(prefix, name))
+    add("set patch_flops {%s}" % " ".join(tcl_word(layout_name(name)) for name in sorted(added)))
+    add("set patch_cells {%s}" % " ".join([tcl_word(layout_name(name) if name in added else patch_name(prefix, name))
                                           for name in patch_cells] + [tcl_word(name) for name in inserted_cells]))
     add("set patch_inserted {%s}" % " ".join(tcl_word(name) for name in inserted_cells))
     add("set patch_registers {%s}" % " ".join(tcl_word(name) for name in sorted(listed) if name not in added))

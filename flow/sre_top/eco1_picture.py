@@ -13,7 +13,7 @@ import pya
 # Places from the routed DEF, sizes from the cell LEFs. The GDS keeps no
 # instance names, so the marks are drawn from these.
 with open(cells) as handle:
-    names = set(handle.read().split())
+    names = set(name.replace("\\", "") for name in handle.read().split())
 
 sizes = {}
 for path in lefs.split():
