@@ -240,9 +240,13 @@ release11-check: $(BUILD)/release11.ok
 # The hand-off of the partition and the ECO top. The top's rules of the
 # hand-off are pointed at the ECO's folder, with stamps of their own so
 # that no stage of the release top is judged or rerun there.
+# Make passes no -o to a sub-make, so the option is also handed on in
+# HANDOFF_MAKE_OPTIONS. Without it the top's stages ran into the ECO's
+# folder from the hand-off's inner make.
+ECO_HOLD_TOP = -o $(ECO_DIR)/handoff_stamps/final.out
 ECO_AS_TOP = $(MAKE) --no-print-directory ECO_AS_TOP_SESSION=1 TOP_DIR=$(ECO_DIR) \
 	TOP_STAMPS=$(ECO_DIR)/handoff_stamps TOP_SIGNOFF_RUN=$(BUILD)/signoff_eco1_full \
-	VIEWS_TOP_FOLDER=views/sre_top_eco1 -o $(ECO_DIR)/handoff_stamps/final.out
+	VIEWS_TOP_FOLDER=views/sre_top_eco1 HANDOFF_MAKE_OPTIONS="$(ECO_HOLD_TOP)" $(ECO_HOLD_TOP)
 handoff: $(ECO_STAMPS)/final.out $(BUILD)/release11.ok
 	$(ECO_AS_TOP) handoff-levels
 

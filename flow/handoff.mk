@@ -173,9 +173,12 @@ endef
 
 # make handoff (Makefile) runs this with the top pointed at the current
 # release's layout and sign-off run.
+# Make passes no -o to a sub-make, so a session that holds the top's stages
+# back with -o hands its options on in HANDOFF_MAKE_OPTIONS.
+HANDOFF_MAKE_OPTIONS ?=
 handoff-levels:
 	python3 flow/handoff/handoff.py runs $(LANE_SIGNOFF_RUN)/report.json $(TOP_SIGNOFF_RUN)/report.json
-	$(MAKE) --no-print-directory handoff-files
+	$(MAKE) --no-print-directory $(HANDOFF_MAKE_OPTIONS) handoff-files
 
 # handoff-files runs behind the check of the sign-off runs. Other targets
 # write their reports under the same folder, so only the hand-off's own
