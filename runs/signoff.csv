@@ -33,3 +33,20 @@ sre_top,setup_slack_ns,0.048537
 sre_top,synth_cells,18289
 sre_top,timed_endpoints,40797
 sre_top,wire_length_um,1.30287e+06
+sre_top_eco1,bench_cycles,10996
+sre_top_eco1,bench_dict_shifts_per_kcycle,995.9
+sre_top_eco1,bench_drift_blocks,201846
+sre_top_eco1,bench_literal_shifts_per_kcycle,497.9
+sre_top_eco1,cell_area_um2,5478.41
+sre_top_eco1,core_area_um2,161248
+sre_top_eco1,die_area_um2,163259
+sre_top_eco1,excepted_endpoints,78
+sre_top_eco1,exceptions,8
+sre_top_eco1,hold_slack_ns,0.009979
+sre_top_eco1,max_delays_ns,10.941
+sre_top_eco1,period_ns,0.941
+sre_top_eco1,power_mw,128.707
+sre_top_eco1,setup_slack_ns,0.047229
+sre_top_eco1,synth_cells,18386
+sre_top_eco1,timed_endpoints,40821
+sre_top_eco1,wire_length_um,1.30384e+06
