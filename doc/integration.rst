@@ -13,13 +13,17 @@ the chip places the SerDes PLL and reference-clock block. The design is
 given in the SRE Host-Link Restore Engine Specification, cited below as the
 specification, and the ports, registers and events in SRE Interface.
 
-These notes describe release 1.1, which clocks the rarely loaded registers
-of both levels through clock gates (specification, section 3.1). Every
-figure names the run that gave it. The layouts are those of the ``make
-signoff`` run of release 1.1, which rebuilt both levels from a clean
-checkout of commit 014ec37. The top sign-off and the partition
-sign-off are the sign-off runs of the two levels in that run, and the make
-targets named beside a figure were run on its routed layouts. Coordinates
+These notes describe release 1.2, which is release 1.1 with ECO 1 on its
+routed top (section 12). Release 1.1 clocks the rarely loaded registers of
+both levels through clock gates (specification, section 3.1). Every figure
+names the run that gave it. Sections 1 to 6 and 9 to 11 give the figures of
+the ``make signoff`` run of release 1.1, which rebuilt both levels from a
+clean checkout of commit 014ec37, and which ECO 1 leaves as they are or
+moves by less than the figures' last digit unless a section says otherwise.
+Sections 7, 8 and 12 give the ``make signoff`` run of release 1.2 at commit
+1de547d. The top sign-off and the partition sign-off are the sign-off runs
+of the two levels in a run, and the make targets named beside a figure were
+run on its routed layouts. Coordinates
 are in um from the south-west corner of the die, with the block in R0.
 
 1. Outline
@@ -349,16 +353,19 @@ The corners and the worst functional slack of each level are listed below.
 ======  ======  ===========  =============================  ===================  ===================
 Corner  Supply  Temperature  Use                            Top setup / hold     Partition
 ======  ======  ===========  =============================  ===================  ===================
-SS      0.63 V  100 C        setup                          +48.5 / +35.9 ps     +132.7 / +24.8 ps
-TT      0.70 V  25 C         power, IR drop, SRAM views     +184.5 / +20.9 ps    +216.0 / +14.9 ps
+SS      0.63 V  100 C        setup                          +47.2 / +35.9 ps     +132.7 / +24.8 ps
+TT      0.70 V  25 C         power, IR drop, SRAM views     +184.0 / +20.9 ps    +216.0 / +14.9 ps
 FF      0.77 V  0 C          hold                           +256.3 / +10.0 ps    +259.2 / +6.5 ps
 ======  ======  ===========  =============================  ===================  ===================
 
-The slack of the top comes from the top sign-off and that of the partition
-from the partition sign-off. The top's shift mode meets setup by +5,315.8
-ps at SS and hold as in the functional mode. Timed flat across both levels,
-the release 1.1 layouts meet setup by +39.3 ps at SS in the functional mode
-and hold by +6.8 ps at FF in both modes (``make top-flat``).
+The slack of the top comes from the ECO top's sign-off and that of the
+partition from the partition sign-off, both in the ``make signoff`` run of
+release 1.2. The top's shift mode meets setup by +5,315.8 ps at SS and hold
+as in the functional mode. Timed flat across both levels, the release 1.2
+layouts meet setup by +39.5 ps at SS in the functional mode and hold by
++6.8 ps at FF in both modes (``make eco1-flat``). Release 1.1's top read
++48.5 ps at SS, on the same path, whose budget counts from a reference
+register that moved (``runs/eco1.rst``, section 5).
 
 9. Gray-bus and clock-tree figures
 ==================================

@@ -39,6 +39,8 @@ lane, make signoff      21c9af3  ``signoff``         +109.3  0         +7.4     
 top, make signoff       21c9af3  ``signoff``         +15.6   0         +4.4     -         0    (54.6%)
 lane, clock gates       014ec37  ``signoff``         +132.7  0         +6.5     -         0    2,242 (57.2%)
 top, clock gates        014ec37  ``signoff``         +48.5   0         +10.0    -         0    (51.8%)
+lane, release 1.2       1de547d  ``signoff``         +132.7  0         +6.5     -         0    2,242 (57.2%)
+top, ECO 1              1de547d  ``signoff``         +47.2   0         +10.0    -         0    (51.8%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the
@@ -57,5 +59,6 @@ runs that changed the design.
 * ``make_signoff.rst``: one ``make signoff`` of both levels from a clean checkout.
 * ``power_recovery.rst``: the clock gates of release 1.1, their power, clocks and paths, and the clean ``make signoff`` of that release.
 * ``releases.rst``: each release's section, newest first, with the tables that the README leaves out.
+* ``eco1.rst``: functional ECO 1 on the routed release 1.1 top, its patch, frozen check and figures before and after.
 * ``handoff_views.rst``: the SDC views written for one mode and corner, from sign-off's reference registers.
 * ``status_events.rst``: every event word compared with SRE Interface, the realignment case that it found, and mutant 110.

@@ -313,3 +313,36 @@ and with the mutant the high word would then take that data. No run of the
 bench sends such a commit followed by a readback, so the mutant survives.
 It is not redundant at the ports, and it is listed for a test in the next
 change of the bench, which was locked for release 1.1.
+
+Release 1.2
+===========
+
+The testbench of release 1.2 compares every event word of every run, and
+its config run ends with a lane-space signature commit that is not
+accepted before a readback (``status_events.rst``, section 4). The ``make
+signoff`` run at commit 1de547d drew the mutants again on both levels, the
+partition with the main testbench and the ECO top with the patched one. The
+results are listed below.
+
+=============================  =============  =============
+Level and draw                 Release 1.1    Release 1.2
+=============================  =============  =============
+partition, all modules         28/30 (93.3%)  28/30 (93.3%)
+partition, control logic       17/20 (85.0%)  17/20 (85.0%)
+top, all modules               30/30 (100%)   30/30 (100%)
+top, control logic             19/20 (95.0%)  20/20 (100%)
+=============================  =============  =============
+
+Top mutant 110 is caught by the config run, on the ECO top's sign-off:
+
+.. code-block:: text
+
+   110,control,caught,test=config,.../rtl/lane/lane_regs.sv:37:
+   u_lane4.u_regs.g_expected[1].word_load stuck at 1
+
+The top's mutants 1, 10, 27 and 109 were proved equivalent and replaced,
+and 22 was set aside by the mutants check, so the top has no survivor. The
+partition's survivors are lanes 10, 25, 99, 100 and 106, with the reasons
+given above for release 1.1. The same check on the release 1.1 RTL with
+the new testbench, at commit 0d4b2e5, also caught mutant 110 and left the
+top no survivor.

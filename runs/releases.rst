@@ -43,8 +43,44 @@ The release holds the same kinds of files and hand-off as release 1.0
 (section 2), and the integration notes (``doc/integration.rst``) give the
 new outline, the gates in each clock tree and the power of release 1.1.
 
-The targets of release 1.1, measured by the ``make signoff`` run at commit
-014ec37, are given in the README (section 2).
+The table below gives each target of the specification with the figure
+that the ``make signoff`` run at commit 014ec37 measured, and the check or
+make target within that run that gave it. The power rows give release
+1.0's figure beside it. Figures that rest on the typical-only SRAM views are
+estimates. Utilization counts every placed instance over the core, which at
+the top is the L (specification, section 17.1).
+
+=================================  ==============  ==========================  ===================================
+Target                             Limit           Measured                    Check in that run
+=================================  ==============  ==========================  ===================================
+Dictionary shifts per 1,000 cyc.   >= 995          995.9                       sign-off bench, workload run
+Literal shifts per 1,000 cycles    >= 497          497.9                       sign-off bench, literal run
+Skew and ppm acceptance restore    bit-exact       bit-exact at 24 blocks      sign-off bench, skew run
+Column latency                     <= 7 cycles     6 cycles, both kinds        RTL assertion, every bench run
+Power, partition (release 1.0)     <= 6.0 mW       4.09 mW (8.91 mW)           partition sign-off, power
+Power, whole block (release 1.0)   <= 150 mW       128.7 mW (174.7 mW, est.)   top sign-off, power
+Partition setup / hold (SS / FF)   >= 0            +132.7 / +6.5 ps            partition sign-off, slack
+Partition utilization              58 +- 3%        57.2%                       ``make top-targets``
+Partition die area                 <= 4,850 um2    4,060.0 um2                 partition sign-off, goals
+Partition IR drop                  <= 1.5%         0.30%                       partition sign-off, ir
+rx_clk skew / insertion, flat      80 / 350 ps     9.9 / 154.0 ps              ``make clock-tree-report``
+Gray pointer skew / worst bit      100 / 470 ps    20.6 / 146.1 ps             ``make gray-report``
+core_clk skew / insertion, flat    100 / 595 ps    44.6 / 477.8 ps (est.)      ``make clock-tree-report``
+Clock gates, enable setup / hold   >= 0            +80.7 / +102.0 ps           ``make clock-tree-report``
+Top setup / hold (SS / FF)         >= 0            +48.5 / +10.0 ps (est.)     top sign-off, slack
+Flat setup / hold (SS / FF)        >= 0            +39.3 / +6.8 ps (est.)      ``make top-flat``
+Top utilization                    52 +- 4%        51.8%                       ``make top-targets``
+Top die area                       <= 176,000 um2  163,259 um2                 top sign-off, goals
+Top IR drop                        <= 1.5%         1.10%                       top sign-off, ir
+Channels                           <= 12 um        12.00 um                    ``make top-targets``
+SLVT share                         <= 35%          0.0%                        ``make top-targets``
+Scan shift, 36 chains              no wrong bit    no wrong bit                ``make scan-shift-top``
+Unknowns after reset, netlists     none            0 of 1,056 output bits      ``make xcheck-netlists``
+Mutants, partition (all / ctrl.)   85% / 70%       93.3% / 85.0%               partition sign-off, mutants
+Mutants, top (all / control)       85% / 70%       100% / 95.0%                top sign-off, mutants
+Coverage, partition (lines / br.)  90% / 90%       100% / 98.9%                partition sign-off, coverage
+Coverage, top (lines / branches)   90% / 90%       99.5% / 99.2%               top sign-off, coverage
+=================================  ==============  ==========================  ===================================
 
 The hand-off's own check of the SDC views, in ``make handoff``, did not
 pass for release 1.1. The partition's functional view reads setup at SS
