@@ -231,12 +231,24 @@ began to rebuild the release top into ``build/eco1`` and overwrote the
 ECO's synthesized netlist before it was stopped. The netlist was restored
 from an identical build of the same sources (its content hash equals the
 stage's output stamp), the rule now hands the option on (f9662c1), and
-``make handoff`` was run alone on the same build (8 of 8 items of the SDC view check passed, 18:07 to 18:10 UTC). So
-``make signoff`` did not exit 0 as one command in this run.
+``make handoff`` was run alone on the same build (8 of 8 items of the SDC
+view check passed, 18:07 to 18:10 UTC). So ``make signoff`` did not exit 0
+as one command in this run.
+
+A second ``make signoff`` ran from a clean checkout of commit 81ebb07 (the
+hand-off fix and the records added) into an empty build folder, 19:59 to
+22:10 UTC on 2026-12-26, and exited 0: release 1.1's final DEFs matched
+``eco/release11.sha256``, the ECO's stage gave the same patch (37 cells
+added, 0 moved), SIGNOFF PASS for the partition (28 checks) and the ECO
+top (31 checks), every own script passed, and the hand-off passed 8 of 8
+items of its SDC view check, with the same gaps as before (largest +0.4
+ps, top shift hold at FF). The figures that it recorded into
+``runs/signoff.csv`` equal the committed ones byte for byte, and the views
+that it wrote equal the committed views, so every figure in this record
+stands for both runs.
 
 8. Not checked
 ==============
 
-The ECO was not rerun from a second clean checkout after the hand-off's
-fix. Power and IR drop rest on the typical-only SRAM views and are
+Power and IR drop rest on the typical-only SRAM views and are
 estimates.
