@@ -75,5 +75,29 @@ built twice were equal once the SDC writer's order of the SRAM derate lines
 was sorted. ``make handoff-negatives`` still fails each of its bad inputs,
 and a view session given two corners stops. The top's shift hold at FF
 reads 1.1 ps above sign-off's with the same reference register, which was
-not explained. The row was dropped from ``signoff/pending``, and the run of
+not explained then; section 4 gives the cause. The row was dropped from ``signoff/pending``, and the run of
 release 1.2 checks the hand-off again on its own sign-off runs.
+
+4. The shift hold gap
+=====================
+
+In the release 1.2 runs the top's shift hold at FF still read 0.4 ps above
+sign-off (10.4 against 10.0 ps). The view was not the cause: the check's
+own session read the kit's sequential Liberty files as shipped, and the
+timer passes no clock edge through a clock gate whose scan enable is held
+at 1 (section 2), so in the shift mode the check timed no register behind a
+gate. Sign-off's worst shift hold path at FF starts at such a register,
+``u_config.staging_q[1161]`` behind a staging word's gate, and ends at
+``wd_in[41]`` of ``g_memory[5].u_force.u_macro`` (10.0 ps); the check found
+no path from that register and reported
+``u_align.status_prev_q[13]`` to the scan input of
+``u_sequencer.rb_done_q[0]`` (10.4 ps) instead. The check now reads the
+sequential files from copies without the gate arc's condition, as the view
+writer and sign-off do, and stops with a FAIL line if a file holds no such
+arc. Run by hand on the hand-off files of the ``make signoff`` run at
+81ebb07 (2026-12-26, 22:38 UTC), the top read at FF: shift hold 10.0 ps
+(gap 0.0), functional hold 10.0 ps, and at SS: shift setup 5,315.8 ps,
+functional setup 47.2 ps, all equal to sign-off. The release 1.1 gap of
+1.1 ps was not run again, and its cause is taken to be the same by
+reasoning only.
+

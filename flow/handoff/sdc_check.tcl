@@ -31,7 +31,34 @@ if {$check_missing} { exit 1 }
 # ---------------------------------------------------------------------------
 # One corner a session. The SRAMs have one typical view, which the SDC view
 # derates at every corner.
-foreach kit_file [kit_liberty $check_corner] { read_liberty $kit_file }
+# OpenROAD's timer passes no clock edge through a clock gate while scan_en
+# is held at 1, because of the condition on the gate's clock arc, so in the
+# shift mode every register behind a gate would launch and capture nothing
+# and its paths would be left out of the worst slack. The sequential
+# libraries are read from copies without that condition, as sign-off and
+# the view writer (view.tcl) read them.
+set check_gate_arc {(timing_type : combinational_\w+;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+set check_gate_arcs 0
+foreach kit_file [kit_liberty $check_corner] {
+    if {![string match *_SEQ_* [file tail $kit_file]]} {
+        read_liberty $kit_file
+        continue
+    }
+    set check_source [open $kit_file]
+    set check_count [regsub -all $check_gate_arc [read $check_source] {\1} check_text]
+    close $check_source
+    if {$check_count == 0} {
+        puts "FAIL CHECK_LIBERTY $kit_file: no clock gate arc with the scan enable condition found"
+        exit 1
+    }
+    incr check_gate_arcs $check_count
+    set check_copy [file rootname $::env(CHECK_FIGURES)].[file tail $kit_file]
+    set check_sink [open $check_copy w]
+    puts -nonewline $check_sink $check_text
+    close $check_sink
+    read_liberty $check_copy
+    file delete $check_copy
+}
 foreach macro_view $::env(CHECK_MACRO_LIBS) { read_liberty $macro_view }
 read_lef $kit_tech_lef
 foreach kit_file $kit_cell_lefs { read_lef $kit_file }
