@@ -339,7 +339,13 @@ clock edge, the last one read, for its minimum and maximum delays alike.
 The views are written in OpenROAD from the routed DEF, on the extraction
 that sign-off makes, and ``make handoff`` times each mode from its views
 alone at SS for setup and at FF for hold, and requires sign-off's figures
-within 2 ps. Release 1.1's single SDC file a mode took one reference
+within 2 ps. In the shift mode, OpenROAD's timer passes no clock edge
+through a clock gate whose scan enable is held at 1, so a session that
+reads the kit's sequential Liberty as shipped times no register behind a
+gate there (the top's worst shift hold path at FF starts at such a
+register). The view writer and the hand-off's timing check read those
+files from copies without the gate arc's condition, as sign-off does, and
+an integrator timing the shift mode needs the same. Release 1.1's single SDC file a mode took one reference
 register for all corners and read the partition's setup at SS 2.6 ps below
 sign-off.
 

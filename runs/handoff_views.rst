@@ -94,7 +94,10 @@ no path from that register and reported
 ``u_sequencer.rb_done_q[0]`` (10.4 ps) instead. The check now reads the
 sequential files from copies without the gate arc's condition, as the view
 writer and sign-off do, and stops with a FAIL line if a file holds no such
-arc. Run by hand on the hand-off files of the ``make signoff`` run at
+arc; with its pattern changed by hand so that it matches no arc, a session
+on the partition's shift view at FF stopped with that line (exit status 1).
+``make handoff-negatives`` at a782c40 still failed each of its bad inputs.
+Run by hand on the hand-off files of the ``make signoff`` run at
 81ebb07 (2026-12-26, 22:38 UTC), the top read at FF: shift hold 10.0 ps
 (gap 0.0), functional hold 10.0 ps, and at SS: shift setup 5,315.8 ps,
 functional setup 47.2 ps, all equal to sign-off. The release 1.1 gap of
