@@ -247,6 +247,18 @@ ps, top shift hold at FF). The figures that it recorded into
 that it wrote equal the committed views, so every figure in this record
 stands for both runs.
 
+A third clean ``make signoff``, at commit a782c40 (the hand-off's timing
+check now times registers behind clock gates in the shift mode), ran 22:34
+UTC on 2026-12-26 to 00:59 UTC on 2026-12-27 into its own empty build
+folder and exited 0, with the same DEF checks, verdicts (28 and 31
+checks), recorded figures and views. Its hand-off check passed 8 of 8
+items, the largest gap -0.2 ps (partition setup at SS) and the top's shift
+hold at FF 10.0 ps against sign-off's 10.0 ps.
+
+``make release`` at commit 890b492, on the layouts of the run at 81ebb07,
+said SIGNOFF PASS for the partition (29 checks) and the ECO top (32
+checks) and exited 0 (22:20 to 23:49 UTC on 2026-12-26).
+
 8. Not checked
 ==============
 

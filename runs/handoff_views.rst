@@ -100,7 +100,9 @@ on the partition's shift view at FF stopped with that line (exit status 1).
 Run by hand on the hand-off files of the ``make signoff`` run at
 81ebb07 (2026-12-26, 22:38 UTC), the top read at FF: shift hold 10.0 ps
 (gap 0.0), functional hold 10.0 ps, and at SS: shift setup 5,315.8 ps,
-functional setup 47.2 ps, all equal to sign-off. The release 1.1 gap of
+functional setup 47.2 ps, all equal to sign-off. The clean ``make
+signoff`` at a782c40 then passed the check's 8 items with gaps of -0.2 ps
+(partition setup at SS) and 0.0 ps for the other seven. The release 1.1 gap of
 1.1 ps was not run again, and its cause is taken to be the same by
 reasoning only.
 

@@ -43,6 +43,8 @@ lane, release 1.2       1de547d  ``signoff``         +132.7  0         +6.5     
 top, ECO 1              1de547d  ``signoff``         +47.2   0         +10.0    -         0    (51.8%)
 lane, clean, exit 0     81ebb07  ``signoff``         +132.7  0         +6.5     -         0    2,242 (57.2%)
 top, ECO 1, exit 0      81ebb07  ``signoff``         +47.2   0         +10.0    -         0    (51.8%)
+lane, clean, exit 0     a782c40  ``signoff``         +132.7  0         +6.5     -         0    2,242 (57.2%)
+top, ECO 1, exit 0      a782c40  ``signoff``         +47.2   0         +10.0    -         0    (51.8%)
 lane, release bars      890b492  ``release``         +132.7  0         +6.5     -         0    2,242 (57.2%)
 top, ECO 1, rel. bars   890b492  ``release``         +47.2   0         +10.0    -         0    (51.8%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
