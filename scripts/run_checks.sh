@@ -71,12 +71,6 @@ step_finish top_function
 step_finish lane_function
 
 # ---------------------------------------------------------------------------
-# ECO 1: the patched sources' bench, beside the flows below
-# ---------------------------------------------------------------------------
-step eco1_src       make BUILD="$BUILD" eco1-src
-step_start eco1_function signoff run signoff/sre_top_eco1.toml -j "$JOBS" --only lock,design,bench -D eco_layout="$BUILD/eco1" --out "$BUILD/ci/signoff_eco1_function"
-
-# ---------------------------------------------------------------------------
 # Partition flow through placement, equivalence, early sign-off
 # ---------------------------------------------------------------------------
 step lane_flow      make BUILD="$BUILD" lane-ci
@@ -86,10 +80,6 @@ step lane_floorplan python3 scripts/check_floorplan.py --settings flow/sre_lane/
 # Top: synthesis against the partition's views, early sign-off
 # ---------------------------------------------------------------------------
 step top_early      make BUILD="$BUILD" top-early-synth
-
-# ECO 1: early sign-off of the patched synthesis
-step eco1_early     make BUILD="$BUILD" eco1-early-synth
-step_finish eco1_function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

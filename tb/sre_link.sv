@@ -51,6 +51,7 @@ package sre_link_pkg;
 
     // Lane-to-lane skew of the slots sent while skew_measure is set
     longint    sent_fs      [RING][LANES];
+    int        sent_skew    [RING][LANES];
     int        sent_count   [RING];
     bit        skew_measure;
     longint    skew_max_fs;
@@ -222,7 +223,8 @@ package sre_link_pkg;
     function void note_sent(int index, int lane, longint rise_fs);
       longint first;
       longint last;
-      sent_fs[index][lane] = rise_fs;
+      sent_fs[index][lane]   = rise_fs;
+      sent_skew[index][lane] = skew_blocks[lane];
       sent_count[index]++;
       if (sent_count[index] == LANES && skew_measure) begin
         first = sent_fs[index][0];
@@ -265,6 +267,44 @@ package sre_link_pkg;
         if (block[1:0] != HEADER_CONTROL || block[9:2] != TYPE_MARKER) return 1'b0;
       end
       return 1'b1;
+    endfunction
+
+    // Lane skew in blocks at the last slot that every lane has sent and
+    // that holds marker number on every lane, largest less smallest, or -1
+    // when no such slot is left in the ring. Each lane counts with its skew
+    // setting when it sent the slot. A lane with skew S sends within S core
+    // periods of the reference lane's schedule (one period for S = 0), so a
+    // longer delay marks a lane still gaining on a reduced skew, which
+    // counts with the whole blocks of the delay it has.
+    function int marker_skew(bit [7:0] number);
+      longint last;
+      real    delay;
+      int     index;
+      int     blocks;
+      int     most;
+      int     least;
+      bit     same;
+      bit [7:0] numbers [LANES];
+      last = generated - 1;
+      for (int lane = 0; lane < LANES; lane++) if (next_slot[lane] - 1 < last) last = next_slot[lane] - 1;
+      for (longint slot_number = last; slot_number >= 0 && generated - slot_number <= longint'(RING); slot_number--) begin
+        if (!slot_markers(slot_number, numbers)) continue;
+        same = 1'b1;
+        foreach (numbers[lane]) same &= numbers[lane] == number;
+        if (!same) continue;
+        index = int'(slot_number % longint'(RING));
+        most  = -1000;
+        least = 1000;
+        for (int lane = 0; lane < LANES; lane++) begin
+          delay  = real'(sent_fs[index][lane] - rise_time(reference_lane, slot_edge(slot_number))) / CORE_PERIOD_FS;
+          blocks = sent_skew[index][lane];
+          if (delay > real'(blocks > 0 ? blocks : 1) + 0.001) blocks = int'($ceil(delay - 0.001));
+          if (blocks > most) most = blocks;
+          if (blocks < least) least = blocks;
+        end
+        return most - least;
+      end
+      return -1;
     endfunction
 
     function real skew_blocks_max();

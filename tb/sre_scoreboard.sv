@@ -84,6 +84,7 @@ package sre_scoreboard_pkg;
   localparam int RULE_AFTER_STOP = 3;
   localparam int RULE_LOST       = 4;
   localparam int RULE_MARKER     = 5;
+  localparam int RULE_NUMBER     = 6;
 
   class sre_expected;
     sre_form forms [$];
@@ -204,7 +205,7 @@ package sre_scoreboard_pkg;
         EV_LANE_DOWN:     unused = 16'hFFF0;
         EV_LANE_ERROR:    unused = 16'hFFFC;
         EV_RESUMED:       unused = 16'hFF00;
-        EV_ALIGNED:       unused = 16'hFF00;
+        EV_ALIGNED:       unused = 16'hC000;
         default:          unused = 16'h0000;
       endcase
       if ((info & unused) != 0) bench_fail($sformatf("%s info %04h sets bits that the kind leaves 0", kind_name(code), info));
@@ -263,11 +264,28 @@ package sre_scoreboard_pkg;
     // -------------------------------------------------------------------------
     // Event model
     // -------------------------------------------------------------------------
-    // Info bits 15:8 of ALIGNED: the lane skew measured at the alignment,
-    // held at 0 until the design reports it
-    function void aligned_skew_range(output bit [7:0] low, output bit [7:0] high);
-      low  = 8'd0;
-      high = 8'd0;
+    // Info bits 13:8 of ALIGNED: the lane skew measured at the alignment.
+    // For a link skew of S blocks on the marker named it reads S - 2 to
+    // S + 2 up to S = 25, and any value from 0 to 35 beyond, where the host
+    // rules are broken (SRE Interface, section 5.2).
+    function void aligned_skew_range(bit [7:0] number, output bit [7:0] low, output bit [7:0] high);
+      int applied;
+      applied = link.marker_skew(number);
+      if (applied < 0) begin
+        bench_note($sformatf("ALIGNED names marker %02h, which no lane sent lately", number));
+        low  = 8'd1;
+        high = 8'd0;
+        return;
+      end
+      if (applied > 25) begin
+        low  = 8'd0;
+        high = 8'd35;
+      end else begin
+        low  = 8'(applied < 2 ? 0 : applied - 2);
+        high = 8'(applied + 2);
+      end
+      bench_note($sformatf("ALIGNED on marker %02h: link skew %0d blocks, lane skew field %0d to %0d", number, applied,
+                           low, high));
     endfunction
 
     function sre_expected add(string what, sre_form form, bit waiting = 1'b0, bit optional = 1'b0, int chain = 0);
@@ -347,6 +365,15 @@ package sre_scoreboard_pkg;
       return entry;
     endfunction
 
+    // ALIGNED on a known marker number, for a case that sends its own markers
+    function sre_expected add_aligned_number(string what, bit [7:0] number);
+      sre_expected entry;
+      entry           = add(what, null);
+      entry.rule      = RULE_NUMBER;
+      entry.rule_from = number;
+      return entry;
+    endfunction
+
     // LOST with its count, the latest stop number and the numbers skipped
     function sre_expected add_lost(string what, int lost, bit waiting = 1'b1);
       sre_expected entry;
@@ -373,7 +400,7 @@ package sre_scoreboard_pkg;
       return longint'(real'(cycles) * sre_link::CORE_PERIOD_FS);
     endfunction
 
-    function void resolve(sre_expected entry);
+    function void resolve(sre_expected entry, bit [7:0] number);
       sre_form form;
       bit [7:0] skew_low;
       bit [7:0] skew_high;
@@ -396,7 +423,7 @@ package sre_scoreboard_pkg;
         entry.rule              = RULE_NONE;
         return;
       end
-      aligned_skew_range(skew_low, skew_high);
+      aligned_skew_range(number, skew_low, skew_high);
       form = new(EV_ALIGNED, 8'h01, skew_low, skew_high, 0, 0);
       if (entry.rule == RULE_MARKER) begin
         marker = link.marker_after_slot(link.slot_of_tag(int'(entry.rule_from)));
@@ -452,6 +479,10 @@ package sre_scoreboard_pkg;
         RULE_AFTER_STOP:
           marker_range(link.marker_after_time(cycle_time(model_stop_cycle - entry.rule_from)),
                        link.marker_after_time(cycle_time(model_stop_cycle + entry.rule_to)), 1, 2, form);
+        RULE_NUMBER: begin
+          form.low_low  = 8'(entry.rule_from);
+          form.low_high = 8'(entry.rule_from);
+        end
         default: ;
       endcase
       entry.forms.delete();
@@ -488,7 +519,7 @@ package sre_scoreboard_pkg;
         found = -1;
         for (int position = 0; position < pending.size() && found < 0; position++) begin
           if (!can_match(position)) continue;
-          if (value[23:20] == EV_ALIGNED || value[23:20] == EV_LOST) resolve(pending[position]);
+          if (value[23:20] == EV_ALIGNED || value[23:20] == EV_LOST) resolve(pending[position], value[7:0]);
           if (pending[position].rule != RULE_NONE) continue;
           foreach (pending[position].forms[index])
             if (pending[position].forms[index].accepts(value)) found = position;

@@ -907,12 +907,38 @@ module sre_tb;
   // ---------------------------------------------------------------------------
   // Test: acceptance skew and clock offsets
   // ---------------------------------------------------------------------------
+  // Lane skew field of the first ALIGNED from index from on, for a link
+  // meant to apply a skew of blocks to its marker
+  function automatic void check_skew_field(int from, int blocks, string what);
+    int found;
+    int low;
+    int high;
+    int applied;
+    found = events.find(1 << EV_ALIGNED, -1, from);
+    if (found < 0) begin
+      bench_fail($sformatf("%s: no ALIGNED to read the lane skew from", what));
+      return;
+    end
+    low     = blocks < 2 ? 0 : blocks - 2;
+    high    = blocks + 2;
+    applied = link.marker_skew(events.word[found][7:0]);
+    bench_note($sformatf("%s: ALIGNED on marker %02h reads lane skew %0d, link skew %0d blocks", what,
+                         events.word[found][7:0], events.word[found][13:8], applied));
+    if (applied != blocks)
+      bench_fail($sformatf("%s: the link applied %0d blocks of skew, not %0d", what, applied, blocks));
+    if (int'(events.word[found][13:8]) < low || int'(events.word[found][13:8]) > high)
+      bench_fail($sformatf("%s: ALIGNED reads lane skew %0d, expected %0d to %0d", what, events.word[found][13:8],
+                           low, high));
+  endfunction
+
   task automatic test_skew();
     int     deleted  [LANES];
     int     inserted [LANES];
+    int     start;
     longint settle_start;
     watchdog_cycles = 70000;
     power_up();
+    check_skew_field(0, deskew_depth - 4, "power-up at the acceptance skew");
     report_counters(deleted, inserted);
     check_idle_counts(deleted, inserted, cycle, 3, -1, "start-up");
 
@@ -936,6 +962,14 @@ module sre_tb;
       bench_fail($sformatf("host skew reached %0.3f blocks, not the %0d intended", link.skew_blocks_max(), deskew_depth - 4));
     readback(8'h00, "skewed readback");
     report_counters(deleted, inserted);
+
+    // A stop on an otherwise idle link: the host sends only idle slots
+    // around the aligning marker, and the field still gives the skew
+    while (link.pending_count() > 0) @(posedge core_clk);
+    run_cycles(200);
+    start = events.size();
+    bad_type_case(8'h01, 8'h70, "an unknown control type ahead of idle slots");
+    check_skew_field(start, deskew_depth - 4, "realignment on idle slots at the acceptance skew");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2015,6 +2049,11 @@ module sre_tb;
     recover("overflow flag check");
   endtask
 
+  // Bits 13:8 of an ALIGNED word, which a case from the model leaves at 0
+  function automatic bit [31:0] skew_field(bit [31:0] word);
+    return word[23:20] == EV_ALIGNED ? 32'h0000_3F00 : 32'h0;
+  endfunction
+
   task automatic test_model_case();
     int    lines;
     int    expected_events;
@@ -2051,10 +2090,14 @@ module sre_tb;
     monitor_on  = 1'b1;
     first_event = events.size();
 
-    // The case's own words, numbers included
+    // The case's own words, numbers included. The lane skew of ALIGNED
+    // follows the bench's skew, so it is checked against the link.
     for (int item = 0; item < expected_events; item++) begin
-      entry = events.add_word($sformatf("model case event %0d", item), case_events[item][23:20],
-                              case_events[item][19:16], case_events[item][15:0]);
+      if (case_events[item][23:20] == EV_ALIGNED)
+        entry = events.add_aligned_number($sformatf("model case event %0d", item), case_events[item][7:0]);
+      else
+        entry = events.add_word($sformatf("model case event %0d", item), case_events[item][23:20],
+                                case_events[item][19:16], case_events[item][15:0]);
       entry.lost_before = (int'(case_events[item][31:24]) - (item == 0 ? 0 : int'(case_events[item - 1][31:24]) + 1) + 256) % 256;
     end
     run_cycles(1500);
@@ -2068,7 +2111,7 @@ module sre_tb;
     if (events.size() - first_event != expected_events)
       bench_fail($sformatf("model case: %0d events, the model gives %0d", events.size() - first_event, expected_events));
     for (int item = 0; item < expected_events && first_event + item < events.size(); item++)
-      if (events.word[first_event + item] != case_events[item])
+      if ((events.word[first_event + item] & ~skew_field(case_events[item])) != case_events[item])
         bench_fail($sformatf("model case: event %0d is %08h, the model gives %08h", item,
                              events.word[first_event + item], case_events[item]));
     mismatches = 0;
@@ -2213,6 +2256,7 @@ module sre_tb;
 
   // On a configured, idle link after power-up
   task automatic test_stop_marker();
+    int start;
     watchdog_cycles = cycle + 40000;
 
     // Every lane passes M inside the window, ALIGNED on M + 2
@@ -2220,6 +2264,14 @@ module sre_tb;
 
     // M after the window, ALIGNED on M + 1
     stop_marker_trial(12, 1, 500000, 0);
+
+    // Every lane one block late, so the link has no skew. A lane that
+    // gains delay takes it at once.
+    for (int lane = 0; lane < LANES; lane++) link.set_skew(lane, 1);
+    run_cycles(100);
+    start = events.size();
+    stop_marker_trial(12, 1, 700000, 0);
+    check_skew_field(start, 0, "stop on a link without skew");
 
     model.push_restore(1'b1, CHAIN_LENGTH, 600000, 1'b1);
     finish_restores(1, "restore after the stops next to a marker");

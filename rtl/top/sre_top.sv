@@ -364,6 +364,7 @@ module sre_top (
   logic [7:0]            marker_cause;
   logic [7:0]            marker_detail;
   logic                  marker_first;
+  logic [5:0]            aligned_skew;
   logic                  slot_stop;
   logic                  lane_stop;
   logic [LANES-1:0]      lane_down;
@@ -390,6 +391,7 @@ module sre_top (
     .marker_cause     (marker_cause),
     .marker_detail    (marker_detail),
     .marker_first     (marker_first),
+    .aligned_skew     (aligned_skew),
     .slot_stop        (slot_stop),
     .lane_stop        (lane_stop),
     .lane_down        (lane_down),
@@ -543,6 +545,7 @@ module sre_top (
     .marker_cause        (marker_cause),
     .marker_detail       (marker_detail),
     .marker_first        (marker_first),
+    .aligned_skew        (aligned_skew),
     .marker_accept       (marker_accept),
     .cfg_error           (cfg_error),
     .cfg_error_lane      (cfg_error_lane),

@@ -23,6 +23,7 @@ module top_align #(
   output logic [7:0]            marker_cause,
   output logic [7:0]            marker_detail,
   output logic                  marker_first,
+  output logic [5:0]            aligned_skew,
 
   input  logic                  slot_stop,
   output logic                  lane_stop,
@@ -247,6 +248,25 @@ module top_align #(
   end
 
   assign dsk_pop = (state_q == ALIGNED && &room) || (state_q == HUNT && &marker_q);
+
+  // ---------------------------------------------------------------------------
+  // Lane skew at the aligning pop
+  // ---------------------------------------------------------------------------
+  // The hunt timer counts the cycles from the earliest lane's marker flag to
+  // the pop, which is the lanes' skew as the deskew buffers see it. The
+  // register keeps the ungated clock with a load enable, so that it needs no
+  // new branch in the clock tree.
+  logic [5:0] aligned_skew_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned_skew_q <= '0;
+    end else if (first_pop) begin
+      aligned_skew_q <= timer_q;
+    end
+  end
+
+  assign aligned_skew = aligned_skew_q;
 
   // ---------------------------------------------------------------------------
   // Slot tracking

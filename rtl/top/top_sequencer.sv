@@ -27,6 +27,7 @@ module top_sequencer #(
   input  logic [7:0]       marker_cause,
   input  logic [7:0]       marker_detail,
   input  logic             marker_first,
+  input  logic [5:0]       aligned_skew,
   output logic             marker_accept,
 
   input  logic             cfg_error,
@@ -379,10 +380,18 @@ module top_sequencer #(
     end
   end
 
+  // The lane skew joins the ALIGNED word behind the event register, so the
+  // slot evaluation ahead of it is unchanged.
+  logic       event_aligned;
+  logic [5:0] event_skew;
+
+  assign event_aligned = event_valid_q && event_kind_q == KIND_ALIGNED;
+  assign event_skew    = event_aligned ? aligned_skew : 6'd0;
+
   assign event_valid = event_valid_q;
   assign event_kind  = event_kind_q;
   assign event_lane  = event_lane_q;
-  assign event_info  = event_info_q;
+  assign event_info  = {event_info_q[15:14], event_info_q[13:8] | event_skew, event_info_q[7:0]};
   assign event_stop  = event_stop_q;
 
 endmodule
