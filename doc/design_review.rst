@@ -513,14 +513,17 @@ model's reading of the RTL. They are listed below.
      - built
    * - K5
      - low
-     - SRE Interface, cause 9, makes a RESUME stale when a stop is raised in
-       its cycle. The RTL of every release accepts a RESUME judged in the
+     - SRE Interface, cause 9, made a RESUME stale when a stop was raised
+       in its cycle. The RTL of every release accepts a RESUME judged in the
        cycle in which a lane stop is raised, raises RESUMED, and stays
        stopped, and the lane's stop event follows. The reference model
-       follows the document.
-     - None. The cycle of a lane stop is not seen at the ports, so the host
-       reads the same words as for a RESUME judged one cycle before that
-       stop, after which the engine is stopped again in both cases. The
-       integration notes list the difference.
-     - Reading of the RTL only. No run can tell the two cases apart.
-     - open
+       followed the document.
+     - SRE Interface (cause 9 and section 7) and section 13 now give the
+       design's behaviour in the order of events that the host sees,
+       RESUMED with the quoted number and then the lane's stop event, after
+       which the engine is stopped. The reference model accepts such a
+       RESUME too. The behaviour is that of every release.
+     - Model test ``test_resume_with_lane_stop_in_same_cycle_is_taken``,
+       with LANE_DOWN and both LANE_ERROR flags. No testbench run can tell
+       the case from a RESUME judged one cycle earlier.
+     - built

@@ -223,8 +223,8 @@ The chains are stitched by location after placement, the flops of each
 clock gate in a run of their own, and no chain ends on the first stage of a
 synchronizer. The scan flops have an inverting output,
 so data inverts at every flop of a chain. The chain lengths of the built
-layout are listed below. ECO 1 of release 1.2 adds the six flops of the lane
-skew figure to top chain 0, next to the nearest flop on an ungated
+layout are listed below. From release 1.2 top chain 0 also holds the six
+flops of the lane skew figure, next to the nearest flop on an ungated
 ``core_clk`` leaf.
 
 =======================  ============  ==================  ============
@@ -382,7 +382,7 @@ Code  Kind           Stop              Info                                     
 7     COUNTERS       no                [15:8] idles deleted, [7:0] idles inserted      after a REPORT, one event per lane in lane order
 8     RESUMED        no                [7:0] quoted number                             a RESUME is accepted
 9     LOST           no                [15:8] events lost, [7:0] latest stop number    the queue has room after events were lost
-10    ALIGNED        no                [13:8] lane skew (release 1.2 on),              the first marker slot after a hunt is accepted
+10    ALIGNED        no                [13:8] lane skew from release 1.2,              the first marker slot after a hunt is accepted
                                        [7:0] marker sequence number
 ====  =============  ================  ==============================================  =================================================
 
@@ -390,21 +390,21 @@ Info bits not named are 0. The lane field names the lane of LANE_DOWN,
 LANE_ERROR and COUNTERS, and the lowest lane at fault for PROTOCOL causes 1,
 4, 5 and 6. It is 0 for all other events. A lane mask has bit K for lane K.
 The latest stop number in LOST is 0 when no stop has happened since the core
-reset.
-
-From release 1.2 the lane skew in ALIGNED is the number of core cycles
-between the edges at which the earliest and the latest lane stored their
-copy of the aligning marker, from 0 to 35. It is captured at the aligning
-pop, so it stays with the event while the event waits in the queue, and it
-is lost with the event when the queue is full. A realignment after a stop or
-a lane reset reports the skew of its own pop. For a link whose lanes are
-skewed by S blocks, up to 25, the field reads S - 2 to S + 2, and not
-less than 0, because the elastic buffers' phase moves it (specification,
-section 7.6). A larger skew breaks the host rules, and the field then
-reads a value from 0 to 35 that the skew does not define.
-It does not depend on the blocks that follow the marker. Releases 1.0 and
-1.1 set bits 15:8 of ALIGNED to 0. Lanes that come up after a reset raise no event, and ALIGNED tells
+reset. Lanes that come up after a reset raise no event, and ALIGNED tells
 the host that the link is ready.
+
+From release 1.2 bits 13:8 of ALIGNED give the lane skew, the number of
+core cycles between the edges at which the earliest and the latest lane
+stored their copy of the aligning marker, from 0 to 35. Releases 1.0 and
+1.1 set these bits to 0. The skew is captured at the aligning pop, so it
+stays with the event while the event waits in the queue, and it is lost
+with the event when the queue is full. A realignment after a stop or a lane
+reset reports the skew of its own pop. For a link whose lanes are skewed by
+S blocks, up to 25, the field reads S - 2 to S + 2, and not less than 0,
+because the elastic buffers' phase moves it (specification, section 7.6).
+A larger skew breaks the host rules, and the field then reads a value from
+0 to 35 that the skew does not define. The field does not depend on the
+blocks that follow the marker.
 
 The ALIGN_ERROR causes are listed below.
 
@@ -436,12 +436,15 @@ Cause  Rule broken                                         Detail
        outside a restore, or RESTORE or READBACK outside
        IDLE, a running readback included
 9      stale RESUME: another number than the latest stop,  quoted number
-       the engine not stopped, or a stop raised or
-       pending in the same cycle
+       the engine not stopped, or a stop raised before
+       the RESUME whose event still waits to be stored
 =====  ==================================================  ============================================
 
 Cause 9 does not stop the engine. While the engine is stopped only marker
 slots, the presence of all lanes' entries and RESUME commands are checked.
+A lane stop raised in the cycle in which a RESUME is judged does not make
+the RESUME stale. What the host sees when a RESUME meets a lane stop is
+given in section 7.
 
 A slot is checked in the order below, and the first check that fails gives
 its event. Every release makes the checks in this order.
@@ -646,6 +649,23 @@ Where requests meet on one address or resource, the outcomes are as below.
        ignored and reported as PROTOCOL cause 9, which does not stop the
        engine. The other lanes' blocks in the slot of an accepted RESUME are
        discarded too.
+   * - RESUME that quotes the latest stop, and a lane stop
+     - The outcome depends on the cycle in which the lane stop is raised,
+       which the ports do not show. The host sees one of the orders below at
+       the status port. In each the lane's LANE_DOWN or LANE_ERROR is the
+       latest stop, the engine is stopped after it, and the host resumes
+       from that event (specification, section 13).
+
+       * RESUMED with the quoted number, then the lane's stop event. The
+         RESUME was accepted, also when the lane stop was raised in the
+         cycle in which the RESUME was judged, and the lane stop stopped the
+         engine again. Slots sent after the RESUME can take effect before
+         the stop, as around any lane stop.
+       * The lane's stop event alone. The stop discarded the slot of the
+         RESUME.
+       * PROTOCOL cause 9, then the lane's stop event. The lane stop was
+         raised before the RESUME was judged, and its event still waited for
+         room in the queue (section 5.3).
    * - Slots around a stop
      - The slot that raises a stop and all later slots are discarded. After
        a lane event, slots decoded before it complete. Which slots those are

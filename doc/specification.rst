@@ -553,7 +553,7 @@ the next marker slot.
 From release 1.2 the ALIGNED event reports in its info bits 13:8 the lane
 skew that the deskew buffers absorbed at that alignment, in blocks, so that
 the host can see how much of the tolerated 24 blocks a link uses without a
-probe. Releases 1.0 and 1.1 leave bits 15:8 at 0.
+probe. Releases 1.0 and 1.1 set these bits to 0.
 
 The figure is D, the number of core cycles between the edges at which the
 earliest and the latest lane store their copy of the aligning marker. The
@@ -565,12 +565,11 @@ rises, so the timer holds D in the cycle in which the top pops the aligning
 marker slot. At edge P, which takes that pop into the partitions, the
 6-bit register ``aligned_skew_q`` loads the timer. It holds that value
 until the next alignment. It uses the ungated ``core_clk`` with a load
-enable, because a new clock gate would add a branch to the routed clock
-tree, and it is a scan flop in a top chain of ``core_clk``. The aligning
-slot's event enters the sequencer's event register at P+3. The figure joins
-the ALIGNED word behind that register, so the slot evaluation ahead of it is
-unchanged, and the event is stored at P+4 or lost (SRE Interface, section
-5.3).
+enable, so that it needs no branch of its own in the clock tree, and it is
+a scan flop in a top chain of ``core_clk``. The aligning slot's event enters
+the sequencer's event register at P+3. The figure joins the ALIGNED word
+behind that register, so it adds no logic to the slot evaluation ahead of
+it, and the event is stored at P+4 or lost (SRE Interface, section 5.3).
 
 D does not depend on what the host sends after the marker, because the
 timer counts cycles and not entries. The deskew buffers see the link's skew
@@ -785,17 +784,25 @@ after the event is raised. Slots decoded before that complete, so the array
 and the memories can hold some writes and shifts from around the stop, and
 the host reloads what it was loading.
 
-After a stop all lanes are flushed and realigned as section 7.5 describes. The top raises ALIGNED when it pops
-the first marker slot, and from release 1.2 that event carries the lane
-skew measured at this alignment (section 7.6). In the stopped state all configuration and column
-slots are discarded, with no write, no shift and no command, until a RESUME
-command quotes the number of the latest stop event. Such a RESUME is
-accepted in the stopped state when no other stop is raised or waiting,
-clears the stopped state, and raises RESUMED. A RESUME that quotes any other
-number, or that comes while the engine is not stopped, is ignored and
-reported as a stale RESUME, which does not stop the engine. The other lanes'
-blocks in the slot of an accepted RESUME are discarded too. The checks made
-while stopped are listed in SRE Interface, section 5.2.
+After a stop all lanes are flushed and realigned as section 7.5 describes.
+The top raises ALIGNED when it pops the first marker slot, and from release
+1.2 that event carries the lane skew measured at this alignment (section
+7.6). In the stopped state all configuration and column slots are
+discarded, with no write, no shift and no command, until a RESUME command
+quotes the number of the latest stop event. Such a RESUME is accepted in
+the stopped state unless the event of an earlier stop still waits to be
+stored. It clears the stopped state and raises RESUMED. A RESUME that
+quotes any other number, or that comes while the engine is not stopped, is
+ignored and reported as a stale RESUME, which does not stop the engine. The
+other lanes' blocks in the slot of an accepted RESUME are discarded too.
+The checks made while stopped are listed in SRE Interface, section 5.2.
+
+A lane stop raised in the cycle in which the sequencer judges a RESUME does
+not make the RESUME stale. The RESUME is accepted and raises RESUMED, the
+lane stop keeps the engine stopped, and the lane's stop event is stored
+after RESUMED and becomes the latest stop. The cycle of a lane stop is not
+seen at the ports, so the host reads this as a RESUME accepted just before
+a lane stop (SRE Interface, section 7).
 
 The host resumes as follows:
 
@@ -1291,9 +1298,6 @@ commit 9922f75, the last change of that work. After it, an RTL change
 needs a reason from a report, a review or a failing test, and its commit
 names that reason.
 
-Release 1.2 keeps the frozen RTL of release 1.1, which the project holds
-unchanged, and changes the top by ECO 1 on the routed release 1.1 top. Its
-RTL change is the patch ``eco/eco1/rtl.patch`` (the lane skew figure of
-section 7.6), which make applies to a copy of the sources. The partition
-does not change. The RTL of release 1.2 is the patched copy, and the test
-change that goes with it is ``eco/eco1/tests.patch``.
+The RTL of release 1.2 adds the lane skew figure of section 7.6 to the top,
+and the partition does not change. Release 1.3 keeps the RTL of release
+1.2.

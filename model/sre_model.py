@@ -582,7 +582,7 @@ class SreModel:
 
         # 5 stopped
         if self.stopped:
-            self._stopped_slot(entries, stop_raised)
+            self._stopped_slot(entries)
             return
 
         # 6 control block types
@@ -638,15 +638,19 @@ class SreModel:
         self.aligned_skew = link_skew(self.block_offsets)
         return skew_figure(self.aligned_skew) << SKEW_SHIFT | sequence
 
-    def _stopped_slot(self, entries, stop_raised):
+    def _stopped_slot(self, entries):
         # Only a RESUME in a control slot is looked at, the rest is dropped
         if not all(slot_class(entry) == "control" for entry in entries):
             return
         fields = command_fields(entries[0])
         if fields is None or fields["data"] & 0xF != Command.RESUME:
             return
+
+        # A lane stop raised in this cycle does not make the RESUME stale. The
+        # RESUME is taken, and the lane stop that process_slot() raises after
+        # it stops the engine again.
         number = fields["data"] >> 8 & 0xFF
-        if number == self.last_stop and not self.status.stop_pending and not stop_raised:
+        if number == self.last_stop and not self.status.stop_pending:
             self.stopped = False
             self._event(Event.RESUMED, 0, number)
         else:

@@ -531,16 +531,18 @@ def test_resume_outside_a_control_slot_is_dropped_while_stopped():
 # Lane stops in the cycle of a slot
 # ---------------------------------------------------------------------------
 
+# A RESUME judged in the cycle in which a lane stop is raised is taken. The
+# engine stays stopped, and the lane's stop event follows RESUMED.
 @pytest.mark.parametrize(
     "stop, words",
     [
-        (down_stop(3, locked=True), [0x03600901, 0x04330004]),
-        (error_stop(6, elastic_overflow=True), [0x03600901, 0x04460002]),
-        (error_stop(1, deskew_overflow=True), [0x03600901, 0x04410001]),
+        (down_stop(3, locked=True), [0x03800001, 0x04330004]),
+        (error_stop(6, elastic_overflow=True), [0x03800001, 0x04460002]),
+        (error_stop(1, deskew_overflow=True), [0x03800001, 0x04410001]),
     ],
     ids=["lane_down", "lane_error_elastic", "lane_error_deskew"],
 )
-def test_resume_with_lane_stop_in_same_cycle_is_stale(stop, words):
+def test_resume_with_lane_stop_in_same_cycle_is_taken(stop, words):
     model = stopped_and_aligned()
     stage_blocks(model, command_slot(Command.RESUME, 1))
     model.pop_slot(lane_stops=[stop])
@@ -548,8 +550,13 @@ def test_resume_with_lane_stop_in_same_cycle_is_stale(stop, words):
     assert model.stopped and model.aligning and model.last_stop == 4
 
     realign(model, 30)
+    write_word(model, 4, 2, 0, 0x5A)
+    command(model, Command.RESUME, 1)
+    assert model.events[-2:] == [0x05A0001E, 0x06600901]
+    assert model.stopped and model.dictionary[4][0] is None
+
     command(model, Command.RESUME, 4)
-    assert model.events[-2:] == [0x05A0001E, 0x06800004]
+    assert model.events[-1] == 0x07800004
     assert not model.stopped
 
 
