@@ -15,7 +15,7 @@ empty :=
 space := $(empty) $(empty)
 
 KIT_LIBS_SS := $(shell echo 'source flow/common/kit.tcl; puts [kit_liberty SS]' | tclsh)
-FLOW_COMMON := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl
+FLOW_COMMON := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/spares.tcl
 
 # ---------------------------------------------------------------------------
 # Content stamps

@@ -37,6 +37,7 @@ set_wire_rc -clock -layer M5
 # Constraints
 # ---------------------------------------------------------------------------
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 
 proc read_constraints {} {
     strict_constraints 1

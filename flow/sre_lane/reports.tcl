@@ -5,6 +5,7 @@
 set stage      $::env(LANE_STAGE)
 set report_dir $::env(LANE_BUILD)/reports
 file mkdir $report_dir
+check_spares
 
 # ---------------------------------------------------------------------------
 # Paths

@@ -27,6 +27,15 @@ global_placement -timing_driven -routability_driven -density 0.5 -keep_resize_be
 release_regions
 
 # ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+# Within 21 um of every cell, 4 um short of the reach that the floorplan
+# gives, for the cells that legalization and repair move. A group whose
+# share of the cell area exceeds 180 um2 gets a second one. Both spare flops
+# of a group are on core_clk.
+insert_spares 21.0 180 4.32 4.32 {core_clk core_clk} scan_en
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 source flow/sre_top/scan_stitch.tcl

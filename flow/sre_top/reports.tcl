@@ -3,6 +3,7 @@
 # ============================================================================
 
 proc report_stage {prefix} {
+    check_spares
     set block [ord::get_db_block]
     set counts [dict create logic 0 flops 0 buffers 0 taps 0 macros 0]
     set logic_area 0.0

@@ -1,0 +1,358 @@
+# ============================================================================
+# spares.tcl   Spare cell groups for metal-only changes
+# ============================================================================
+
+# One group of each level holds the cells below, all RVT, at drive
+# strengths that serve a short net. The flops are scan flops, clocked and
+# stitched like the design's own, so that a change which takes one needs
+# only its D and QN wired. Every other input of the group is tied low by the
+# group's own tie cell, and every other output is left open.
+set spare_mix {
+    flop   SDFHx1_ASAP7_75t_R   2
+    ao21   AO21x1_ASAP7_75t_R   1
+    ao22   AO22x1_ASAP7_75t_R   1
+    oa21   OA21x2_ASAP7_75t_R   2
+    nand2  NAND2x1_ASAP7_75t_R  1
+    nor2   NOR2x1_ASAP7_75t_R   1
+    nand3  NAND3x1_ASAP7_75t_R  1
+    nor3   NOR3x1_ASAP7_75t_R   1
+    and2   AND2x2_ASAP7_75t_R   1
+    or2    OR2x2_ASAP7_75t_R    1
+    xor2   XOR2x2_ASAP7_75t_R   1
+    inv    INVx2_ASAP7_75t_R    2
+    buf    BUFx2_ASAP7_75t_R    3
+    bufx4  BUFx4_ASAP7_75t_R    1
+    hold   HB2xp67_ASAP7_75t_R  2
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Cell area by bin
+# ---------------------------------------------------------------------------
+# Each bin holds its area and the area-weighted sums of x and y.
+proc spare_bin_add {bins_name bin x y area} {
+    upvar $bins_name bins
+    set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+    set sum 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    if {[dict exists $bins $key]} { lassign [dict get $bins $key] sum sum_x sum_y }
+    dict set bins $key [list [expr {$sum + $area}] [expr {$sum_x + $area * $x}] [expr {$sum_y + $area * $y}]]
+}
+
+# Standard cells only: taps, fill and macros neither need spares nor count.
+# Port buffers come later, next to their pins, so each signal pin must be
+# reached too. A pin weighs next to nothing, so it adds no area to a share.
+proc spare_cell_bins {bin} {
+    set block [ord::get_db_block]
+    set bins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        if {[string match TAPCELL* [$master getName]]} continue
+        set box [$inst getBBox]
+        spare_bin_add bins $bin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [expr {[$box dx] * double([$box dy])}]
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { spare_bin_add bins $bin $x $y 1.0 }
+    }
+
+    set result {}
+    dict for {key value} $bins {
+        lassign $value sum sum_x sum_y
+        lappend result [list [expr {$sum_x / $sum}] [expr {$sum_y / $sum}] $sum]
+    }
+    return $result
+}
+
+# ---------------------------------------------------------------------------
+# Candidate places
+# ---------------------------------------------------------------------------
+# Points in the rows, midway between two M5 straps, and clear of every macro
+# by the margin.
+proc spare_candidates {pitch_x pitch_y strap_offset margin} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set core [$block getCoreArea]
+    set points {}
+    for {set x [expr {[$core xMin] + $strap_offset}]} {$x < [$core xMax]} {set x [expr {$x + $pitch_x}]} {
+        for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch_y}]} {
+            set in_row 0
+            foreach box $rows {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 + $margin && $x <= $x1 - $margin && $y >= $y0 && $y < $y1} { set in_row 1; break }
+            }
+            if {!$in_row} continue
+            set free 1
+            foreach box $macros {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set free 0; break }
+            }
+            if {$free} { lappend points [list $x $y] }
+        }
+    }
+    return $points
+}
+
+# ---------------------------------------------------------------------------
+# Group places
+# ---------------------------------------------------------------------------
+# Greedy cover: the candidate that reaches the most cell area not yet within
+# the radius of a group takes the next group, until all is reached. A group
+# whose share of the cell area (bins go to the nearest group) exceeds the
+# dense figure gets a second group at the centre of that share, so dense
+# logic has more spares than sparse logic.
+proc spare_places {bins candidates radius dense_area} {
+    set radius_2 [expr {double($radius) * $radius}]
+    set tile [expr {max(1, int($radius))}]
+    set tiles {}
+    set bin_index 0
+    foreach entry $bins {
+        dict lappend tiles [list [expr {int([lindex $entry 0] / $tile)}] [expr {int([lindex $entry 1] / $tile)}]] $bin_index
+        incr bin_index
+    }
+
+    set reach {}
+    set gain {}
+    set index 0
+    foreach point $candidates {
+        lassign $point x y
+        set members {}
+        set sum 0.0
+        set tile_x [expr {int($x / $tile)}]
+        set tile_y [expr {int($y / $tile)}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$tile_x + $dx}] [expr {$tile_y + $dy}]]
+                if {![dict exists $tiles $key]} continue
+                foreach bin_index [dict get $tiles $key] {
+                    lassign [lindex $bins $bin_index] bin_x bin_y area
+                    if {($bin_x - $x) * double($bin_x - $x) + ($bin_y - $y) * double($bin_y - $y) <= $radius_2} {
+                        lappend members $bin_index
+                        set sum [expr {$sum + $area}]
+                    }
+                }
+            }
+        }
+        if {$sum > 0} {
+            dict set reach $index $members
+            dict set gain $index $sum
+        }
+        incr index
+    }
+
+    # A bin that no candidate reaches lies over a macro, where global
+    # placement left a cell that legalization will move. It is left out,
+    # and the final layout's reach check judges the cell where it lands.
+    set covered [lrepeat [llength $bins] 1]
+    dict for {index members} $reach {
+        foreach member $members { lset covered $member 0 }
+    }
+    set um [[ord::get_db_tech] getDbUnitsPerMicron]
+    set far {}
+    foreach entry $bins done $covered {
+        if {$done} { lappend far [format "(%.1f, %.1f)" [expr {[lindex $entry 0] / $um}] [expr {[lindex $entry 1] / $um}]] }
+    }
+    if {[llength $far]} { puts "spares: [llength $far] bins out of reach of every candidate place, at [join [lrange $far 0 9] {, }]" }
+    set left [expr {[llength $bins] - [llength $far]}]
+
+    set chosen {}
+    while {$left > 0 && [dict size $gain] > 0} {
+        # Lazy evaluation: a stored gain only falls as bins are covered
+        set best -1
+        while 1 {
+            set order [lsort -real -decreasing -stride 2 -index 1 $gain]
+            lassign $order top top_gain
+            set fresh 0.0
+            foreach member [dict get $reach $top] {
+                if {![lindex $covered $member]} { set fresh [expr {$fresh + [lindex $bins $member 2]}] }
+            }
+            if {$fresh <= 0} { dict unset gain $top; if {![dict size $gain]} break; continue }
+            dict set gain $top $fresh
+            set next_gain [expr {[llength $order] > 2 ? [lindex $order 3] : 0.0}]
+            if {$fresh >= $next_gain} { set best $top; break }
+        }
+        if {$best < 0} break
+        lappend chosen [lindex $candidates $best]
+        foreach member [dict get $reach $best] {
+            if {![lindex $covered $member]} {
+                lset covered $member 1
+                incr left -1
+            }
+        }
+        dict unset gain $best
+    }
+    if {$left > 0} { error "spares: $left bins of cells left without a group" }
+
+    # Shares by nearest group, and a second group where a share is dense
+    set shares [lrepeat [llength $chosen] {0.0 0.0 0.0}]
+    foreach entry $bins {
+        lassign $entry bin_x bin_y area
+        set nearest 0
+        set nearest_2 -1
+        set group 0
+        foreach point $chosen {
+            lassign $point x y
+            set distance_2 [expr {($bin_x - $x) * double($bin_x - $x) + ($bin_y - $y) * double($bin_y - $y)}]
+            if {$nearest_2 < 0 || $distance_2 < $nearest_2} { set nearest $group; set nearest_2 $distance_2 }
+            incr group
+        }
+        lassign [lindex $shares $nearest] sum sum_x sum_y
+        lset shares $nearest [list [expr {$sum + $area}] [expr {$sum_x + $area * $bin_x}] [expr {$sum_y + $area * $bin_y}]]
+    }
+    set um2 [expr {[[ord::get_db_tech] getDbUnitsPerMicron] ** 2}]
+    set largest [lsort -real -decreasing [lmap share $shares { lindex $share 0 }]]
+    puts [format "spares: largest shares of cell area %s um2" \
+        [join [lmap sum [lrange $largest 0 5] { format %.0f [expr {$sum / $um2}] }] ", "]]
+    set extra {}
+    foreach point $chosen share $shares {
+        lassign $share sum sum_x sum_y
+        if {$sum <= $dense_area} continue
+        set centre_x [expr {$sum_x / $sum}]
+        set centre_y [expr {$sum_y / $sum}]
+        # The candidate nearest the share's centre, other than the group's own
+        set best ""
+        set best_2 -1
+        foreach candidate $candidates {
+            if {$candidate eq $point} continue
+            lassign $candidate x y
+            set distance_2 [expr {($centre_x - $x) * double($centre_x - $x) + ($centre_y - $y) * double($centre_y - $y)}]
+            if {$best_2 < 0 || $distance_2 < $best_2} { set best $candidate; set best_2 $distance_2 }
+        }
+        if {$best ne "" && [lsearch -exact $chosen $best] < 0 && [lsearch -exact $extra $best] < 0} { lappend extra $best }
+    }
+    return [list $chosen $extra]
+}
+
+# ---------------------------------------------------------------------------
+# Insertion
+# ---------------------------------------------------------------------------
+proc spare_wider {first second} {
+    expr {[[$second getMaster] getWidth] - [[$first getMaster] getWidth]}
+}
+
+#   insert_spares RADIUS_UM DENSE_UM2 PITCH_X_UM PITCH_Y_UM FLOP_CLOCKS SCAN_ENABLE
+# FLOP_CLOCKS names the clock net of each spare flop of a group in turn.
+# Groups are numbered from west to east, then south to north.
+proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um flop_clocks scan_enable} {
+    global spare_mix spare_tie_master
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    set bins [spare_cell_bins [expr {int($dbu * 1.0)}]]
+    set candidates [spare_candidates [expr {int($pitch_x_um * $dbu)}] [expr {int($pitch_y_um * $dbu)}] \
+        [expr {int(3.336 * $dbu)}] [expr {int(2.0 * $dbu)}]]
+    lassign [spare_places $bins $candidates [expr {$radius_um * $dbu}] [expr {$dense_um2 * $dbu * $dbu}]] chosen extra
+    set places [lsort -integer -index 0 [lsort -integer -index 1 [concat $chosen $extra]]]
+
+    set tie_master [$db findMaster $spare_tie_master]
+    set group 0
+    set area 0
+    set count 0
+    foreach place $places {
+        lassign $place x y
+        set tag [format "spare_g%02d" $group]
+
+        set tie [odb::dbInst_create $block $tie_master ${tag}_tie]
+        set tie_net [odb::dbNet_create $block ${tag}_tie]
+        [$tie findITerm L] connect $tie_net
+        set cells [list $tie]
+
+        set flop_index 0
+        foreach {kind master_name copies} $spare_mix {
+            set master [$db findMaster $master_name]
+            for {set copy 0} {$copy < $copies} {incr copy} {
+                set inst [odb::dbInst_create $block $master ${tag}_${kind}_$copy]
+                lappend cells $inst
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+                    set iterm [$inst findITerm [$mterm getName]]
+                    if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
+                        $iterm connect [$block findNet [lindex $flop_clocks $flop_index]]
+                    } elseif {$kind eq "flop" && [$mterm getName] eq "SE"} {
+                        $iterm connect [$block findNet $scan_enable]
+                    } elseif {$kind eq "flop" && [$mterm getName] eq "SI"} {
+                        # Left for the scan stitch
+                    } else {
+                        $iterm connect $tie_net
+                    }
+                }
+                if {$kind eq "flop"} {
+                    incr flop_index
+                } else {
+                    $inst setDoNotTouch 1
+                }
+            }
+        }
+        $tie setDoNotTouch 1
+        $tie_net setDoNotTouch 1
+
+        # Three rows of at most 3.9 um, which fit between two M5 strap pairs
+        # and keep the pins clear of the straps' via stacks. Legalization
+        # moves them by little.
+        set row_height [[lindex $cells 0] getMaster]
+        set row_height [$row_height getHeight]
+        set core [$block getCoreArea]
+        set base_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+        set rows [list {} {} {}]
+        set widths {0 0 0}
+        foreach inst [lsort -command spare_wider $cells] {
+            set width [[$inst getMaster] getWidth]
+            set row 0
+            foreach used $widths {
+                if {$used + $width <= 3.9 * $dbu} break
+                incr row
+            }
+            if {$row > 2} { set row [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]] }
+            lset rows $row [concat [lindex $rows $row] $inst]
+            lset widths $row [expr {[lindex $widths $row] + $width}]
+        }
+        foreach members $rows used $widths offset {0 1 -1} {
+            set cursor [expr {$x - $used / 2}]
+            foreach inst $members {
+                $inst setLocation $cursor [expr {$base_y + $offset * $row_height}]
+                $inst setPlacementStatus PLACED
+                incr cursor [[$inst getMaster] getWidth]
+                incr area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+                incr count
+            }
+        }
+        incr group
+    }
+    global_connect
+
+    set cell_area 0.0
+    foreach entry $bins { set cell_area [expr {$cell_area + [lindex $entry 2]}] }
+    puts [format "spares: %d groups (%d dense), %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" \
+        $group [llength $extra] $count [expr {$area / double($dbu * $dbu)}] \
+        [expr {100.0 * $area / $cell_area}] [expr {$cell_area / ($dbu * $dbu)}]]
+}
+
+# dont_touch, which the database keeps, is checked again at each stage
+proc check_spares {} {
+    set gates 0
+    set free 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_g* [$inst getName]]} continue
+        if {[string match *_flop_* [$inst getName]]} continue
+        incr gates
+        if {![$inst isDoNotTouch]} { incr free }
+    }
+    if {$free} { error "spares: $free of $gates spare gates lost dont_touch" }
+    puts "spares: $gates gates and ties, all dont_touch"
+}
