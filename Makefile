@@ -275,29 +275,25 @@ include formal/model.mk
 check:
 	bash scripts/run_checks.sh
 
-# Every level from a clean checkout to GDS, the release 1.1 layouts
-# checked against their recorded DEFs, ECO 1 on the routed top, sign-off of
-# the partition and the ECO top with their figures recorded, the own
-# scripts on the ECO top, and the hand-off. The partition's sign-off runs
-# beside the top's layout and the ECO, and the ECO top's sign-off, which
-# reads the partition's run, beside the own scripts. Every own script runs
-# even when another fails.
+# Every level from a clean checkout to GDS, sign-off of both levels with
+# their figures recorded, the own scripts, and the hand-off. The partition's
+# sign-off runs beside the top's layout, and the top's sign-off, which reads
+# the partition's run, beside the own scripts. Every own script runs even
+# when another fails.
 SIGNOFF_FLAGS ?=
-OWN_SCRIPTS   := lane-clocks lane-targets sim-checks eco1-scan-shift eco1-xcheck eco1-clocks eco1-flat \
-	eco1-targets eco1-paths eco1-gray-report eco1-clock-tree-report
+OWN_SCRIPTS   := lane-clocks lane-targets top-clocks top-flat top-targets sim-checks scan-shift-top \
+	xcheck-netlists gray-report clock-tree-report spare-check abstract-check
 signoff:
-	$(MAKE) -j 2 SIGNOFF_FLAGS=--record lane-signoff eco1-layout
-	$(MAKE) -j 4 -k SIGNOFF_FLAGS=--record eco1-signoff $(OWN_SCRIPTS)
+	$(MAKE) -j 2 SIGNOFF_FLAGS=--record lane-signoff top-gds top-picture
+	$(MAKE) -j 4 -k SIGNOFF_FLAGS=--record top-signoff $(OWN_SCRIPTS)
 	$(MAKE) handoff
 
-# The partition and the ECO top at the release bars, on the layouts of make
-# signoff and against the figures that it recorded, which must be committed
-# first
+# Both levels at the release bars, on the layouts of make signoff and
+# against the figures that it recorded, which must be committed first
 release:
 	signoff run signoff/sre_lane.toml -j 4 --release --out $(BUILD)/signoff_lane_release & lane=$$!; \
-	signoff run signoff/sre_top_eco1.toml -j 4 --release --out $(BUILD)/signoff_eco1_release & top=$$!; \
+	signoff run signoff/sre_top.toml -j 4 --release --out $(BUILD)/signoff_top_release & top=$$!; \
 	status=0; wait $$lane || status=1; wait $$top || status=1; exit $$status
-
 
 .PHONY: check signoff release
 
@@ -305,9 +301,9 @@ release:
 include flow/handoff.mk
 include flow/reports.mk
 
-# ECO 1 on the routed release 1.1 top. A session that points the top's
-# rules at the ECO's folder leaves the ECO's own rules out.
-ifndef ECO_AS_TOP_SESSION
-include flow/eco1.mk
-endif
+# Spare cells and the abstracts against the previous release
+include flow/spares.mk
 
+# Hand-off of both levels, from their sign-off runs
+handoff: handoff-levels
+.PHONY: handoff

@@ -42,8 +42,7 @@ TOP_VIEW_ENV = LANE_LEF=$(LANE_VIEW_LEF) \
 view_mode   = $(firstword $(subst _, ,$(1)))
 view_corner = $(lastword $(subst _, ,$(1)))
 
-# Each level's views come from its layout folder, which for the top is the
-# ECO's folder when make handoff points the top at it.
+# Each level's views come from its layout folder
 VIEW_LAYOUT_sre_lane = $(LANE_DIR)
 VIEW_LAYOUT_sre_top  = $(TOP_DIR)
 
@@ -171,8 +170,7 @@ cp $(4) $(HANDOFF_DIR)/$(1)/
 for corner in SS FF TT; do cp $(3)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; done
 endef
 
-# make handoff (Makefile) runs this with the top pointed at the current
-# release's layout and sign-off run.
+# make handoff (Makefile) runs this on both levels' sign-off runs.
 # Make passes no -o to a sub-make, so a session that holds the top's stages
 # back with -o hands its options on in HANDOFF_MAKE_OPTIONS.
 HANDOFF_MAKE_OPTIONS ?=

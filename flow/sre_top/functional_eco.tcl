@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1.tcl   Functional ECO 1 on the routed top
+# functional_eco.tcl   Functional ECO on the routed top
 # ============================================================================
 
 source flow/sre_top/setup.tcl
@@ -9,11 +9,12 @@ set_thread_count 6
 # ---------------------------------------------------------------------------
 # Margins (ps)
 # ---------------------------------------------------------------------------
-# The change's own paths are held to the release's worst slack (setup
-# +48.5 ps at SS, hold +10.0 ps at FF) with a few ps over it, since the
-# extracted layout reads a little apart from the global routes.
-set eco_setup_margin 58
-set eco_hold_margin  14
+# The change's own paths are held to the release's worst slack, setup at SS
+# and hold at FF, with a few ps over it, since the extracted layout reads a
+# little apart from the global routes. ECO 1 of release 1.2 took 58 and 14
+# on a release that signed off at +48.5 and +10.0 ps.
+set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+set eco_hold_margin  $::env(ECO_HOLD_MARGIN)
 
 set eco_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

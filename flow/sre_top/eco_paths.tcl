@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1_paths.tcl   Endpoint slacks and the ECO's own paths
+# eco_paths.tcl   Endpoint slacks and the ECO's own paths
 # ============================================================================
 
 source flow/sre_top/setup.tcl
@@ -11,8 +11,8 @@ source flow/sre_top/stage.tcl
 # The change's paths keep the release top's signed-off worst slack, setup
 # at SS and hold at FF. A release path may lose a few ps, since new loads,
 # wires and clock pins shift its neighbours.
-set eco_setup_target 48.5
-set eco_hold_target  10.0
+set eco_setup_target $::env(ECO_SETUP_TARGET)
+set eco_hold_target  $::env(ECO_HOLD_TARGET)
 set eco_release_loss 5.0
 
 set corner $::env(FLOW_CORNERS)
