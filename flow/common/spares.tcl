@@ -245,16 +245,16 @@ proc spare_wider {first second} {
     expr {[[$second getMaster] getWidth] - [[$first getMaster] getWidth]}
 }
 
-#   insert_spares RADIUS_UM DENSE_UM2 PITCH_X_UM PITCH_Y_UM FLOP_CLOCKS SCAN_ENABLE
+#   insert_spares RADIUS_UM DENSE_UM2 PITCH_X_UM PITCH_Y_UM BIN_UM FLOP_CLOCKS SCAN_ENABLE
 # FLOP_CLOCKS names the clock net of each spare flop of a group in turn.
 # Groups are numbered from west to east, then south to north.
-proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um flop_clocks scan_enable} {
+proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks scan_enable} {
     global spare_mix spare_tie_master
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-    set bins [spare_cell_bins [expr {int($dbu * 1.0)}]]
+    set bins [spare_cell_bins [expr {int($dbu * $bin_um)}]]
     set candidates [spare_candidates [expr {int($pitch_x_um * $dbu)}] [expr {int($pitch_y_um * $dbu)}] \
         [expr {int(3.336 * $dbu)}] [expr {int(2.0 * $dbu)}]]
     lassign [spare_places $bins $candidates [expr {$radius_um * $dbu}] [expr {$dense_um2 * $dbu * $dbu}]] chosen extra

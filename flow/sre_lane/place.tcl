@@ -21,7 +21,7 @@ global_placement -timing_driven -density 0.68 -random_seed 1
 # gives, for the cells that legalization and repair move. A group whose
 # share of the cell area exceeds 140 um2 gets a second one. Each group has
 # one spare flop on each clock.
-insert_spares 12.0 140 4.32 2.16 {core_clk rx_clk} scan_en
+insert_spares 12.0 140 4.32 2.16 1.0 {core_clk rx_clk} scan_en
 
 # ---------------------------------------------------------------------------
 # Scan chains

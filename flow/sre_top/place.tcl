@@ -27,20 +27,6 @@ global_placement -timing_driven -routability_driven -density 0.5 -keep_resize_be
 release_regions
 
 # ---------------------------------------------------------------------------
-# Spare groups
-# ---------------------------------------------------------------------------
-# Within 21 um of every cell, 4 um short of the reach that the floorplan
-# gives, for the cells that legalization and repair move. A group whose
-# share of the cell area exceeds 180 um2 gets a second one. Both spare flops
-# of a group are on core_clk.
-insert_spares 21.0 180 4.32 4.32 {core_clk core_clk} scan_en
-
-# ---------------------------------------------------------------------------
-# Scan chains
-# ---------------------------------------------------------------------------
-source flow/sre_top/scan_stitch.tcl
-
-# ---------------------------------------------------------------------------
 # Clock gates
 # ---------------------------------------------------------------------------
 place_clock_gates
@@ -51,6 +37,28 @@ save_stage 2_1_global_place
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+repair_design
+repair_timing -setup
+
+# ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+# After repair, because most of its buffers go along the strip's and the
+# corridor's long nets, where placement leaves few cells: placed before it,
+# the groups left 474 such buffers beyond their reach. Within 23 um of every
+# cell, 2 um short of the reach that the floorplan gives, for the cells that
+# legalization and later repair add or move: 21 um took 95 groups, 4.2% of
+# the cell area. A group whose share of the cell area exceeds 180 um2 gets a
+# second one. Both spare flops of a group are on core_clk.
+insert_spares 23.0 180 4.32 4.32 2.0 {core_clk core_clk} scan_en
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# Stitched once the spare flops stand, then the new scan nets repaired, and
+# the paths that the groups pushed aside
+source flow/sre_top/scan_stitch.tcl
+estimate_parasitics -placement
 repair_design
 repair_test_enable
 repair_timing -setup
