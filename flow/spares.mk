@@ -25,6 +25,22 @@ spare-check: $(LANE_STAMPS)/final.out $(TOP_STAMPS)/final.out
 	$(foreach level,$(SPARE_LEVELS),$(call spare_level,$(word 1,$(subst :, ,$(level))),$(word 2,$(subst :, ,$(level))),$(word 3,$(subst :, ,$(level))))) \
 	exit $$status
 
+# Placement pictures with the spares marked, fill and taps hidden
+$(LANE_DIR)/spares.png: $(LANE_STAMPS)/final.out flow/common/spare_picture.py
+	klayout -zz -r flow/common/spare_picture.py -rd design=$(LANE_DIR)/final.def -rd lefs="$(SPARE_LEFS)" \
+		-rd picture=$@ -rd ring_um=0.6 -rd width_px=300 -rd height_px=1100 > $(LANE_DIR)/spare_picture.log 2>&1 \
+		|| { tail -20 $(LANE_DIR)/spare_picture.log; exit 1; }
+	tail -1 $(LANE_DIR)/spare_picture.log
+$(TOP_DIR)/spares.png: $(TOP_STAMPS)/final.out $(TOP_LANE_LEF) flow/common/spare_picture.py
+	klayout -zz -r flow/common/spare_picture.py -rd design=$(TOP_DIR)/final.def \
+		-rd lefs="$(SPARE_LEFS) $(TOP_SRAM_LEFS) $(TOP_LANE_LEF)" \
+		-rd picture=$@ -rd ring_um=2.5 -rd width_px=2100 -rd height_px=720 > $(TOP_DIR)/spare_picture.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/spare_picture.log; exit 1; }
+	tail -1 $(TOP_DIR)/spare_picture.log
+
+lane-picture: $(LANE_DIR)/spares.png
+top-picture: $(TOP_DIR)/spares.png
+
 # Inventories for committing
 spare-inventory-update: spare-check
 	cp $(SPARES_DIR)/sre_lane_spares.csv $(SPARES_DIR)/sre_top_spares.csv doc/spares/
