@@ -23,7 +23,7 @@ FILL_PREFIXES = ("FILLER", "FILLCELL", "DECAP")
 TAP_PREFIXES = ("TAPCELL",)
 SPARE_PREFIX = "spare_g"
 SPARE_NAME = re.compile(r"spare_g(\d{2,})_(?:(tie)|([a-z][a-z0-9]*)_(\d+))")
-TIE_NET = re.compile(r"spare_g\d{2,}_tie")
+TIE_NET = re.compile(r"spare_g\d{2,}_tie_lo")
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 ROTATED = ("E", "W", "FE", "FW")
 SECTIONS = ("COMPONENTS", "NETS", "PINS", "SPECIALNETS", "VIAS", "BLOCKAGES", "REGIONS", "GROUPS",
@@ -471,7 +471,7 @@ def check_ties(layout, clock_ports, scan_ports, level, results):
             continue
         pins = layout.spare_pins[spare.name]
         master = layout.library.masters[spare.master]
-        tie_net = f"spare_g{spare.group}_tie"
+        tie_net = f"spare_g{spare.group}_tie_lo"
         inputs = master.signal_pins("INPUT")
         outputs = master.signal_pins("OUTPUT")
         checked += 1

@@ -269,7 +269,7 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
         set tag [format "spare_g%02d" $group]
 
         set tie [odb::dbInst_create $block $tie_master ${tag}_tie]
-        set tie_net [odb::dbNet_create $block ${tag}_tie]
+        set tie_net [odb::dbNet_create $block ${tag}_tie_lo]
         [$tie findITerm L] connect $tie_net
         set cells [list $tie]
 

@@ -106,7 +106,7 @@ def build(variant):
         link += 1
         nets.append(f"    - {name} ( {driver} {driver_pin} ) ( {sink} {sink_pin} ) + USE SIGNAL ;")
     for tag, pins in tie_pins.items():
-        nets += wrapped(f"{tag}_tie", pins, "+ USE SIGNAL ;")
+        nets += wrapped(f"{tag}_tie_lo", pins, "+ USE SIGNAL ;")
     net_count = sum(1 for line in nets if line.startswith("    - "))
 
     pins = []
