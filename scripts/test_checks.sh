@@ -85,7 +85,7 @@ lef_case() {
 spare_checks="layout case,spare groups case,spare ties case,spare reach case,spare area case"
 
 spare_case spares_good         tests/cases/spares_good.def         0 "" \
-    '^PASS  spare area case +2\.87%'
+    '^PASS  spare area case +3\.03%'
 spare_case spares_missing_kind tests/cases/spares_missing_kind.def 1 "spare groups case,spare reach case" \
     'spare_g01: nor3 0 missing'
 spare_case spares_untied       tests/cases/spares_untied.def       1 "spare ties case" \
@@ -93,7 +93,7 @@ spare_case spares_untied       tests/cases/spares_untied.def       1 "spare ties
 spare_case spares_out_of_reach tests/cases/spares_out_of_reach.def 1 "spare reach case" \
     '^FAIL  spare reach case +1 of 254 cells beyond 15 um'
 spare_case spares_small_area   tests/cases/spares_small_area.def   1 "spare area case" \
-    '^FAIL  spare area case +1\.46%'
+    '^FAIL  spare area case +1\.44%'
 spare_case spares_none         tests/cases/floorplan_good.def      1 "spare groups case,spare ties case,spare reach case,spare area case" \
     '^FAIL  spare groups case +no spare cells'
 spare_case spares_absent       "$output/absent.def"                1 "$spare_checks" \

@@ -10,17 +10,17 @@
 set spare_mix {
     flop   SDFHx1_ASAP7_75t_R   2
     ao21   AO21x1_ASAP7_75t_R   1
-    ao22   AO22x1_ASAP7_75t_R   1
+    ao22   AO22x1_ASAP7_75t_R   2
     oa21   OA21x2_ASAP7_75t_R   2
     nand2  NAND2x1_ASAP7_75t_R  1
     nor2   NOR2x1_ASAP7_75t_R   1
     nand3  NAND3x1_ASAP7_75t_R  1
     nor3   NOR3x1_ASAP7_75t_R   1
-    and2   AND2x2_ASAP7_75t_R   1
+    and2   AND2x2_ASAP7_75t_R   2
     or2    OR2x2_ASAP7_75t_R    1
     xor2   XOR2x2_ASAP7_75t_R   1
     inv    INVx2_ASAP7_75t_R    2
-    buf    BUFx2_ASAP7_75t_R    3
+    buf    BUFx2_ASAP7_75t_R    2
     bufx4  BUFx4_ASAP7_75t_R    1
     hold   HB2xp67_ASAP7_75t_R  2
 }
@@ -82,21 +82,28 @@ proc spare_candidates {pitch_x pitch_y strap_offset margin} {
         lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
+    # Rows by their lower edge. A group takes the row of its place and the
+    # rows above and below it.
     set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
     }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set core [$block getCoreArea]
     set points {}
     for {set x [expr {[$core xMin] + $strap_offset}]} {$x < [$core xMax]} {set x [expr {$x + $pitch_x}]} {
         for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch_y}]} {
-            set in_row 0
-            foreach box $rows {
-                lassign $box x0 y0 x1 y1
-                if {$x >= $x0 + $margin && $x <= $x1 - $margin && $y >= $y0 && $y < $y1} { set in_row 1; break }
+            set base_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+            set in_rows 0
+            foreach row_y [list $base_y [expr {$base_y - $row_height}] [expr {$base_y + $row_height}]] {
+                if {![dict exists $rows $row_y]} break
+                foreach span [dict get $rows $row_y] {
+                    lassign $span x0 x1
+                    if {$x >= $x0 + $margin && $x <= $x1 - $margin} { incr in_rows; break }
+                }
             }
-            if {!$in_row} continue
+            if {$in_rows < 3} continue
             set free 1
             foreach box $macros {
                 lassign $box x0 y0 x1 y1
@@ -241,6 +248,14 @@ proc spare_places {bins candidates radius dense_area} {
 # ---------------------------------------------------------------------------
 # Insertion
 # ---------------------------------------------------------------------------
+proc spare_row_at {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} { return $row }
+    }
+    error "spares: no row at ($x, $y) for a group"
+}
+
 proc spare_wider {first second} {
     expr {[[$second getMaster] getWidth] - [[$first getMaster] getWidth]}
 }
@@ -259,6 +274,15 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
         [expr {int(3.336 * $dbu)}] [expr {int(2.0 * $dbu)}]]
     lassign [spare_places $bins $candidates [expr {$radius_um * $dbu}] [expr {$dense_um2 * $dbu * $dbu}]] chosen extra
     set places [lsort -integer -index 0 [lsort -integer -index 1 [concat $chosen $extra]]]
+
+    # Fixed cells (taps and the groups placed so far) by row, which a
+    # group's rows step over
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
 
     set tie_master [$db findMaster $spare_tie_master]
     set group 0
@@ -302,11 +326,12 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
         $tie setDoNotTouch 1
         $tie_net setDoNotTouch 1
 
-        # Three rows of at most 3.9 um, which fit between two M5 strap pairs
-        # and keep the pins clear of the straps' via stacks. Legalization
-        # moves them by little.
-        set row_height [[lindex $cells 0] getMaster]
-        set row_height [$row_height getHeight]
+        # Three rows of at most 70 sites (3.78 um) on the site grid, which fit
+        # between two M5 strap pairs and keep the pins clear of the straps'
+        # via stacks, stepping over any tap. The groups are fixed there, so
+        # legalization moves the design's cells around them.
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
         set core [$block getCoreArea]
         set base_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
         set rows [list {} {} {}]
@@ -315,19 +340,32 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
             set width [[$inst getMaster] getWidth]
             set row 0
             foreach used $widths {
-                if {$used + $width <= 3.9 * $dbu} break
+                if {$used + $width <= 70 * $site_width} break
                 incr row
             }
-            if {$row > 2} { set row [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]] }
+            if {$row > 2} { error "spares: group $tag does not fit in three rows of 70 sites" }
             lset rows $row [concat [lindex $rows $row] $inst]
             lset widths $row [expr {[lindex $widths $row] + $width}]
         }
         foreach members $rows used $widths offset {0 1 -1} {
-            set cursor [expr {$x - $used / 2}]
+            set row_y [expr {$base_y + $offset * $row_height}]
+            set row [spare_row_at $x $row_y]
+            set origin [[$row getBBox] xMin]
+            set cursor [expr {$origin + (($x - $used / 2 - $origin) / $site_width) * $site_width}]
             foreach inst $members {
-                $inst setLocation $cursor [expr {$base_y + $offset * $row_height}]
-                $inst setPlacementStatus PLACED
-                incr cursor [[$inst getMaster] getWidth]
+                set width [[$inst getMaster] getWidth]
+                set blocked [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}]
+                foreach span $blocked {
+                    lassign $span x0 x1
+                    if {$cursor < $x1 && $cursor + $width > $x0} {
+                        set cursor [expr {$origin + (($x1 - $origin + $site_width - 1) / $site_width) * $site_width}]
+                    }
+                }
+                $inst setOrient [$row getOrient]
+                $inst setLocation $cursor $row_y
+                $inst setPlacementStatus FIRM
+                dict lappend fixed $row_y [list $cursor [expr {$cursor + $width}]]
+                incr cursor $width
                 incr area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
                 incr count
             }
@@ -355,4 +393,83 @@ proc check_spares {} {
     }
     if {$free} { error "spares: $free of $gates spare gates lost dont_touch" }
     puts "spares: $gates gates and ties, all dont_touch"
+}
+
+# ---------------------------------------------------------------------------
+# Reach after repair
+# ---------------------------------------------------------------------------
+# Repair after the groups stand adds buffers along long nets, and a few land
+# just beyond the reach. Each cell whose centre lies farther than the reach
+# from every group's centre is moved toward the nearest one, to 1.5 um inside
+# the reach, ahead of the legalization that follows.
+proc pull_into_reach {reach_um} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set sums {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} continue
+        set box [$inst getBBox]
+        lassign [expr {[dict exists $sums $group] ? [dict get $sums $group] : {0 0 0}}] sum_x sum_y count
+        dict set sums $group [list [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}] \
+            [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}] [expr {$count + 1}]]
+    }
+    set centres [lmap {group sum} $sums { lassign $sum sum_x sum_y count; list [expr {$sum_x / $count}] [expr {$sum_y / $count}] }]
+    set reach  [expr {$reach_um * $dbu}]
+    set target [expr {($reach_um - 1.5) * $dbu}]
+    set moved 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+        if {[string match spare_g* [$inst getName]] || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest ""
+        set distance -1
+        foreach centre $centres {
+            lassign $centre centre_x centre_y
+            set here [expr {hypot($x - $centre_x, $y - $centre_y)}]
+            if {$distance < 0 || $here < $distance} { set distance $here; set nearest $centre }
+        }
+        if {$distance <= $reach} continue
+        lassign $nearest centre_x centre_y
+        set scale [expr {$target / $distance}]
+        $inst setLocation [expr {int($centre_x + ($x - $centre_x) * $scale - [$box dx] / 2.0)}] \
+            [expr {int($centre_y + ($y - $centre_y) * $scale - [$box dy] / 2.0)}]
+        set farthest [expr {max($farthest, $distance / $dbu)}]
+        incr moved
+    }
+    puts [format "spares: %d cells moved into reach, the farthest from %.1f um" $moved $farthest]
+}
+
+# ---------------------------------------------------------------------------
+# Spare flops in the chains
+# ---------------------------------------------------------------------------
+# Each spare flop follows the nearest ungated flop of its chain, so that its
+# hops are short and share that flop's branch of the tree. The stitch that
+# calls this defines clock_branch, which gives "" for an ungated flop.
+proc spare_join {order spares} {
+    foreach spare $spares {
+        set box [$spare getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best -1
+        set best_ungated 0
+        set best_distance 0
+        set index 0
+        foreach inst $order {
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            set ungated [expr {![string match spare_g* [$inst getName]] && [clock_branch $inst] eq ""}]
+            if {$best < 0 || ($ungated && !$best_ungated) || ($ungated == $best_ungated && $distance < $best_distance)} {
+                set best $index
+                set best_ungated $ungated
+                set best_distance $distance
+            }
+            incr index
+        }
+        set order [linsert $order [expr {$best + 1}] $spare]
+    }
+    return $order
 }

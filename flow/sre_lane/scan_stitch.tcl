@@ -209,17 +209,29 @@ proc stitch_chain {index insts} {
 set chain_report {}
 set chain 0
 foreach clock {core_clk rx_clk} {
-    set flops [scan_flops $clock]
+    set flops {}
+    set spares {}
+    foreach inst [scan_flops $clock] {
+        if {[string match spare_g* [$inst getName]]} { lappend spares $inst } else { lappend flops $inst }
+    }
     set domain_cells {}
     foreach cell [all_registers -clock $clock -cells] {
         dict set domain_cells [[$block findInst [get_full_name $cell]] getName] 1
     }
 
+    # The spare flops join the half that they stand in.
     set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [location $inst] 0] }]]
     set half [expr {([llength $by_x] + 1) / 2}]
-    foreach part [list [lrange $by_x 0 $half-1] [lrange $by_x $half end]] {
+    set split_x [lindex $by_x $half 1]
+    set part_spares [list {} {}]
+    foreach spare $spares {
+        set side [expr {[lindex [location $spare] 0] >= $split_x}]
+        lset part_spares $side [concat [lindex $part_spares $side] $spare]
+    }
+    foreach part [list [lrange $by_x 0 $half-1] [lrange $by_x $half end]] spares_here $part_spares {
         set order [branch_order [lmap entry $part { lindex $entry 0 }]]
         set order [pair_synchronizers $order $domain_cells]
+        set order [spare_join $order $spares_here]
 
         # Move the last flop that takes only its own domain, and is no second
         # stage behind its first, to the end.

@@ -47,6 +47,7 @@ if {$setup_worst >= $top_eco_setup_margin && $hold_worst >= $top_eco_hold_margin
     repair_design
     repair_timing -setup -setup_margin $top_eco_setup_margin
     top_repair_hold $top_eco_hold_margin
+    pull_into_reach $top_spare_reach
 
     # Only new, resized or moved cells may move in legalization.
     set block [ord::get_db_block]

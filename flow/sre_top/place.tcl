@@ -47,9 +47,11 @@ repair_timing -setup
 # corridor's long nets, where placement leaves few cells: placed before it,
 # the groups left 474 such buffers beyond their reach. Within 23 um of every
 # cell, 2 um short of the reach that the floorplan gives, for the cells that
-# legalization and later repair add or move: 21 um took 95 groups, 4.2% of
-# the cell area. A group whose share of the cell area exceeds 180 um2 gets a
-# second one. Both spare flops of a group are on core_clk.
+# legalization moves: a radius of 21 um took 95 groups and 4.2% of the cell
+# area. The few buffers that later repair puts beyond the reach are moved
+# into it by the repair stages (pull_into_reach). A group whose share of the
+# cell area exceeds 180 um2 gets a second one. Both spare flops of a group
+# are on core_clk.
 insert_spares 23.0 180 4.32 4.32 2.0 {core_clk core_clk} scan_en
 
 # ---------------------------------------------------------------------------

@@ -40,6 +40,7 @@ for {set round 1} {$round <= $top_repair_rounds} {incr round} {
     repair_design
     repair_timing -setup -setup_margin $top_setup_margin
     top_repair_hold $top_hold_margin
+    pull_into_reach $top_spare_reach
     detailed_placement
     global_route -end_incremental -allow_congestion
 

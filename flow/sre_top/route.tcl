@@ -38,6 +38,7 @@ if {$setup_worst < $top_route_setup_reach} {
 global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $top_setup_margin
 top_repair_hold $top_hold_margin
+pull_into_reach $top_spare_reach
 detailed_placement
 global_route -end_incremental -allow_congestion -guide_file $top_build/7_route.guide
 estimate_parasitics -global_routing

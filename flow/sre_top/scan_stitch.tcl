@@ -150,7 +150,13 @@ proc stitch {chain order} {
 # ---------------------------------------------------------------------------
 # Chains
 # ---------------------------------------------------------------------------
-set by_x [lsort -integer -index 1 $scan_flops]
+# The spare flops join the part that they stand in.
+set by_x {}
+set spare_entries {}
+foreach entry $scan_flops {
+    if {[string match spare_g* [[lindex $entry 0] getName]]} { lappend spare_entries $entry } else { lappend by_x $entry }
+}
+set by_x [lsort -integer -index 1 $by_x]
 set count [llength $by_x]
 set parts [llength $top_chains]
 set report {}
@@ -158,6 +164,13 @@ for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last  [expr {($part + 1) * $count / $parts - 1}]
     set order [branch_order [lrange $by_x $first $last]]
+    set low  [expr {$part == 0 ? -1 : [lindex $by_x $first 1]}]
+    set high [expr {$part == $parts - 1 ? inf : [lindex $by_x $last+1 1]}]
+    set spares {}
+    foreach entry $spare_entries {
+        if {[lindex $entry 1] >= $low && [lindex $entry 1] < $high} { lappend spares [lindex $entry 0] }
+    }
+    set order [spare_join $order $spares]
 
     # The last flop that may end the chain moves to its end.
     for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {

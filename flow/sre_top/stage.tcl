@@ -26,6 +26,10 @@ set top_route_iterations   150
 set top_repair_rounds      2
 set top_lane_clock_step    0.5
 
+# Every cell stays within this reach of a complete spare group
+# (specification, section 17.4).
+set top_spare_reach        25.0
+
 set top_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------------------

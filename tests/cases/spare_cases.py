@@ -8,11 +8,13 @@ LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asa
 sizes = {}
 for m in re.finditer(r"MACRO (\S+).*?SIZE (\S+) BY (\S+) ;", open(LEF).read(), re.S):
     sizes[m.group(1)] = (round(float(m.group(2)) * 1000), round(float(m.group(3)) * 1000))
-mix = [("flop","SDFHx1_ASAP7_75t_R",2),("ao21","AO21x1_ASAP7_75t_R",1),("ao22","AO22x1_ASAP7_75t_R",1),
-("oa21","OA21x2_ASAP7_75t_R",2),("nand2","NAND2x1_ASAP7_75t_R",1),("nor2","NOR2x1_ASAP7_75t_R",1),
-("nand3","NAND3x1_ASAP7_75t_R",1),("nor3","NOR3x1_ASAP7_75t_R",1),("and2","AND2x2_ASAP7_75t_R",1),
-("or2","OR2x2_ASAP7_75t_R",1),("xor2","XOR2x2_ASAP7_75t_R",1),("inv","INVx2_ASAP7_75t_R",2),
-("buf","BUFx2_ASAP7_75t_R",3),("bufx4","BUFx4_ASAP7_75t_R",1),("hold","HB2xp67_ASAP7_75t_R",2)]
+# The mix of flow/common/spares.tcl
+mix = []
+text = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../flow/common/spares.tcl")).read()
+block = re.search(r"set spare_mix \{(.*?)\}", text, re.S).group(1)
+for line in block.strip().splitlines():
+    kind, master, count = line.split()
+    mix.append((kind, master, int(count)))
 inputs = {"ao21":["A1","A2","B"],"ao22":["A1","A2","B1","B2"],"oa21":["A1","A2","B"],"nand2":["A","B"],
 "nor2":["A","B"],"nand3":["A","B","C"],"nor3":["A","B","C"],"and2":["A","B"],"or2":["A","B"],"xor2":["A","B"],
 "inv":["A"],"buf":["A"],"bufx4":["A"],"hold":["A"]}
@@ -59,7 +61,7 @@ def build(variant):
     cell_area = 0
     count = 0
     for row in range(4, 76, 2 if variant == "small_area" else 4):
-        for column in range(14):
+        for column in range(15 if variant == "small_area" else 14):
             master = masters[count % len(masters)]
             name = f"u_core.slice\\[{count}\\]$_SDFF_PP0_" if count % 9 == 0 else f"_{count + 1000:05d}_"
             x = 2160 + column * 2700
