@@ -446,30 +446,46 @@ proc pull_into_reach {reach_um} {
 # ---------------------------------------------------------------------------
 # Spare flops in the chains
 # ---------------------------------------------------------------------------
-# Each spare flop follows the nearest ungated flop of its chain, so that its
-# hops are short and share that flop's branch of the tree. The stitch that
-# calls this defines clock_branch, which gives "" for an ungated flop.
+# Each spare flop goes where it lengthens its chain least, between two
+# flops that both lie within 10 um, and there an ungated flop before it is
+# preferred, so that the hop shares that flop's branch of the tree. The
+# stitch that calls this defines clock_branch, which gives "" for an
+# ungated flop.
+proc spare_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc spare_join {order spares} {
+    set limit [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set even  [expr {$limit / 10}]
     foreach spare $spares {
-        set box [$spare getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best -1
-        set best_ungated 0
-        set best_distance 0
-        set index 0
-        foreach inst $order {
-            set box [$inst getBBox]
-            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-            set ungated [expr {![string match spare_g* [$inst getName]] && [clock_branch $inst] eq ""}]
-            if {$best < 0 || ($ungated && !$best_ungated) || ($ungated == $best_ungated && $distance < $best_distance)} {
-                set best $index
-                set best_ungated $ungated
-                set best_distance $distance
+        lassign [spare_centre $spare] x y
+        set centres [lmap inst $order { spare_centre $inst }]
+        set best {}
+        set cheapest {}
+        for {set index 0} {$index < [llength $order]} {incr index} {
+            lassign [lindex $centres $index] x0 y0
+            set before [expr {abs($x0 - $x) + abs($y0 - $y)}]
+            set after 0
+            set gap 0
+            if {$index + 1 < [llength $order]} {
+                lassign [lindex $centres $index+1] x1 y1
+                set after [expr {abs($x1 - $x) + abs($y1 - $y)}]
+                set gap [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
             }
-            incr index
+            set cost [expr {$before + $after - $gap}]
+            if {$cheapest eq "" || $cost < [lindex $cheapest 1]} { set cheapest [list $index $cost 0] }
+            if {max($before, $after) > $limit} continue
+            set inst [lindex $order $index]
+            set ungated [expr {![string match spare_g* [$inst getName]] && [clock_branch $inst] eq ""}]
+            if {$best eq "" || $cost < [lindex $best 1] - $even ||
+                ($cost <= [lindex $best 1] + $even && $ungated && ![lindex $best 2])} {
+                set best [list $index $cost $ungated]
+            }
         }
-        set order [linsert $order [expr {$best + 1}] $spare]
+        if {$best eq ""} { set best $cheapest }
+        set order [linsert $order [expr {[lindex $best 0] + 1}] $spare]
     }
     return $order
 }

@@ -198,8 +198,11 @@ proc top_repair_hold {margin} {
         puts [format "hold repair: every end meets the %.0f ps margin" $margin]
         return
     }
+    # Hold repair keeps the setup margin of the stage. Without it, hold
+    # buffers on the shared stem of status_ready and chain_in took 35 ps of
+    # setup from every path behind them.
     unset_dont_use $::top_hold_cells
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin $::top_setup_margin
     set_dont_use $::top_hold_cells
 }
 
