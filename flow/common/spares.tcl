@@ -260,9 +260,47 @@ proc spare_wider {first second} {
     expr {[[$second getMaster] getWidth] - [[$first getMaster] getWidth]}
 }
 
+# Root clock net of each flop: its clock pin's net, or that of the clock
+# gate that drives it. Flops with their places, by root.
+proc spare_flops_by_clock {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set net [$clock getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate_clock [[$iterm getInst] findITerm CLK]
+                if {$gate_clock ne "NULL" && [$gate_clock getNet] ne "NULL"} { set net [$gate_clock getNet] }
+            }
+        }
+        set box [$inst getBBox]
+        dict lappend flops [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $flops
+}
+
+# The clock of FLOP_CLOCKS with the most flops within RADIUS of a place
+proc spare_local_clock {flops clocks x y radius} {
+    set best [lindex $clocks 0]
+    set most -1
+    foreach clock $clocks {
+        set count 0
+        foreach point [expr {[dict exists $flops $clock] ? [dict get $flops $clock] : {}}] {
+            lassign $point flop_x flop_y
+            if {hypot($flop_x - $x, $flop_y - $y) <= $radius} { incr count }
+        }
+        if {$count > $most} { set best $clock; set most $count }
+    }
+    return $best
+}
+
 #   insert_spares RADIUS_UM DENSE_UM2 PITCH_X_UM PITCH_Y_UM BIN_UM FLOP_CLOCKS SCAN_ENABLE
-# FLOP_CLOCKS names the clock net of each spare flop of a group in turn.
-# Groups are numbered from west to east, then south to north.
+# The first spare flop of a group is on the first clock of FLOP_CLOCKS, the
+# second on the clock of FLOP_CLOCKS with the most flops within the radius,
+# so that each has flops of its own clock to hop to in its chain. Groups are
+# numbered from west to east, then south to north.
 proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks scan_enable} {
     global spare_mix spare_tie_master
     set block [ord::get_db_block]
@@ -284,6 +322,7 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
         dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
     }
 
+    set flops [spare_flops_by_clock]
     set tie_master [$db findMaster $spare_tie_master]
     set group 0
     set area 0
@@ -297,6 +336,8 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
         [$tie findITerm L] connect $tie_net
         set cells [list $tie]
 
+        set group_clocks [list [lindex $flop_clocks 0] \
+            [spare_local_clock $flops $flop_clocks $x $y [expr {$radius_um * $dbu}]]]
         set flop_index 0
         foreach {kind master_name copies} $spare_mix {
             set master [$db findMaster $master_name]
@@ -307,7 +348,7 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
                     if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
                     set iterm [$inst findITerm [$mterm getName]]
                     if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
-                        $iterm connect [$block findNet [lindex $flop_clocks $flop_index]]
+                        $iterm connect [$block findNet [lindex $group_clocks $flop_index]]
                     } elseif {$kind eq "flop" && [$mterm getName] eq "SE"} {
                         $iterm connect [$block findNet $scan_enable]
                     } elseif {$kind eq "flop" && [$mterm getName] eq "SI"} {
@@ -326,49 +367,50 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
         $tie setDoNotTouch 1
         $tie_net setDoNotTouch 1
 
-        # Three rows of at most 70 sites (3.78 um) on the site grid, which fit
-        # between two M5 strap pairs and keep the pins clear of the straps'
-        # via stacks, stepping over any tap. The groups are fixed there, so
-        # legalization moves the design's cells around them.
+        # Three rows of a 70-site window (3.78 um) on the site grid, which
+        # fits between two M5 strap pairs and keeps the pins clear of the
+        # straps' via stacks. The cells go, widest first, into the first free
+        # stretch of the window that holds them, around any tap. The groups
+        # are fixed there, so legalization moves the design's cells around
+        # them.
         set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
         set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
         set core [$block getCoreArea]
         set base_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-        set rows [list {} {} {}]
-        set widths {0 0 0}
-        foreach inst [lsort -command spare_wider $cells] {
-            set width [[$inst getMaster] getWidth]
-            set row 0
-            foreach used $widths {
-                if {$used + $width <= 70 * $site_width} break
-                incr row
-            }
-            if {$row > 2} { error "spares: group $tag does not fit in three rows of 70 sites" }
-            lset rows $row [concat [lindex $rows $row] $inst]
-            lset widths $row [expr {[lindex $widths $row] + $width}]
-        }
-        foreach members $rows used $widths offset {0 1 -1} {
+        set stretches {}
+        foreach offset {0 1 -1} {
             set row_y [expr {$base_y + $offset * $row_height}]
             set row [spare_row_at $x $row_y]
             set origin [[$row getBBox] xMin]
-            set cursor [expr {$origin + (($x - $used / 2 - $origin) / $site_width) * $site_width}]
-            foreach inst $members {
-                set width [[$inst getMaster] getWidth]
-                set blocked [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}]
-                foreach span $blocked {
-                    lassign $span x0 x1
-                    if {$cursor < $x1 && $cursor + $width > $x0} {
-                        set cursor [expr {$origin + (($x1 - $origin + $site_width - 1) / $site_width) * $site_width}]
-                    }
-                }
-                $inst setOrient [$row getOrient]
-                $inst setLocation $cursor $row_y
-                $inst setPlacementStatus FIRM
-                dict lappend fixed $row_y [list $cursor [expr {$cursor + $width}]]
-                incr cursor $width
-                incr area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-                incr count
+            set left [expr {$origin + (($x - 35 * $site_width - $origin) / $site_width) * $site_width}]
+            set right [expr {$left + 70 * $site_width}]
+            set spans [lsort -integer -index 0 [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}]]
+            set cursor $left
+            foreach span $spans {
+                lassign $span x0 x1
+                if {$x1 <= $cursor || $x0 >= $right} continue
+                if {$x0 > $cursor} { lappend stretches [list $row $row_y $cursor $x0] }
+                set cursor [expr {max($cursor, $origin + (($x1 - $origin + $site_width - 1) / $site_width) * $site_width)}]
             }
+            if {$cursor < $right} { lappend stretches [list $row $row_y $cursor $right] }
+        }
+        foreach inst [lsort -command spare_wider $cells] {
+            set width [[$inst getMaster] getWidth]
+            set placed 0
+            for {set index 0} {$index < [llength $stretches]} {incr index} {
+                lassign [lindex $stretches $index] row row_y start end
+                if {$start + $width > $end} continue
+                $inst setOrient [$row getOrient]
+                $inst setLocation $start $row_y
+                $inst setPlacementStatus FIRM
+                dict lappend fixed $row_y [list $start [expr {$start + $width}]]
+                lset stretches $index 2 [expr {$start + $width}]
+                incr area [expr {$width * [[$inst getMaster] getHeight]}]
+                incr count
+                set placed 1
+                break
+            }
+            if {!$placed} { error "spares: group $tag does not fit in its window at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])" }
         }
         incr group
     }

@@ -52,7 +52,7 @@ repair_timing -setup
 # into it by the repair stages (pull_into_reach). A group whose share of the
 # cell area exceeds 180 um2 gets a second one. Both spare flops of a group
 # are on core_clk.
-insert_spares 23.0 180 4.32 4.32 2.0 {core_clk core_clk} scan_en
+insert_spares 23.0 180 4.32 4.32 2.0 core_clk scan_en
 
 # ---------------------------------------------------------------------------
 # Scan chains
