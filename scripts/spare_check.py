@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spare_check.py   Spare groups of a level: mix, ties, reach, area
+# spare_check.py   Spare groups: mix, ties, reach, area, straps, hops
 # ============================================================================
 
 import argparse
+import bisect
 import fnmatch
 import math
 import os
@@ -11,7 +12,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_files import Library, LayoutError
+from layout_files import Library, LayoutError, expand_path, orient_point
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_MIX = os.path.join(REPOSITORY, "flow", "common", "spares.tcl")
@@ -38,7 +39,19 @@ FLOP_CLOCK       = "CLK"
 FLOP_SCAN_ENABLE = "SE"
 FLOP_SCAN_IN     = "SI"
 FLOP_DATA        = "D"
+FLOP_SCAN_OUT    = "QN"
 MOST_FAULTS      = 10
+
+# Scan chains pass through single-input buffers and inverters
+CHAIN_CELLS      = ("BUF", "INV", "HB")
+MOST_CHAIN_CELLS = 100
+
+# Spare pins are M1 shapes, straps M5 stripes of the special nets
+PIN_LAYER            = "M1"
+STRAP_LAYER          = "M5"
+STRAP_ENCLOSURE_UM   = 0.06
+POWER_PINS           = ("VDD", "VSS")
+SPECIAL_WIRING       = ("ROUTED", "FIXED", "COVER", "SHIELD")
 
 
 class Results:
@@ -140,6 +153,17 @@ class Layout:
         self.port_directions = {}
         self.through_sinks = {}
         self.through_outputs = {}
+        self.port_locations = {}
+        self.chain_drivers = {}
+        self.chain_sinks = {}
+        self.chain_inputs = {}
+        self.chain_outputs = {}
+        self.chain_buffers = {}
+        self.chain_loads = {}
+        self.net_ports = None
+        self.straps = []
+        self.strap_errors = []
+        self.special_net = None
         self.seen = 0
         self.net_head = None
         self.net_name = None
@@ -174,8 +198,20 @@ class Layout:
                 kind = "macro"
             family = next(((prefix, pin_in, pin_out) for prefix, pin_in, pin_out in CLOCK_CELLS
                            if master_name.startswith(prefix)), None) if kind == "cell" else None
-        self.categories[master_name] = (kind, family)
-        return kind, family
+        self.categories[master_name] = (kind, family, self.chain_role(master_name) if kind == "cell" else None)
+        return self.categories[master_name]
+
+    # A scan flop, by its scan input, with its outputs, or a single-input
+    # buffer or inverter with its input and output
+    def chain_role(self, master_name):
+        master = self.library.masters[master_name]
+        inputs = master.signal_pins("INPUT")
+        outputs = master.signal_pins("OUTPUT")
+        if FLOP_SCAN_IN in inputs and outputs:
+            return ("flop", frozenset(outputs))
+        if master_name.startswith(CHAIN_CELLS) and len(inputs) == 1 and len(outputs) == 1:
+            return ("buffer", inputs[0], outputs[0])
+        return None
 
     def size_um(self, master_name, orient):
         master = self.library.masters[master_name]
@@ -231,6 +267,9 @@ class Layout:
                     section = None
                     statement = []
                     routing = False
+                    continue
+                if section == "SPECIALNETS":
+                    self.special_words(words, number)
                     continue
                 if section not in ("COMPONENTS", "NETS", "PINS"):
                     continue
@@ -311,11 +350,66 @@ class Layout:
         self.cell_xs.append(location[0] + width / 2)
         self.cell_ys.append(location[1] + height / 2)
 
+    # A port is taken at the centre of its first shape, as placed
     def pin(self, words):
         name = plain(words[1])
+        shape = None
+        place = None
         for index, word in enumerate(words[:-2]):
-            if word == "+" and words[index + 1] == "DIRECTION":
-                self.port_directions[name] = words[index + 2]
+            if word != "+":
+                continue
+            keyword = words[index + 1]
+            try:
+                if keyword == "DIRECTION":
+                    self.port_directions[name] = words[index + 2]
+                elif keyword == "LAYER" and shape is None:
+                    start = words.index("(", index)
+                    x0, y0, x1, y1 = (int(value) for value in words[start + 1:start + 3] + words[start + 5:start + 7])
+                    shape = ((x0 + x1) / 2, (y0 + y1) / 2)
+                elif keyword in PLACEMENTS and place is None and words[index + 2] == "(":
+                    place = (int(words[index + 3]), int(words[index + 4]), words[index + 6])
+            except (IndexError, ValueError):
+                self.errors.append(f"port {name}: shape or placement not understood")
+                return
+        if place is not None:
+            offset = orient_point(place[2], *shape) if shape else (0, 0)
+            self.port_locations[name] = ((place[0] + offset[0]) / self.dbu, (place[1] + offset[1]) / self.dbu)
+
+    # Special wiring: the north-south stripes of the strap layer. A path
+    # element with one point is a via.
+    def special_words(self, words, number):
+        if words[0] == "-" and len(words) > 1:
+            self.special_net = plain(words[1])
+        if STRAP_LAYER not in words:
+            return
+        index = words.index(STRAP_LAYER)
+        if index == 0 or not (words[index - 1] == "NEW" or words[index - 1] in SPECIAL_WIRING) \
+                or "STRIPE" not in words:
+            return
+        try:
+            half_width = int(words[index + 1]) / 2
+            points = []
+            position = words.index("(", index)
+            while position < len(words) and words[position] == "(":
+                close = words.index(")", position)
+                values = words[position + 1:close]
+                if len(values) not in (2, 3):
+                    raise ValueError
+                x = points[-1][0] if values[0] == "*" else int(values[0])
+                y = points[-1][1] if values[1] == "*" else int(values[1])
+                points.append((x, y))
+                position = close + 1
+        except (IndexError, ValueError):
+            self.strap_errors.append(f"line {number}: {STRAP_LAYER} stripe not understood: {' '.join(words[:10])}")
+            return
+        if len(points) == 1:
+            if position >= len(words) or words[position] in ("+", ";"):
+                self.strap_errors.append(f"line {number}: {STRAP_LAYER} stripe with one point and no via")
+            return
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            if x0 == x1:
+                self.straps.append((x0 - half_width, x0 + half_width, min(y0, y1), max(y0, y1),
+                                    self.special_net))
 
     # A net statement spans many lines: its connections come first, then its
     # options and wiring after the first '+'. Returns True while in the wiring.
@@ -367,14 +461,16 @@ class Layout:
             if instance == "PIN":
                 self.port_nets[pin] = name
                 continue
+            master = self.masters.get(instance)
+            if master is None:
+                continue
+            _, family, role = self.categories[master]
+            if role is not None:
+                self.chain_pin(name, instance, pin, role)
             if instance in self.spare_pins:
                 self.spare_pins[instance][pin] = name
                 touches_spare = True
                 continue
-            master = self.masters.get(instance)
-            if master is None:
-                continue
-            family = self.categories[master][1]
             if family is None:
                 continue
             if pin == family[1]:
@@ -383,6 +479,62 @@ class Layout:
                 self.through_outputs[instance] = name
         if touches_spare or name.startswith(SPARE_PREFIX):
             self.spare_nets[name] = connections
+
+    def chain_pin(self, net, instance, pin, role):
+        if role[0] == "flop":
+            if pin == FLOP_SCAN_IN:
+                self.chain_sinks.setdefault(net, []).append(instance)
+            elif pin in role[1]:
+                self.chain_drivers[net] = instance
+        elif pin == role[1]:
+            self.chain_inputs[instance] = net
+            self.chain_loads.setdefault(net, []).append(instance)
+        elif pin == role[2]:
+            self.chain_outputs[instance] = net
+            self.chain_buffers[net] = instance
+
+    # -----------------------------------------------------------------------
+    # Scan chains
+    # -----------------------------------------------------------------------
+    def ports_on(self, net, direction):
+        if self.net_ports is None:
+            self.net_ports = {}
+            for port, port_net in self.port_nets.items():
+                self.net_ports.setdefault(port_net, []).append(port)
+        return [port for port in self.net_ports.get(net, ()) if self.port_directions.get(port, "INPUT") == direction]
+
+    # The flop or input port that drives a net, back through buffers:
+    # (kind, name, buffers), or (None, reason, buffers)
+    def chain_source(self, net):
+        buffers = 0
+        while net is not None and buffers <= MOST_CHAIN_CELLS:
+            if net in self.chain_drivers:
+                return "flop", self.chain_drivers[net], buffers
+            ports = self.ports_on(net, "INPUT")
+            if ports:
+                return "port", ports[0], buffers
+            buffer = self.chain_buffers.get(net)
+            if buffer is None:
+                return None, f"{net} is driven by no flop, input port, buffer or inverter", buffers
+            net = self.chain_inputs.get(buffer)
+            buffers += 1
+        return None, f"the chain has no driver within {MOST_CHAIN_CELLS} buffers", buffers
+
+    # The scan inputs and output ports that a net reaches, on through buffers
+    def chain_targets(self, net):
+        targets = []
+        frontier = [(net, 0)]
+        seen = {net}
+        while frontier:
+            net, buffers = frontier.pop()
+            targets.extend(("flop", instance, buffers) for instance in self.chain_sinks.get(net, ()))
+            targets.extend(("port", port, buffers) for port in self.ports_on(net, "OUTPUT"))
+            for buffer in self.chain_loads.get(net, ()):
+                output = self.chain_outputs.get(buffer)
+                if output is not None and output not in seen and buffers < MOST_CHAIN_CELLS:
+                    seen.add(output)
+                    frontier.append((output, buffers + 1))
+        return targets
 
     # -----------------------------------------------------------------------
     # Clock and scan-enable nets
@@ -597,6 +749,228 @@ def check_area(layout, low, high, level, results):
 
 
 # ---------------------------------------------------------------------------
+# Straps
+# ---------------------------------------------------------------------------
+# Pin shapes on the pin layer of the given masters, in the cell's frame (um)
+def read_pin_shapes(paths, wanted):
+    shapes = {}
+    for path in paths:
+        try:
+            with open(expand_path(path)) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            raise LayoutError(f"LEF {path}: {error}")
+        master = pin = layer = None
+        for line in lines:
+            words = line.split("#", 1)[0].replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                master = words[1] if words[1] in wanted else None
+                pin = None
+                if master:
+                    shapes[master] = {}
+            elif master is None:
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] in (master, pin):
+                master, pin = (None, None) if words[1] == master else (master, None)
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+                layer = None
+                shapes[master][pin] = []
+            elif words[0] == "OBS":
+                pin = None
+            elif pin is None:
+                continue
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and layer == PIN_LAYER:
+                values = [word for word in words[1:] if word != ";"]
+                if values[0] == "MASK":
+                    values = values[2:]
+                try:
+                    x0, y0, x1, y1 = (float(value) for value in values[:4])
+                except ValueError:
+                    raise LayoutError(f"LEF {path}: RECT of {master}/{pin} not understood: {line.strip()}")
+                shapes[master][pin].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return shapes
+
+
+# Pin rects of a placed cell relative to its location (dbu), for any of the
+# eight orientations: the cell's box is turned, then set back on its origin.
+def placed_rects(rects, width, height, orient, dbu):
+    corners = [orient_point(orient, x, y) for x, y in ((0, 0), (width, height))]
+    shift_x = min(x for x, _ in corners)
+    shift_y = min(y for _, y in corners)
+    placed = []
+    for x0, y0, x1, y1 in rects:
+        points = [orient_point(orient, round(x * dbu), round(y * dbu)) for x, y in ((x0, y0), (x1, y1))]
+        placed.append((min(x for x, _ in points) - shift_x, min(y for _, y in points) - shift_y,
+                       max(x for x, _ in points) - shift_x, max(y for _, y in points) - shift_y))
+    return placed
+
+
+def check_straps(layout, shapes, level, results):
+    name = f"spare straps {level}"
+    if not layout.spares:
+        results.add(name, False, "no spare cells to check")
+        return
+    if layout.strap_errors:
+        results.add(name, False, f"{STRAP_LAYER} stripes of SPECIALNETS not read", layout.strap_errors)
+        return
+    if not layout.straps:
+        missing = (f"no {STRAP_LAYER} stripes in the SPECIALNETS" if "SPECIALNETS" in layout.declared
+                   else "no SPECIALNETS section")
+        results.add(name, False, f"{missing} in {layout.path}, so the pins cannot be checked")
+        return
+
+    # Straps by their west edge, widened by the via enclosure
+    dbu = layout.dbu
+    enclosure = round(STRAP_ENCLOSURE_UM * dbu)
+    straps = sorted((x0 - enclosure, x1 + enclosure, y0, y1, net) for x0, x1, y0, y1, net in layout.straps)
+    wests = [strap[0] for strap in straps]
+    widest = max(strap[1] - strap[0] for strap in straps)
+
+    under = []
+    unshaped = []
+    pins = 0
+    frames = {}
+    for spare in sorted(layout.spares.values(), key=lambda spare: spare.name):
+        master = layout.library.masters[spare.master]
+        key = (spare.master, spare.orient)
+        if key not in frames:
+            frames[key] = {pin: placed_rects(rects, round(master.width * dbu), round(master.height * dbu),
+                                             spare.orient, dbu)
+                           for pin, rects in shapes.get(spare.master, {}).items()}
+        origin_x, origin_y = round(spare.location[0] * dbu), round(spare.location[1] * dbu)
+        signal_pins = [pin for pin, (_, use) in master.pins.items()
+                       if pin not in POWER_PINS and use not in ("POWER", "GROUND")]
+        for pin in signal_pins:
+            rects = frames[key].get(pin)
+            if not rects:
+                unshaped.append(f"{spare.name}/{pin}: no {PIN_LAYER} shape in the LEFs")
+                continue
+            pins += 1
+            hit = None
+            for x0, y0, x1, y1 in rects:
+                x0, y0, x1, y1 = x0 + origin_x, y0 + origin_y, x1 + origin_x, y1 + origin_y
+                first = bisect.bisect_left(wests, x0 - widest)
+                last = bisect.bisect_left(wests, x1)
+                hit = next(((x0, y0, x1, y1, strap) for strap in straps[first:last]
+                            if strap[1] > x0 and strap[2] < y1 and strap[3] > y0), None)
+                if hit:
+                    break
+            if hit:
+                x0, y0, x1, y1, strap = hit
+                under.append(f"{spare.name}/{pin} at ({(x0 + x1) / 2 / dbu:.3f}, {(y0 + y1) / 2 / dbu:.3f}) "
+                             f"under the {strap[4]} strap at x {(strap[0] + strap[1]) / 2 / dbu:.3f}")
+
+    text = (f"{len(under)} spare pins under an {STRAP_LAYER} strap" if under
+            else f"no spare pin under an {STRAP_LAYER} strap")
+    if unshaped:
+        text += f", {len(unshaped)} pins without a shape"
+    results.add(name, pins > 0 and not under and not unshaped,
+                f"{text} ({pins} pins of {len(layout.spares)} spares, {len(straps)} strap segments widened by "
+                f"{STRAP_ENCLOSURE_UM:g} um)", under + unshaped)
+
+
+# ---------------------------------------------------------------------------
+# Scan hops
+# ---------------------------------------------------------------------------
+# A spare flop whose scan input or output is on no chain fails here too.
+def check_hops(layout, reach, level, results):
+    """A run of spare flops between two chain ends P and N may lengthen the
+    chain by at most the reach: the path P, spares, N less the hop P to N."""
+    name = f"spare hops {level}"
+    flops = {spare.name: spare for spare in layout.spares.values() if spare.kind == "flop"}
+    if not flops:
+        results.add(name, False, "no spare flops to check")
+        return
+
+    unchained = []
+    before = {}
+    after = {}
+    for spare_name in sorted(flops):
+        pins = layout.spare_pins[spare_name]
+        scan_in = pins.get(FLOP_SCAN_IN)
+        scan_out = pins.get(FLOP_SCAN_OUT)
+        if scan_in is None:
+            unchained.append(f"{spare_name}/{FLOP_SCAN_IN}: on no net")
+        else:
+            kind, source, buffers = layout.chain_source(scan_in)
+            if kind is None:
+                unchained.append(f"{spare_name}/{FLOP_SCAN_IN}: not on a chain, {source}")
+            else:
+                before[spare_name] = (kind, source)
+        if scan_out is None:
+            unchained.append(f"{spare_name}/{FLOP_SCAN_OUT}: on no net")
+            continue
+        targets = layout.chain_targets(scan_out)
+        if len(targets) != 1:
+            unchained.append(f"{spare_name}/{FLOP_SCAN_OUT}: on {scan_out}, which reaches "
+                             f"{len(targets)} scan inputs or output ports, not one")
+            continue
+        kind, target, buffers = targets[0]
+        after[spare_name] = (kind, target)
+
+    wanted = {end[1] for end in list(before.values()) + list(after.values()) if end[0] == "flop"}
+    centers = {spare_name: spare.center() for spare_name, spare in flops.items()}
+    centers.update((cell, (x, y)) for cell, x, y in zip(layout.cell_names, layout.cell_xs, layout.cell_ys)
+                   if cell in wanted and cell not in centers)
+
+    def place(end):
+        kind, end_name = end
+        return centers.get(end_name) if kind == "flop" else layout.port_locations.get(end_name)
+
+    def label(end):
+        return end[1] if end[0] == "flop" else f"port {end[1]}"
+
+    def distance(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    # Runs of consecutive spare flops, each from its first spare
+    runs = []
+    for spare_name in sorted(flops):
+        if spare_name not in before or spare_name not in after:
+            continue
+        previous = before[spare_name]
+        if previous[0] == "flop" and previous[1] in flops:
+            continue
+        run = [spare_name]
+        while after.get(run[-1], ("", ""))[0] == "flop" and after[run[-1]][1] in flops:
+            run.append(after[run[-1]][1])
+            if run[-1] in run[:-1] or run[-1] not in after:
+                break
+        runs.append((previous, run, after.get(run[-1])))
+
+    worst = None
+    over = []
+    for previous, run, following in runs:
+        ends = [place(previous), place(following)] if following else [None, None]
+        if None in ends:
+            unchained.append(f"{' '.join(run)}: an end of its run has no known place")
+            continue
+        points = [ends[0]] + [centers[spare_name] for spare_name in run] + [ends[1]]
+        path = sum(distance(first, second) for first, second in zip(points, points[1:]))
+        detour = path - distance(ends[0], ends[1])
+        entry = (detour, label(previous), " ".join(run), label(following))
+        if worst is None or detour > worst[0]:
+            worst = entry
+        if detour > reach:
+            over.append(entry)
+    over.sort(reverse=True)
+    faults = [f"{start} to {end} through {spares}: {detour:.2f} um longer" for detour, start, spares, end in over]
+
+    text = f"{len(over)} of {len(runs)} runs of {len(flops)} spare flops lengthen their chain by over {reach:g} um"
+    if unchained:
+        text += f", {len(unchained)} ends not measured"
+    if worst:
+        detour, start, spares, end = worst
+        text += f", most {detour:.2f} um ({start} to {end} through {spares})"
+    results.add(name, not faults and not unchained and worst is not None, text, faults + unchained)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 def main():
@@ -616,13 +990,14 @@ def main():
     options = parser.parse_args()
     results = Results()
     level = options.level or "level"
-    checks = ("layout", "spare groups", "spare ties", "spare reach", "spare area")
+    checks = ("layout", "spare groups", "spare ties", "spare reach", "spare area", "spare straps", "spare hops")
 
     try:
         mix, tie_master = read_mix(options.mix)
         library = Library()
         library.read_kit(options.lef or KIT_LEFS)
         layout = Layout(options.layout, library)
+        shapes = read_pin_shapes(options.lef or KIT_LEFS, {spare.master for spare in layout.spares.values()})
     except LayoutError as error:
         for check in checks:
             results.add(f"{check} {level}", False, f"not run: {error}")
@@ -641,6 +1016,8 @@ def main():
                level, results)
     check_reach(layout, complete, options.reach_um, level, results)
     check_area(layout, options.area_min_pct, options.area_max_pct, level, results)
+    check_straps(layout, shapes, level, results)
+    check_hops(layout, options.reach_um, level, results)
 
     kinds = {}
     for spare in layout.spares.values():

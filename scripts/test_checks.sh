@@ -82,19 +82,23 @@ lef_case() {
 # ---------------------------------------------------------------------------
 # Spare cases
 # ---------------------------------------------------------------------------
-spare_checks="layout case,spare groups case,spare ties case,spare reach case,spare area case"
+spare_checks="layout case,spare groups case,spare ties case,spare reach case,spare area case,spare straps case,spare hops case"
 
 spare_case spares_good         tests/cases/spares_good.def         0 "" \
-    '^PASS  spare area case +3\.03%'
+    '^PASS  spare area case +3\.01%'
 spare_case spares_missing_kind tests/cases/spares_missing_kind.def 1 "spare groups case,spare reach case" \
     'spare_g01: nor3 0 missing'
 spare_case spares_untied       tests/cases/spares_untied.def       1 "spare ties case" \
     'spare_g00_nand2_0/B: on no net, not on spare_g00_tie'
 spare_case spares_out_of_reach tests/cases/spares_out_of_reach.def 1 "spare reach case" \
-    '^FAIL  spare reach case +1 of 254 cells beyond 15 um'
+    '^FAIL  spare reach case +1 of 260 cells beyond 15 um'
 spare_case spares_small_area   tests/cases/spares_small_area.def   1 "spare area case" \
-    '^FAIL  spare area case +1\.44%'
-spare_case spares_none         tests/cases/floorplan_good.def      1 "spare groups case,spare ties case,spare reach case,spare area case" \
+    '^FAIL  spare area case +1\.43%'
+spare_case spares_under_strap  tests/cases/spares_under_strap.def  1 "spare straps case" \
+    'spare_g00_hold_1/A at \(20\.846, 10\.935\) under the VSS strap'
+spare_case spares_long_hop     tests/cases/spares_long_hop.def     1 "spare hops case" \
+    'u_core\.scan_q\[2\]\$_DFF_P_ to port scan_out\[0\] through spare_g01_flop_0 spare_g01_flop_1: 36\.61 um longer'
+spare_case spares_none         tests/cases/floorplan_good.def      1 "spare groups case,spare ties case,spare reach case,spare area case,spare straps case,spare hops case" \
     '^FAIL  spare groups case +no spare cells'
 spare_case spares_absent       "$output/absent.def"                1 "$spare_checks" \
     'not run: DEF .*absent\.def'
@@ -108,6 +112,16 @@ spare_case spares_unparsed     "$output/spares_unparsed.def"       1 "layout cas
 sed '0,/ICGx4DC_ASAP7_75t_R/s//ICGx9DC_ASAP7_75t_R/' tests/cases/spares_good.def > "$output/spares_unknown.def"
 spare_case spares_unknown      "$output/spares_unknown.def"        1 "layout case" \
     'masters in no LEF: ICGx9DC_ASAP7_75t_R'
+
+# The strap pair moved to M4, so no M5 stripe is left to check against
+sed '/^SPECIALNETS/,/^END SPECIALNETS/s/ M5 / M4 /' tests/cases/spares_good.def > "$output/spares_no_straps.def"
+spare_case spares_no_straps    "$output/spares_no_straps.def"      1 "spare straps case" \
+    '^FAIL  spare straps case +no M5 stripes in the SPECIALNETS'
+
+# The last spare flop's QN left open, so it ends no chain hop
+sed 's/( spare_g01_flop_1 QN ) //' tests/cases/spares_good.def > "$output/spares_open_chain.def"
+spare_case spares_open_chain   "$output/spares_open_chain.def"     1 "spare hops case" \
+    'spare_g01_flop_1/QN: on no net'
 
 # ---------------------------------------------------------------------------
 # Spare inventory: a table from the good case, and none without spares

@@ -281,26 +281,26 @@ proc spare_flops_by_clock {} {
     return $flops
 }
 
-# The clock of FLOP_CLOCKS with the most flops within RADIUS of a place
-proc spare_local_clock {flops clocks x y radius} {
-    set best [lindex $clocks 0]
-    set most -1
+# Clocks of FLOP_CLOCKS by their flops within RADIUS of a place, most first
+proc spare_local_clocks {flops clocks x y radius} {
+    set counts {}
     foreach clock $clocks {
         set count 0
         foreach point [expr {[dict exists $flops $clock] ? [dict get $flops $clock] : {}}] {
             lassign $point flop_x flop_y
             if {hypot($flop_x - $x, $flop_y - $y) <= $radius} { incr count }
         }
-        if {$count > $most} { set best $clock; set most $count }
+        lappend counts [list $clock $count]
     }
-    return $best
+    return [lsort -integer -decreasing -index 1 $counts]
 }
 
 #   insert_spares RADIUS_UM DENSE_UM2 PITCH_X_UM PITCH_Y_UM BIN_UM FLOP_CLOCKS SCAN_ENABLE
-# The first spare flop of a group is on the first clock of FLOP_CLOCKS, the
-# second on the clock of FLOP_CLOCKS with the most flops within the radius,
-# so that each has flops of its own clock to hop to in its chain. Groups are
-# numbered from west to east, then south to north.
+# The first spare flop of a group is on the clock of FLOP_CLOCKS with the
+# most flops within the radius, and the second on the next one where that
+# has 8 flops or more within half the radius, else on the first, so that
+# each spare flop has flops of its own clock nearby to hop to in its chain.
+# Groups are numbered from west to east, then south to north.
 proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks scan_enable} {
     global spare_mix spare_tie_master
     set block [ord::get_db_block]
@@ -336,8 +336,11 @@ proc insert_spares {radius_um dense_um2 pitch_x_um pitch_y_um bin_um flop_clocks
         [$tie findITerm L] connect $tie_net
         set cells [list $tie]
 
-        set group_clocks [list [lindex $flop_clocks 0] \
-            [spare_local_clock $flops $flop_clocks $x $y [expr {$radius_um * $dbu}]]]
+        set local [spare_local_clocks $flops $flop_clocks $x $y [expr {$radius_um * $dbu}]]
+        set others [lmap entry [lrange $local 1 end] { lindex $entry 0 }]
+        set near [spare_local_clocks $flops $others $x $y [expr {$radius_um * $dbu / 2}]]
+        set group_clocks [list [lindex $local 0 0] [lindex $local 0 0]]
+        if {[llength $local] > 1 && [lindex $near 0 1] >= 8} { lset group_clocks 1 [lindex $near 0 0] }
         set flop_index 0
         foreach {kind master_name copies} $spare_mix {
             set master [$db findMaster $master_name]
@@ -488,14 +491,33 @@ proc pull_into_reach {reach_um} {
 # ---------------------------------------------------------------------------
 # Spare flops in the chains
 # ---------------------------------------------------------------------------
-# Each spare flop goes where it lengthens its chain least, between two
-# flops that both lie within 10 um, and there an ungated flop before it is
-# preferred, so that the hop shares that flop's branch of the tree. The
+# Each spare flop goes where it lengthens its chain least, between two of
+# the design's flops that both lie within 10 um, never between two stages of
+# a synchronizer, and there an ungated flop
+# before it is preferred, so that the hop shares that flop's branch of the tree. The
 # stitch that calls this defines clock_branch, which gives "" for an
 # ungated flop.
 proc spare_centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The flop whose output reaches NET through inverters and buffers alone
+proc spare_source_flop {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[[$driver getMaster] isSequential]} { return $driver }
+        if {![regexp {^(INV|BUF|HB)} [[$driver getMaster] getName]]} { return "" }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return ""
 }
 
 proc spare_join {order spares} {
@@ -517,9 +539,16 @@ proc spare_join {order spares} {
                 set gap [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
             }
             set cost [expr {$before + $after - $gap}]
+            set inst [lindex $order $index]
+            if {[string match spare_g* [$inst getName]]} continue
+            if {$index + 1 < [llength $order]} {
+                set next [lindex $order $index+1]
+                if {[string match spare_g* [$next getName]]} continue
+                set data [$next findITerm D]
+                if {$data ne "NULL" && [$data getNet] ne "NULL" && [spare_source_flop [$data getNet]] eq $inst} continue
+            }
             if {$cheapest eq "" || $cost < [lindex $cheapest 1]} { set cheapest [list $index $cost 0] }
             if {max($before, $after) > $limit} continue
-            set inst [lindex $order $index]
             set ungated [expr {![string match spare_g* [$inst getName]] && [clock_branch $inst] eq ""}]
             if {$best eq "" || $cost < [lindex $best 1] - $even ||
                 ($cost <= [lindex $best 1] + $even && $ungated && ![lindex $best 2])} {
