@@ -144,6 +144,7 @@ class Layout:
         self.cell_names = []
         self.cell_xs = []
         self.cell_ys = []
+        self.flop_points = []
         self.cell_area = 0.0
         self.spares = {}
         self.spare_pins = {}
@@ -349,6 +350,8 @@ class Layout:
         self.cell_names.append(name)
         self.cell_xs.append(location[0] + width / 2)
         self.cell_ys.append(location[1] + height / 2)
+        if master_name.startswith("SDF"):
+            self.flop_points.append((location[0] + width / 2, location[1] + height / 2))
 
     # A port is taken at the centre of its first shape, as placed
     def pin(self, words):
@@ -880,7 +883,9 @@ def check_straps(layout, shapes, level, results):
 # A spare flop whose scan input or output is on no chain fails here too.
 def check_hops(layout, reach, level, results):
     """A run of spare flops between two chain ends P and N may lengthen the
-    chain by at most the reach: the path P, spares, N less the hop P to N."""
+    chain (the path P, spares, N less the hop P to N) by at most the reach
+    beyond twice the distance from its spares to the design's nearest scan
+    flop, which no order of the chain avoids."""
     name = f"spare hops {level}"
     flops = {spare.name: spare for spare in layout.spares.values() if spare.kind == "flop"}
     if not flops:
@@ -943,6 +948,11 @@ def check_hops(layout, reach, level, results):
                 break
         runs.append((previous, run, after.get(run[-1])))
 
+    def nearest_flop(point):
+        if not layout.flop_points:
+            return 0.0
+        return min(abs(x - point[0]) + abs(y - point[1]) for x, y in layout.flop_points)
+
     worst = None
     over = []
     for previous, run, following in runs:
@@ -953,20 +963,22 @@ def check_hops(layout, reach, level, results):
         points = [ends[0]] + [centers[spare_name] for spare_name in run] + [ends[1]]
         path = sum(distance(first, second) for first, second in zip(points, points[1:]))
         detour = path - distance(ends[0], ends[1])
-        entry = (detour, label(previous), " ".join(run), label(following))
-        if worst is None or detour > worst[0]:
+        allowed = reach + 2 * max(nearest_flop(centers[spare_name]) for spare_name in run)
+        entry = (detour - allowed, detour, allowed, label(previous), " ".join(run), label(following))
+        if worst is None or entry[0] > worst[0]:
             worst = entry
-        if detour > reach:
+        if detour > allowed:
             over.append(entry)
     over.sort(reverse=True)
-    faults = [f"{start} to {end} through {spares}: {detour:.2f} um longer" for detour, start, spares, end in over]
+    faults = [f"{start} to {end} through {spares}: {detour:.2f} um longer, {allowed:.2f} um allowed"
+              for excess, detour, allowed, start, spares, end in over]
 
-    text = f"{len(over)} of {len(runs)} runs of {len(flops)} spare flops lengthen their chain by over {reach:g} um"
+    text = f"{len(over)} of {len(runs)} runs of {len(flops)} spare flops lengthen their chain by more than allowed"
     if unchained:
         text += f", {len(unchained)} ends not measured"
     if worst:
-        detour, start, spares, end = worst
-        text += f", most {detour:.2f} um ({start} to {end} through {spares})"
+        excess, detour, allowed, start, spares, end = worst
+        text += f", closest {detour:.2f} um of {allowed:.2f} allowed ({start} to {end} through {spares})"
     results.add(name, not faults and not unchained and worst is not None, text, faults + unchained)
 
 

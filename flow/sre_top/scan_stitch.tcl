@@ -150,7 +150,6 @@ proc stitch {chain order} {
 # ---------------------------------------------------------------------------
 # Chains
 # ---------------------------------------------------------------------------
-# The spare flops join the part that they stand in.
 set by_x {}
 set spare_entries {}
 foreach entry $scan_flops {
@@ -160,17 +159,34 @@ set by_x [lsort -integer -index 1 $by_x]
 set count [llength $by_x]
 set parts [llength $top_chains]
 set report {}
+# A spare flop joins the part of the design's flop nearest to it.
+set part_of {}
+for {set part 0} {$part < $parts} {incr part} {
+    foreach entry [lrange $by_x [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]] {
+        dict set part_of [lindex $entry 0] $part
+    }
+}
+set part_spares [lrepeat $parts {}]
+foreach entry $spare_entries {
+    lassign $entry spare x y
+    set nearest ""
+    set nearest_distance -1
+    foreach other $by_x {
+        set distance [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest [lindex $other 0]
+            set nearest_distance $distance
+        }
+    }
+    set part [dict get $part_of $nearest]
+    lset part_spares $part [concat [lindex $part_spares $part] [list $spare]]
+}
+
 for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last  [expr {($part + 1) * $count / $parts - 1}]
     set order [branch_order [lrange $by_x $first $last]]
-    set low  [expr {$part == 0 ? -1 : [lindex $by_x $first 1]}]
-    set high [expr {$part == $parts - 1 ? inf : [lindex $by_x $last+1 1]}]
-    set spares {}
-    foreach entry $spare_entries {
-        if {[lindex $entry 1] >= $low && [lindex $entry 1] < $high} { lappend spares [lindex $entry 0] }
-    }
-    set order [spare_join $order $spares]
+    set order [spare_join $order [lindex $part_spares $part]]
 
     # The last flop that may end the chain moves to its end.
     for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
