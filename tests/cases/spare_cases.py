@@ -88,6 +88,9 @@ def build(variant):
                   ("u_core.scan_q\\[2\\]$_DFF_P_", 25056, 38)]
     if variant == "long_hop":
         scan_flops[2] = (scan_flops[2][0], 8100, 36)
+        # A flop of the design beside the second group, which the chain passes by
+        comps.append(f"    - u_core.near_q\\[0\\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 30780 {36 * ROW} ) N ;")
+        cell_area += sizes["SDFHx1_ASAP7_75t_R"][0] * sizes["SDFHx1_ASAP7_75t_R"][1]
     chain_buffers = [("load_slew1", "BUFx2_ASAP7_75t_R", 8640, 42), ("hold1", "HB1xp67_ASAP7_75t_R", 26460, 38),
                      ("load_slew2", "BUFx2_ASAP7_75t_R", 27000, 42)]
     for name, master, x, row in [(n, "SDFHx1_ASAP7_75t_R", x, r) for n, x, r in scan_flops] + chain_buffers:
