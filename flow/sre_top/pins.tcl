@@ -107,3 +107,32 @@ foreach port [port_names *] {
 }
 
 place_pins -hor_layers M4 -ver_layers M5
+
+# ---------------------------------------------------------------------------
+# Pins of release 1.2
+# ---------------------------------------------------------------------------
+# From release 1.3 the chip's floorplan holds the top's pins, so each signal
+# pin is set where release 1.2's abstract has it. The constrained placement
+# above only reaches the same places while the netlist stays as it was: the
+# netlist of release 1.2's RTL moved 32 pins on the west edge by up to 4.4
+# um.
+set reference [open views/release_1.2/sre_top.lef]
+set pin ""
+set placed 0
+while {[gets $reference line] >= 0} {
+    set words [string map {";" ""} $line]
+    switch -- [lindex $words 0] {
+        PIN   { set pin [lindex $words 1]; set layer ""; set shapes 0 }
+        LAYER { set layer [lindex $words 1] }
+        RECT {
+            if {$pin eq "" || $pin in {VDD VSS} || [incr shapes] > 1} continue
+            lassign [lrange $words 1 4] x0 y0 x1 y1
+            place_pin -pin_name $pin -layer $layer -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] \
+                -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+            incr placed
+        }
+    }
+}
+close $reference
+puts "pins: $placed placed as release 1.2 has them"
+

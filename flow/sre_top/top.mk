@@ -47,7 +47,7 @@ $(TOP_STAMPS)/synth.out: $(TOP_STAMPS)/synth.done ;
 # Floorplan: scan flops, outline, partitions and SRAMs, pins, taps and grid
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.out $(TOP_LANE_LEF) $(TOP_LANE_LIB_FF) $(TOP_LANE_LIB_TT) \
 		$(call input_stamp,$(TOP_STAMPS)/floorplan,$(TOP_FLOW) $(TOP_SDC_ALL) $(TOP_LANE_LEF) \
-		flow/sre_top/floorplan.tcl flow/sre_lane/scan_swap.tcl flow/sre_top/macros.tcl flow/sre_top/pins.tcl \
+		flow/sre_top/floorplan.tcl flow/sre_lane/scan_swap.tcl flow/sre_top/macros.tcl flow/sre_top/pins.tcl views/release_1.2/sre_top.lef \
 		flow/sre_top/grid.tcl)
 	$(TOP_ENV) $(call place_and_route,flow/sre_top/floorplan.tcl,$(TOP_DIR)/floorplan.log) || { tail -20 $(TOP_DIR)/floorplan.log; exit 1; }
 	grep -E "^(outline|lane row|memory field)" $(TOP_DIR)/floorplan.log
