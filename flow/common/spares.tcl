@@ -493,10 +493,13 @@ proc pull_into_reach {reach_um} {
 # ---------------------------------------------------------------------------
 # Each spare flop goes where it lengthens its chain least, between two of
 # the design's flops that both lie within 10 um, never between two stages of
-# a synchronizer, and there an ungated flop
-# before it is preferred, so that the hop shares that flop's branch of the tree. The
-# stitch that calls this defines clock_branch, which gives "" for an
-# ungated flop.
+# a synchronizer. A stitch may count each ungated neighbour some um in its
+# favour (spare_ungated_bonus_um), since a spare flop sits on the ungated
+# root and a hop between it and a gated flop sees the skew of the gate's
+# branch. The stitch that calls this defines clock_branch, which gives ""
+# for an ungated flop.
+set spare_ungated_bonus_um 1.0
+
 proc spare_centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -522,7 +525,7 @@ proc spare_source_flop {net} {
 
 proc spare_join {order spares} {
     set limit [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-    set even  [expr {$limit / 10}]
+    set bonus [expr {$::spare_ungated_bonus_um * [[ord::get_db_tech] getDbUnitsPerMicron]}]
     foreach spare $spares {
         lassign [spare_centre $spare] x y
         set centres [lmap inst $order { spare_centre $inst }]
@@ -547,13 +550,12 @@ proc spare_join {order spares} {
                 set data [$next findITerm D]
                 if {$data ne "NULL" && [$data getNet] ne "NULL" && [spare_source_flop [$data getNet]] eq $inst} continue
             }
-            if {$cheapest eq "" || $cost < [lindex $cheapest 1]} { set cheapest [list $index $cost 0] }
+            if {$cheapest eq "" || $cost < [lindex $cheapest 1]} { set cheapest [list $index $cost] }
             if {max($before, $after) > $limit} continue
-            set ungated [expr {![string match spare_g* [$inst getName]] && [clock_branch $inst] eq ""}]
-            if {$best eq "" || $cost < [lindex $best 1] - $even ||
-                ($cost <= [lindex $best 1] + $even && $ungated && ![lindex $best 2])} {
-                set best [list $index $cost $ungated]
-            }
+            set ungated [expr {[clock_branch $inst] eq ""}]
+            if {$index + 1 < [llength $order] && [clock_branch [lindex $order $index+1]] eq ""} { incr ungated }
+            set score [expr {$cost - $ungated * $bonus}]
+            if {$best eq "" || $score < [lindex $best 1]} { set best [list $index $score] }
         }
         if {$best eq ""} { set best $cheapest }
         set order [linsert $order [expr {[lindex $best 0] + 1}] $spare]
