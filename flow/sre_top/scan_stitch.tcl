@@ -182,9 +182,6 @@ foreach entry $spare_entries {
     lset part_spares $part [concat [lindex $part_spares $part] [list $spare]]
 }
 
-# A spare flop's hop into a gated status entry once set the top's hold at
-# 4.8 ps, so each ungated neighbour counts 5 um in a place's favour.
-set spare_ungated_bonus_um 5.0
 for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last  [expr {($part + 1) * $count / $parts - 1}]
