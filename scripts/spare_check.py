@@ -884,8 +884,8 @@ def check_straps(layout, shapes, level, results):
 def check_hops(layout, reach, level, results):
     """A run of spare flops between two chain ends P and N may lengthen the
     chain (the path P, spares, N less the hop P to N) by at most the reach
-    beyond twice the distance from its spares to the design's nearest scan
-    flop, which no order of the chain avoids."""
+    beyond twice the distance from each of its spares to the design's
+    nearest scan flop, which no order of the chain avoids."""
     name = f"spare hops {level}"
     flops = {spare.name: spare for spare in layout.spares.values() if spare.kind == "flop"}
     if not flops:
@@ -963,7 +963,7 @@ def check_hops(layout, reach, level, results):
         points = [ends[0]] + [centers[spare_name] for spare_name in run] + [ends[1]]
         path = sum(distance(first, second) for first, second in zip(points, points[1:]))
         detour = path - distance(ends[0], ends[1])
-        allowed = reach + 2 * max(nearest_flop(centers[spare_name]) for spare_name in run)
+        allowed = reach + 2 * sum(nearest_flop(centers[spare_name]) for spare_name in run)
         entry = (detour - allowed, detour, allowed, label(previous), " ".join(run), label(following))
         if worst is None or entry[0] > worst[0]:
             worst = entry

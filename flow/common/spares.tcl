@@ -492,13 +492,17 @@ proc pull_into_reach {reach_um} {
 # Spare flops in the chains
 # ---------------------------------------------------------------------------
 # Each spare flop goes where it lengthens its chain least, between two of
-# the design's flops that both lie within 10 um, never between two stages of
-# a synchronizer. A stitch may count each ungated neighbour some um in its
+# the design's flops that both lie within 10 um where there are such, else
+# anywhere, and never between two stages of a synchronizer. A stitch may count each ungated neighbour some um in its
 # favour (spare_ungated_bonus_um), since a spare flop sits on the ungated
 # root and a hop between it and a gated flop sees the skew of the gate's
 # branch. The stitch that calls this defines clock_branch, which gives ""
 # for an ungated flop.
 set spare_ungated_bonus_um 1.0
+
+# A stitch that has chosen its chain's last flop sets this to 1, so that no
+# spare flop goes after it.
+set spare_join_keeps_end 0
 
 proc spare_centre {inst} {
     set box [$inst getBBox]
@@ -531,7 +535,7 @@ proc spare_join {order spares} {
         set centres [lmap inst $order { spare_centre $inst }]
         set best {}
         set cheapest {}
-        for {set index 0} {$index < [llength $order]} {incr index} {
+        for {set index 0} {$index < [llength $order] - $::spare_join_keeps_end} {incr index} {
             lassign [lindex $centres $index] x0 y0
             set before [expr {abs($x0 - $x) + abs($y0 - $y)}]
             set after 0
@@ -543,15 +547,15 @@ proc spare_join {order spares} {
             }
             set cost [expr {$before + $after - $gap}]
             set inst [lindex $order $index]
-            if {[string match spare_g* [$inst getName]]} continue
+            set beside_spare [string match spare_g* [$inst getName]]
             if {$index + 1 < [llength $order]} {
                 set next [lindex $order $index+1]
-                if {[string match spare_g* [$next getName]]} continue
+                if {[string match spare_g* [$next getName]]} { set beside_spare 1 }
                 set data [$next findITerm D]
                 if {$data ne "NULL" && [$data getNet] ne "NULL" && [spare_source_flop [$data getNet]] eq $inst} continue
             }
             if {$cheapest eq "" || $cost < [lindex $cheapest 1]} { set cheapest [list $index $cost] }
-            if {max($before, $after) > $limit} continue
+            if {$beside_spare || max($before, $after) > $limit} continue
             set ungated [expr {[clock_branch $inst] eq ""}]
             if {$index + 1 < [llength $order] && [clock_branch [lindex $order $index+1]] eq ""} { incr ungated }
             set score [expr {$cost - $ungated * $bonus}]

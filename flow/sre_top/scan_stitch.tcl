@@ -186,15 +186,17 @@ for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last  [expr {($part + 1) * $count / $parts - 1}]
     set order [branch_order [lrange $by_x $first $last]]
-    set order [spare_join $order [lindex $part_spares $part]]
 
-    # The last flop that may end the chain moves to its end.
+    # The last flop that may end the chain moves to its end, and the spare
+    # flops join after that, none at the end.
     for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
         if {[may_end_chain [lindex $order $at]]} break
     }
     set chain [lindex $top_chains $part]
     if {$at < 0} { error "chain $chain has no flop that may end it" }
     set order [concat [lreplace $order $at $at] [list [lindex $order $at]]]
+    set spare_join_keeps_end 1
+    set order [spare_join $order [lindex $part_spares $part]]
 
     stitch $chain $order
     lappend report [format "chain %d  core_clk  %5d flops  first %s  last %s" \
