@@ -97,7 +97,7 @@ spare_case spares_small_area   tests/cases/spares_small_area.def   1 "spare area
 spare_case spares_under_strap  tests/cases/spares_under_strap.def  1 "spare straps case" \
     'spare_g00_hold_1/A at \(20\.846, 10\.935\) under the VSS strap'
 spare_case spares_long_hop     tests/cases/spares_long_hop.def     1 "spare hops case" \
-    'u_core\.scan_q\[2\]\$_DFF_P_ to port scan_out\[0\] through spare_g01_flop_0 spare_g01_flop_1: 36\.61 um longer, 28\.61 um allowed'
+    'u_core\.scan_q\[2\]\$_DFF_P_ to port scan_out\[0\] through spare_g01_flop_0 spare_g01_flop_1: 48\.49 um longer, 39\.52 um allowed'
 spare_case spares_none         tests/cases/floorplan_good.def      1 "spare groups case,spare ties case,spare reach case,spare area case,spare straps case,spare hops case" \
     '^FAIL  spare groups case +no spare cells'
 spare_case spares_absent       "$output/absent.def"                1 "$spare_checks" \

@@ -87,7 +87,7 @@ def build(variant):
     scan_flops = [("u_core.scan_q\\[0\\]$_DFF_P_", 7020, 38), ("u_core.scan_q\\[1\\]$_DFF_P_", 9720, 42),
                   ("u_core.scan_q\\[2\\]$_DFF_P_", 25056, 38)]
     if variant == "long_hop":
-        scan_flops[2] = (scan_flops[2][0], 8100, 36)
+        scan_flops[2] = (scan_flops[2][0], 2160, 36)
         # A flop of the design beside the second group, which the chain passes by
         comps.append(f"    - u_core.near_q\\[0\\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 30780 {36 * ROW} ) N ;")
         cell_area += sizes["SDFHx1_ASAP7_75t_R"][0] * sizes["SDFHx1_ASAP7_75t_R"][1]
@@ -142,7 +142,7 @@ def build(variant):
                                        ("scan_en", "INPUT", "SIGNAL", 42, 540),
                                        ("scan_in[0]", "INPUT", "SIGNAL", 42, 1080),
                                        ("scan_out[0]", "OUTPUT", "SIGNAL",
-                                        8100 if variant == "long_hop" else 27000, 21588)):
+                                        2160 if variant == "long_hop" else 27000, 21588)):
         pins += [f"    - {name} + NET {name} + DIRECTION {direction} + USE {use}",
                  "      + PORT", "        + LAYER M4 ( -42 -12 ) ( 42 12 )", f"        + FIXED ( {x} {y} ) N ;"]
 
