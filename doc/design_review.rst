@@ -527,3 +527,178 @@ model's reading of the RTL. They are listed below.
        with LANE_DOWN and both LANE_ERROR flags. No testbench run can tell
        the case from a RESUME judged one cycle earlier.
      - built
+
+6. Spare-cell review
+====================
+
+The spare cells of release 1.3 (section 17.4) add cells to both levels and
+change their placement, scan chains and clock trees, so they were reviewed
+from the requirements and the changed plan alone. The review worked through
+ECO 1 made again from spares, a flop needed at the far end of a partition,
+a hold fix at FF, a spare flop in shift and capture, the spares' power and
+IR drop, and a connection to a spare's pin under the M5 straps and in
+congested routing. It measured the layouts of the build with spares of
+2026-12-27 (the partition routed at 02:39 UTC, the top placed at 02:29 UTC
+and routed at 02:32 UTC, and the top routed again at 02:47 UTC with every
+cell in the same place) and compared them with the routed release 1.2
+layouts and the places of ECO 1's cells in them. Its findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 16 7
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - S1
+     - high
+     - The routed top misses the reach of section 17.4. The project's spare
+       check finds 2 of its 39,731 cells beyond 25 um of a group,
+       ``rebuffer69273`` at (349.4, 204.0) um at 28.1 um and
+       ``rebuffer71139`` at (83.3, 202.6) um at 25.2 um. Neither stood there
+       when the groups were placed. The repair of the clock-tree stage placed
+       the second and the repair after the global route the first, and the
+       2 um between the cover radius and the reach does not hold buffers
+       that land where placement left no cell. The partition passes at
+       12.1 um.
+     - Each repair stage of the top (global-route repair, routing and
+       timing ECO) moves any cell that lies beyond 25 um of every group
+       toward the nearest one, to 1.5 um inside the reach, ahead of the
+       legalization that follows (``pull_into_reach`` in
+       ``flow/common/spares.tcl``). That keeps the plan's groups and moves a
+       few buffers by a few um, where the proposed extra groups would have
+       needed flops added after the tree. A cover along every long net at
+       placement was tried and took 151 groups, 6.7% of the cell area.
+     - ``scripts/spare_check.py`` (reach) on both routed levels of
+       ``make signoff``, with this layout as its failing case.
+     - built
+   * - S2
+     - medium
+     - ECO 1 cannot be made again from spares within 25 um. Its 27 logic
+       cells stood at x 130.2 to 161.9 um and y 152.7 to 165.9 um of the
+       release 1.2 top, and no group of the placed top lies within 25 um of
+       all of them. The six AO32 load-enable cones at about (138, 153.5) um
+       have g19 at 3 to 4 um, g20 at 18 um, and g15 and g16 at 24 to 27 um.
+       Built as AO22, or as AO21 with AND2, the cones and their shared terms
+       need 8 to 13 AND-type cells there, where g19 and g20 hold two AO22,
+       two AO21 and two AND2. The best of all 64 choices of form leaves two
+       AND2 and one AO22 without a spare of their kind within 25 um. The
+       flops, OA21, NOR3, NAND3, inverters and all 10 buffers are found, and
+       within 50 um the whole change is.
+     - Each group takes a second AO22x1 and a second AND2x2 in place of its
+       third BUFx2, 2.756 um\ :sup:`2` a group. With that mix the same
+       matching places every cell of ECO 1 and its 10 buffers within 25 um.
+       The spares then take 3.3% of the partition's cell area and, with the
+       groups of S1, 3.9% of the top's.
+     - ECO 1's cells matched by kind to the spares within 25 um of their
+       places on the placed top, every cell served.
+     - built
+   * - S3
+     - medium
+     - The spares' rows do not stay clear of the M5 strap pairs. The space
+       between two pairs is 3.96 um, 72 whole sites, and the pack's first
+       row is 72 sites (3.888 um) and its second 71, set down from the
+       candidate less half the row, 0.78 of a site off the site grid.
+       Legalization therefore moves every spare (0.32 um on average and
+       1.53 um at most in the partition, 0.10 um and 0.83 um at the top),
+       and any move of the first row pushes an end cell under a pair. In the
+       routed partition 58 spares of 26 of the 27 groups reach a site or
+       more under a pair, and 97 signal pins lie under one, among them the
+       SE, SI, CLK or QN pins of 16 spare flops. In the routed top 51 spares
+       of 32 of the 81 groups do, with 105 signal pins, among them the D
+       pins of 6 spare flops.
+     - The cells of a group go, widest first, into three rows of a 70-site
+       window (3.78 um) on the site grid midway between two strap pairs,
+       around any tap, and are fixed there, so that detailed placement moves
+       the design's cells around them.
+     - The spare check's strap item (no spare pin under an M5 strap, widened
+       by 0.06 um) on both routed levels, seen to fail on this layout (20
+       pins in the partition) and on its own case.
+     - built
+   * - S4
+     - low
+     - Section 17.4 does not say that the spare flops lengthen the chains,
+       and the documents give the old lengths. The build with spares has
+       partition chains of 1,334, 1,334, 821 and 821 flops and top chains of
+       1,662 each, against 1,321, 1,320, 808, 807, 1,626 and 1,620 in SRE
+       Interface, section 3.8, and the integration notes, section 7, which
+       also give a full load as 1,626 shifts.
+     - Section 17.4 says that each spare flop joins a chain of its own
+       clock, and SRE Interface, section 3.8, and the integration notes give
+       the built lengths and a full load of 1,662 shifts (16.62 us at
+       10 ns).
+     - Scan shift simulation of all 36 chains on the routed layouts, and
+       the documents' tables against the flow's chain listing.
+     - built
+   * - S5
+     - low
+     - The spare flops make long scan hops. They are stitched into the
+       ungated run of the column order, so the nine groups in the south rows
+       among the lane ports' buffers are chained to flops about 150 um north.
+       On the routed top 197 hops touch a spare flop, with a median of
+       7.9 um against 1.8 um for all hops. One in ten is longer than 134 um,
+       the longest is 236 um (``spare_g08_flop_1`` at the south edge to
+       ``spare_g11_flop_0`` at the north edge), and 57 pass through one to
+       three buffers. The spare flops add 5.8 mm of chain wire at the top
+       and 0.58 mm in each partition.
+     - Each spare flop joins its chain where it lengthens it least, between
+       two of the design's flops within 10 um, never between synchronizer
+       stages, after an ungated flop where one serves as well, in the chain
+       part of the design's nearest flop. A group's second flop takes a
+       second clock only where that clock has 8 flops within half the cover
+       radius. Nearest ungated flop alone, as proposed, gave hops of up to
+       150 um at the top, where most flops sit behind clock gates.
+     - The spare check's hop item: no run of spare flops lengthens its chain
+       by more than the reach beyond twice the distance to the design's
+       nearest scan flop, seen to fail on this layout and on its own case.
+     - built
+   * - S6
+     - low
+     - Three groups of the top (g31, g32 and g33 at x 224.7 um and y 137 to
+       155 um, in the strip over lane 6) stand in its worst congestion. The
+       global route of the routing stage overflows 136 tracks on 129 gcells,
+       80 of them in x 200 to 240 um and y 120 to 160 um, where release 1.2
+       had 7 of 46. 30 overflowing gcells lie within 2 um of these three
+       groups and 6 inside them, so a change that uses them must route
+       through overflowing gcells. The candidate places take no account of
+       congestion.
+     - A candidate whose gcells overflow in a global route at the insertion
+       point is passed over, and the cover takes the next one. The 20 groups
+       in the 12 um SRAM channels have no overflowing gcell within 2 um and
+       stay as they are.
+     - Overflowing gcells within 2 um of a group in the top's global route,
+       none expected. Not built: the groups are placed before any global
+       route of the stage, and a route at insertion was not added. The
+       detailed route of every level closed with no violation.
+     - open
+
+The review found no fault in the other cases. Every cell of the partition
+has a spare ``core_clk`` flop within 13.6 um and a spare ``rx_clk`` flop
+within 12.1 um, and under 1% of its cells have fewer than two of either
+within 15 um. The 27 spare ``rx_clk`` flops grew that tree from 1,617 to
+1,644 sinks and from 3,819 to 4,090 um of wire, and the tree builder gives
+8.3 ps of skew and at most 169.8 ps of insertion against 80 and 350 ps. At
+FF one HB2xp67 delays 22 to 43 ps and the two of a group 45 to 80 ps, so a
+hold miss of 10 to 30 ps is mended from one group, at a cost of 42 to 81 ps
+of setup at SS for each HB2xp67. A spare flop shifts like any other and
+captures 0. No chain ends on one, because its D input comes from its
+group's tie cell, the pairing of synchronizer stages is unchanged, and each
+spare flop sits in a chain of its own clock. The top's worst shift hold at
+FF is 10.7 ps on a path of the design, and 4 of its 76 hops between the two
+flops of a group took buffers. At sign-off's power corner, TT at 0.70 V and
+25 C, an idle ungated SDFHx1 of release 1.2's partition draws 1.285 uW and
+a group leaks 2.9 nW, so the spares add about 0.11 mW to the partition
+(4.20 mW against 6.0 mW) and about 1.1 mW to the block (129.8 mW against
+150 mW). Scaled with power, the IR drop becomes about 0.30% in the
+partition and 1.11% at the top, against 1.5% each. The spares take 3.09%
+and 3.62% of the levels' cell area, and the partition's utilization is
+59.0%.
+
+The power and IR figures are estimates from release 1.2's sign-off and the
+Liberty views. No sign-off, power run or scan shift simulation was made on
+the layouts with spares, and no change was routed to a spare, so the access
+to a pin under a strap pair is judged from the pin shapes alone.

@@ -221,22 +221,25 @@ or ``test_mode`` is 1, so the gated registers shift like the others.
 
 The chains are stitched by location after placement, the flops of each
 clock gate in a run of their own, and no chain ends on the first stage of a
-synchronizer. The scan flops have an inverting output,
-so data inverts at every flop of a chain. The chain lengths of the built
-layout are listed below. From release 1.2 top chain 0 also holds the six
-flops of the lane skew figure, next to the nearest flop on an ungated
-``core_clk`` leaf.
+synchronizer. The scan flops have an inverting output, so data inverts at
+every flop of a chain. From release 1.2 top chain 0 also holds the six
+flops of the lane skew figure. From release 1.3 every chain also holds the
+spare flops of its clock that stand near it (specification, section 17.4),
+which capture 0 and shift like any other flop. The chain lengths of the
+built layouts are listed below.
 
-=======================  ============  ==================  ============
-Chain                    Clock         Release 1.1         Release 1.2
-=======================  ============  ==================  ============
-partition K, chain 0     ``core_clk``  1,321               1,321
-partition K, chain 1     ``core_clk``  1,320               1,320
-partition K, chain 2     ``rx_clk_K``  808                 808
-partition K, chain 3     ``rx_clk_K``  807                 807
-top chain 0              ``core_clk``  1,620               1,626
-top chains 1 to 3        ``core_clk``  1,620 each          1,620 each
-=======================  ============  ==================  ============
+=======================  ============  ============  ============  ============
+Chain                    Clock         Release 1.1   Release 1.2   Release 1.3
+=======================  ============  ============  ============  ============
+partition K, chain 0     ``core_clk``  1,321         1,321         1,339
+partition K, chain 1     ``core_clk``  1,320         1,320         1,335
+partition K, chain 2     ``rx_clk_K``  808           808           820
+partition K, chain 3     ``rx_clk_K``  807           807           816
+top chain 0              ``core_clk``  1,620         1,626         1,687
+top chain 1              ``core_clk``  1,620         1,620         1,676
+top chain 2              ``core_clk``  1,620         1,620         1,647
+top chain 3              ``core_clk``  1,620         1,620         1,644
+=======================  ============  ============  ============  ============
 
 4. Register map
 ===============

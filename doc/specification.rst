@@ -1130,6 +1130,136 @@ section 17.2. With it the crossing at the bend carries 1,501 wires on 27% of
 its tracks, and the busiest field column uses 48% of its tracks. Over the
 whole top, 91 tracks remain over the 70% line, on 88 gcell edges.
 
+17.4 Spare cells
+----------------
+
+From release 1.3 both levels carry spare cells, so that a fault found after
+the base layers are made can be fixed in the metal layers alone. The spares
+stand in groups. Every group holds the same mix, which is derived from the
+cells that ECO 1 of release 1.2 needed (6 flops, AND-OR and OR-AND gates,
+NAND3, NOR3, inverters and 10 buffers for slew and timing) and from the
+fixes a metal-only change usually needs: an inverted or extra term, a gated
+enable, a hold delay, a buffer on a long net, and one or two flops. ECO 1's
+load-enable cones take AND-type cells, so a group holds two AO22 and two
+AND2, which lets ECO 1 be made again from the groups within 25 um of its
+place (SRE Design Review, finding S2). All are
+plain RVT cells of types that the design already uses, at drive strengths
+that can drive a short net. The mix of one group is listed below.
+
+=====  ====================  ======  ====================  ==============================================
+Kind   Cell                  Number  Area                  Serves
+=====  ====================  ======  ====================  ==============================================
+flop   ``SDFHx1``            2       0.729 um\ :sup:`2`   a new register, clocked and in a scan chain
+ao21   ``AO21x1``            1       0.088 um\ :sup:`2`   AND-OR term, a load enable
+ao22   ``AO22x1``            2       0.262 um\ :sup:`2`   two-way select, AND-OR, a load-enable cone
+oa21   ``OA21x2``            2       0.204 um\ :sup:`2`   OR-AND term, the kind ECO 1 used most
+nand2  ``NAND2x1``           1       0.088 um\ :sup:`2`   extra term, gated enable
+nor2   ``NOR2x1``            1       0.088 um\ :sup:`2`   extra term, gated enable
+nand3  ``NAND3x1``           1       0.160 um\ :sup:`2`   three-input decode
+nor3   ``NOR3x1``            1       0.160 um\ :sup:`2`   three-input decode
+and2   ``AND2x2``            2       0.175 um\ :sup:`2`   gated enable, a shared term
+or2    ``OR2x2``             1       0.088 um\ :sup:`2`   extra term
+xor2   ``XOR2x2``            1       0.160 um\ :sup:`2`   inverted bit, compare, parity
+inv    ``INVx2``             2       0.117 um\ :sup:`2`   inverted term, inverter pair
+buf    ``BUFx2``             2       0.146 um\ :sup:`2`   slew or timing on a short net
+bufx4  ``BUFx4``             1       0.102 um\ :sup:`2`   a long net
+hold   ``HB2xp67``           2       0.146 um\ :sup:`2`   hold delay at FF
+tie    ``TIELOx1``           1       0.044 um\ :sup:`2`   ties every spare input of the group
+group                        23      2.756 um\ :sup:`2`
+=====  ====================  ======  ====================  ==============================================
+
+Cells are named ``spare_gNN_KIND_K``, the tie cell ``spare_gNN_tie`` and its
+net ``spare_gNN_tie_lo``, with groups numbered from west to east. The net
+takes a name of its own, because a Verilog netlist cannot hold a net and an
+instance of one name. Every input of a spare gate is tied low through its
+group's one tie cell, and every output is left open. The gates, the tie
+cell and the tie net are dont_touch, so no repair resizes, moves into logic
+or removes them.
+
+The spare flops are treated differently, because the tree builder stops on
+a dont_touch flop, a flop with a tied clock breaks a scan chain that it sits
+in, and a flop that a change takes into use must join a chain. Each spare
+flop is therefore an ordinary scan flop that is not dont_touch. Its clock
+pin is on the ungated root of a clock, so the tree builder balances it like
+any other register, and it is stitched into the chains by location like the
+design's own flops. It joins the chain of its clock where it lengthens the
+chain least, between two of the design's flops that both lie within 10 um,
+never between two stages of a synchronizer, and after an ungated flop where
+one serves as well, so that its hops are short and share that flop's branch
+of the tree. Each spare flop lengthens its chain by one. Its D input is tied
+low, its scan enable is ``scan_en``, and its QN output drives only the next
+flop's scan input. A change that
+takes a spare flop wires the new logic to D and takes the new value from QN,
+which inverts as at every scan flop of the design, and the flop keeps its
+clock and its chain. A group's first spare flop takes the clock of most
+flops within the cover radius, and its second flop the other clock where
+that has 8 flops or more within half the radius, else the same one. In the
+partition, groups near the lock, the descrambler and the elastic buffer's
+write side thus hold ``rx_clk`` flops, and groups near the deskew buffer
+and the chain logic ``core_clk`` flops. Every flop of the top is on
+``core_clk``.
+Spare flops have no reset. A change that needs a reset value gates D with a
+reset term from a spare gate.
+
+Groups are placed before the scan chains, the clock tree, the later repair
+and routing, so that all of these see them. In the partition they follow
+global placement directly. At the top they follow the placement's first
+repair, because most of its buffers go along the long nets of the column
+strip and the corridor, where placement leaves few cells, and groups placed
+before it left 474 such buffers out of reach. The places
+follow the placed logic rather than a fixed grid. The candidate places lie
+in the rows midway between two M5 strap pairs, at every strap column, at
+least 2 um from any macro, so no group stands over an SRAM or a partition. A
+greedy cover then takes the candidate that reaches the most cell area not
+yet within a radius of a group, until every cell and every signal pin is
+reached. The pins count because the port buffers are placed next to them
+later. A group's share of the cell area is the
+area nearer to it than to any other group, and a share above a set figure
+gets a second group at its centre, so dense logic has more spares than
+sparse logic. Each group is set down in three rows of at most 70 sites
+(3.78 um) on the site grid, which fit between two strap pairs and keep the
+spares' pins away from the straps' via stacks, stepping over any tap. The
+groups are fixed there, so legalization and every later stage move the
+design's cells around them. At the top, repair after the groups stand
+still adds buffers along long nets, and a few land beyond the reach. Each
+repair stage therefore moves any cell that lies beyond the reach toward the
+nearest group, to 1.5 um inside it, before legalization. The settings of
+both levels are given below.
+
+=========  ======  ===============  ===============  ==============  ==========================
+Level      Reach   Cover radius     Candidates       Second group    Clocks of the spare flops
+=========  ======  ===============  ===============  ==============  ==========================
+partition  15 um   12 um            4.32 x 2.16 um   share > 140     ``core_clk`` or ``rx_clk``
+                                                     um\ :sup:`2`   by the flops nearby
+top        25 um   23 um            4.32 x 4.32 um   share > 180     ``core_clk``
+                                                     um\ :sup:`2`
+=========  ======  ===============  ===============  ==============  ==========================
+
+The cover radius is 3 um (partition) and 2 um (top) short of the reach,
+which leaves room for the cells that legalization moves. At the top a radius
+of 21 um took 95 groups, 4.2% of the cell area, where 23 um takes 81. Two figures are measured on the
+final layout of each level by the project's own check
+(``scripts/spare_check.py``). Reach holds when every standard cell has its
+centre within 15 um (partition) or 25 um (top) of the centre of a group that
+holds every kind of the mix. Area holds when the spares, tie cells
+included, take 1.5 to 4% of the level's standard-cell area, fill and taps
+aside. The check also fails a group that lacks a kind, a spare input that is
+not tied, a spare output that is connected, a spare pin under an M5 strap,
+and a run of spare flops that lengthens its chain by more than the reach
+beyond twice the distance to the design's nearest scan flop, which no chain
+order avoids. Utilization, counting the
+spares as placed cells, must stay within the targets of section 17.1 at the
+release 1.2 outlines.
+
+Release 1.3 keeps release 1.2's outlines, pins and macro placement, so that
+the top's floorplan and the chip's stand. The partition's pin placement
+gives release 1.2's pins from its own constraints. The top places every
+signal pin with the layer and shape that release 1.2's abstract gives it,
+because the netlist of release 1.2's RTL moved 32 pins on the west edge by
+up to 4.4 um under the constrained placement. An own check compares each
+level's LEF abstract, its outline and every pin's layer and shape, with
+release 1.2's (``scripts/lef_compare.py``, ``make abstract-check``).
+
 18. Clock tree
 ==============
 
