@@ -3,19 +3,19 @@ sre_lane,bench_cycles,10996
 sre_lane,bench_dict_shifts_per_kcycle,995.9
 sre_lane,bench_drift_blocks,201846
 sre_lane,bench_literal_shifts_per_kcycle,497.9
-sre_lane,cell_area_um2,2206.68
+sre_lane,cell_area_um2,2293.29
 sre_lane,core_area_um2,3918.64
 sre_lane,die_area_um2,4060.01
 sre_lane,excepted_endpoints,340
 sre_lane,exceptions,18
-sre_lane,hold_slack_ns,0.006457
+sre_lane,hold_slack_ns,0.007725
 sre_lane,max_delays_ns,0.47
 sre_lane,period_ns,0.941
-sre_lane,power_mw,4.08776
-sre_lane,setup_slack_ns,0.13272
+sre_lane,power_mw,4.16406
+sre_lane,setup_slack_ns,0.134649
 sre_lane,synth_cells,8424
-sre_lane,timed_endpoints,17584
-sre_lane,wire_length_um,69986
+sre_lane,timed_endpoints,17692
+sre_lane,wire_length_um,72604.6
 sre_top,bench_cycles,10996
 sre_top,bench_dict_shifts_per_kcycle,995.9
 sre_top,bench_drift_blocks,201846
@@ -33,20 +33,3 @@ sre_top,setup_slack_ns,0.048537
 sre_top,synth_cells,18289
 sre_top,timed_endpoints,40797
 sre_top,wire_length_um,1.30287e+06
-sre_top_eco1,bench_cycles,10996
-sre_top_eco1,bench_dict_shifts_per_kcycle,995.9
-sre_top_eco1,bench_drift_blocks,201846
-sre_top_eco1,bench_literal_shifts_per_kcycle,497.9
-sre_top_eco1,cell_area_um2,5478.41
-sre_top_eco1,core_area_um2,161248
-sre_top_eco1,die_area_um2,163259
-sre_top_eco1,excepted_endpoints,78
-sre_top_eco1,exceptions,8
-sre_top_eco1,hold_slack_ns,0.009979
-sre_top_eco1,max_delays_ns,10.941
-sre_top_eco1,period_ns,0.941
-sre_top_eco1,power_mw,128.707
-sre_top_eco1,setup_slack_ns,0.047229
-sre_top_eco1,synth_cells,18386
-sre_top_eco1,timed_endpoints,40821
-sre_top_eco1,wire_length_um,1.30384e+06
