@@ -595,7 +595,9 @@ below.
        The spares then take 3.3% of the partition's cell area and, with the
        groups of S1, 3.9% of the top's.
      - ECO 1's cells matched by kind to the spares within 25 um of their
-       places on the placed top, every cell served.
+       places. On the routed top of release 1.3 every cell of ECO 1, with
+       its loads as AO22, and its 10 buffers found a spare of its kind
+       within 25 um (a matching script of the review, outside the project).
      - built
    * - S3
      - medium

@@ -1146,27 +1146,27 @@ place (SRE Design Review, finding S2). All are
 plain RVT cells of types that the design already uses, at drive strengths
 that can drive a short net. The mix of one group is listed below.
 
-=====  ====================  ======  ====================  ==============================================
-Kind   Cell                  Number  Area                  Serves
-=====  ====================  ======  ====================  ==============================================
-flop   ``SDFHx1``            2       0.729 um\ :sup:`2`   a new register, clocked and in a scan chain
-ao21   ``AO21x1``            1       0.088 um\ :sup:`2`   AND-OR term, a load enable
-ao22   ``AO22x1``            2       0.262 um\ :sup:`2`   two-way select, AND-OR, a load-enable cone
-oa21   ``OA21x2``            2       0.204 um\ :sup:`2`   OR-AND term, the kind ECO 1 used most
-nand2  ``NAND2x1``           1       0.088 um\ :sup:`2`   extra term, gated enable
-nor2   ``NOR2x1``            1       0.088 um\ :sup:`2`   extra term, gated enable
-nand3  ``NAND3x1``           1       0.160 um\ :sup:`2`   three-input decode
-nor3   ``NOR3x1``            1       0.160 um\ :sup:`2`   three-input decode
-and2   ``AND2x2``            2       0.175 um\ :sup:`2`   gated enable, a shared term
-or2    ``OR2x2``             1       0.088 um\ :sup:`2`   extra term
-xor2   ``XOR2x2``            1       0.160 um\ :sup:`2`   inverted bit, compare, parity
-inv    ``INVx2``             2       0.117 um\ :sup:`2`   inverted term, inverter pair
-buf    ``BUFx2``             2       0.146 um\ :sup:`2`   slew or timing on a short net
-bufx4  ``BUFx4``             1       0.102 um\ :sup:`2`   a long net
-hold   ``HB2xp67``           2       0.146 um\ :sup:`2`   hold delay at FF
-tie    ``TIELOx1``           1       0.044 um\ :sup:`2`   ties every spare input of the group
-group                        23      2.756 um\ :sup:`2`
-=====  ====================  ======  ====================  ==============================================
+=====  ===========  ======  ==================  ===========================================
+Kind   Cell         Number  Area                Serves
+=====  ===========  ======  ==================  ===========================================
+flop   ``SDFHx1``   2       0.729 um\ :sup:`2`  a new register, clocked and in a scan chain
+ao21   ``AO21x1``   1       0.088 um\ :sup:`2`  AND-OR term, a load enable
+ao22   ``AO22x1``   2       0.262 um\ :sup:`2`  two-way select, AND-OR, a load-enable cone
+oa21   ``OA21x2``   2       0.204 um\ :sup:`2`  OR-AND term, the kind ECO 1 used most
+nand2  ``NAND2x1``  1       0.088 um\ :sup:`2`  extra term, gated enable
+nor2   ``NOR2x1``   1       0.088 um\ :sup:`2`  extra term, gated enable
+nand3  ``NAND3x1``  1       0.160 um\ :sup:`2`  three-input decode
+nor3   ``NOR3x1``   1       0.160 um\ :sup:`2`  three-input decode
+and2   ``AND2x2``   2       0.175 um\ :sup:`2`  gated enable, a shared term
+or2    ``OR2x2``    1       0.088 um\ :sup:`2`  extra term
+xor2   ``XOR2x2``   1       0.160 um\ :sup:`2`  inverted bit, compare, parity
+inv    ``INVx2``    2       0.117 um\ :sup:`2`  inverted term, inverter pair
+buf    ``BUFx2``    2       0.146 um\ :sup:`2`  slew or timing on a short net
+bufx4  ``BUFx4``    1       0.102 um\ :sup:`2`  a long net
+hold   ``HB2xp67``  2       0.146 um\ :sup:`2`  hold delay at FF
+tie    ``TIELOx1``  1       0.044 um\ :sup:`2`  ties every spare input of the group
+group               23      2.756 um\ :sup:`2`
+=====  ===========  ======  ==================  ===========================================
 
 Cells are named ``spare_gNN_KIND_K``, the tie cell ``spare_gNN_tie`` and its
 net ``spare_gNN_tie_lo``, with groups numbered from west to east. The net
@@ -1226,14 +1226,13 @@ repair stage therefore moves any cell that lies beyond the reach toward the
 nearest group, to 1.5 um inside it, before legalization. The settings of
 both levels are given below.
 
-=========  ======  ===============  ===============  ==============  ==========================
-Level      Reach   Cover radius     Candidates       Second group    Clocks of the spare flops
-=========  ======  ===============  ===============  ==============  ==========================
-partition  15 um   12 um            4.32 x 2.16 um   share > 140     ``core_clk`` or ``rx_clk``
-                                                     um\ :sup:`2`   by the flops nearby
-top        25 um   23 um            4.32 x 4.32 um   share > 180     ``core_clk``
-                                                     um\ :sup:`2`
-=========  ======  ===============  ===============  ==============  ==========================
+=========  ======  ============  ==============  ========================  ====================================
+Level      Reach   Cover radius  Candidates      Second group              Clocks of the spare flops
+=========  ======  ============  ==============  ========================  ====================================
+partition  15 um   12 um         4.32 x 2.16 um  share > 140 um\ :sup:`2`  ``core_clk`` or ``rx_clk``, by the
+                                                                           flops nearby
+top        25 um   23 um         4.32 x 4.32 um  share > 180 um\ :sup:`2`  ``core_clk``
+=========  ======  ============  ==============  ========================  ====================================
 
 The cover radius is 3 um (partition) and 2 um (top) short of the reach,
 which leaves room for the cells that legalization moves. At the top a radius
