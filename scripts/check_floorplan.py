@@ -376,13 +376,17 @@ def check_scan(design, library, settings, results):
         if broken:
             faults.append(f"{clock}: chains {' '.join(map(str, broken))} are broken, so balance is unknown")
             continue
-        counts = [len(chains[index]["flops"]) for index in indices]
+        # Spare flops join the chain that they stand by, so the design's own
+        # flops are balanced and the spares are counted beside them.
+        counts = [sum(1 for flop in chains[index]["flops"] if not flop.startswith("spare_g")) for index in indices]
+        spares = [len(chains[index]["flops"]) - count for index, count in zip(indices, counts)]
         spread = max(counts) - min(counts)
-        spreads.append(f"{clock} {min(counts)} to {max(counts)}")
+        spreads.append(f"{clock} {min(counts)} to {max(counts)}, spares {'/'.join(map(str, spares))}")
         if spread > scan["max_spread"]:
-            faults.append(f"{clock}: chains differ by {spread} flops")
+            faults.append(f"{clock}: chains differ by {spread} of the design's flops")
     results.add("scan balance", not faults and bool(spreads),
-                f"{', '.join(spreads) or 'nothing measured'} (at most {scan['max_spread']} apart)", faults)
+                f"{', '.join(spreads) or 'nothing measured'} (the design's flops at most {scan['max_spread']} apart)",
+                faults)
 
 
 # ---------------------------------------------------------------------------
