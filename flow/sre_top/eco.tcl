@@ -9,8 +9,11 @@ set_thread_count 8
 # ---------------------------------------------------------------------------
 # Margins (ps)
 # ---------------------------------------------------------------------------
-# Sign-off's extraction reads hold about 1.5 ps worse than the flow's.
-set top_eco_setup_margin 10
+# Sign-off's extraction reads hold about 1.5 ps worse than the flow's. Flat
+# timing counts the port budgets from the mean clock arrival of every
+# register, the partitions' too, and read status_ready's paths 19 ps worse
+# than the top alone (+11.0 against -8.0 ps), so setup keeps 30 ps here.
+set top_eco_setup_margin 30
 set top_eco_hold_margin  3
 
 read_db $top_build/7_route.odb
