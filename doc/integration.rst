@@ -13,18 +13,20 @@ the chip places the SerDes PLL and reference-clock block. The design is
 given in the SRE Host-Link Restore Engine Specification, cited below as the
 specification, and the ports, registers and events in SRE Interface.
 
-These notes describe release 1.2, which is release 1.1 with ECO 1 on its
-routed top (section 12). Release 1.1 clocks the rarely loaded registers of
-both levels through clock gates (specification, section 3.1). Every figure
-names the run that gave it. Sections 1 to 6 and 9 to 11 give the figures of
-the ``make signoff`` run of release 1.1, which rebuilt both levels from a
-clean checkout of commit 014ec37, and which ECO 1 leaves as they are or
-moves by less than the figures' last digit unless a section says otherwise.
-Sections 7, 8 and 12 give the ``make signoff`` run of release 1.2 at commit
-1de547d. The top sign-off and the partition sign-off are the sign-off runs
-of the two levels in a run, and the make targets named beside a figure were
-run on its routed layouts. Coordinates
-are in um from the south-west corner of the die, with the block in R0.
+These notes describe release 1.3, release 1.2's RTL laid out again on both
+levels with spare cells for metal-only changes, at release 1.2's outlines,
+pins and macro placement (section 13). Release 1.1 clocks the rarely loaded
+registers of both levels through clock gates (specification, section 3.1),
+and release 1.2 adds the lane skew to the ALIGNED event (section 12). Every
+figure names the run that gave it. Sections 7 and 13 give release 1.3's
+layouts, and its sign-off figures are in the README and in
+``runs/spares.rst``. Sections 1 to 6 and 9 to 11 give the figures of the
+``make signoff`` run of release 1.1 at commit 014ec37, which were not
+measured again for release 1.3 unless a section says so. The top sign-off
+and the partition sign-off are the sign-off runs of the two levels in a
+run, and the make targets named beside a figure were run on its routed
+layouts. Coordinates are in um from the south-west corner of the die, with
+the block in R0.
 
 1. Outline
 ==========
@@ -277,20 +279,23 @@ the specification, section 20.2, and its SDC views carry them.
 7. Scan
 =======
 
-The block has 36 scan chains, listed below with the lengths of the ``make
-signoff`` run of release 1.2 (SRE Interface, section 3.8). ECO 1 put its six
-new flops into top chain 0, which grew from 1,620 flops in release 1.1 to
-1,626. No chain mixes clock domains, so none has a lockup latch.
+The block has 36 scan chains, listed below with the lengths of the built
+layouts of release 1.3 (SRE Interface, section 3.8). Each chain holds the
+spare flops of its clock that stand near it (section 13), 54 in a partition
+and 168 at the top. No chain mixes clock domains, so none has a lockup
+latch.
 
 =========================  ============================  ============  ==========
 ``scan_in``, ``scan_out``  Chain                         Clock         Flops
 =========================  ============================  ============  ==========
-bit 4K                     partition K, chain 0          ``core_clk``  1,321
-bit 4K+1                   partition K, chain 1          ``core_clk``  1,320
-bit 4K+2                   partition K, chain 2          ``rx_clk_K``  808
-bit 4K+3                   partition K, chain 3          ``rx_clk_K``  807
-bit 32                     top chain 0                   ``core_clk``  1,626
-bits 33 to 35              top chains 1 to 3             ``core_clk``  1,620 each
+bit 4K                     partition K, chain 0          ``core_clk``  1,339
+bit 4K+1                   partition K, chain 1          ``core_clk``  1,335
+bit 4K+2                   partition K, chain 2          ``rx_clk_K``  820
+bit 4K+3                   partition K, chain 3          ``rx_clk_K``  816
+bit 32                     top chain 0                   ``core_clk``  1,687
+bit 33                     top chain 1                   ``core_clk``  1,676
+bit 34                     top chain 2                   ``core_clk``  1,647
+bit 35                     top chain 3                   ``core_clk``  1,644
 =========================  ============================  ============  ==========
 
 The gated flops are in the chains, each in a chain of its gate's root
@@ -302,8 +307,10 @@ below that gate. Every gate is open while the chains shift (section 4).
 mode, and the chip holds both at 0 in operation. Each is a constant of its
 mode in the constraints, so neither carries a timed transition. The scan
 flops have an inverting output, so data inverts at every flop of a chain.
-A full load takes 1,626 shifts, 16.26 us at 10 ns. ``make eco1-scan-shift``
-shifted all 36 chains of the release 1.2 layouts with no wrong bit.
+A full load takes 1,687 shifts, 16.87 us at 10 ns. ``make scan-shift-top``
+shifted all 36 chains of the release 1.3 layouts with no wrong bit, on the
+development build of commit 397f1fb, whose layouts the clean ``make
+signoff`` at that commit rebuilt byte for byte.
 
 8. Views
 ========
@@ -314,10 +321,9 @@ unless both sign-off runs say PASS. A ``MANIFEST`` in ``build/handoff/``
 lists every file with its size, checksum, the commit and the run it came
 from. The text views (LEF, Liberty and SDC) are also committed, each with a
 first line that names its make target, and sign-off checks that they match
-the built ones. The partition's views of release 1.2 are those of release
-1.1, under ``views/sre_lane/``. The top's are built from the ECO 1 layout
-and committed under ``views/sre_top_eco1/``, while ``views/sre_top/``
-keeps release 1.1's. The views are listed below.
+the built ones. The views of release 1.3 are committed under
+``views/sre_lane/`` and ``views/sre_top/``, and release 1.2's LEF views
+under ``views/release_1.2/``. The views are listed below.
 
 =======  ======================================================================================  ================================
 View     Contents                                                                                Corners
@@ -497,17 +503,14 @@ that shows it.
   order of the ALIGNED marker numbers over its sweep, when a lead aligns
   two markers on after a smaller lead aligned one on. It does not see the
   drop itself.
-* SRE Interface, cause 9, makes a RESUME stale when a stop is raised in
-  its cycle. Every release accepts a RESUME judged in the cycle in which a
-  lane stop is raised, raises RESUMED and stays stopped, and the lane's
-  stop event follows (SRE Design Review, finding K5). The cycle of a lane
-  stop is not seen at the ports, so the host reads the same words as for a
-  RESUME judged one cycle earlier. The reference model follows the
-  document, and no testbench run can tell the two apart.
-* The testbench reads the reference model's case files from
-  ``tests/cases`` of the checkout, also when sign-off runs the ECO's patched
-  copy, so a patch that changed the case files would not be seen. ECO 1
-  changes none.
+* The groups of spare cells are placed before any global route, so some
+  stand in congested routing. The design review found three of the top's
+  groups among the gcells that overflowed in the routing stage's global
+  route (SRE Design Review, finding S6, open). A change that uses them must
+  route through those gcells.
+* A spare flop whose group stands far from the design's flops lengthens its
+  scan chain by up to twice that distance (section 7), and the spare groups
+  in the top's south rows and corridor stand where the design has no flop.
 * The plan's 70% rule for the top's routing tracks is not met everywhere.
   91 tracks lay over it when the memory field was rebuilt (SRE Design
   Review, finding I4), and 21 tracks on 21 gcell edges lie over it at the
@@ -546,3 +549,42 @@ by a marker slot whose lanes already carry the next marker's number, which
 ends one marker later than section 5.4 used to say. The document now gives
 the design's behaviour, which is that of every release. It also states the
 order of the slot checks, which it left open before.
+
+13. Release 1.3 and its spare cells
+===================================
+
+Release 1.3 is release 1.2's RTL laid out again on both levels with
+spare-cell groups (specification, section 17.4). The outlines, every pin's
+layer and shape and the macro placement are release 1.2's, so the chip's
+floorplan and its connections to the block stand as they were. ``make
+abstract-check`` compares both levels' LEF abstracts with release 1.2's
+(``views/release_1.2``) on every ``make signoff`` run.
+
+The spares of each level are listed in a generated inventory, committed
+with its generator (``scripts/spare_inventory.py``, ``make
+spare-inventory-update``): ``doc/spares/sre_lane_spares.csv`` and
+``doc/spares/sre_top_spares.csv``. Each row gives a spare's instance, cell,
+kind, group, place in um from the level's south-west corner, orientation,
+and the centre of its group. A group holds two spare flops, two AO22, two
+OA21, two AND2, two inverters, two BUFx2, two HB2xp67 hold cells, and one
+each of AO21, NAND2, NOR2, NAND3, NOR3, OR2, XOR2 and BUFx4, with the tie
+cell ``spare_gNN_tie`` on the net ``spare_gNN_tie_lo``. The partition's
+spares are in every placement of it, under the placement's instance name.
+
+A metal-only change on release 1.3 takes its cells from the groups within
+15 um (partition) or 25 um (top) of the logic that it changes:
+
+* It cuts each spare input that it uses off the tie net and wires it to the
+  change's net, and wires the spare's output, which is open, to the load.
+  The other inputs of a used gate stay tied low.
+* A spare flop is already clocked on the ungated root of its clock and sits
+  in a scan chain, so the change wires D and takes the new value from QN,
+  which inverts. A flop that needs a reset value gets it through a spare
+  gate on D.
+* The spare gates, the tie cells and the tie nets are dont_touch, and the
+  change clears that on the cells and nets that it edits.
+* No cell moves, so the base layers stay as they are. The trial in
+  ``runs/spares.rst``, section 5, made such a change with
+  ``flow/sre_top/metal_eco.tcl`` and an edit file. It used M1 to M3 alone,
+  and sign-off's frozen check with ``keep = ["base_layers"]`` found the
+  base layers and M4 to M9 unchanged.

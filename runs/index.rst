@@ -47,6 +47,11 @@ lane, clean, exit 0     a782c40  ``signoff``         +132.7  0         +6.5     
 top, ECO 1, exit 0      a782c40  ``signoff``         +47.2   0         +10.0    -         0    (51.8%)
 lane, release bars      890b492  ``release``         +132.7  0         +6.5     -         0    2,242 (57.2%)
 top, ECO 1, rel. bars   890b492  ``release``         +47.2   0         +10.0    -         0    (51.8%)
+top spares, placement   83cee48  ``top-final``       +42.0   0         +9.9     -         0    678 cells out of reach
+top spares, repair      9597cc2  ``top-final``       +47.2   0         +10.7    -         0    2 cells out of reach
+lane spares, routed     06b201a  ``lane-final``      +132.2  0         +7.4     -         0    2,293 (59.4%)
+lane spares, sign-off   06b201a  ``lane-signoff``    +134.6  0         +7.7     -         0    2,293 (59.4%)
+top spares, routed      d7b74ca  ``top-final``       +11.0   0         +8.0     -         0    (52.1%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the
@@ -67,4 +72,5 @@ runs that changed the design.
 * ``releases.rst``: each release's section, newest first, with the tables that the README leaves out.
 * ``eco1.rst``: functional ECO 1 on the routed release 1.1 top, its patch, frozen check and figures before and after.
 * ``handoff_views.rst``: the SDC views written for one mode and corner, from sign-off's reference registers.
+* ``spares.rst``: the spare cells of release 1.3, their figures and cost, the top's IR map and the metal-only trial.
 * ``status_events.rst``: every event word compared with SRE Interface, the realignment case that it found, and mutant 110.

@@ -13,7 +13,68 @@ newest first, and each table names the run that made its figures. The
 README gives the current release's targets and one row for every earlier
 release.
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is commit 890b492: release 1.1 with ECO 1, which adds six scan
+flops and 21 gates to the routed top, with 10 buffers for their nets, and
+moves or removes no cell. The partition, the outline, the pins and every
+other cell of the top are those of release 1.1. The patch, its frozen
+check and the figures before and after are in ``runs/eco1.rst``, and the
+design review of the change in ``doc/design_review.rst`` (section 5).
+``make release`` at 890b492, in a clone inside the project folder so that
+the lock check applied, on the layouts of the clean run at 81ebb07, said
+SIGNOFF PASS for the partition in 29 checks and the ECO top in 32 checks
+and exited 0 (22:20 to 23:49 UTC on 2026-12-26). Later commits change only
+the hand-off's timing check (``runs/handoff_views.rst``, section 4) and the
+records, which the release's checks do not read. Release 1.2 builds from
+its commit: a sign-off run there now reads the lock's RTL, which holds the
+change, as changed.
+
+The table below gives each target of the specification with the figure
+that the ``make signoff`` run at commit 1de547d measured, and the check or
+make target within that run that gave it; the clean runs at 81ebb07 and
+a782c40 gave the same figures. The partition's figures are
+those of release 1.1, measured again in that run. Figures that rest on the
+typical-only SRAM views are estimates. Utilization counts every placed
+instance over the core, which at the top is the L (specification, section
+17.1).
+
+=================================  ==============  ==========================  ===================================
+Target                             Limit           Measured                    Check in that run
+=================================  ==============  ==========================  ===================================
+Dictionary shifts per 1,000 cyc.   >= 995          995.9                       sign-off bench, workload run
+Literal shifts per 1,000 cycles    >= 497          497.9                       sign-off bench, literal run
+Skew and ppm acceptance restore    bit-exact       bit-exact at 24 blocks      sign-off bench, skew run
+ALIGNED lane skew at 24 blocks     22 to 26        24                          sign-off bench, skew run
+Column latency                     <= 7 cycles     6 cycles, both kinds        RTL assertion, every bench run
+Power, partition                   <= 6.0 mW       4.09 mW                     partition sign-off, power
+Power, whole block                 <= 150 mW       128.7 mW (est.)             ECO top sign-off, power
+Partition setup / hold (SS / FF)   >= 0            +132.7 / +6.5 ps            partition sign-off, slack
+Partition utilization              58 +- 3%        57.2%                       ``make eco1-targets``
+Partition die area                 <= 4,850 um2    4,060.0 um2                 partition sign-off, goals
+Partition IR drop                  <= 1.5%         0.30%                       partition sign-off, ir
+rx_clk skew / insertion, flat      80 / 350 ps     9.9 / 154.0 ps              ``make eco1-clock-tree-report``
+Gray pointer skew / worst bit      100 / 470 ps    20.6 / 146.1 ps             ``make eco1-gray-report``
+core_clk skew / insertion, flat    100 / 595 ps    44.6 / 477.8 ps (est.)      ``make eco1-clock-tree-report``
+Clock gates, enable setup / hold   >= 0            +80.9 / +101.9 ps           ``make eco1-clock-tree-report``
+Top setup / hold (SS / FF)         >= 0            +47.2 / +10.0 ps (est.)     ECO top sign-off, slack
+Flat setup / hold (SS / FF)        >= 0            +39.5 / +6.8 ps (est.)      ``make eco1-flat``
+Top utilization                    52 +- 4%        51.8%                       ``make eco1-targets``
+Top die area                       <= 176,000 um2  163,259 um2                 ECO top sign-off, goals
+Top IR drop                        <= 1.5%         1.10%                       ECO top sign-off, ir
+Channels                           <= 12 um        12.00 um                    ``make eco1-targets``
+SLVT share                         <= 35%          0.0%                        ``make eco1-targets``
+Scan shift, 36 chains              no wrong bit    no wrong bit                ``make eco1-scan-shift``
+Unknowns after reset, netlists     none            0 of 1,056 output bits      ``make eco1-xcheck``
+ECO cells added / moved            <= 37 / <= 0    37 / 0                      ECO top sign-off, goals
+Mutants, partition (all / ctrl.)   85% / 70%       93.3% / 85.0%               partition sign-off, mutants
+Mutants, top (all / control)       85% / 70%       100% / 100%                 ECO top sign-off, mutants
+Coverage, partition (lines / br.)  90% / 90%       100% / 98.9%                partition sign-off, coverage
+Coverage, top (lines / branches)   90% / 90%       99.6% / 99.2%               ECO top sign-off, coverage
+=================================  ==============  ==========================  ===================================
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit 1923481, the sources of the ``make signoff``
@@ -40,7 +101,7 @@ said SIGNOFF PASS in 31 checks (12:01 to 13:24 UTC). Both included the
 lock and record checks, and nothing was open.
 
 The release holds the same kinds of files and hand-off as release 1.0
-(section 2), and the integration notes (``doc/integration.rst``) give the
+(section 3), and the integration notes (``doc/integration.rst``) give the
 new outline, the gates in each clock tree and the power of release 1.1.
 
 The table below gives each target of the specification with the figure
@@ -98,7 +159,7 @@ top        about 18,500    18,283    top sign-off, size
 block      about 183,000   85,627    top sign-off, all levels
 =========  ==============  ========  =====================================
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is commit 21c9af3, the commit of the ``make signoff`` run
