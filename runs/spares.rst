@@ -74,26 +74,40 @@ says flat.
 ===================================  =================  ================  ================
 Figure                               Release 1.2        Release 1.3       Change
 ===================================  =================  ================  ================
-partition setup at SS, sign-off      +132.7 ps          +134.6 ps         +1.9 ps
-partition hold at FF, sign-off       +6.5 ps            +7.7 ps           +1.2 ps
+partition setup at SS, sign-off      +132.7 ps          +134.6 ps
++1.9 ps
+partition hold at FF, sign-off       +6.5 ps            +7.7 ps
++1.2 ps
 partition power, workload            4.09 mW            4.16 mW           +1.9%
 partition cell area                  2,206.7 um2        2,293.3 um2       +3.9%
 partition wire length                69,986 um          72,605 um         +3.7%
-partition utilization                57.2%              59.4%             +2.2 points
-partition IR drop                    0.30%              0.32%             +0.02 points
-partition core_clk skew / insertion  12.4 / 188.9 ps    10.8 / 186.3 ps   -1.6 / -2.6 ps
-partition rx_clk skew / insertion    9.9 / 168.4 ps     9.3 / 168.3 ps    -0.6 / -0.1 ps
-Gray pointer skew / worst bit        20.6 / 146.1 ps    15.4 / 143.0 ps   -5.2 / -3.1 ps
-top setup at SS, sign-off            +47.2 ps           +24.2 ps          -23.0 ps
-top hold at FF, sign-off             +10.0 ps           +7.5 ps           -2.5 ps
-flat setup at SS / hold at FF        +39.5 / +6.8 ps    +12.6 / +8.0 ps   -26.9 / +1.2 ps
-core_clk skew / insertion, flat      44.6 / 477.8 ps    66.8 / 507.1 ps   +22.2 / +29.3 ps
-clock gates, enable setup / hold     +80.9 / +101.9 ps  +61.0 / +86.5 ps  -19.9 / -15.4 ps
-block power, workload (est.)         128.7 mW           running           -
-top cell area                        5,478.4 um2        running           -
-top wire length                      1,303,839 um       running           -
-top utilization                      51.8%              52.1%             +0.3 points
-top IR drop                          1.10%              running           -
+partition utilization                57.2%              59.4%
++2.2 points
+partition IR drop                    0.30%              0.32%
++0.02 points
+partition core_clk skew / insertion  12.4 / 188.9 ps    10.8 / 186.3 ps
+-1.6 / -2.6 ps
+partition rx_clk skew / insertion    9.9 / 168.4 ps     9.3 / 168.3 ps
+-0.6 / -0.1 ps
+Gray pointer skew / worst bit        20.6 / 146.1 ps    15.4 / 143.0 ps
+-5.2 / -3.1 ps
+top setup at SS, sign-off            +47.2 ps           +24.2 ps
+-23.0 ps
+top hold at FF, sign-off             +10.0 ps           +7.5 ps
+-2.5 ps
+flat setup at SS / hold at FF        +39.5 / +6.8 ps    +12.6 / +8.0 ps
+-26.9 / +1.2 ps
+core_clk skew / insertion, flat      44.6 / 477.8 ps    66.8 / 507.1 ps
++22.2 / +29.3 ps
+clock gates, enable setup / hold     +80.9 / +101.9 ps  +61.0 / +86.5 ps
+-19.9 / -15.4 ps
+block power, workload (est.)         128.7 mW           130.2 mW (est.)   +1.1%
+top cell area                        5,478.4 um2        5,826.2 um2       +6.3%
+top wire length                      1,303,839 um       1,354,886 um      +3.9%
+top utilization                      51.8%              52.1%
++0.3 points
+top IR drop                          1.10%              1.10%
+0.00 points
 scan chains, longest                 1,626 flops        1,687 flops       +61
 ===================================  =================  ================  ================
 
@@ -112,9 +126,11 @@ corridor along the notch), so the tree reaches further. The earliest sink
 of the flat tree is now a spare flop (``spare_g46_flop_0``, 440.3 ps
 against 507.1 ps for the latest). The top's setup margin, its flat setup
 and the clock gates' enable slack fell with it, as section 6 describes.
-The top's setup fell by 23.0 ps and its hold by 2.5 ps, for the reasons
-of section 6. Its power, IR drop, cell area and wire length were still
-being measured by its sign-off when this was committed.
+The top's setup fell by 23.0 ps and its hold by 2.5 ps, for the reasons of
+section 6. Its cell area grew by the spares (231.5 um\ :sup:`2`, 4.2%) and
+by the repair around them, and its power by 1.1%, of which 0.47 mW is clock
+power of the larger tree and 0.14 mW the spare flops' sequential power. The
+IR drop stays at 1.10%, set by the dictionary SRAMs (section 4).
 
 3. Worst paths
 ==============
@@ -170,9 +186,6 @@ The top, release 1.2 (the ECO top's sign-off of the same run):
 
 The top, release 1.3:
 
-The top's sign-off had timed both modes when this was committed (its
-timing reports, read by ``scripts/worst_paths.py``):
-
 .. code-block:: text
 
    setup   +24.2 ps  func  SS  status_ready -> u_status.entry_q[169]
@@ -186,9 +199,9 @@ timing reports, read by ``scripts/worst_paths.py``):
    hold     +9.2 ps  shift FF  scan_in[11] -> u_lane2
    hold    +10.5 ps  func  FF  u_merge.literal_q[754] -> u_merge.literal_q[741]
 
-The worst setup paths are the same family as release 1.2's, 23 ps
-shorter of margin (section 6). The worst hold path is a scan hop from a
-spare flop on the ungated root into a gated stage 2 payload flop, which the
+The worst setup paths are the same family as release 1.2's, with 23 ps
+less margin (section 6). The worst hold path is a scan hop from a spare
+flop on the ungated root into a gated stage 2 payload flop, which the
 functional hold check times too.
 
 4. IR drop of the top
@@ -213,7 +226,9 @@ pins that feed the analysis lie within 11 um of every node, so distance to
 a source is not the cause. The grid and macro scripts and the SRAM power
 are unchanged since release 1.0, and no IR file of release 1.0 was kept, so
 the step from 0.98% to 1.10% between releases 1.0 and 1.1 stays unexplained.
-Release 1.3's partition reads 0.32% in its sign-off. The top's IR drop of release 1.3 was not yet measured when this was committed.
+In release 1.3's sign-off the partition reads 0.32% and the top 1.10% (7.68
+mV), where the top read 1.10% (7.69 mV) in release 1.2, so the spares moved
+neither reading.
 
 5. A trial of the metal-only flow
 =================================
