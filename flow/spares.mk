@@ -56,9 +56,9 @@ abstract-check: $(LANE_VIEW_LEF) $(TOP_VIEW_DIR)/sre_top.lef
 	mkdir -p $(SPARES_DIR)
 	status=0; \
 	python3 scripts/lef_compare.py --reference $(ABSTRACT_REFERENCE)/sre_lane.lef --built $(LANE_VIEW_LEF) \
-		| tee $(SPARES_DIR)/sre_lane_abstract.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+		> $(SPARES_DIR)/sre_lane_abstract.txt 2>&1 || status=1; cat $(SPARES_DIR)/sre_lane_abstract.txt; \
 	python3 scripts/lef_compare.py --reference $(ABSTRACT_REFERENCE)/sre_top.lef --built $(TOP_VIEW_DIR)/sre_top.lef \
-		| tee $(SPARES_DIR)/sre_top_abstract.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+		> $(SPARES_DIR)/sre_top_abstract.txt 2>&1 || status=1; cat $(SPARES_DIR)/sre_top_abstract.txt; \
 	exit $$status
 
 .PHONY: spare-check spare-inventory-update abstract-check
