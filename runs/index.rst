@@ -52,6 +52,10 @@ top spares, repair      9597cc2  ``top-final``       +47.2   0         +10.7    
 lane spares, routed     06b201a  ``lane-final``      +132.2  0         +7.4     -         0    2,293 (59.4%)
 lane spares, sign-off   06b201a  ``lane-signoff``    +134.6  0         +7.7     -         0    2,293 (59.4%)
 top spares, routed      d7b74ca  ``top-final``       +11.0   0         +8.0     -         0    (52.1%)
+top spares, sign-off    397f1fb  ``top-signoff``     +24.2   0         +7.5     -         0    (52.1%)
+lane, clean, exit 2     397f1fb  ``signoff``         +134.6  0         +7.7     -         0    2,293 (59.4%)
+top, clean, exit 2      397f1fb  ``signoff``         +24.2   0         +7.5     -         0    (52.1%)
+lane, release bars      c10005f  ``release``         +134.6  0         +7.7     -         0    2,293 (59.4%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the

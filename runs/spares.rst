@@ -347,3 +347,11 @@ project's spare check.
   +39.5 ps flat) was not won back. Leaving the spare flops out of the tree
   and hanging them on its leaves afterwards, as the SRAMs' clock pins are,
   is the step that this record proposes next.
+- The clean ``make signoff`` at 397f1fb said SIGNOFF PASS for both levels
+  with figures equal to the recorded ones, but ``make abstract-check``
+  stopped after the partition's comparison, because its recipe used a
+  construct of bash that make's ``/bin/sh`` lacks, and the run exited 2
+  before its hand-off. The recipe was fixed in 706f096. On the same build
+  the abstract check then passed both levels and ``make handoff`` passed
+  8 of 8, but no ``make signoff`` has exited 0 as one command at this
+  release.
