@@ -228,19 +228,21 @@ Both resets are active low, assert asynchronously and are synchronized
 inside the block. Their minimum lengths are listed below (specification,
 section 14.4).
 
-==============  ======================  =================  =============================================================
-Reset           Minimum assertion       While              After the release
-==============  ======================  =================  =============================================================
-``core_rst_n``  16 ``core_clk`` cycles  all rx clocks run  out of reset 5 or 6 ``core_clk`` edges after the rise
-``rx_rst_n_K``  16 ``rx_clk_K`` cycles  ``core_clk`` runs  lane up once it has locked and ended the reset-busy handshake
-==============  ======================  =================  =============================================================
+==============  ======================  ==================  ======================================================================
+Reset           Minimum assertion       While               After the release
+==============  ======================  ==================  ======================================================================
+``core_rst_n``  16 ``core_clk`` cycles  ``core_clk`` runs   out of reset 5 or 6 ``core_clk`` edges after the rise, lanes up at
+                                                            edge 21 to 24
+``rx_rst_n_K``  16 ``rx_clk_K`` cycles  ``rx_clk_K`` runs   handshake done by ``core_clk`` edge 16 to 20, lane up once locked
+==============  ======================  ==================  ======================================================================
 
 The resets may assert and release at any time and in either order, and
-when both assert each is held for its own minimum. An rx clock that stops
-during a core reset leaves its lane down until the clock runs again. After
-``core_rst_n`` falls, ``chain_shift`` can stay at 1 for up to four more
-``core_clk`` edges, so the array can take up to four more shifts (SRE
-Interface, section 6). The link is ready when the status port reports
+when both assert each is held for its own minimum. The reset-busy handshake
+ends after the reset, whatever its length. An rx clock that stops during a
+core reset leaves its lane down until the clock runs again. For up to four
+``core_clk`` edges after ``core_rst_n`` falls the core outputs can keep
+their values, so ``chain_shift`` can give up to four more shifts and a
+status word can still move (SRE Interface, section 6). The link is ready when the status port reports
 ALIGNED, one to two marker periods after all lanes are up (specification,
 section 7.5).
 

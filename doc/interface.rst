@@ -145,19 +145,22 @@ advanced. ``dsk_data`` is valid only in that cycle, and in other cycles it
 follows the entry at the read pointer. A pop sampled while no entry is
 releasable is ignored, and ``dsk_valid`` stays 0.
 
-A ``dsk_align`` sampled at 1 empties the buffer and clears
+A ``dsk_align`` sampled at 1 at edge A empties the buffer at edge A+1, so
+``dsk_count`` is 0 from A+1, and the partition stays flushed through the
+edge after the last one that samples it at 1. It also clears
 ``elastic_overflow`` and ``deskew_overflow``. The top holds ``dsk_align`` at
 1 for many cycles, while a lane is down and until every lane has passed one
-marker. The partition then stays flushed. Its buffer stays empty, every block
-that its elastic read side delivers is dropped, and the read side keeps
-running. While flushed, ``dsk_count`` is 0, ``dsk_marker`` is 1 once a marker
-has arrived since the lane came up, and ``dsk_data`` holds a marker entry
-whose bits 15:8 give the number of the last marker that arrived. Once
-``dsk_align`` is 0 the partition writes nothing until a marker block arrives.
-That marker is written, and ``dsk_marker`` is 1 while it is the head, until
-it is popped or ``dsk_align`` rises again. Later markers leave
-``dsk_marker`` at 0. A ``dsk_pop`` sampled at the same edge as ``dsk_align``
-or at the next edge is discarded, and ``dsk_valid`` stays 0.
+marker. Its buffer stays empty, every block that its elastic read side
+delivers is dropped, and the read side keeps running. While flushed,
+``dsk_count`` is 0, ``dsk_marker`` is 1 once a marker has arrived since the
+last reset of either domain (a loss of block lock does not clear it), and
+``dsk_data`` holds a marker entry whose bits 15:8 give the number of the
+last marker that arrived. Once ``dsk_align`` is 0 the partition writes
+nothing until a marker block arrives. That marker is written, and
+``dsk_marker`` is 1 while it is the head, until it is popped or
+``dsk_align`` rises again. Later markers leave ``dsk_marker`` at 0. A
+``dsk_pop`` sampled at the same edge as ``dsk_align`` or at the next edge is
+discarded, and ``dsk_valid`` stays 0.
 
 The top's use of these ports is given in the specification, section 7.
 
@@ -171,9 +174,9 @@ without a column ``chain_shift`` is 0 and ``chain_out`` holds its value.
 
 A ``col_readback`` sampled at 1 at edge X starts a readback. ``chain_shift``
 is 1 for the 1,026 cycles that start at edge X+1, and ``lane_sig_done`` is 1
-in the cycle after the last of them. While a readback runs, ``col_valid``
-and ``col_readback`` are ignored. The top does not drive ``col_valid`` and
-``col_readback`` at 1 in one cycle.
+in the cycle after the last of them. ``col_valid`` and ``col_readback``
+sampled at edges X+1 to X+1026 are ignored, and from X+1027 they are taken.
+The top does not drive ``col_valid`` and ``col_readback`` at 1 in one cycle.
 
 3.6 Signature interface
 -----------------------
@@ -182,8 +185,9 @@ and ``col_readback`` are ignored. The top does not drive ``col_valid`` and
 signature, and ``lane_sig_we[1]`` into bits 63:32, at the edge that samples
 them. With both bits at 1 the same word goes into both halves.
 ``lane_sig_match`` is valid in the cycle of ``lane_sig_done`` and is 1 when
-the lane's MISR equals the expected signature held in that cycle. The
-signature is defined in the specification, section 12.
+the lane's MISR equals the expected signature held in the last cycle of the
+readback, the cycle before ``lane_sig_done``. The signature is defined in
+the specification, section 12.
 
 3.7 Lane status and counters
 ----------------------------
@@ -473,17 +477,19 @@ Order  Check                                                   Event when it fai
 11     all lanes hold blocks of one kind                       PROTOCOL 2
 =====  ======================================================  ====================
 
+Checks 7 to 10 judge only a slot whose eight blocks are all of that slot's
+kind (specification, section 8), and every other slot fails check 11.
 Check 9 takes, of the lanes whose configuration block fails, the lowest one,
 and reports the first cause of that lane in the order 4, 5, 6.
 
 5.3 Order and queue
 -------------------
 
-The queue holds 8 events. An event raised by a slot (RESTORE_DONE,
-ALIGN_ERROR, PROTOCOL, RESUMED and ALIGNED) is stored in the cycle in which
-it is raised, or is lost if the queue is full. A lost event still takes its
-number, so the numbers of the stored events show a gap, and it is counted.
-The count stops at 255.
+The queue holds 8 events, the one on ``status_data`` included. An event
+raised by a slot (RESTORE_DONE, ALIGN_ERROR, PROTOCOL, RESUMED and ALIGNED)
+is stored in the cycle in which it is raised, or is lost if the queue is
+full. A lost event still takes its number, so the numbers of the stored
+events show a gap, and it is counted. The count stops at 255.
 
 All other events wait until a cycle in which the queue has room and no slot
 event is stored, and are then stored one per cycle in the order LOST,
@@ -563,8 +569,10 @@ begins with the distances 5 and 12.
 ======================
 
 No port accepts a transfer while the logic behind it is in reset. The table
-below gives the ports during each reset. The minimum lengths are given in
-the specification, section 14.
+below gives the ports during each reset. The values below hold from the
+fourth ``core_clk`` edge after ``core_rst_n`` falls; before it the outputs
+can keep their values. The minimum lengths are given in the specification,
+section 14.
 
 ============================================  ========================  ===================================
 Ports                                         During a core reset       During a reset of lane K
@@ -584,14 +592,15 @@ Ports                                         During a core reset       During a
 ``lane_sig_done``, ``lane_sig_match``         0                         unchanged
 ============================================  ========================  ===================================
 
-After ``core_rst_n`` falls, ``chain_shift`` can stay at 1 for up to four
-``core_clk`` edges, because the reset passes three flops before every
-register clears at the next edge (specification, section 14.1). Up to four
-more shifts can therefore happen. The top and the partitions leave reset
-five or six edges after ``core_rst_n`` rises. An input sampled at the first
-edge at which the logic behind it sees its reset released is taken. After
-either reset the deskew buffer hunts as after ``dsk_align``, and the top
-realigns all lanes once all are up.
+After ``core_rst_n`` falls, every core output can keep its value for up to
+four ``core_clk`` edges, because the reset passes three flops before every
+register clears at the next edge (specification, section 14.1). A status
+word can still move, and ``chain_shift`` can give up to four more shifts.
+The top and the partitions leave reset five or six edges after
+``core_rst_n`` rises. An input sampled at the first edge at which the logic
+behind it sees its reset released is taken. After either reset the deskew
+buffer hunts as after ``dsk_align``, and the top realigns all lanes once all
+are up.
 
 7. Requests on one resource
 ===========================
@@ -650,8 +659,8 @@ Where requests meet on one address or resource, the outcomes are as below.
      - Discarded, with no write, shift or command, until a RESUME quotes the
        number of the latest stop event. A RESUME with any other number is
        ignored and reported as PROTOCOL cause 9, which does not stop the
-       engine. The other lanes' blocks in the slot of an accepted RESUME are
-       discarded too.
+       engine. The other lanes' blocks in the slot of a RESUME, accepted or
+       stale, are discarded.
    * - RESUME that quotes the latest stop, and a lane stop
      - The outcome depends on the cycle in which the lane stop is raised,
        which the ports do not show. The host sees one of the orders below at

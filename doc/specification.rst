@@ -618,7 +618,7 @@ control            configuration or no-op on each lane              configuratio
 The releasable count guarantees that the LIT_SECOND slot follows its
 LIT_FIRST slot in the next cycle. Any other mix of kinds is a protocol error
 (mixed slot), except that a slot holding a marker is judged as a marker slot.
-A slot is always either a control slot or a column slot, so configuration
+A legal slot is either a control slot or a column slot, so configuration
 writes and column reads cannot share a slot.
 
 9. Configuration
@@ -794,7 +794,8 @@ the stopped state unless the event of an earlier stop still waits to be
 stored. It clears the stopped state and raises RESUMED. A RESUME that
 quotes any other number, or that comes while the engine is not stopped, is
 ignored and reported as a stale RESUME, which does not stop the engine. The
-other lanes' blocks in the slot of an accepted RESUME are discarded too.
+other lanes' blocks in the slot of a RESUME, accepted or stale, are
+discarded.
 The checks made while stopped are listed in SRE Interface, section 5.2.
 
 A lane stop raised in the cycle in which the sequencer judges a RESUME does
@@ -847,65 +848,105 @@ the chain and signature logic run in ``core_clk``.
 
 Either reset clears both pointers of the elastic buffer. Each side has a busy
 flag, and neither side writes or reads while its flag is set (FIFO Generator
-usage guide, sections 9.1 and 9.2). A reset in one domain is passed to the
-other through a two-stage synchronizer as a request. The other side then
-clears its pointer and answers with an acknowledge through a second
-synchronizer.
-Both busy flags fall only after both sides are out of reset and have seen
-each other's acknowledge, which is the sequence of section 9.3 of the guide
-done by the hardware. ``lane_status.up`` stays 0 until the handshake is
-done.
+usage guide, sections 9.1 and 9.2). The read side runs every clear as a
+four-phase handshake with one acknowledge, the write side's, and each signal
+crosses through a two-stage synchronizer. The steps are listed below.
+
+====  ======================================================================================
+Step  Action
+====  ======================================================================================
+1     The read side raises its request after either reset: after its own, and after a
+      lane reset on the write side's request, which the write side holds from its reset
+      until it sees the read side's request.
+2     The write side, once out of reset and seeing the request, sets its busy flag, clears
+      its pointer and raises its acknowledge ``CLEAR_LEAD`` (2) cycles later.
+3     The read side clears its pointer once it has held its request for
+      ``REQUEST_DWELL`` (6) cycles out of reset and sees the acknowledge. It drops the
+      request ``CLEAR_LEAD`` cycles after its clear.
+4     The write side drops its acknowledge and its busy flag when it sees the request
+      fall. The read side drops its busy flag once the acknowledge has fallen.
+====  ======================================================================================
+
+The deskew buffer is held empty while the read side is busy. Neither side
+acknowledges while it is in reset, and the read side counts its dwell only
+once it is out of reset, so the handshake ends after the reset, whatever the
+reset's length. ``lane_status.up`` stays 0 until the handshake is done.
 
 14.4 Minimum lengths
 --------------------
 
-Each reset must be held long enough for its request to reach the other
-domain and for the acknowledge to come back, while each pipeline it clears
-takes its reset. A core reset must be held for at least 16 ``core_clk``
-cycles with all rx clocks running. A lane reset must be held for at least 16
-``rx_clk`` cycles of its lane with ``core_clk`` running. Both resets together
-must each be held for their minimum, and since the clocks are within
-200 ppm of each other that is 16 cycles of either. They can end in either
-order.
+A reset must be held until every pipeline that it clears has taken it. The
+handshake sets no minimum, because it ends after the reset. A core reset
+must be held for at least 16 ``core_clk`` cycles, and a lane reset for at
+least 16 ``rx_clk`` cycles of its lane, each with its own clock running.
+Both resets together must each be held for their minimum, and since the
+clocks are within 200 ppm of each other that is 16 cycles of either. They
+can end in either order.
 
 The core reset needs the cycles below, counted from the fall of
 ``core_rst_n``.
 
-========================================================================  ======
-Step                                                                      Cycles
-========================================================================  ======
-synchronizer output falls at once, three flops to every register          3 core
-core flops clear, elastic read side raises its request                    1 core
-request into ``rx_clk``, two stages and up to one cycle of phase          3 rx
-write side clears its pointer and raises its acknowledge                  1 rx
-acknowledge into ``core_clk``, two stages and up to one cycle of phase    3 core
-total                                                                     11
-========================================================================  ======
+===================================================================  ======
+Step                                                                 Cycles
+===================================================================  ======
+synchronizer output falls at once, three flops to every register     3 core
+every ``core_clk`` register clears                                   1 core
+total                                                                4
+===================================================================  ======
 
-The lane reset needs the cycles below, counted from the fall of
+The lane reset needs the cycle below, counted from the fall of
 ``rx_rst_n_K``.
 
-======================================================================  ======
-Step                                                                    Cycles
-======================================================================  ======
-synchronizer output falls at once, rx flops clear, request raised       1 rx
-request into ``core_clk``, two stages and up to one cycle of phase      3 core
-read side clears its pointer and the deskew buffer, raises acknowledge  1 core
-acknowledge into ``rx_clk``, two stages and up to one cycle of phase    3 rx
-total                                                                   8
-======================================================================  ======
+===================================================================  ======
+Step                                                                 Cycles
+===================================================================  ======
+synchronizer output falls at once, every ``rx_clk`` register clears  1 rx
+total                                                                1
+===================================================================  ======
 
-The minimum of 16 cycles leaves 5 cycles of margin for the core reset and 8
-for the lane reset. An rx clock that is stopped during a core reset leaves
-its lane busy and down until the clock runs and the handshake ends.
+The minimum of 16 cycles leaves 12 cycles of margin for the core reset and
+15 for the lane reset. An rx clock that is stopped during a core reset
+leaves its lane busy and down until the clock runs and the handshake ends.
 
 After ``core_rst_n`` rises, the top and the partitions leave reset five or
 six edges later (two synchronizer stages, one more edge if the first stage
-goes metastable, and three pipeline stages). A lane whose block lock is held
-is up again within 16 ``core_clk`` cycles after that. After a lane reset the
-lane is up once it has locked and finished the handshake. The port behaviour
-during reset and the first accepted cycle are given in SRE Interface,
-section 6.
+goes metastable, and three pipeline stages). The port behaviour during
+reset and the first accepted cycle are given in SRE Interface, section 6.
+
+The lane is up again at the ``core_clk`` edges below after a core reset,
+counted from the first edge after ``core_rst_n`` rises, with block lock
+held. A synchronizer stage that goes metastable adds one edge, so with the
+three crossings the lane is up at edge 21 to 24.
+
+=======================================================================  ====
+Step                                                                     Edge
+=======================================================================  ====
+reset synchronizer and three pipeline flops, registers out of reset      5
+``REQUEST_DWELL`` cycles of request, read side clears its pointer        12
+``CLEAR_LEAD`` cycles later, read side drops its request                 15
+request into ``rx_clk``, write side drops its acknowledge and busy flag  17
+acknowledge into ``core_clk``, read side drops its busy flag             20
+``lane_status.up`` rises                                                 21
+=======================================================================  ====
+
+After a lane reset the handshake ends at the ``core_clk`` edges below,
+counted from the first edge after ``rx_rst_n_K`` rises. The read side has
+taken the request and held it for its dwell during the reset. With the
+same three crossings the handshake ends by edge 16 to 20. The lane is up
+once the handshake is done and block lock is held again (section 4.3), which
+takes at least 64 blocks.
+
+=======================================================================  ====
+Step                                                                     Edge
+=======================================================================  ====
+reset synchronizer, request into the write side, ``CLEAR_LEAD``,         5
+write side raises its acknowledge
+acknowledge into ``core_clk``, read side clears its pointer              8
+``CLEAR_LEAD`` cycles later, read side drops its request                 11
+request into ``rx_clk``, write side drops its acknowledge and busy flag  13
+acknowledge into ``core_clk``, read side drops its busy flag             16
+``lane_status.up`` can rise                                              17
+=======================================================================  ====
 
 15. Host link rules and throughput
 ==================================
