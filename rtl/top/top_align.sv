@@ -118,6 +118,7 @@ module top_align #(
   logic       restart;
   logic [2:0] hold_q;
   logic [5:0] timer_q;
+  logic       timer_full_q;
   logic       align_q;
 
   // The flush ends only just after the last lane has passed the common
@@ -173,23 +174,29 @@ module top_align #(
   end
 
   assign stop_any  = slot_stop || lane_stop;
-  assign hunt_late = (state_q == HUNT) && |marker_q && (timer_q == HUNT_CYCLES);
+  assign hunt_late = (state_q == HUNT) && |marker_q && timer_full_q;
   assign restart   = stop_any || hunt_late;
 
   // Every partition is held in flush while a lane is down and while the
   // flush drains, so the lanes keep reading their elastic buffers and never
   // overflow while the top waits.
+  //
+  // timer_full_q is 1 exactly while timer_q stands at HUNT_CYCLES, which only
+  // the hunt's count reaches, so the pop decision reads one flop and no 6-bit
+  // compare. A restart clears both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q <= WAIT_UP;
-      hold_q  <= '0;
-      timer_q <= '0;
-      align_q <= 1'b0;
+      state_q      <= WAIT_UP;
+      hold_q       <= '0;
+      timer_q      <= '0;
+      timer_full_q <= 1'b0;
+      align_q      <= 1'b0;
     end else begin
       align_q <= restart || state_q == WAIT_UP || state_q == DRAIN;
       if (restart) begin
-        state_q <= all_up ? DRAIN : WAIT_UP;
-        timer_q <= '0;
+        state_q      <= all_up ? DRAIN : WAIT_UP;
+        timer_q      <= '0;
+        timer_full_q <= 1'b0;
       end else begin
         case (state_q)
           WAIT_UP: begin
@@ -221,7 +228,8 @@ module top_align #(
             if (dsk_pop) begin
               state_q <= ALIGNED;
             end else if (|marker_q) begin
-              timer_q <= timer_q + 6'd1;
+              timer_q      <= timer_q + 6'd1;
+              timer_full_q <= timer_q == HUNT_CYCLES - 6'd1;
             end
           end
           default: begin
@@ -247,7 +255,10 @@ module top_align #(
     end
   end
 
-  assign dsk_pop = (state_q == ALIGNED && &room) || (state_q == HUNT && &marker_q);
+  // The hunt's restart wins over its pop. When the last marker flag rises
+  // in the cycle in which the timer stands at HUNT_CYCLES, the top starts
+  // the hunt again and pops nothing, so the skew figure never reads 36.
+  assign dsk_pop = (state_q == ALIGNED && &room) || (state_q == HUNT && &marker_q && !timer_full_q);
 
   // ---------------------------------------------------------------------------
   // Lane skew at the aligning pop
