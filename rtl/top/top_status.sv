@@ -150,7 +150,13 @@ module top_status #(
   // Each lane's counters are cleared by a one-cycle pulse and sampled in that
   // same cycle, so an idle counted at the clearing edge is kept by the lane
   // for the next report.
+  //
+  // A REPORT that comes while lanes of an earlier one are left waits in
+  // report_wait_q and gets its own eight lanes after those. The count stops
+  // at 255, so a REPORT that finds 255 waiting raises no events.
   logic [LANES-1:0] report_left_q;
+  logic [7:0]       report_wait_q;
+  logic             report_load;
   logic [LANES-1:0] clear_q;
   logic [2:0]       clear_lane_q;
   logic             sample_q;
@@ -169,6 +175,18 @@ module top_status #(
     end
   end
 
+  assign report_load = report_left_q == '0 && (report_start || report_wait_q != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_wait_q <= '0;
+    end else if (report_load && !report_start) begin
+      report_wait_q <= report_wait_q - 8'd1;
+    end else if (!report_load && report_start && report_wait_q != 8'hff) begin
+      report_wait_q <= report_wait_q + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_left_q <= '0;
@@ -179,7 +197,7 @@ module top_status #(
     end else begin
       clear_q  <= '0;
       sample_q <= 1'b0;
-      if (report_start) begin
+      if (report_load) begin
         report_left_q <= '1;
       end else if (|report_left_q && !held_q && !sample_q) begin
         report_left_q[next_report] <= 1'b0;
