@@ -314,6 +314,12 @@ RESTORE or READBACK outside IDLE is a protocol error. During a readback it
 is rejected without disturbing the readback. While the engine is stopped all
 commands except RESUME are discarded.
 
+Each REPORT gives eight COUNTERS events, lanes 0 to 7 in order, each with
+the counts since that lane's previous clear. A REPORT that comes while an
+earlier one is still being answered waits, and its events follow the
+earlier set. Up to 255 REPORTs wait behind the one being answered, and a
+REPORT that comes while 255 wait raises no event.
+
 4.3 Lane registers
 ------------------
 
@@ -695,6 +701,9 @@ Where requests meet on one address or resource, the outcomes are as below.
    * - REPORT while idles are deleted or inserted
      - The top samples and clears one lane at a time. An idle within a few
        cycles of a lane's clear can fall in either report.
+   * - REPORT while an earlier REPORT is answered
+     - The REPORT waits, and its eight COUNTERS events follow the earlier
+       set (section 4.2).
    * - ``dsk_pop`` with ``dsk_align`` (partition)
      - The buffer is emptied, and a pop sampled at the same or the next edge
        is discarded.

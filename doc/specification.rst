@@ -536,7 +536,9 @@ the release before it acts on ``count_q`` and ``dsk_marker`` again.
 A lane that holds a marker for 36 cycles while another lane has none has
 lost or gained a block, since a lane waits legitimately for at most the
 skew, the elastic band and the pop loop (29 cycles). The top then starts the
-realignment again without an event. Overflow flags raised before the first
+realignment again without an event. The restart takes precedence over the
+pop, so when the last lane's flag rises in the cycle in which the timer
+reaches 36, the top makes no pop. Overflow flags raised before the first
 marker slot is popped are not reported as they rise, because the flush that
 follows clears them. Flags still set when the first marker slot is popped
 are reported then.
@@ -592,8 +594,10 @@ the figure is bounded only by its range. The testbench's errors run read
 26 and 27 after its overflow case at 33 blocks.
 
 A hunt in which a lane holds a marker for 36 cycles while another lane has
-none starts again without a pop (section 7.5), so an aligning pop finds the
-timer at 35 or less, and the figure fits in 6 bits. Bits 15:14 are 0. A
+none starts again without a pop (section 7.5), also when the last lane's
+flag rises in that cycle, so an aligning pop finds the timer at 35 or less,
+and the figure fits in 6 bits. A flag register that is 1 while the timer
+stands at 36 keeps the compare out of the ``dsk_pop`` path. Bits 15:14 are 0. A
 realignment after a stop, a lane reset or a restarted hunt measures the
 skew again at its own aligning pop. An aligning slot that fails its marker
 check, or that a stop in the same cycle discards, raises no ALIGNED, and the
@@ -705,7 +709,8 @@ column slot                       RESTORE   one column shifted, position plus 1.
                                             columns RESTORE_DONE and IDLE
 READBACK command                  IDLE      READBACK, ``col_readback`` pulsed to all lanes
 all lanes report done             READBACK  READBACK_DONE and IDLE
-REPORT command                    any       one COUNTERS event per lane, counters cleared
+REPORT command                    any       eight COUNTERS events, lanes 0 to 7, counters
+                                            cleared
 RESUME command                    any       section 13
 RESTORE or READBACK command       RESTORE   protocol error, stop
 column slot                       IDLE      protocol error, stop
@@ -713,6 +718,11 @@ column slot, RESTORE or READBACK  READBACK  protocol error, stop, readback conti
 any stop                          RESTORE   restore abandoned, IDLE
 any stop                          READBACK  readback continues to its end
 ================================  ========  ================================================
+
+A REPORT that arrives while lanes of an earlier REPORT are still to be
+reported waits, and its eight events follow those of the earlier one. Up to
+255 REPORTs wait behind the one being answered, and a REPORT that finds 255
+waiting raises no event.
 
 Configuration and marker slots may come in any state. The shift position
 *n* is the index of the column within the restore. Its map entry is byte
