@@ -93,12 +93,18 @@ module lane_chain #(
   // ---------------------------------------------------------------------------
   // Chain output and capture
   // ---------------------------------------------------------------------------
-  // A column that arrives during a readback is not shifted
+  // A column that arrives while the readback is active is dropped. In the
+  // last shift cycle active_next is already 0, so the shift term needs the
+  // active flag as well.
+  logic column_take;
+
+  assign column_take = column_valid_q && !active_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_shift <= 1'b0;
     end else begin
-      chain_shift <= active_next || column_valid_q;
+      chain_shift <= active_next || column_take;
     end
   end
 
@@ -107,7 +113,7 @@ module lane_chain #(
       chain_out <= '0;
     end else if (shift_edge) begin
       chain_out <= capture;
-    end else if (column_valid_q) begin
+    end else if (column_take) begin
       chain_out <= column_q;
     end
   end
