@@ -17,6 +17,7 @@ module lane_elastic #(
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        rd_stop,
+  input  logic        rd_flush,
   output logic [63:0] rd_payload,
   output logic        rd_valid,
   output logic        rd_is_data,
@@ -100,10 +101,18 @@ module lane_elastic #(
   logic       rd_request_at_wr;
   logic [4:0] rd_gray_at_wr;
 
+  logic       flush_at_wr;
+
   sync_bit u_sync_rd_request (
     .clk      (wr_clk),
     .data_in  (rd_request_q),
     .data_out (rd_request_at_wr)
+  );
+
+  sync_bit u_sync_flush (
+    .clk      (wr_clk),
+    .data_in  (rd_flush),
+    .data_out (flush_at_wr)
   );
 
   for (genvar i = 0; i < 5; i++) begin : g_sync_rd_gray
@@ -157,7 +166,7 @@ module lane_elastic #(
   end
 
   // ---------------------------------------------------------------------------
-  // Write level and idle deletion
+  // Write level and deletion
   // ---------------------------------------------------------------------------
   logic [4:0] rd_pointer_at_wr_q;
   logic [4:0] wr_level_q;
@@ -166,6 +175,8 @@ module lane_elastic #(
   logic       wr_marker;
   logic [1:0] wr_class;
   logic       wr_full;
+  logic       deletable;
+  logic       delete_block;
   logic       delete_idle;
   logic       write;
   logic       overflow;
@@ -192,9 +203,18 @@ module lane_elastic #(
 
   assign wr_full = (wr_gray_q == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]});
 
-  assign delete_idle = wr_valid && !wr_busy_q && wr_idle && delete_flag_q && (delete_wait_q == 2'd0);
-  assign write       = wr_valid && !wr_busy_q && !delete_idle && !wr_full;
-  assign overflow    = wr_valid && !wr_busy_q && !delete_idle && wr_full;
+  // While the core side holds the lane flushed, its deskew buffer drops every
+  // block but the markers, so any other block may be deleted, and a level that
+  // a held read side raised returns to the band within tens of cycles. The
+  // flush view here lags by a few rx cycles, and the flush ends just after
+  // the last lane passed a marker. A block deleted in that lag lies fewer
+  // than 64 blocks behind that marker, and marker slots are at least 128
+  // apart, so the next hunt would drop it as well.
+  assign deletable    = wr_idle || (flush_at_wr && !wr_marker);
+  assign delete_block = wr_valid && !wr_busy_q && deletable && delete_flag_q && (delete_wait_q == 2'd0);
+  assign delete_idle  = delete_block && wr_idle;
+  assign write        = wr_valid && !wr_busy_q && !delete_block && !wr_full;
+  assign overflow     = wr_valid && !wr_busy_q && !delete_block && wr_full;
 
   // delete while above the set point, from assert to negate value
   always_ff @(posedge wr_clk) begin
@@ -210,7 +230,7 @@ module lane_elastic #(
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n || wr_busy_q) begin
       delete_wait_q <= '0;
-    end else if (delete_idle) begin
+    end else if (delete_block) begin
       delete_wait_q <= 2'(REGULATION_WAIT - 1);
     end else if (delete_wait_q != 2'd0) begin
       delete_wait_q <= delete_wait_q - 2'd1;

@@ -112,6 +112,7 @@ module sre_lane #(
   logic        idle_deleted;
   logic        idle_inserted;
   logic        deskew_stop;
+  logic        align;
 
   lane_elastic u_elastic (
     .wr_clk           (rx_clk),
@@ -123,6 +124,7 @@ module sre_lane #(
     .rd_clk           (core_clk),
     .rd_rst_n         (core_reset_n),
     .rd_stop          (deskew_stop),
+    .rd_flush         (align),
     .rd_payload       (elastic_payload),
     .rd_valid         (elastic_valid),
     .rd_is_data       (elastic_is_data),
@@ -138,7 +140,6 @@ module sre_lane #(
   // ---------------------------------------------------------------------------
   // Deskew buffer
   // ---------------------------------------------------------------------------
-  logic align;
   logic deskew_overflow;
 
   lane_deskew #(
