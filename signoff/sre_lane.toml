@@ -105,6 +105,11 @@ reason = "four-phase request and acknowledge of the elastic buffer's reset hands
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_deskew.align_q*"]
+reason = "flush level of the deskew buffer, which lets the elastic write side delete any block but a marker while the lane is flushed"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_rx_align.locked_q*", "u_elastic.delete_toggle_q*", "u_elastic.overflow_toggle_q*"]
 reason = "block lock level, and toggles that carry idle deletions and overflows"
 
