@@ -204,13 +204,25 @@ module lane_elastic #(
   assign wr_full = (wr_gray_q == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]});
 
   // While the core side holds the lane flushed, its deskew buffer drops every
-  // block but the markers, so any other block may be deleted, and a level that
-  // a held read side raised returns to the band within tens of cycles. The
-  // flush view here lags by a few rx cycles, and the flush ends just after
-  // the last lane passed a marker. A block deleted in that lag lies fewer
-  // than 64 blocks behind that marker, and marker slots are at least 128
-  // apart, so the next hunt would drop it as well.
-  assign deletable    = wr_idle || (flush_at_wr && !wr_marker);
+  // block but the markers, and the hunt that follows drops every block ahead
+  // of the next marker. Until that marker is written, any other block may
+  // therefore be deleted, so a level that a held read side raised is back in
+  // the band before the hunt measures the skew. The flush ends just after the
+  // last lane passed a marker, and marker slots are at least 128 apart, so the
+  // first marker written after the flush view falls is the hunted one.
+  logic drain_q;
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      drain_q <= 1'b0;
+    end else if (flush_at_wr) begin
+      drain_q <= 1'b1;
+    end else if (wr_valid && wr_marker) begin
+      drain_q <= 1'b0;
+    end
+  end
+
+  assign deletable    = wr_idle || ((flush_at_wr || drain_q) && !wr_marker);
   assign delete_block = wr_valid && !wr_busy_q && deletable && delete_flag_q && (delete_wait_q == 2'd0);
   assign delete_idle  = delete_block && wr_idle;
   assign write        = wr_valid && !wr_busy_q && !delete_block && !wr_full;
