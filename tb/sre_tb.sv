@@ -143,8 +143,10 @@ module sre_tb;
 
   // Idle counts of a REPORT: at most what the clock offsets need since the
   // last clear, plus the band, the start-up fill, the dropped blocks and
-  // the idles an early lane deletes while it holds back the link's skew
-  function automatic void expect_counters(string what);
+  // the idles an early lane deletes while it holds back the link's skew.
+  // A REPORT that follows another keeps its chain, so that its eight events
+  // come after those of the first.
+  function automatic void expect_counters(string what, bit follows = 1'b0);
     sre_expected entry;
     real         needed;
     int          most [2];
@@ -153,7 +155,7 @@ module sre_tb;
     cycles = cycle - counters_from + 400;
     skew   = 0;
     for (int lane = 0; lane < LANES; lane++) if (link.skew_blocks[lane] > skew) skew = link.skew_blocks[lane];
-    report_chain++;
+    if (!follows) report_chain++;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int side = 0; side < 2; side++) begin
         needed     = real'(side == 0 ? link.ppm[lane] : -link.ppm[lane]) * real'(cycles) * 1.0e-6;
@@ -784,6 +786,51 @@ module sre_tb;
     recover(what);
   endtask
 
+  // A second REPORT gap slots after the first, with the status port open or
+  // held off until both have been sampled. Every REPORT answers with its own
+  // eight COUNTERS in lane order, the second's after the first's.
+  task automatic report_pair_case(int gap, bit stalled);
+    int    start;
+    int    counters;
+    int    lane;
+    bit    ordered;
+    string lanes;
+    string port;
+    string what;
+    port = stalled ? "held off" : "open";
+    what = $sformatf("two REPORTs %0d slots apart, status port %s", gap, port);
+    while (link.pending_count() > 0) @(posedge core_clk);
+    run_cycles(20);
+    start     = events.size();
+    ready_low = stalled;
+    expect_counters($sformatf("COUNTERS of the first of %s", what));
+    model.push_command(CMD_REPORT);
+    for (int filler = 1; filler < gap; filler++) model.send(noop_slot(), -1, 1'b0);
+    expect_counters($sformatf("COUNTERS of the second of %s", what), 1'b1);
+    model.push_command(CMD_REPORT);
+    wait_drained(1000, what);
+    if (stalled) begin
+      run_cycles(40);
+      ready_low = 1'b0;
+    end
+    wait_quiet(100, 2000);
+
+    counters = 0;
+    ordered  = 1'b1;
+    lanes    = "";
+    for (int index = start; index < events.size(); index++) begin
+      if (events.kind(index) != EV_COUNTERS) continue;
+      lane     = events.lane(index);
+      lanes    = {lanes, $sformatf(" %0d", lane)};
+      ordered &= lane == counters % LANES;
+      counters++;
+    end
+    if (counters != 2 * LANES || !ordered)
+      bench_fail($sformatf("%s: %0d COUNTERS events on lanes%s, expected lanes 0 to 7 twice", what, counters, lanes));
+    event_cursor = events.size();
+    events.checkpoint(what);
+  endtask
+
   task automatic test_config();
     index_t     index;
     bit [31:0]  word;
@@ -898,6 +945,14 @@ module sre_tb;
     if (events.lost_expected >= 0) bench_fail("no LOST event checked after 300 lost events");
     events.lost_expected = -1;
     event_cursor = events.size();
+
+    // REPORTs in consecutive control slots and while the previous REPORT's
+    // lanes are still being sampled
+    report_pair_case(1, 1'b0);
+    report_pair_case(1, 1'b1);
+    report_pair_case(5, 1'b0);
+    report_pair_case(11, 1'b0);
+    report_pair_case(7, 1'b1);
 
     model.push_restore(1'b0, CHAIN_LENGTH, 720000, 1'b1);
     finish_restores(1, "restore after rejected writes");
