@@ -1372,6 +1372,7 @@ module sre_tb;
       recover("skew beyond both buffers");
     end
     overflow_flag_case(900000);
+    hunt_limit_case();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1611,6 +1612,11 @@ module sre_tb;
   // No-op slots keep the deskew buffers filling while a test sets this, so
   // that a lane holding a marker copy that the others passed fills up
   bit noop_traffic = 1'b0;
+
+  // Marker spacing of the cases that hunt often, the least the host may
+  // use, and a command code that stops the engine
+  localparam int SHORT_MARKER_INTERVAL = 128;
+  localparam int UNKNOWN_COMMAND       = 5;
 
   always @(posedge core_clk) begin
     if (noop_traffic && link.pending_count() < 16)
@@ -2102,6 +2108,96 @@ module sre_tb;
     run_cycles(100);
     events.allow_stops--;
     recover("overflow flag check");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Checks: skew at the limit of the hunt timer
+  // ---------------------------------------------------------------------------
+  // Seven lanes behind the early lane by a skew that rises from 33 blocks,
+  // on an idle link, with a stop before each step. A hunt in which the
+  // early lane holds its marker for 36 cycles starts again without a pop,
+  // so every ALIGNED reads 35 or less and none follows another without a
+  // stop between. Each step aims the next figure at 35, then moves a
+  // quarter block, until the hunt no longer ends.
+  localparam real HUNT_FIRST_SKEW = 33.0;
+  localparam real HUNT_STEP       = 0.25;
+  localparam int  HUNT_TRIALS     = 14;
+
+  function automatic void delay_late_lanes(real blocks);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == EARLY_LANE) continue;
+      link.delay_fs[lane]    = link.delay_fs[EARLY_LANE] + longint'(blocks * sre_link::CORE_PERIOD_FS);
+      link.skew_blocks[lane] = link.skew_blocks[EARLY_LANE] + int'($ceil(blocks));
+    end
+  endfunction
+
+  task automatic hunt_limit_case();
+    int          start;
+    int          trial_start;
+    int          found;
+    int          figure;
+    int          previous;
+    bit          reached;
+    bit          stopped;
+    real         blocks;
+    sre_expected entry;
+    string       what;
+    link.marker_interval = SHORT_MARKER_INTERVAL;
+    run_cycles(600);
+    start   = events.size();
+    blocks  = HUNT_FIRST_SKEW;
+    reached = 1'b0;
+    for (int trial = 0; trial < HUNT_TRIALS && !reached; trial++) begin
+      what = $sformatf("stop at a skew of %0.2f blocks behind lane %0d", blocks, EARLY_LANE);
+      delay_late_lanes(blocks);
+      run_cycles(100);
+      trial_start = events.size();
+      events.allow_stops++;
+      expect_word(EV_PROTOCOL, 0, {8'd7, 8'(UNKNOWN_COMMAND)}, $sformatf("PROTOCOL unknown command (%s)", what));
+      entry = events.add($sformatf("ALIGNED (%s)", what), null, 1'b0, 1'b1);
+      events.add_form(entry, EV_ALIGNED, 8'h01, 8'd0, 8'd35, 8'h00, 8'hFF);
+      model.push_command(UNKNOWN_COMMAND);
+      wait_event(1 << EV_ALIGNED, -1, trial_start, 4 * link.marker_interval + 200, found);
+      if (found < 0) begin
+        bench_note($sformatf("%s: the hunt starts again and no ALIGNED follows", what));
+        reached = 1'b1;
+      end else begin
+        figure = events.word[found][13:8];
+        bench_note($sformatf("%s: ALIGNED on marker %02h reads lane skew %0d", what, events.word[found][7:0], figure));
+        reached = figure >= 36;
+      end
+
+      // Early lane delayed too once the limit is reached, so that the lanes
+      // align 14 blocks apart
+      if (reached) begin
+        link.delay_fs[EARLY_LANE]    = link.delay_fs[EARLY_LANE] + longint'((blocks - 14.0) * sre_link::CORE_PERIOD_FS);
+        link.skew_blocks[EARLY_LANE] = link.skew_blocks[EARLY_LANE] + int'($floor(blocks)) - 14;
+      end else begin
+        blocks += figure < 34 ? real'(35 - figure) - 0.5 : HUNT_STEP;
+      end
+      events.allow_stops--;
+      recover(what);
+    end
+    if (!reached)
+      bench_fail($sformatf("no stop up to a skew of %0.2f blocks reached a hunt that starts again", blocks));
+
+    // Every ALIGNED within the figure's range, and a stop ahead of each
+    stopped  = 1'b1;
+    previous = -1;
+    for (int index = start; index < events.size(); index++) begin
+      if (events.is_stop(events.word[index])) stopped = 1'b1;
+      if (events.kind(index) != EV_ALIGNED) continue;
+      if (events.word[index][13:8] > 6'd35)
+        bench_fail($sformatf("ALIGNED on marker %02h reads lane skew %0d, beyond the largest figure 35",
+                             events.word[index][7:0], events.word[index][13:8]));
+      if (!stopped)
+        bench_fail($sformatf("ALIGNED on marker %02h follows the ALIGNED on marker %02h with no stop between, %s",
+                             events.word[index][7:0], events.word[previous][7:0],
+                             "so the lanes were flushed after an announced alignment"));
+      stopped  = 1'b0;
+      previous = index;
+    end
+    link.marker_interval = 500;
   endtask
 
   // Bits 13:8 of an ALIGNED word, which a case from the model leaves at 0
