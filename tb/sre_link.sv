@@ -69,6 +69,7 @@ package sre_link_pkg;
     int        bad_tag      [LANES];
     int        bad_length   [LANES];
     int        bad_left     [LANES];
+    int        bad_marker   [LANES];
     longint    blocks_sent  [LANES];
     longint    idles_sent   [LANES];
     bit [65:0] line_out     [LANES];
@@ -92,6 +93,7 @@ package sre_link_pkg;
         bad_tag[lane]       = -1;
         bad_length[lane]    = 0;
         bad_left[lane]      = 0;
+        bad_marker[lane]    = -1;
         blocks_sent[lane]   = 0;
         idles_sent[lane]    = 0;
       end
@@ -350,6 +352,10 @@ package sre_link_pkg;
         if (tag >= 0 && tag == bad_tag[lane]) begin
           bad_left[lane] = bad_length[lane];
           bad_tag[lane]  = -1;
+        end
+        if (block[1:0] == HEADER_CONTROL && block[9:2] == TYPE_MARKER && int'(block[17:10]) == bad_marker[lane]) begin
+          bad_left[lane]   = 1;
+          bad_marker[lane] = -1;
         end
         last_block[lane] = block;
       end else begin

@@ -1025,6 +1025,7 @@ module sre_tb;
     start = events.size();
     bad_type_case(8'h01, 8'h70, "an unknown control type ahead of idle slots");
     check_skew_field(start, deskew_depth - 4, "realignment on idle slots at the acceptance skew");
+    restarted_hunts();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1743,6 +1744,72 @@ module sre_tb;
       reset_phase_trial(first_lead + phase, 100000 * (phase + 1), phase == phases - 1, common_lead);
     noop_traffic = 1'b0;
     if (common_lead < 0) bench_fail("no lead of the sweep aligned on the marker after the one it names");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Checks: realignment after a hunt that starts again
+  // ---------------------------------------------------------------------------
+  // An unknown command code stops the engine lead slots ahead of marker M,
+  // so that the flush ends on M and the lanes hunt M + 1. The late lane's
+  // copy of M + 1 arrives with a bad header and is dropped, while the other
+  // lanes store M + 1 and fill with no-ops. The hunt starts again after 36
+  // cycles and the lanes align on M + 3, whose pop measures the skew again.
+  task automatic restarted_hunt_case(int lead);
+    int       ahead;
+    int       start;
+    int       found;
+    int       tag;
+    int       marker;
+    bit [7:0] number;
+    string    what;
+    what = $sformatf("hunt started again after a dropped marker copy on lane %0d, stop %0d slots ahead", LATE_LANE,
+                     lead);
+    noop_traffic = 1'b0;
+    while (link.pending_count() > 0) @(posedge core_clk);
+    ahead  = link.marker_interval - 1 - link.since_marker;
+    number = link.marker_number;
+    if (ahead < lead + 8) begin
+      ahead  += link.marker_interval - 1;
+      number += 8'd1;
+    end
+
+    start = events.size();
+    events.allow_stops++;
+    for (int filler = 0; filler < ahead - lead - 1; filler++) model.send(noop_slot(), -1, 1'b0);
+    tag = next_stop_tag();
+    expect_word(EV_PROTOCOL, 0, {8'd7, 8'(UNKNOWN_COMMAND)}, $sformatf("PROTOCOL unknown command (%s)", what));
+    void'(events.add_aligned_number($sformatf("ALIGNED on M + 3 (%s)", what), number + 8'd3));
+    model.push_command(UNKNOWN_COMMAND, 0, tag);
+    link.bad_marker[LATE_LANE] = number + 8'd1;
+    header_drops[LATE_LANE]++;
+    noop_traffic = 1'b1;
+
+    wait_event(1 << EV_ALIGNED, -1, start, 8 * link.marker_interval + 600, found);
+    marker = link.marker_after_slot(link.slot_of_tag(tag));
+    if (marker < 0 || link.marker_numbers[marker] != number)
+      bench_fail($sformatf("%s: the first marker after the stop is not %02h", what, number));
+    if (found < 0) bench_fail($sformatf("%s: no ALIGNED", what));
+    else if (events.word[found][7:0] != number + 8'd3)
+      bench_fail($sformatf("%s: aligned on marker %02h, expected M + 3 = %02h", what, events.word[found][7:0],
+                           number + 8'd3));
+    check_skew_field(start, deskew_depth - 4, what);
+    wait_quiet(300, 3000);
+    noop_traffic = 1'b0;
+    if (events.count(STOP_KINDS, start) != 1)
+      bench_fail($sformatf("%s: stops%s, expected the PROTOCOL stop alone", what, stop_list(start)));
+    if (events.count(1 << EV_ALIGNED, start) != 1)
+      bench_fail($sformatf("%s: %0d ALIGNED events, expected one", what, events.count(1 << EV_ALIGNED, start)));
+    events.allow_stops--;
+    recover(what);
+  endtask
+
+  // With markers 128 slots apart, two phases of the stop
+  task automatic restarted_hunts();
+    link.marker_interval = SHORT_MARKER_INTERVAL;
+    run_cycles(600);
+    restarted_hunt_case(30);
+    restarted_hunt_case(70);
+    link.marker_interval = 500;
   endtask
 
   // ---------------------------------------------------------------------------
