@@ -143,8 +143,10 @@ module sre_tb;
 
   // Idle counts of a REPORT: at most what the clock offsets need since the
   // last clear, plus the band, the start-up fill, the dropped blocks and
-  // the idles an early lane deletes while it holds back the link's skew
-  function automatic void expect_counters(string what);
+  // the idles an early lane deletes while it holds back the link's skew.
+  // A REPORT that follows another keeps its chain, so that its eight events
+  // come after those of the first.
+  function automatic void expect_counters(string what, bit follows = 1'b0);
     sre_expected entry;
     real         needed;
     int          most [2];
@@ -153,7 +155,7 @@ module sre_tb;
     cycles = cycle - counters_from + 400;
     skew   = 0;
     for (int lane = 0; lane < LANES; lane++) if (link.skew_blocks[lane] > skew) skew = link.skew_blocks[lane];
-    report_chain++;
+    if (!follows) report_chain++;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int side = 0; side < 2; side++) begin
         needed     = real'(side == 0 ? link.ppm[lane] : -link.ppm[lane]) * real'(cycles) * 1.0e-6;
@@ -784,6 +786,51 @@ module sre_tb;
     recover(what);
   endtask
 
+  // A second REPORT gap slots after the first, with the status port open or
+  // held off until both have been sampled. Every REPORT answers with its own
+  // eight COUNTERS in lane order, the second's after the first's.
+  task automatic report_pair_case(int gap, bit stalled);
+    int    start;
+    int    counters;
+    int    lane;
+    bit    ordered;
+    string lanes;
+    string port;
+    string what;
+    port = stalled ? "held off" : "open";
+    what = $sformatf("two REPORTs %0d slots apart, status port %s", gap, port);
+    while (link.pending_count() > 0) @(posedge core_clk);
+    run_cycles(20);
+    start     = events.size();
+    ready_low = stalled;
+    expect_counters($sformatf("COUNTERS of the first of %s", what));
+    model.push_command(CMD_REPORT);
+    for (int filler = 1; filler < gap; filler++) model.send(noop_slot(), -1, 1'b0);
+    expect_counters($sformatf("COUNTERS of the second of %s", what), 1'b1);
+    model.push_command(CMD_REPORT);
+    wait_drained(1000, what);
+    if (stalled) begin
+      run_cycles(40);
+      ready_low = 1'b0;
+    end
+    wait_quiet(100, 2000);
+
+    counters = 0;
+    ordered  = 1'b1;
+    lanes    = "";
+    for (int index = start; index < events.size(); index++) begin
+      if (events.kind(index) != EV_COUNTERS) continue;
+      lane     = events.lane(index);
+      lanes    = {lanes, $sformatf(" %0d", lane)};
+      ordered &= lane == counters % LANES;
+      counters++;
+    end
+    if (counters != 2 * LANES || !ordered)
+      bench_fail($sformatf("%s: %0d COUNTERS events on lanes%s, expected lanes 0 to 7 twice", what, counters, lanes));
+    event_cursor = events.size();
+    events.checkpoint(what);
+  endtask
+
   task automatic test_config();
     index_t     index;
     bit [31:0]  word;
@@ -899,6 +946,14 @@ module sre_tb;
     events.lost_expected = -1;
     event_cursor = events.size();
 
+    // REPORTs in consecutive control slots and while the previous REPORT's
+    // lanes are still being sampled
+    report_pair_case(1, 1'b0);
+    report_pair_case(1, 1'b1);
+    report_pair_case(5, 1'b0);
+    report_pair_case(11, 1'b0);
+    report_pair_case(7, 1'b1);
+
     model.push_restore(1'b0, CHAIN_LENGTH, 720000, 1'b1);
     finish_restores(1, "restore after rejected writes");
     rejected_signature_case();
@@ -970,6 +1025,7 @@ module sre_tb;
     start = events.size();
     bad_type_case(8'h01, 8'h70, "an unknown control type ahead of idle slots");
     check_skew_field(start, deskew_depth - 4, "realignment on idle slots at the acceptance skew");
+    restarted_hunts();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1317,6 +1373,7 @@ module sre_tb;
       recover("skew beyond both buffers");
     end
     overflow_flag_case(900000);
+    hunt_limit_case();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1557,6 +1614,11 @@ module sre_tb;
   // that a lane holding a marker copy that the others passed fills up
   bit noop_traffic = 1'b0;
 
+  // Marker spacing of the cases that hunt often, the least the host may
+  // use, and a command code that stops the engine
+  localparam int SHORT_MARKER_INTERVAL = 128;
+  localparam int UNKNOWN_COMMAND       = 5;
+
   always @(posedge core_clk) begin
     if (noop_traffic && link.pending_count() < 16)
       for (int filler = 0; filler < 16; filler++) model.send(noop_slot(), -1, 1'b0);
@@ -1682,6 +1744,72 @@ module sre_tb;
       reset_phase_trial(first_lead + phase, 100000 * (phase + 1), phase == phases - 1, common_lead);
     noop_traffic = 1'b0;
     if (common_lead < 0) bench_fail("no lead of the sweep aligned on the marker after the one it names");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Checks: realignment after a hunt that starts again
+  // ---------------------------------------------------------------------------
+  // An unknown command code stops the engine lead slots ahead of marker M,
+  // so that the flush ends on M and the lanes hunt M + 1. The late lane's
+  // copy of M + 1 arrives with a bad header and is dropped, while the other
+  // lanes store M + 1 and fill with no-ops. The hunt starts again after 36
+  // cycles and the lanes align on M + 3, whose pop measures the skew again.
+  task automatic restarted_hunt_case(int lead);
+    int       ahead;
+    int       start;
+    int       found;
+    int       tag;
+    int       marker;
+    bit [7:0] number;
+    string    what;
+    what = $sformatf("hunt started again after a dropped marker copy on lane %0d, stop %0d slots ahead", LATE_LANE,
+                     lead);
+    noop_traffic = 1'b0;
+    while (link.pending_count() > 0) @(posedge core_clk);
+    ahead  = link.marker_interval - 1 - link.since_marker;
+    number = link.marker_number;
+    if (ahead < lead + 8) begin
+      ahead  += link.marker_interval - 1;
+      number += 8'd1;
+    end
+
+    start = events.size();
+    events.allow_stops++;
+    for (int filler = 0; filler < ahead - lead - 1; filler++) model.send(noop_slot(), -1, 1'b0);
+    tag = next_stop_tag();
+    expect_word(EV_PROTOCOL, 0, {8'd7, 8'(UNKNOWN_COMMAND)}, $sformatf("PROTOCOL unknown command (%s)", what));
+    void'(events.add_aligned_number($sformatf("ALIGNED on M + 3 (%s)", what), number + 8'd3));
+    model.push_command(UNKNOWN_COMMAND, 0, tag);
+    link.bad_marker[LATE_LANE] = number + 8'd1;
+    header_drops[LATE_LANE]++;
+    noop_traffic = 1'b1;
+
+    wait_event(1 << EV_ALIGNED, -1, start, 8 * link.marker_interval + 600, found);
+    marker = link.marker_after_slot(link.slot_of_tag(tag));
+    if (marker < 0 || link.marker_numbers[marker] != number)
+      bench_fail($sformatf("%s: the first marker after the stop is not %02h", what, number));
+    if (found < 0) bench_fail($sformatf("%s: no ALIGNED", what));
+    else if (events.word[found][7:0] != number + 8'd3)
+      bench_fail($sformatf("%s: aligned on marker %02h, expected M + 3 = %02h", what, events.word[found][7:0],
+                           number + 8'd3));
+    check_skew_field(start, deskew_depth - 4, what);
+    wait_quiet(300, 3000);
+    noop_traffic = 1'b0;
+    if (events.count(STOP_KINDS, start) != 1)
+      bench_fail($sformatf("%s: stops%s, expected the PROTOCOL stop alone", what, stop_list(start)));
+    if (events.count(1 << EV_ALIGNED, start) != 1)
+      bench_fail($sformatf("%s: %0d ALIGNED events, expected one", what, events.count(1 << EV_ALIGNED, start)));
+    events.allow_stops--;
+    recover(what);
+  endtask
+
+  // With markers 128 slots apart, two phases of the stop
+  task automatic restarted_hunts();
+    link.marker_interval = SHORT_MARKER_INTERVAL;
+    run_cycles(600);
+    restarted_hunt_case(30);
+    restarted_hunt_case(70);
+    link.marker_interval = 500;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2047,6 +2175,96 @@ module sre_tb;
     run_cycles(100);
     events.allow_stops--;
     recover("overflow flag check");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Checks: skew at the limit of the hunt timer
+  // ---------------------------------------------------------------------------
+  // Seven lanes behind the early lane by a skew that rises from 33 blocks,
+  // on an idle link, with a stop before each step. A hunt in which the
+  // early lane holds its marker for 36 cycles starts again without a pop,
+  // so every ALIGNED reads 35 or less and none follows another without a
+  // stop between. Each step aims the next figure at 35, then moves a
+  // quarter block, until the hunt no longer ends.
+  localparam real HUNT_FIRST_SKEW = 33.0;
+  localparam real HUNT_STEP       = 0.25;
+  localparam int  HUNT_TRIALS     = 14;
+
+  function automatic void delay_late_lanes(real blocks);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == EARLY_LANE) continue;
+      link.delay_fs[lane]    = link.delay_fs[EARLY_LANE] + longint'(blocks * sre_link::CORE_PERIOD_FS);
+      link.skew_blocks[lane] = link.skew_blocks[EARLY_LANE] + int'($ceil(blocks));
+    end
+  endfunction
+
+  task automatic hunt_limit_case();
+    int          start;
+    int          trial_start;
+    int          found;
+    int          figure;
+    int          previous;
+    bit          reached;
+    bit          stopped;
+    real         blocks;
+    sre_expected entry;
+    string       what;
+    link.marker_interval = SHORT_MARKER_INTERVAL;
+    run_cycles(600);
+    start   = events.size();
+    blocks  = HUNT_FIRST_SKEW;
+    reached = 1'b0;
+    for (int trial = 0; trial < HUNT_TRIALS && !reached; trial++) begin
+      what = $sformatf("stop at a skew of %0.2f blocks behind lane %0d", blocks, EARLY_LANE);
+      delay_late_lanes(blocks);
+      run_cycles(100);
+      trial_start = events.size();
+      events.allow_stops++;
+      expect_word(EV_PROTOCOL, 0, {8'd7, 8'(UNKNOWN_COMMAND)}, $sformatf("PROTOCOL unknown command (%s)", what));
+      entry = events.add($sformatf("ALIGNED (%s)", what), null, 1'b0, 1'b1);
+      events.add_form(entry, EV_ALIGNED, 8'h01, 8'd0, 8'd35, 8'h00, 8'hFF);
+      model.push_command(UNKNOWN_COMMAND);
+      wait_event(1 << EV_ALIGNED, -1, trial_start, 4 * link.marker_interval + 200, found);
+      if (found < 0) begin
+        bench_note($sformatf("%s: the hunt starts again and no ALIGNED follows", what));
+        reached = 1'b1;
+      end else begin
+        figure = events.word[found][13:8];
+        bench_note($sformatf("%s: ALIGNED on marker %02h reads lane skew %0d", what, events.word[found][7:0], figure));
+        reached = figure >= 36;
+      end
+
+      // Early lane delayed too once the limit is reached, so that the lanes
+      // align 14 blocks apart
+      if (reached) begin
+        link.delay_fs[EARLY_LANE]    = link.delay_fs[EARLY_LANE] + longint'((blocks - 14.0) * sre_link::CORE_PERIOD_FS);
+        link.skew_blocks[EARLY_LANE] = link.skew_blocks[EARLY_LANE] + int'($floor(blocks)) - 14;
+      end else begin
+        blocks += figure < 34 ? real'(35 - figure) - 0.5 : HUNT_STEP;
+      end
+      events.allow_stops--;
+      recover(what);
+    end
+    if (!reached)
+      bench_fail($sformatf("no stop up to a skew of %0.2f blocks reached a hunt that starts again", blocks));
+
+    // Every ALIGNED within the figure's range, and a stop ahead of each
+    stopped  = 1'b1;
+    previous = -1;
+    for (int index = start; index < events.size(); index++) begin
+      if (events.is_stop(events.word[index])) stopped = 1'b1;
+      if (events.kind(index) != EV_ALIGNED) continue;
+      if (events.word[index][13:8] > 6'd35)
+        bench_fail($sformatf("ALIGNED on marker %02h reads lane skew %0d, beyond the largest figure 35",
+                             events.word[index][7:0], events.word[index][13:8]));
+      if (!stopped)
+        bench_fail($sformatf("ALIGNED on marker %02h follows the ALIGNED on marker %02h with no stop between, %s",
+                             events.word[index][7:0], events.word[previous][7:0],
+                             "so the lanes were flushed after an announced alignment"));
+      stopped  = 1'b0;
+      previous = index;
+    end
+    link.marker_interval = 500;
   endtask
 
   // Bits 13:8 of an ALIGNED word, which a case from the model leaves at 0
