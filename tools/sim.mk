@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk   Scan shift and reset unknown-value simulations
+# sim.mk   Scan shift, reset unknown-value and port simulations
 # ============================================================================
 
 BUILD     ?= build
@@ -89,6 +89,19 @@ else
 	$(call simulate,$(XCHECK_DIR),xcheck_tb,-nospecify)
 endif
 
+# ---------------------------------------------------------------------------
+# Partition port bench
+# ---------------------------------------------------------------------------
+LANE_PORT_RTL   ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_PORT_BENCH ?= tb/lane/sre_lane_port_tb.sv
+LANE_PORT_DIR   ?= $(SIM_DIR)/lane_ports
+LANE_PORT_ARGS  ?= +seed=1 +period_ns=0.941
+
+lane-port-bench:
+	rm -rf $(LANE_PORT_DIR) && mkdir -p $(LANE_PORT_DIR)
+	printf '%s\n' $(LANE_PORT_RTL) $(SIM_RTL_MODELS) $(LANE_PORT_BENCH) > $(LANE_PORT_DIR)/files.f
+	$(call simulate,$(LANE_PORT_DIR),sre_lane_port_tb,$(LANE_PORT_ARGS))
+
 sim-checks: scan-shift-lane xcheck
 
-.PHONY: scan-shift-lane scan-shift-top xcheck sim-checks
+.PHONY: scan-shift-lane scan-shift-top xcheck lane-port-bench sim-checks
