@@ -61,6 +61,11 @@ step own_check_negatives bash scripts/test_checks.sh
 step script_negatives make BUILD="$BUILD" script-negatives
 
 # ---------------------------------------------------------------------------
+# Partition port bench
+# ---------------------------------------------------------------------------
+step lane_port_bench make BUILD="$BUILD" lane-port-bench
+
+# ---------------------------------------------------------------------------
 # Function: lock, design description, bench, coverage and mutants of both levels
 # ---------------------------------------------------------------------------
 # The clock gates made every simulation about 2.5 times slower, so both
