@@ -123,6 +123,16 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+# The top never sends a column or a readback while a readback runs, so the
+# readback's edges are driven at the partition's own ports.
+[[extra_bench]]
+top      = "sre_lane_port_tb"
+files    = ["tb/models/DFFASRHQNx1_ASAP7_75t_R.v", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/lane/sre_lane_port_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------
 [[coverage.exclude]]
