@@ -12,6 +12,11 @@ module sre_lane_port_tb;
   localparam int     MAX_REPORTS     = 40;
   localparam longint WATCHDOG_EDGES  = 40000;
 
+  // expected signature writes
+  localparam int     WRITE_NONE      = 0;
+  localparam int     WRITE_WORDS     = 1;
+  localparam int     WRITE_BOTH      = 2;
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -341,25 +346,35 @@ module sre_lane_port_tb;
     wait_cycles(2);
   endtask
 
+  task automatic lane_up(input string name);
+    case_name = name;
+    for (int waited = 0; waited < 4000 && !lane_status[3]; waited++) @(negedge core_clk);
+    if (!lane_status[3]) begin
+      fail($sformatf("lane not up, lane_status %b", lane_status));
+    end
+    wait_cycles(16);
+    lane_watch = 1'b1;
+  endtask
+
   function automatic logic [127:0] random_column();
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  // low word with both halves enabled, then the high word
-  task automatic write_expected(input logic [63:0] value, input bit both_first);
+  // WRITE_BOTH sends the low word to both halves first
+  task automatic write_expected(input logic [63:0] value, input int mode);
     lane_sig_data = value[31:0];
-    lane_sig_we   = both_first ? 2'b11 : 2'b01;
+    lane_sig_we   = (mode == WRITE_BOTH) ? 2'b11 : 2'b01;
     @(negedge core_clk);
     lane_sig_data = value[63:32];
     lane_sig_we   = 2'b10;
     @(negedge core_clk);
     lane_sig_we   = 2'b00;
-    lane_sig_data = '0;
+    lane_sig_data = $urandom;
   endtask
 
   // readback at edge X, one more col_valid or col_readback at X+offset
   task automatic readback_case(input string name, input bit extra_readback, input bit extra_column, input int offset,
-                               input logic [63:0] miss, input bit both_first);
+                               input logic [63:0] miss, input int mode);
     logic [127:0] extra_data;
     longint       x_edge;
     longint       last_edge;
@@ -369,7 +384,9 @@ module sre_lane_port_tb;
 
     case_name  = name;
     extra_data = random_column();
-    write_expected(((extra_column && offset < 0) ? pushed_signature(extra_data) : array_signature()) ^ miss, both_first);
+    if (mode != WRITE_NONE) begin
+      write_expected(((extra_column && offset < 0) ? pushed_signature(extra_data) : array_signature()) ^ miss, mode);
+    end
     wait_cycles(3);
 
     started   = readbacks_started;
@@ -382,12 +399,12 @@ module sre_lane_port_tb;
     for (longint target = edge_number + 1; target <= last_edge; target++) begin
       col_readback = (target == x_edge) || (extra_readback && target == x_edge + offset);
       col_valid    = extra_column && target == x_edge + offset;
-      col_data     = col_valid ? extra_data : '0;
+      col_data     = col_valid ? extra_data : random_column();
       @(negedge core_clk);
     end
     col_readback = 1'b0;
     col_valid    = 1'b0;
-    col_data     = '0;
+    col_data     = random_column();
     wait_idle();
 
     // the reference saw what the case meant to send
@@ -416,14 +433,7 @@ module sre_lane_port_tb;
     wait_cycles(8);
     checking = 1'b1;
 
-    // lane up on idles
-    case_name = "lane up";
-    for (int waited = 0; waited < 4000 && !lane_status[3]; waited++) @(negedge core_clk);
-    if (!lane_status[3]) begin
-      fail($sformatf("lane not up, lane_status %b", lane_status));
-    end
-    wait_cycles(16);
-    lane_watch = 1'b1;
+    lane_up("lane up");
 
     // restore of 1,024 columns
     case_name = "restore";
@@ -434,7 +444,7 @@ module sre_lane_port_tb;
       @(negedge core_clk);
     end
     col_valid = 1'b0;
-    col_data  = '0;
+    col_data  = random_column();
     wait_idle();
     for (int position = 0; position < CHAIN_LENGTH; position++) begin
       if (array_cell(CHAIN_LENGTH - 1 - position) !== restored[position]) begin
@@ -444,22 +454,35 @@ module sre_lane_port_tb;
     end
 
     // readbacks alone, with a wrong expected value, and after a column
-    readback_case("readback alone",             1'b0, 1'b0,  0, 64'd0, 1'b0);
-    readback_case("wrong expected signature",   1'b0, 1'b0,  0, 64'h1 << 40, 1'b1);
-    readback_case("expected written by 11, 10", 1'b0, 1'b0,  0, 64'd0, 1'b1);
-    readback_case("col_valid at X-1",           1'b0, 1'b1, -1, 64'd0, 1'b0);
+    readback_case("readback alone",             1'b0, 1'b0,  0, 64'd0, WRITE_WORDS);
+    readback_case("wrong expected signature",   1'b0, 1'b0,  0, 64'h1 << 40, WRITE_BOTH);
+    readback_case("expected written by 11, 10", 1'b0, 1'b0,  0, 64'd0, WRITE_BOTH);
+    readback_case("col_valid at X-1",           1'b0, 1'b1, -1, 64'd0, WRITE_WORDS);
 
     // col_valid during and after the readback
     foreach (valid_offsets[index]) begin
-      readback_case($sformatf("col_valid at X+%0d", valid_offsets[index]), 1'b0, 1'b1, valid_offsets[index], 64'd0, 1'b0);
+      readback_case($sformatf("col_valid at X+%0d", valid_offsets[index]), 1'b0, 1'b1, valid_offsets[index], 64'd0, WRITE_WORDS);
     end
 
     // col_readback during and after the readback
     foreach (readback_offsets[index]) begin
-      readback_case($sformatf("col_readback at X+%0d", readback_offsets[index]), 1'b1, 1'b0, readback_offsets[index], 64'd0, 1'b0);
+      readback_case($sformatf("col_readback at X+%0d", readback_offsets[index]), 1'b1, 1'b0, readback_offsets[index], 64'd0, WRITE_WORDS);
     end
 
-    case_name = "end";
+    // core reset, which clears the loop registers and the expected value
+    case_name  = "core reset";
+    lane_watch = 1'b0;
+    checking   = 1'b0;
+    core_rst_n = 1'b0;
+    wait_cycles(8);
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+    checking = 1'b1;
+    lane_up("lane up after the core reset");
+    readback_case("readback after the core reset", 1'b0, 1'b0, 0, 64'd0, WRITE_NONE);
+    readback_case("readback with the expected value", 1'b0, 1'b0, 0, 64'd0, WRITE_WORDS);
+
+    case_name  = "end";
     lane_watch = 1'b0;
     if (errors == 0) begin
       $display("%0d readbacks and %0d columns checked in %0d edges", readbacks_done, columns_taken, edge_number);
