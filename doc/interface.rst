@@ -151,7 +151,9 @@ edge after the last one that samples it at 1. It also clears
 ``elastic_overflow`` and ``deskew_overflow``. The top holds ``dsk_align`` at
 1 for many cycles, while a lane is down and until every lane has passed one
 marker. Its buffer stays empty, every block that its elastic read side
-delivers is dropped, and the read side keeps running. While flushed,
+delivers is dropped, and the read side keeps running. While its level
+stands above the band, the elastic write side also deletes any block except
+a marker, until it writes the first marker after the flush. While flushed,
 ``dsk_count`` is 0, ``dsk_marker`` is 1 once a marker has arrived since the
 last reset of either domain (a loss of block lock does not clear it), and
 ``dsk_data`` holds a marker entry whose bits 15:8 give the number of the
@@ -229,21 +231,23 @@ synchronizer. The scan flops have an inverting output, so data inverts at
 every flop of a chain. From release 1.2 top chain 0 also holds the six
 flops of the lane skew figure. From release 1.3 every chain also holds the
 spare flops of its clock that stand near it (specification, section 17.4),
-which capture 0 and shift like any other flop. The chain lengths of the
+which capture 0 and shift like any other flop. Release 1.4 adds the flush
+synchronizer of the elastic buffer and the flops of the hunt timer flag and
+the waiting REPORT count. The chain lengths of the
 built layouts are listed below.
 
-=======================  ============  ============  ============  ============
-Chain                    Clock         Release 1.1   Release 1.2   Release 1.3
-=======================  ============  ============  ============  ============
-partition K, chain 0     ``core_clk``  1,321         1,321         1,339
-partition K, chain 1     ``core_clk``  1,320         1,320         1,335
-partition K, chain 2     ``rx_clk_K``  808           808           820
-partition K, chain 3     ``rx_clk_K``  807           807           816
-top chain 0              ``core_clk``  1,620         1,626         1,687
-top chain 1              ``core_clk``  1,620         1,620         1,676
-top chain 2              ``core_clk``  1,620         1,620         1,647
-top chain 3              ``core_clk``  1,620         1,620         1,644
-=======================  ============  ============  ============  ============
+=======================  ============  ============  ============  ============  ============
+Chain                    Clock         Release 1.1   Release 1.2   Release 1.3   Release 1.4
+=======================  ============  ============  ============  ============  ============
+partition K, chain 0     ``core_clk``  1,321         1,321         1,339         1,341
+partition K, chain 1     ``core_clk``  1,320         1,320         1,335         1,334
+partition K, chain 2     ``rx_clk_K``  808           808           820           820
+partition K, chain 3     ``rx_clk_K``  807           807           816           820
+top chain 0              ``core_clk``  1,620         1,626         1,687         1,685
+top chain 1              ``core_clk``  1,620         1,620         1,676         1,678
+top chain 2              ``core_clk``  1,620         1,620         1,647         1,652
+top chain 3              ``core_clk``  1,620         1,620         1,644         1,646
+=======================  ============  ============  ============  ============  ============
 
 4. Register map
 ===============

@@ -337,7 +337,8 @@ are listed below.
 =====  ==============  ============  ===========  ===============================================
 Side   Starts at view  Ends at view  True level   Action
 =====  ==============  ============  ===========  ===============================================
-write  9 or more       8 or less     7 down to 6  an arriving idle block is deleted (not written)
+write  9 or more       8 or less     7 down to 6  an arriving idle block is deleted (not written),
+                                                   and while draining any block except a marker
 read   2 or less       3 or more     5 up to 6    an idle is inserted, that is, nothing is read
 =====  ==============  ============  ===========  ===============================================
 
@@ -357,7 +358,8 @@ buffer drains.
 Between the thresholds the true level stays within one entry of the set
 point, 5 to 7 entries, which is the band of two entries that the plan
 assumed. The level leaves that band at start-up without host idles and while
-the nearly-full stop below holds the read side. The alignment model, which
+the nearly-full stop below holds the read side, and the next flush brings it
+back. The alignment model, which
 regulates the same way around a true level of 4 in a 10-entry buffer, found
 the true level swinging from 3 to 7 entries, one below and three above its
 set point, once these cases are counted (Model Checking of Lane Alignment and
@@ -365,11 +367,24 @@ Order, section 3.1). Carried over to the set point of 6 this is a swing of 5
 to 9 entries, an estimate from the model that leaves at least 7 of the 16
 entries free.
 
-The write side deletes only idle blocks, so a lane that is faster than
-``core_clk`` needs idles from the host (section 15). The read side discards
-the idles that it reads. Idles do not enter the deskew buffer, so an inserted
-idle is a bubble in that lane and a deleted idle costs nothing. The partition
-counts deleted and inserted idles for the REPORT command.
+Outside a flush the write side deletes only idle blocks, so a lane that is
+faster than ``core_clk`` needs idles from the host (section 15). The read
+side discards the idles that it reads. Idles do not enter the deskew buffer,
+so an inserted idle is a bubble in that lane and a deleted idle costs
+nothing. The partition counts deleted and inserted idles for the REPORT
+command, and no other kind of deleted block.
+
+The write side drains from the time it sees the partition flushed until it
+writes the first marker after the flush. The partition's registered
+``dsk_align`` reaches it through one more two-stage ``sync_bit``
+synchronizer. While it drains, it deletes any block except a marker, at the
+same thresholds and with the same wait of 4 cycles. The deskew buffer drops
+every such block anyway: the flush drops all blocks, and the hunt that
+follows drops all blocks ahead of its marker, which is the first marker
+written after the flush, because the flush ends just after the last lane
+passed a marker and marker slots are at least 128 slots apart. A level that
+a held read side raised to the full 16 entries is back in the band about 40
+cycles after the flush begins.
 
 A deskew buffer that has one free entry or none stops its elastic read side,
 so the early lane's blocks can wait in the elastic buffer instead of
@@ -509,9 +524,10 @@ number sets the sequence, and the top raises an ALIGNED event.
 
 After a stop, and while any lane is down, the top holds ``dsk_align`` at 1.
 A partition keeps its deskew buffer empty while ``dsk_align`` is 1 and drops
-the blocks that its elastic read side delivers, so every lane keeps draining
-its elastic buffer and keeps its level in the band however long the top
-waits. While flushed, the partition shows on ``dsk_marker`` whether a marker
+the blocks that its elastic read side delivers, and its elastic write side
+deletes any block except a marker while the level stands above the band
+(section 6). Every lane therefore keeps its elastic level in the band however
+long the top waits, and a level that a held read side raised returns to it. While flushed, the partition shows on ``dsk_marker`` whether a marker
 has arrived since the lane came up, and on ``dsk_data`` bits 15:8 the number
 of the last one.
 
@@ -538,7 +554,9 @@ lost or gained a block, since a lane waits legitimately for at most the
 skew, the elastic band and the pop loop (29 cycles). The top then starts the
 realignment again without an event. The restart takes precedence over the
 pop, so when the last lane's flag rises in the cycle in which the timer
-reaches 36, the top makes no pop. Overflow flags raised before the first
+reaches 36, the top makes no pop. The early lanes' elastic levels, which
+the deskew stop raised while the hunt waited, are back in their band before
+the next hunt measures the skew (section 6). Overflow flags raised before the first
 marker slot is popped are not reported as they rise, because the flush that
 follows clears them. Flags still set when the first marker slot is popped
 are reported then.
@@ -599,7 +617,8 @@ flag rises in that cycle, so an aligning pop finds the timer at 35 or less,
 and the figure fits in 6 bits. A flag register that is 1 while the timer
 stands at 36 keeps the compare out of the ``dsk_pop`` path. Bits 15:14 are 0. A
 realignment after a stop, a lane reset or a restarted hunt measures the
-skew again at its own aligning pop. An aligning slot that fails its marker
+skew again at its own aligning pop, with every elastic level back in its
+band. An aligning slot that fails its marker
 check, or that a stop in the same cycle discards, raises no ALIGNED, and the
 value it loaded is replaced at the next alignment before any ALIGNED reads
 it.
