@@ -17,6 +17,14 @@ module sre_lane_port_tb;
   localparam int     WRITE_WORDS     = 1;
   localparam int     WRITE_BOTH      = 2;
 
+  // deskew kinds and link blocks
+  localparam logic [1:0]  KIND_LIT_FIRST  = 2'd0;
+  localparam logic [1:0]  KIND_LIT_SECOND = 2'd1;
+  localparam logic [1:0]  KIND_CONTROL    = 2'd2;
+  localparam logic [1:0]  KIND_MARKER     = 2'd3;
+  localparam logic [65:0] IDLE_BLOCK      = {56'd0, 8'h1E, 2'b10};
+  localparam logic [65:0] NOOP_BLOCK      = {56'd0, 8'h33, 2'b10};
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -47,6 +55,8 @@ module sre_lane_port_tb;
   logic [31:0]  lane_sig_data    = '0;
   logic [1:0]   lane_sig_we      = 2'b00;
   logic [127:0] chain_in         = '0;
+  logic         dsk_pop          = 1'b0;
+  logic         dsk_align        = 1'b0;
 
   logic [65:0]  dsk_data;
   logic         dsk_valid;
@@ -71,8 +81,8 @@ module sre_lane_port_tb;
     .dsk_valid        (dsk_valid),
     .dsk_count        (dsk_count),
     .dsk_marker       (dsk_marker),
-    .dsk_pop          (1'b0),
-    .dsk_align        (1'b0),
+    .dsk_pop          (dsk_pop),
+    .dsk_align        (dsk_align),
     .col_data         (col_data),
     .col_valid        (col_valid),
     .col_readback     (col_readback),
@@ -94,10 +104,11 @@ module sre_lane_port_tb;
   );
 
   // ---------------------------------------------------------------------------
-  // Link of idles
+  // Link, idles between queued blocks
   // ---------------------------------------------------------------------------
   logic [57:0] scrambler = '1;
   logic [65:0] carry     = '0;
+  logic [65:0] link_queue [$];
 
   always @(posedge rx_clk) begin
     logic [65:0]  block;
@@ -105,7 +116,8 @@ module sre_lane_port_tb;
     logic [131:0] wide;
     logic         bit_out;
 
-    block = {56'd0, 8'h1E, 2'b10};
+    block = IDLE_BLOCK;
+    if (link_queue.size() != 0) block = link_queue.pop_front();
 
     // s[n] = d[n] ^ s[n-39] ^ s[n-58], scrambler[57] holding s[n-1]
     for (int k = 0; k < 64; k++) begin
@@ -185,6 +197,7 @@ module sre_lane_port_tb;
   // A readback started at edge X shifts in the cycles that follow edges X+1
   // to X+1026, and inputs sampled at those edges are ignored.
   bit           checking       = 1'b0;
+  bit           deskew_watch   = 1'b0;
   bit           lane_watch     = 1'b0;
   bit           column_due     = 1'b0;
   logic [127:0] column_model   = '0;
@@ -220,7 +233,7 @@ module sre_lane_port_tb;
       end else if (exp_done && lane_sig_match !== exp_match) begin
         fail($sformatf("lane_sig_match %b, expected %b", lane_sig_match, exp_match));
       end
-      if (dsk_valid !== 1'b0 || dsk_count !== 5'd0) begin
+      if (!deskew_watch && (dsk_valid !== 1'b0 || dsk_count !== 5'd0)) begin
         fail($sformatf("deskew output valid %b count %0d with no marker sent", dsk_valid, dsk_count));
       end
     end
@@ -330,6 +343,84 @@ module sre_lane_port_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Reference of the deskew interface
+  // ---------------------------------------------------------------------------
+  // Nothing is written in a hunt before its marker, so the hunted marker is
+  // stored from the edge at which dsk_count leaves 0. The flag of markers
+  // passed in a flush is checked only once the last marker sent has had time
+  // to cross the elastic buffer.
+  localparam int PASS_EDGES = 40;
+
+  bit          align_model   = 1'b0;
+  bit          flushed_model = 1'b0;
+  bit          hunting_model = 1'b1;
+  bit          head_model    = 1'b0;
+  bit          pop_model     = 1'b0;
+  bit          valid_model   = 1'b0;
+  int          markers_sent  = 0;
+  longint      marker_edge   = 0;
+  logic [7:0]  marker_number = '0;
+  logic [65:0] popped [$];
+
+  always @(posedge core_clk) begin
+    bit taken;
+
+    if (!core_rst_n) begin
+      align_model   = 1'b0;
+      flushed_model = 1'b0;
+      hunting_model = 1'b1;
+      head_model    = 1'b0;
+      pop_model     = 1'b0;
+      valid_model   = 1'b0;
+      markers_sent  = 0;
+    end else begin
+      taken         = dsk_pop && dsk_count != 5'd0 && !align_model;
+      valid_model   = pop_model && !align_model;
+      pop_model     = taken;
+      flushed_model = align_model;
+      if (align_model) begin
+        hunting_model = 1'b1;
+        head_model    = 1'b0;
+      end else if (taken) begin
+        hunting_model = 1'b0;
+      end
+      align_model = dsk_align;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    bit passed_known;
+
+    if (deskew_watch) begin
+      passed_known = markers_sent == 0 || edge_number - marker_edge > PASS_EDGES;
+      if (flushed_model) begin
+        if (dsk_count !== 5'd0) begin
+          fail($sformatf("dsk_count %0d in a flush", dsk_count));
+        end
+        if (passed_known && dsk_marker !== (markers_sent != 0)) begin
+          fail($sformatf("dsk_marker %b in a flush after %0d markers", dsk_marker, markers_sent));
+        end
+        if (passed_known && markers_sent != 0 && dsk_data !== {KIND_MARKER, 48'd0, marker_number, 8'h4B}) begin
+          fail($sformatf("dsk_data %h in a flush, last marker %h", dsk_data, marker_number));
+        end
+      end else begin
+        head_model = head_model || (hunting_model && dsk_count != 5'd0);
+        if (dsk_marker !== (hunting_model && head_model)) begin
+          fail($sformatf("dsk_marker %b, expected %b", dsk_marker, hunting_model && head_model));
+        end
+      end
+      if (dsk_valid !== valid_model) begin
+        fail($sformatf("dsk_valid %b, expected %b", dsk_valid, valid_model));
+      end else if (valid_model) begin
+        popped.push_back(dsk_data);
+      end
+      if (lane_status[3:2] !== 2'b11 || lane_status[0] !== 1'b0) begin
+        fail($sformatf("lane_status %b, expected 11x0", lane_status));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
   logic [127:0] restored [CHAIN_LENGTH];
@@ -419,6 +510,132 @@ module sre_lane_port_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Deskew cases
+  // ---------------------------------------------------------------------------
+  localparam int QUIET_EDGES = 40;
+
+  // blocks that the deskew buffer stores, in the order sent
+  logic [65:0] sent_blocks [$];
+
+  function automatic void send(input logic [65:0] block);
+    link_queue.push_back(block);
+    if (block[1:0] == 2'b01 || (block[1:0] == 2'b10 && block[9:2] != 8'h1E)) begin
+      sent_blocks.push_back(block);
+    end
+  endfunction
+
+  function automatic void send_marker(input logic [7:0] number);
+    send({48'd0, number, 8'h4B, 2'b10});
+    marker_number = number;
+    marker_edge   = edge_number + link_queue.size();
+    markers_sent++;
+  endfunction
+
+  function automatic logic [65:0] data_block();
+    return {$urandom, $urandom, 2'b01};
+  endfunction
+
+  // popped entries against the blocks sent, giving the number missing
+  function automatic int missing_entries();
+    int         index;
+    bit         first;
+    logic [1:0] kind;
+
+    index = 0;
+    first = 1'b0;
+    foreach (popped[k]) begin
+      while (index < sent_blocks.size() && sent_blocks[index][65:2] !== popped[k][63:0]) index++;
+      if (index == sent_blocks.size()) begin
+        fail($sformatf("popped entry %0d, %h, was not sent or is out of order", k, popped[k]));
+        return sent_blocks.size();
+      end
+
+      // a data block is a second half behind a first half
+      if (sent_blocks[index][1:0] == 2'b01) begin
+        kind  = first ? KIND_LIT_SECOND : KIND_LIT_FIRST;
+        first = !first;
+      end else begin
+        kind  = (sent_blocks[index][9:2] == 8'h4B) ? KIND_MARKER : KIND_CONTROL;
+        first = 1'b0;
+      end
+      if (popped[k][65:64] !== kind) begin
+        fail($sformatf("popped entry %0d has kind %0d, expected %0d", k, popped[k][65:64], kind));
+      end
+      index++;
+    end
+    return sent_blocks.size() - popped.size();
+  endfunction
+
+  task automatic pop_once();
+    dsk_pop = 1'b1;
+    @(negedge core_clk);
+    dsk_pop = 1'b0;
+  endtask
+
+  // pop until the link and the buffers have been quiet for a while
+  task automatic drain();
+    int quiet;
+
+    dsk_pop = 1'b1;
+    quiet   = 0;
+    while (quiet < QUIET_EDGES) begin
+      @(negedge core_clk);
+      quiet = (link_queue.size() == 0 && dsk_count == 5'd0 && !dsk_valid) ? quiet + 1 : 0;
+    end
+    dsk_pop = 1'b0;
+  endtask
+
+  task automatic align_pulse(input int cycles);
+    dsk_align = 1'b1;
+    wait_cycles(cycles);
+    dsk_align = 1'b0;
+    wait_cycles(24);
+    sent_blocks.delete();
+    popped.delete();
+  endtask
+
+  // flush, hunt, pop of the hunted marker and a later marker
+  task automatic hunt_case();
+    int missing;
+
+    lane_watch   = 1'b0;
+    deskew_watch = 1'b1;
+    case_name    = "flush before any marker";
+    dsk_align    = 1'b1;
+    wait_cycles(24);
+
+    case_name = "marker in a flush";
+    send_marker(8'h41);
+    wait_cycles(PASS_EDGES + 16);
+    if (dsk_marker !== 1'b1) begin
+      fail("no dsk_marker after a marker in the flush");
+    end
+    align_pulse(1);
+
+    case_name = "hunt";
+    send_marker(8'h42);
+    send(NOOP_BLOCK);
+    send(data_block());
+    send(data_block());
+    wait_cycles(40);
+    if (dsk_marker !== 1'b1 || dsk_count !== 5'd4) begin
+      fail($sformatf("dsk_marker %b and dsk_count %0d with the hunted marker stored", dsk_marker, dsk_count));
+    end
+    pop_once();
+    wait_cycles(8);
+
+    case_name = "marker after the hunt";
+    send_marker(8'h43);
+    send(NOOP_BLOCK);
+    wait_cycles(40);
+    drain();
+    missing = missing_entries();
+    if (missing != 0) begin
+      fail($sformatf("%0d entries missing", missing));
+    end
+  endtask
+
   initial begin
     int seed;
 
@@ -482,8 +699,11 @@ module sre_lane_port_tb;
     readback_case("readback after the core reset", 1'b0, 1'b0, 0, 64'd0, WRITE_NONE);
     readback_case("readback with the expected value", 1'b0, 1'b0, 0, 64'd0, WRITE_WORDS);
 
-    case_name  = "end";
-    lane_watch = 1'b0;
+    hunt_case();
+
+    case_name    = "end";
+    lane_watch   = 1'b0;
+    deskew_watch = 1'b0;
     if (errors == 0) begin
       $display("%0d readbacks and %0d columns checked in %0d edges", readbacks_done, columns_taken, edge_number);
       $display("BENCH PASS");
