@@ -24,6 +24,7 @@ module sre_lane_port_tb;
   localparam logic [1:0]  KIND_MARKER     = 2'd3;
   localparam logic [65:0] IDLE_BLOCK      = {56'd0, 8'h1E, 2'b10};
   localparam logic [65:0] NOOP_BLOCK      = {56'd0, 8'h33, 2'b10};
+  localparam logic [65:0] BAD_BLOCK       = {56'd0, 8'h1E, 2'b00};
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -514,6 +515,8 @@ module sre_lane_port_tb;
   // Deskew cases
   // ---------------------------------------------------------------------------
   localparam int QUIET_EDGES = 40;
+  localparam int HOLD_BLOCKS = 20;
+  localparam int HOLD_LEAD   = 8;
 
   // blocks that the deskew buffer stores, in the order sent
   logic [65:0] sent_blocks [$];
@@ -636,8 +639,41 @@ module sre_lane_port_tb;
     end
   endtask
 
+  // The hunted marker stays at the head, so the deskew buffer stops the
+  // elastic read side and the data blocks fill the elastic buffer. Blocks
+  // that are not written follow, three bad headers before each idle so that
+  // every idle is deleted, and 15 bad headers in all so that the lock holds.
+  // The pops free the buffers while these blocks arrive.
+  task automatic overflow_case(input int blocks, output int missing);
+    case_name = $sformatf("elastic buffer with %0d blocks", blocks);
+    align_pulse(8);
+    if (lane_status[1] !== 1'b0) begin
+      fail("elastic_overflow not cleared by dsk_align");
+    end
+
+    send_marker(8'(blocks));
+    repeat (blocks) send(data_block());
+    repeat (HOLD_BLOCKS / 4) begin
+      repeat (3) send(BAD_BLOCK);
+      send(IDLE_BLOCK);
+    end
+    send(NOOP_BLOCK);
+
+    while (link_queue.size() > HOLD_BLOCKS + 1 - HOLD_LEAD) @(negedge core_clk);
+    drain();
+    missing = missing_entries();
+    if (lane_status[1] !== (missing != 0)) begin
+      fail($sformatf("elastic_overflow %b with %0d blocks dropped", lane_status[1], missing));
+    end
+  endtask
+
+  int fill_counts [] = '{41, 42, 43, 44, 45};
+
   initial begin
     int seed;
+    int filled;
+    int missing;
+    int previous_missing;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -701,11 +737,25 @@ module sre_lane_port_tb;
 
     hunt_case();
 
+    // The sweep must hold one count that fills the elastic buffer without a
+    // drop, followed by one that drops, or the full buffer went unchecked.
+    filled           = 0;
+    previous_missing = -1;
+    foreach (fill_counts[index]) begin
+      overflow_case(fill_counts[index], missing);
+      if (previous_missing == 0 && missing == 1) filled = fill_counts[index] - 1;
+      previous_missing = missing;
+    end
+    if (filled == 0) begin
+      fail("no block count of the sweep filled the elastic buffer exactly");
+    end
+
     case_name    = "end";
     lane_watch   = 1'b0;
     deskew_watch = 1'b0;
     if (errors == 0) begin
       $display("%0d readbacks and %0d columns checked in %0d edges", readbacks_done, columns_taken, edge_number);
+      $display("elastic buffer filled by a marker and %0d blocks", filled);
       $display("BENCH PASS");
     end else begin
       $display("%0d errors", errors);
