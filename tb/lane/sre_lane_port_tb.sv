@@ -7,6 +7,7 @@
 module sre_lane_port_tb;
 
   localparam int     CHAIN_LENGTH    = 1024;
+  localparam int     DESKEW_DEPTH    = 28;
   localparam int     READBACK_SHIFTS = CHAIN_LENGTH + 2;
   localparam int     SLIP            = 23;
   localparam int     MAX_REPORTS     = 40;
@@ -363,6 +364,10 @@ module sre_lane_port_tb;
   logic [7:0]  marker_number = '0;
   logic [65:0] popped [$];
 
+  // entry last written at each deskew slot
+  logic [65:0] slot_model [DESKEW_DEPTH];
+  bit          slot_known [DESKEW_DEPTH];
+
   always @(posedge core_clk) begin
     bit taken;
 
@@ -570,6 +575,22 @@ module sre_lane_port_tb;
     return sent_blocks.size() - popped.size();
   endfunction
 
+  // Writes start at slot 0 after a flush, and every entry is popped in
+  // order, so the drained buffer rests with both pointers at the slot after
+  // the last entry, and dsk_data shows what that slot last took.
+  function automatic void check_resting_entry();
+    int slot;
+
+    foreach (popped[k]) begin
+      slot_model[k % DESKEW_DEPTH] = popped[k];
+      slot_known[k % DESKEW_DEPTH] = 1'b1;
+    end
+    slot = popped.size() % DESKEW_DEPTH;
+    if (slot_known[slot] && dsk_data !== slot_model[slot]) begin
+      fail($sformatf("dsk_data %h at rest on slot %0d, which last took %h", dsk_data, slot, slot_model[slot]));
+    end
+  endfunction
+
   task automatic pop_once();
     dsk_pop = 1'b1;
     @(negedge core_clk);
@@ -633,6 +654,27 @@ module sre_lane_port_tb;
     send(NOOP_BLOCK);
     wait_cycles(40);
     drain();
+    check_resting_entry();
+    missing = missing_entries();
+    if (missing != 0) begin
+      fail($sformatf("%0d entries missing", missing));
+    end
+  endtask
+
+  // five entries leave the drained buffer resting on slot 5
+  task automatic resting_case();
+    int missing;
+
+    case_name = "empty buffer resting on slot 5";
+    align_pulse(8);
+    send_marker(8'h60);
+    send(NOOP_BLOCK);
+    send(data_block());
+    send(data_block());
+    send(NOOP_BLOCK);
+    wait_cycles(40);
+    drain();
+    check_resting_entry();
     missing = missing_entries();
     if (missing != 0) begin
       fail($sformatf("%0d entries missing", missing));
@@ -661,6 +703,7 @@ module sre_lane_port_tb;
 
     while (link_queue.size() > HOLD_BLOCKS + 1 - HOLD_LEAD) @(negedge core_clk);
     drain();
+    check_resting_entry();
     missing = missing_entries();
     if (lane_status[1] !== (missing != 0)) begin
       fail($sformatf("elastic_overflow %b with %0d blocks dropped", lane_status[1], missing));
@@ -749,6 +792,7 @@ module sre_lane_port_tb;
     if (filled == 0) begin
       fail("no block count of the sweep filled the elastic buffer exactly");
     end
+    resting_case();
 
     case_name    = "end";
     lane_watch   = 1'b0;
