@@ -59,6 +59,7 @@ module sre_lane_port_tb;
   logic [127:0] chain_in         = '0;
   logic         dsk_pop          = 1'b0;
   logic         dsk_align        = 1'b0;
+  logic         test_mode        = 1'b0;
 
   logic [65:0]  dsk_data;
   logic         dsk_valid;
@@ -100,7 +101,7 @@ module sre_lane_port_tb;
     .lane_idle_ins    (lane_idle_ins),
     .lane_count_clear (1'b0),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (4'd0),
     .scan_out         (scan_out)
   );
@@ -710,6 +711,27 @@ module sre_lane_port_tb;
     end
   endtask
 
+  // Every clock gate is open in test mode, so the deskew entry at the read
+  // pointer takes the deskew input in every cycle, though a hunt writes
+  // nothing. The case ends the bench, since the open gates also reload the
+  // chain and signature registers.
+  task automatic test_mode_case();
+    logic [65:0] block;
+
+    case_name = "gates open in test mode";
+    align_pulse(8);
+    checking     = 1'b0;
+    deskew_watch = 1'b0;
+    block        = data_block();
+    test_mode    = 1'b1;
+    repeat (40) link_queue.push_back(block);
+    while (link_queue.size() > 8) @(negedge core_clk);
+    if (dsk_data[65] !== 1'b0 || dsk_data[63:0] !== block[65:2]) begin
+      fail($sformatf("dsk_data %h in test mode, expected the data block %h", dsk_data, block[65:2]));
+    end
+    test_mode = 1'b0;
+  endtask
+
   int fill_counts [] = '{41, 42, 43, 44, 45};
 
   initial begin
@@ -793,6 +815,7 @@ module sre_lane_port_tb;
       fail("no block count of the sweep filled the elastic buffer exactly");
     end
     resting_case();
+    test_mode_case();
 
     case_name    = "end";
     lane_watch   = 1'b0;
