@@ -7,6 +7,7 @@
 module sre_lane_port_tb;
 
   localparam int     CHAIN_LENGTH    = 1024;
+  localparam int     DESKEW_DEPTH    = 28;
   localparam int     READBACK_SHIFTS = CHAIN_LENGTH + 2;
   localparam int     SLIP            = 23;
   localparam int     MAX_REPORTS     = 40;
@@ -16,6 +17,15 @@ module sre_lane_port_tb;
   localparam int     WRITE_NONE      = 0;
   localparam int     WRITE_WORDS     = 1;
   localparam int     WRITE_BOTH      = 2;
+
+  // deskew kinds and link blocks
+  localparam logic [1:0]  KIND_LIT_FIRST  = 2'd0;
+  localparam logic [1:0]  KIND_LIT_SECOND = 2'd1;
+  localparam logic [1:0]  KIND_CONTROL    = 2'd2;
+  localparam logic [1:0]  KIND_MARKER     = 2'd3;
+  localparam logic [65:0] IDLE_BLOCK      = {56'd0, 8'h1E, 2'b10};
+  localparam logic [65:0] NOOP_BLOCK      = {56'd0, 8'h33, 2'b10};
+  localparam logic [65:0] BAD_BLOCK       = {56'd0, 8'h1E, 2'b00};
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -47,6 +57,9 @@ module sre_lane_port_tb;
   logic [31:0]  lane_sig_data    = '0;
   logic [1:0]   lane_sig_we      = 2'b00;
   logic [127:0] chain_in         = '0;
+  logic         dsk_pop          = 1'b0;
+  logic         dsk_align        = 1'b0;
+  logic         test_mode        = 1'b0;
 
   logic [65:0]  dsk_data;
   logic         dsk_valid;
@@ -71,8 +84,8 @@ module sre_lane_port_tb;
     .dsk_valid        (dsk_valid),
     .dsk_count        (dsk_count),
     .dsk_marker       (dsk_marker),
-    .dsk_pop          (1'b0),
-    .dsk_align        (1'b0),
+    .dsk_pop          (dsk_pop),
+    .dsk_align        (dsk_align),
     .col_data         (col_data),
     .col_valid        (col_valid),
     .col_readback     (col_readback),
@@ -88,16 +101,17 @@ module sre_lane_port_tb;
     .lane_idle_ins    (lane_idle_ins),
     .lane_count_clear (1'b0),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (4'd0),
     .scan_out         (scan_out)
   );
 
   // ---------------------------------------------------------------------------
-  // Link of idles
+  // Link, idles between queued blocks
   // ---------------------------------------------------------------------------
   logic [57:0] scrambler = '1;
   logic [65:0] carry     = '0;
+  logic [65:0] link_queue [$];
 
   always @(posedge rx_clk) begin
     logic [65:0]  block;
@@ -105,7 +119,8 @@ module sre_lane_port_tb;
     logic [131:0] wide;
     logic         bit_out;
 
-    block = {56'd0, 8'h1E, 2'b10};
+    block = IDLE_BLOCK;
+    if (link_queue.size() != 0) block = link_queue.pop_front();
 
     // s[n] = d[n] ^ s[n-39] ^ s[n-58], scrambler[57] holding s[n-1]
     for (int k = 0; k < 64; k++) begin
@@ -185,6 +200,7 @@ module sre_lane_port_tb;
   // A readback started at edge X shifts in the cycles that follow edges X+1
   // to X+1026, and inputs sampled at those edges are ignored.
   bit           checking       = 1'b0;
+  bit           deskew_watch   = 1'b0;
   bit           lane_watch     = 1'b0;
   bit           column_due     = 1'b0;
   logic [127:0] column_model   = '0;
@@ -220,7 +236,7 @@ module sre_lane_port_tb;
       end else if (exp_done && lane_sig_match !== exp_match) begin
         fail($sformatf("lane_sig_match %b, expected %b", lane_sig_match, exp_match));
       end
-      if (dsk_valid !== 1'b0 || dsk_count !== 5'd0) begin
+      if (!deskew_watch && (dsk_valid !== 1'b0 || dsk_count !== 5'd0)) begin
         fail($sformatf("deskew output valid %b count %0d with no marker sent", dsk_valid, dsk_count));
       end
     end
@@ -330,6 +346,88 @@ module sre_lane_port_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Reference of the deskew interface
+  // ---------------------------------------------------------------------------
+  // Nothing is written in a hunt before its marker, so the hunted marker is
+  // stored from the edge at which dsk_count leaves 0. The flag of markers
+  // passed in a flush is checked only once the last marker sent has had time
+  // to cross the elastic buffer.
+  localparam int PASS_EDGES = 40;
+
+  bit          align_model   = 1'b0;
+  bit          flushed_model = 1'b0;
+  bit          hunting_model = 1'b1;
+  bit          head_model    = 1'b0;
+  bit          pop_model     = 1'b0;
+  bit          valid_model   = 1'b0;
+  int          markers_sent  = 0;
+  longint      marker_edge   = 0;
+  logic [7:0]  marker_number = '0;
+  logic [65:0] popped [$];
+
+  // entry last written at each deskew slot
+  logic [65:0] slot_model [DESKEW_DEPTH];
+  bit          slot_known [DESKEW_DEPTH];
+
+  always @(posedge core_clk) begin
+    bit taken;
+
+    if (!core_rst_n) begin
+      align_model   = 1'b0;
+      flushed_model = 1'b0;
+      hunting_model = 1'b1;
+      head_model    = 1'b0;
+      pop_model     = 1'b0;
+      valid_model   = 1'b0;
+      markers_sent  = 0;
+    end else begin
+      taken         = dsk_pop && dsk_count != 5'd0 && !align_model;
+      valid_model   = pop_model && !align_model;
+      pop_model     = taken;
+      flushed_model = align_model;
+      if (align_model) begin
+        hunting_model = 1'b1;
+        head_model    = 1'b0;
+      end else if (taken) begin
+        hunting_model = 1'b0;
+      end
+      align_model = dsk_align;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    bit passed_known;
+
+    if (deskew_watch) begin
+      passed_known = markers_sent == 0 || edge_number - marker_edge > PASS_EDGES;
+      if (flushed_model) begin
+        if (dsk_count !== 5'd0) begin
+          fail($sformatf("dsk_count %0d in a flush", dsk_count));
+        end
+        if (passed_known && dsk_marker !== (markers_sent != 0)) begin
+          fail($sformatf("dsk_marker %b in a flush after %0d markers", dsk_marker, markers_sent));
+        end
+        if (passed_known && markers_sent != 0 && dsk_data !== {KIND_MARKER, 48'd0, marker_number, 8'h4B}) begin
+          fail($sformatf("dsk_data %h in a flush, last marker %h", dsk_data, marker_number));
+        end
+      end else begin
+        head_model = head_model || (hunting_model && dsk_count != 5'd0);
+        if (dsk_marker !== (hunting_model && head_model)) begin
+          fail($sformatf("dsk_marker %b, expected %b", dsk_marker, hunting_model && head_model));
+        end
+      end
+      if (dsk_valid !== valid_model) begin
+        fail($sformatf("dsk_valid %b, expected %b", dsk_valid, valid_model));
+      end else if (valid_model) begin
+        popped.push_back(dsk_data);
+      end
+      if (lane_status[3:2] !== 2'b11 || lane_status[0] !== 1'b0) begin
+        fail($sformatf("lane_status %b, expected 11x0", lane_status));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
   logic [127:0] restored [CHAIN_LENGTH];
@@ -419,8 +517,228 @@ module sre_lane_port_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Deskew cases
+  // ---------------------------------------------------------------------------
+  localparam int QUIET_EDGES = 40;
+  localparam int HOLD_BLOCKS = 20;
+  localparam int HOLD_LEAD   = 8;
+
+  // blocks that the deskew buffer stores, in the order sent
+  logic [65:0] sent_blocks [$];
+
+  function automatic void send(input logic [65:0] block);
+    link_queue.push_back(block);
+    if (block[1:0] == 2'b01 || (block[1:0] == 2'b10 && block[9:2] != 8'h1E)) begin
+      sent_blocks.push_back(block);
+    end
+  endfunction
+
+  function automatic void send_marker(input logic [7:0] number);
+    send({48'd0, number, 8'h4B, 2'b10});
+    marker_number = number;
+    marker_edge   = edge_number + link_queue.size();
+    markers_sent++;
+  endfunction
+
+  function automatic logic [65:0] data_block();
+    return {$urandom, $urandom, 2'b01};
+  endfunction
+
+  // popped entries against the blocks sent, giving the number missing
+  function automatic int missing_entries();
+    int         index;
+    bit         first;
+    logic [1:0] kind;
+
+    index = 0;
+    first = 1'b0;
+    foreach (popped[k]) begin
+      while (index < sent_blocks.size() && sent_blocks[index][65:2] !== popped[k][63:0]) index++;
+      if (index == sent_blocks.size()) begin
+        fail($sformatf("popped entry %0d, %h, was not sent or is out of order", k, popped[k]));
+        return sent_blocks.size();
+      end
+
+      // a data block is a second half behind a first half
+      if (sent_blocks[index][1:0] == 2'b01) begin
+        kind  = first ? KIND_LIT_SECOND : KIND_LIT_FIRST;
+        first = !first;
+      end else begin
+        kind  = (sent_blocks[index][9:2] == 8'h4B) ? KIND_MARKER : KIND_CONTROL;
+        first = 1'b0;
+      end
+      if (popped[k][65:64] !== kind) begin
+        fail($sformatf("popped entry %0d has kind %0d, expected %0d", k, popped[k][65:64], kind));
+      end
+      index++;
+    end
+    return sent_blocks.size() - popped.size();
+  endfunction
+
+  // Writes start at slot 0 after a flush, and every entry is popped in
+  // order, so the drained buffer rests with both pointers at the slot after
+  // the last entry, and dsk_data shows what that slot last took.
+  function automatic void check_resting_entry();
+    int slot;
+
+    foreach (popped[k]) begin
+      slot_model[k % DESKEW_DEPTH] = popped[k];
+      slot_known[k % DESKEW_DEPTH] = 1'b1;
+    end
+    slot = popped.size() % DESKEW_DEPTH;
+    if (slot_known[slot] && dsk_data !== slot_model[slot]) begin
+      fail($sformatf("dsk_data %h at rest on slot %0d, which last took %h", dsk_data, slot, slot_model[slot]));
+    end
+  endfunction
+
+  task automatic pop_once();
+    dsk_pop = 1'b1;
+    @(negedge core_clk);
+    dsk_pop = 1'b0;
+  endtask
+
+  // pop until the link and the buffers have been quiet for a while
+  task automatic drain();
+    int quiet;
+
+    dsk_pop = 1'b1;
+    quiet   = 0;
+    while (quiet < QUIET_EDGES) begin
+      @(negedge core_clk);
+      quiet = (link_queue.size() == 0 && dsk_count == 5'd0 && !dsk_valid) ? quiet + 1 : 0;
+    end
+    dsk_pop = 1'b0;
+  endtask
+
+  task automatic align_pulse(input int cycles);
+    dsk_align = 1'b1;
+    wait_cycles(cycles);
+    dsk_align = 1'b0;
+    wait_cycles(24);
+    sent_blocks.delete();
+    popped.delete();
+  endtask
+
+  // flush, hunt, pop of the hunted marker and a later marker
+  task automatic hunt_case();
+    int missing;
+
+    lane_watch   = 1'b0;
+    deskew_watch = 1'b1;
+    case_name    = "flush before any marker";
+    dsk_align    = 1'b1;
+    wait_cycles(24);
+
+    case_name = "marker in a flush";
+    send_marker(8'h41);
+    wait_cycles(PASS_EDGES + 16);
+    if (dsk_marker !== 1'b1) begin
+      fail("no dsk_marker after a marker in the flush");
+    end
+    align_pulse(1);
+
+    case_name = "hunt";
+    send_marker(8'h42);
+    send(NOOP_BLOCK);
+    send(data_block());
+    send(data_block());
+    wait_cycles(40);
+    if (dsk_marker !== 1'b1 || dsk_count !== 5'd4) begin
+      fail($sformatf("dsk_marker %b and dsk_count %0d with the hunted marker stored", dsk_marker, dsk_count));
+    end
+    pop_once();
+    wait_cycles(8);
+
+    case_name = "marker after the hunt";
+    send_marker(8'h43);
+    send(NOOP_BLOCK);
+    wait_cycles(40);
+    drain();
+    check_resting_entry();
+    missing = missing_entries();
+    if (missing != 0) begin
+      fail($sformatf("%0d entries missing", missing));
+    end
+  endtask
+
+  // five entries leave the drained buffer resting on slot 5
+  task automatic resting_case();
+    int missing;
+
+    case_name = "empty buffer resting on slot 5";
+    align_pulse(8);
+    send_marker(8'h60);
+    send(NOOP_BLOCK);
+    send(data_block());
+    send(data_block());
+    send(NOOP_BLOCK);
+    wait_cycles(40);
+    drain();
+    check_resting_entry();
+    missing = missing_entries();
+    if (missing != 0) begin
+      fail($sformatf("%0d entries missing", missing));
+    end
+  endtask
+
+  // The hunted marker stays at the head, so the deskew buffer stops the
+  // elastic read side and the data blocks fill the elastic buffer. Blocks
+  // that are not written follow, three bad headers before each idle so that
+  // every idle is deleted, and 15 bad headers in all so that the lock holds.
+  // The pops free the buffers while these blocks arrive.
+  task automatic overflow_case(input int blocks, output int missing);
+    case_name = $sformatf("elastic buffer with %0d blocks", blocks);
+    align_pulse(8);
+    if (lane_status[1] !== 1'b0) begin
+      fail("elastic_overflow not cleared by dsk_align");
+    end
+
+    send_marker(8'(blocks));
+    repeat (blocks) send(data_block());
+    repeat (HOLD_BLOCKS / 4) begin
+      repeat (3) send(BAD_BLOCK);
+      send(IDLE_BLOCK);
+    end
+    send(NOOP_BLOCK);
+
+    while (link_queue.size() > HOLD_BLOCKS + 1 - HOLD_LEAD) @(negedge core_clk);
+    drain();
+    check_resting_entry();
+    missing = missing_entries();
+    if (lane_status[1] !== (missing != 0)) begin
+      fail($sformatf("elastic_overflow %b with %0d blocks dropped", lane_status[1], missing));
+    end
+  endtask
+
+  // Every clock gate is open in test mode, so the deskew entry at the read
+  // pointer takes the deskew input in every cycle, though a hunt writes
+  // nothing. The case ends the bench, since the open gates also reload the
+  // chain and signature registers.
+  task automatic test_mode_case();
+    logic [65:0] block;
+
+    case_name = "gates open in test mode";
+    align_pulse(8);
+    checking     = 1'b0;
+    deskew_watch = 1'b0;
+    block        = data_block();
+    test_mode    = 1'b1;
+    repeat (40) link_queue.push_back(block);
+    while (link_queue.size() > 8) @(negedge core_clk);
+    if (dsk_data[65] !== 1'b0 || dsk_data[63:0] !== block[65:2]) begin
+      fail($sformatf("dsk_data %h in test mode, expected the data block %h", dsk_data, block[65:2]));
+    end
+    test_mode = 1'b0;
+  endtask
+
+  int fill_counts [] = '{41, 42, 43, 44, 45};
+
   initial begin
     int seed;
+    int filled;
+    int missing;
+    int previous_missing;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -482,10 +800,29 @@ module sre_lane_port_tb;
     readback_case("readback after the core reset", 1'b0, 1'b0, 0, 64'd0, WRITE_NONE);
     readback_case("readback with the expected value", 1'b0, 1'b0, 0, 64'd0, WRITE_WORDS);
 
-    case_name  = "end";
-    lane_watch = 1'b0;
+    hunt_case();
+
+    // The sweep must hold one count that fills the elastic buffer without a
+    // drop, followed by one that drops, or the full buffer went unchecked.
+    filled           = 0;
+    previous_missing = -1;
+    foreach (fill_counts[index]) begin
+      overflow_case(fill_counts[index], missing);
+      if (previous_missing == 0 && missing == 1) filled = fill_counts[index] - 1;
+      previous_missing = missing;
+    end
+    if (filled == 0) begin
+      fail("no block count of the sweep filled the elastic buffer exactly");
+    end
+    resting_case();
+    test_mode_case();
+
+    case_name    = "end";
+    lane_watch   = 1'b0;
+    deskew_watch = 1'b0;
     if (errors == 0) begin
       $display("%0d readbacks and %0d columns checked in %0d edges", readbacks_done, columns_taken, edge_number);
+      $display("elastic buffer filled by a marker and %0d blocks", filled);
       $display("BENCH PASS");
     end else begin
       $display("%0d errors", errors);
