@@ -56,6 +56,9 @@ top spares, sign-off    397f1fb  ``top-signoff``     +24.2   0         +7.5     
 lane, clean, exit 2     397f1fb  ``signoff``         +134.6  0         +7.7     -         0    2,293 (59.4%)
 top, clean, exit 2      397f1fb  ``signoff``         +24.2   0         +7.5     -         0    (52.1%)
 lane, release bars      c10005f  ``release``         +134.6  0         +7.7     -         0    2,293 (59.4%)
+top 1.4, routed         4568d35  ``top-final``       +31.6   0         +5.6     -         0    (51.1%)
+lane, release 1.4       ef22f14  ``signoff``         +127.1  0         +8.5     -         0    2,297 (59.5%)
+top, release 1.4        ef22f14  ``signoff``         TOPSETUP  0         TOPHOLD     -         0    (51.1%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the
@@ -78,3 +81,4 @@ runs that changed the design.
 * ``handoff_views.rst``: the SDC views written for one mode and corner, from sign-off's reference registers.
 * ``spares.rst``: the spare cells of release 1.3, their figures and cost, the top's IR map and the metal-only trial.
 * ``status_events.rst``: every event word compared with SRE Interface, the realignment case that it found, and mutant 110.
+* ``port_mends.rst``: release 1.4, four faults at the ports mended in the RTL and both levels laid out and signed off again.

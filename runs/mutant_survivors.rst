@@ -346,3 +346,65 @@ partition's survivors are lanes 10, 25, 99, 100 and 106, with the reasons
 given above for release 1.1. The same check on the release 1.1 RTL with
 the new testbench, at commit 0d4b2e5, also caught mutant 110 and left the
 top no survivor.
+
+Release 1.4
+===========
+
+The RTL of release 1.4 changed four files (``port_mends.rst``), and the
+``make signoff`` run at commit ef22f14 drew the mutants again. The partition
+now has a bench of its own ports besides the system testbench
+(``tb/lane/sre_lane_port_tb.sv``), which sign-off runs as an extra bench in
+its coverage and mutants checks but not at the release bars. That run left
+six survivors in the partition and none at the top, as below.
+
+.. code-block:: text
+
+   survivor 10 (all): rtl/lane/sre_lane.sv:71: u_deskew.g_entry[0].u_gate.test_enable stuck at 0
+   survivor 25 (all): rtl/lane/lane_deskew.sv:120: u_deskew.write stuck at 1 in 'write && (wr_pointer_q == 5'(i))'
+   survivor 90 (control): rtl/lane/lane_elastic.sv:229: 'wr_valid && !wr_busy_q && !delete_block' stuck at 1
+   survivor 100 (control): rtl/lane/lane_elastic.sv:153: the value after 'end else if (wr_ack_q) begin' inverted
+   survivor 101 (control): rtl/lane/lane_deskew.sv:244: u_deskew.pop_accept stuck at 0 in '!pop_accept'
+   survivor 108 (control): rtl/lane/lane_elastic.sv:153: the value after 'end else if (rd_request_at_wr) begin' stuck at 0
+
+Four of them are answered by cases of the port bench, added after that
+run, each seen to fail with its mutant applied by hand to a copy of the
+RTL and to pass on the RTL:
+
+=====  ===================================================================
+No.    Case of the port bench
+=====  ===================================================================
+101    ``dsk_marker``, ``dsk_count`` and ``dsk_valid`` checked in every
+       cycle through a flush, a hunt and the pop of the hunted marker
+       (SRE Interface, section 3.4). The mutant leaves ``dsk_marker`` at 1
+       after the pop. This is release 1.2's survivor 99.
+90     A held marker stops the elastic read side, a marker and 41 to 45
+       data blocks fill the buffer, and then only blocks that are not
+       written arrive (bad headers within the lock rule, and deleted
+       idles). The sticky overflow flag must rise exactly when a block is
+       lost. The mutant raises it at a full buffer with nothing lost.
+25     ``dsk_data`` at rest must show the entry that the resting slot last
+       held. The mutant loads slot 5 without a write.
+10     With ``test_mode`` at 1 every clock gate is open, so after a flush a
+       block reaches slot 0 and ``dsk_data``. The mutant keeps slot 0
+       closed.
+=====  ===================================================================
+
+Survivors 100 and 108 are release 1.2's 98 and 106, with the reasons given
+above for release 1.1: only a write reset shorter than the specified
+minimum reaches the states that they change, and the extra busy cycle of
+100 falls before the handshake ends, where SRE Interface section 3.1 lets
+no block through.
+
+``signoff run signoff/sre_lane.toml --only design,bench,coverage,mutants``
+on the bench with those cases (commit d803aee) drew the same mutants and
+passed, with the shares below. The release bars count the system
+testbench alone, which catches none of the four.
+
+=============================  ==================  ==================
+Level and draw                 Run at ef22f14      Port bench cases
+=============================  ==================  ==================
+partition, all modules         28/30 (93.3%)       30/30 (100%)
+partition, control logic       16/20 (80.0%)       18/20 (90.0%)
+top, all modules               30/30 (100%)        not run again
+top, control logic             20/20 (100%)        not run again
+=============================  ==================  ==================
