@@ -13,16 +13,17 @@ the chip places the SerDes PLL and reference-clock block. The design is
 given in the SRE Host-Link Restore Engine Specification, cited below as the
 specification, and the ports, registers and events in SRE Interface.
 
-These notes describe release 1.3, release 1.2's RTL laid out again on both
-levels with spare cells for metal-only changes, at release 1.2's outlines,
-pins and macro placement (section 13). Release 1.1 clocks the rarely loaded
-registers of both levels through clock gates (specification, section 3.1),
-and release 1.2 adds the lane skew to the ALIGNED event (section 12). Every
-figure names the run that gave it. Sections 7 and 13 give release 1.3's
-layouts, and its sign-off figures are in the README and in
-``runs/spares.rst``. Sections 1 to 6 and 9 to 11 give the figures of the
-``make signoff`` run of release 1.1 at commit 014ec37, which were not
-measured again for release 1.3 unless a section says so. The top sign-off
+These notes describe release 1.4, which mends four faults at the ports of
+release 1.3's RTL (``runs/port_mends.rst``) and lays out both levels again
+with release 1.3's flow, outlines, pins, macro placement and spare cells
+(section 13). Release 1.1 clocks the rarely loaded registers of both levels
+through clock gates (specification, section 3.1), release 1.2 adds the
+lane skew to the ALIGNED event (section 12), and release 1.3 adds the spare
+cells. Every figure names the run that gave it. Sections 5, 7 and 13 give
+release 1.4's figures, and its sign-off figures are in the README and in
+``runs/port_mends.rst``. Sections 1 to 4, 6 and 9 to 11 give the figures of
+the ``make signoff`` run of release 1.1 at commit 014ec37, which were not
+measured again for later releases unless a section says so. The top sign-off
 and the partition sign-off are the sign-off runs of the two levels in a
 run, and the make targets named beside a figure were run on its routed
 layouts. Coordinates are in um from the south-west corner of the die, with
@@ -282,22 +283,22 @@ the specification, section 20.2, and its SDC views carry them.
 =======
 
 The block has 36 scan chains, listed below with the lengths of the built
-layouts of release 1.3 (SRE Interface, section 3.8). Each chain holds the
-spare flops of its clock that stand near it (section 13), 54 in a partition
-and 168 at the top. No chain mixes clock domains, so none has a lockup
+layouts of release 1.4 (SRE Interface, section 3.8). Each chain holds the
+spare flops of its clock that stand near it (section 13), 56 in a partition
+and 166 at the top. No chain mixes clock domains, so none has a lockup
 latch.
 
 =========================  ============================  ============  ==========
 ``scan_in``, ``scan_out``  Chain                         Clock         Flops
 =========================  ============================  ============  ==========
-bit 4K                     partition K, chain 0          ``core_clk``  1,339
-bit 4K+1                   partition K, chain 1          ``core_clk``  1,335
+bit 4K                     partition K, chain 0          ``core_clk``  1,341
+bit 4K+1                   partition K, chain 1          ``core_clk``  1,334
 bit 4K+2                   partition K, chain 2          ``rx_clk_K``  820
-bit 4K+3                   partition K, chain 3          ``rx_clk_K``  816
-bit 32                     top chain 0                   ``core_clk``  1,687
-bit 33                     top chain 1                   ``core_clk``  1,676
-bit 34                     top chain 2                   ``core_clk``  1,647
-bit 35                     top chain 3                   ``core_clk``  1,644
+bit 4K+3                   partition K, chain 3          ``rx_clk_K``  820
+bit 32                     top chain 0                   ``core_clk``  1,685
+bit 33                     top chain 1                   ``core_clk``  1,678
+bit 34                     top chain 2                   ``core_clk``  1,652
+bit 35                     top chain 3                   ``core_clk``  1,646
 =========================  ============================  ============  ==========
 
 The gated flops are in the chains, each in a chain of its gate's root
@@ -309,10 +310,9 @@ below that gate. Every gate is open while the chains shift (section 4).
 mode, and the chip holds both at 0 in operation. Each is a constant of its
 mode in the constraints, so neither carries a timed transition. The scan
 flops have an inverting output, so data inverts at every flop of a chain.
-A full load takes 1,687 shifts, 16.87 us at 10 ns. ``make scan-shift-top``
-shifted all 36 chains of the release 1.3 layouts with no wrong bit, on the
-development build of commit 397f1fb, whose layouts the clean ``make
-signoff`` at that commit rebuilt byte for byte.
+A full load takes 1,685 shifts, 16.85 us at 10 ns. ``make scan-shift-top``
+shifted all 36 chains of the release 1.4 layouts with no wrong bit, in the
+clean ``make signoff`` run at commit ef22f14.
 
 8. Views
 ========
@@ -323,7 +323,7 @@ unless both sign-off runs say PASS. A ``MANIFEST`` in ``build/handoff/``
 lists every file with its size, checksum, the commit and the run it came
 from. The text views (LEF, Liberty and SDC) are also committed, each with a
 first line that names its make target, and sign-off checks that they match
-the built ones. The views of release 1.3 are committed under
+the built ones. The views of release 1.4 are committed under
 ``views/sre_lane/`` and ``views/sre_top/``, and release 1.2's LEF views
 under ``views/release_1.2/``. The views are listed below.
 
@@ -482,9 +482,9 @@ the SRAM share and the IR drop at the SRAMs are on the safe side.
 The points below are known to be open or weak, each with the run or test
 that shows it.
 
-* Scan chains are balanced within a domain only, 807 or 808 flops in a
-  partition's rx chains against 1,620 in the top's, so the longest chain
-  sets the shift time (SRE Interface, section 3.8).
+* Scan chains are balanced within a domain only, 820 flops in a
+  partition's rx chains against 1,685 in the top's longest, so the longest
+  chain sets the shift time (SRE Interface, section 3.8).
 * Only the functional and shift modes are constrained. A capture cycle
   with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed.
 * The enable logic of the clock gates cannot be observed in a scan
@@ -501,6 +501,15 @@ that shows it.
   model's 10-entry elastic buffer overflows, and the design's 16-entry
   buffer is argued to absorb the two extra cycles but is not checked at
   that size (Model Checking of Lane Alignment and Order, section 4.9).
+* The alignment model does not model the draining write side of release
+  1.4, which deletes any block but a marker after a flush. Its overflow
+  results stay an upper bound, since the drain only lowers the levels, but
+  its runs were not repeated, because the model checker is not installed
+  on the build machine.
+* A REPORT that arrives while 255 REPORTs wait raises no event
+  (SRE Interface, section 4.2). No test reaches that count.
+* The testbench's twelve runs take about 90 s together, over the 40 s that
+  sign-off's guidance gives, so gate-level and mutant runs are slow.
 * The testbench's reset_phase run finds a dropped first marker only by the
   order of the ALIGNED marker numbers over its sweep, when a lead aligns
   two markers on after a smaller lead aligned one on. It does not see the
@@ -552,11 +561,12 @@ ends one marker later than section 5.4 used to say. The document now gives
 the design's behaviour, which is that of every release. It also states the
 order of the slot checks, which it left open before.
 
-13. Release 1.3 and its spare cells
-===================================
+13. Spare cells
+===============
 
-Release 1.3 is release 1.2's RTL laid out again on both levels with
-spare-cell groups (specification, section 17.4). The outlines, every pin's
+From release 1.3 both levels hold spare-cell groups (specification,
+section 17.4), laid out again for release 1.4 by the same plan: 28 groups
+in the partition and 83 at the top. The outlines, every pin's
 layer and shape and the macro placement are release 1.2's, so the chip's
 floorplan and its connections to the block stand as they were. ``make
 abstract-check`` compares both levels' LEF abstracts with release 1.2's
@@ -573,7 +583,7 @@ each of AO21, NAND2, NOR2, NAND3, NOR3, OR2, XOR2 and BUFx4, with the tie
 cell ``spare_gNN_tie`` on the net ``spare_gNN_tie_lo``. The partition's
 spares are in every placement of it, under the placement's instance name.
 
-A metal-only change on release 1.3 takes its cells from the groups within
+A metal-only change on release 1.4 takes its cells from the groups within
 15 um (partition) or 25 um (top) of the logic that it changes:
 
 * It cuts each spare input that it uses off the tie net and wires it to the

@@ -225,16 +225,16 @@ In func mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1
 and every clock runs at 10 ns. Every clock gate is open while ``scan_en``
 or ``test_mode`` is 1, so the gated registers shift like the others.
 
-The chains are stitched by location after placement, the flops of each
-clock gate in a run of their own, and no chain ends on the first stage of a
+The chains are stitched by location after placement, the flops of each clock
+gate in a run of their own, and no chain ends on the first stage of a
 synchronizer. The scan flops have an inverting output, so data inverts at
-every flop of a chain. From release 1.2 top chain 0 also holds the six
-flops of the lane skew figure. From release 1.3 every chain also holds the
-spare flops of its clock that stand near it (specification, section 17.4),
-which capture 0 and shift like any other flop. Release 1.4 adds the flush
-synchronizer of the elastic buffer and the flops of the hunt timer flag and
-the waiting REPORT count. The chain lengths of the
-built layouts are listed below.
+every flop of a chain. From release 1.2 top chain 0 also holds the six flops
+of the lane skew figure. From release 1.3 every chain also holds the spare
+flops of its clock that stand near it (specification, section 17.4), which
+capture 0 and shift like any other flop. Release 1.4 adds the flush
+synchronizer and drain flag of the elastic buffer, the hunt timer flag, the
+waiting REPORT count and, in the partition, the flops of one more spare
+group. The chain lengths of the built layouts are listed below.
 
 =======================  ============  ============  ============  ============  ============
 Chain                    Clock         Release 1.1   Release 1.2   Release 1.3   Release 1.4

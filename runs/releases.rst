@@ -13,7 +13,76 @@ newest first, and each table names the run that made its figures. The
 README gives the current release's targets and one row for every earlier
 release.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is commit e148aac: release 1.2's RTL laid out again on both
+levels with spare cells. It was not completed as a release. Its clean
+``make signoff`` at 397f1fb said SIGNOFF PASS for both levels but exited 2
+on the abstract check's recipe (fixed in 706f096), and the top was not run
+at the release bars, so release 1.4 supersedes it. The section below is
+the README's section of that release, with its figures.
+
+Each level holds groups of 22 spare cells and a tie cell, placed by a cover
+of the placed logic: 27 groups in the partition and 84 at the top, 3.2% and
+4.0% of the levels' cell area, every cell within 15 um and 25 um of a
+complete group. Spare flops are clocked and sit in the scan chains, so a
+change that uses one wires only D and QN. The spares are listed in
+``doc/spares/``, and the integration notes (section 13) say how a
+metal-only change uses them. A trial wired an inverter pair from one group
+into the routed top by metal alone, and sign-off's frozen check found the
+base layers unchanged. The plan's review, its fixes and the runs are in
+``doc/design_review.rst`` (section 6) and ``runs/spares.rst``. ECO 1's
+make rules and configuration are retired, since its change is now in the
+sources, and release 1.2 builds from its commit.
+
+The table below gives each target of the specification with the figure
+that the development build of commit 397f1fb measured, and the check or
+make target that gave it. Its layouts are those that the clean ``make
+signoff`` at that commit rebuilds (its final DEFs equal
+the development build's byte for byte, SHA-256 bd524b01 for the partition
+and d21ca435 for the top). Figures
+that rest on the typical-only SRAM views are estimates. Utilization counts
+every placed instance over the core, which at the top is the L
+(specification, section 17.1).
+
+=================================  ==============  =========================  ==============================
+Target                             Limit           Measured                   Check in that run
+=================================  ==============  =========================  ==============================
+Dictionary shifts per 1,000 cyc.   >= 995          995.9                      sign-off bench, workload run
+Literal shifts per 1,000 cycles    >= 497          497.9                      sign-off bench, literal run
+Skew and ppm acceptance restore    bit-exact       bit-exact at 24 blocks     sign-off bench, skew run
+ALIGNED lane skew at 24 blocks     22 to 26        24                         sign-off bench, skew run
+Column latency                     <= 7 cycles     6 cycles, both kinds       RTL assertion, every bench run
+Power, partition                   <= 6.0 mW       4.16 mW                    partition sign-off, power
+Power, whole block                 <= 150 mW       130.2 mW (est.)            top sign-off, power
+Partition setup / hold (SS / FF)   >= 0            +134.6 / +7.7 ps           partition sign-off, slack
+Partition utilization              58 +- 3%        59.4%                      ``make top-targets``
+Partition die area                 <= 4,850 um2    4,060.0 um2                partition sign-off, goals
+Partition IR drop                  <= 1.5%         0.32%                      partition sign-off, ir
+rx_clk skew / insertion, flat      80 / 350 ps     9.3 / 153.9 ps             ``make top-clocks``
+Gray pointer skew / worst bit      100 / 470 ps    15.4 / 143.0 ps            ``make gray-report``
+core_clk skew / insertion, flat    100 / 595 ps    66.8 / 507.1 ps (est.)     ``make top-clocks``
+Clock gates, enable setup / hold   >= 0            +61.0 / +86.5 ps           ``make clock-tree-report``
+Top setup / hold (SS / FF)         >= 0            +24.2 / +7.5 ps (est.)     top sign-off, slack
+Flat setup / hold (SS / FF)        >= 0            +12.6 / +8.0 ps (est.)     ``make top-flat``
+Top utilization                    52 +- 4%        52.1%                      ``make top-targets``
+Top die area                       <= 176,000 um2  163,259 um2                top sign-off, goals
+Top IR drop                        <= 1.5%         1.10%                      top sign-off, ir
+Channels                           <= 12 um        12.00 um                   ``make top-targets``
+SLVT share                         <= 35%          0.0%                       ``make top-targets``
+Scan shift, 36 chains              no wrong bit    no wrong bit               ``make scan-shift-top``
+Unknowns after reset, netlists     none            0 of 1,056 output bits     ``make xcheck-netlists``
+Spare reach, partition / top       15 / 25 um      12.1 / 24.1 um             ``make spare-check``
+Spare area, partition / top        1.5 to 4%       3.24% / 3.97%              ``make spare-check``
+Abstracts against release 1.2      equal           outline, 601 / 2,712 pins  ``make abstract-check``
+Mutants, partition (all / ctrl.)   85% / 70%       93.3% / 85.0%              partition sign-off, mutants
+Mutants, top (all / control)       85% / 70%       100% / 100%                top sign-off, mutants
+Coverage, partition (lines / br.)  90% / 90%       100% / 98.9%               partition sign-off, coverage
+Coverage, top (lines / branches)   90% / 90%       99.6% / 99.2%              top sign-off, coverage
+=================================  ==============  =========================  ==============================
+
+2. Release 1.2
 ==============
 
 Release 1.2 is commit 890b492: release 1.1 with ECO 1, which adds six scan
@@ -74,7 +143,7 @@ Coverage, partition (lines / br.)  90% / 90%       100% / 98.9%                p
 Coverage, top (lines / branches)   90% / 90%       99.6% / 99.2%               ECO top sign-off, coverage
 =================================  ==============  ==========================  ===================================
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit 1923481, the sources of the ``make signoff``
@@ -159,7 +228,7 @@ top        about 18,500    18,283    top sign-off, size
 block      about 183,000   85,627    top sign-off, all levels
 =========  ==============  ========  =====================================
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit 21c9af3, the commit of the ``make signoff`` run
