@@ -56,8 +56,8 @@ in synthesis (an inverter and an AO21 where an OAI21 stood).
 ========
 
 Each test below was run on release 1.3's RTL and on release 1.4's. The
-first three are in the system testbench, inside runs that it already had,
-since it holds twelve runs at most. The partition's test is a bench of its
+tests of faults 2 to 4 are in the system testbench, inside runs that it
+already had, since it holds twelve runs at most. The partition's test is a bench of its
 own (``tb/lane/sre_lane_port_tb.sv``), because the top never sends a
 column during a readback. It runs in CI (``make lane-port-bench``) and as
 the partition's extra bench in sign-off's coverage and mutants checks.
