@@ -60,6 +60,7 @@ top 1.4, routed         4568d35  ``top-final``       +31.6   0         +5.6     
 lane, release 1.4       ef22f14  ``signoff``         +127.1  0         +8.5     -         0    2,297 (59.5%)
 top, release 1.4        ef22f14  ``signoff``         +6.9    0         +4.4     -         0    (52.1%)
 lane 1.4, release bars  9cd64b7  ``release``         +127.1  0         +8.5     -         0    2,297 (59.5%)
+top 1.4, release bars   26757d8  ``release``         +6.9    0         +4.4     -         0    (52.1%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the

@@ -105,9 +105,11 @@ had given the same final DEFs byte for byte (SHA-256 34967524 for the
 partition and e31ee487 for the top). Sign-off said SIGNOFF PASS for the
 partition in 28 checks and for the top in 30 checks, both modes, every own
 script passed, and the run exited 0 after ``make handoff`` had passed 8 of 8
-checks. The partition then passed at the release bars in 29 checks. The
-table sets these figures against release 1.3's (``spares.rst``, section 2).
-Slack is sign-off's, setup at SS and hold at FF, unless the row says flat.
+checks. At the release bars the partition then said SIGNOFF PASS in 29
+checks and the top in 31 checks, both by ``signoff run --release`` on these
+layouts, one after the other rather than as one ``make release``. The table
+sets these figures against release 1.3's (``spares.rst``, section 2). Slack
+is sign-off's, setup at SS and hold at FF, unless the row says flat.
 
 ===================================  =================  =================
 Figure                               Release 1.3        Release 1.4
