@@ -70,9 +70,11 @@ set_false_path -hold -from [get_cells {u_elastic.wr_request_q* u_elastic.wr_ack_
 set_max_delay 470 -ignore_clock_latency -from [get_cells u_elastic.rd_request_q*] -to [get_pins u_elastic.u_sync_rd_request.first_q*/D]
 set_false_path -hold -from [get_cells u_elastic.rd_request_q*] -to [get_pins u_elastic.u_sync_rd_request.first_q*/D]
 
-# Flush level of the deskew's align register into rx_clk
-set_max_delay 470 -ignore_clock_latency -from [get_cells u_deskew.align_q*] -to [get_pins u_elastic.u_sync_flush.first_q*/D]
-set_false_path -hold -from [get_cells u_deskew.align_q*] -to [get_pins u_elastic.u_sync_flush.first_q*/D]
+# Dropping state of the deskew buffer into rx_clk. The write side compares it
+# with a read pointer view three rx_clk cycles older, which holds only while
+# this path and the read pointer's stay within the same bound.
+set_max_delay 470 -ignore_clock_latency -from [get_cells u_deskew.dropping_q*] -to [get_pins u_elastic.u_sync_dropping.first_q*/D]
+set_false_path -hold -from [get_cells u_deskew.dropping_q*] -to [get_pins u_elastic.u_sync_dropping.first_q*/D]
 
 # Block lock, and the toggles of idle deletion and overflow, into core_clk
 set_max_delay 470 -ignore_clock_latency -from [get_cells {u_rx_align.locked_q* u_elastic.delete_toggle_q* u_elastic.overflow_toggle_q*}] -to [get_pins {u_elastic.u_sync_locked.first_q*/D u_elastic.u_sync_delete.first_q*/D u_elastic.u_sync_overflow.first_q*/D}]

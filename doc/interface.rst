@@ -153,7 +153,9 @@ edge after the last one that samples it at 1. It also clears
 marker. Its buffer stays empty, every block that its elastic read side
 delivers is dropped, and the read side keeps running. While its level
 stands above the band, the elastic write side also deletes any block except
-a marker, until it writes the first marker after the flush. While flushed,
+a marker that the deskew buffer will drop, that is, one that arrives while
+the deskew buffer is flushed or hunting before its marker and no marker is
+left unread in the elastic buffer (specification, section 6). While flushed,
 ``dsk_count`` is 0, ``dsk_marker`` is 1 once a marker has arrived since the
 last reset of either domain (a loss of block lock does not clear it), and
 ``dsk_data`` holds a marker entry whose bits 15:8 give the number of the

@@ -338,7 +338,7 @@ are listed below.
 Side   Starts at view  Ends at view  True level   Action
 =====  ==============  ============  ===========  ===============================================
 write  9 or more       8 or less     7 down to 6  an arriving idle block is deleted (not written),
-                                                   and while draining any block except a marker
+                                                   and any block that the deskew buffer will drop
 read   2 or less       3 or more     5 up to 6    an idle is inserted, that is, nothing is read
 =====  ==============  ============  ===========  ===============================================
 
@@ -367,24 +367,37 @@ Order, section 3.1). Carried over to the set point of 6 this is a swing of 5
 to 9 entries, an estimate from the model that leaves at least 7 of the 16
 entries free.
 
-Outside a flush the write side deletes only idle blocks, so a lane that is
-faster than ``core_clk`` needs idles from the host (section 15). The read
-side discards the idles that it reads. Idles do not enter the deskew buffer,
-so an inserted idle is a bubble in that lane and a deleted idle costs
-nothing. The partition counts deleted and inserted idles for the REPORT
-command, and no other kind of deleted block.
+While the deskew buffer keeps the blocks that it reads, the write side
+deletes only idle blocks, so a lane that is faster than ``core_clk`` needs
+idles from the host (section 15). The read side discards the idles that it
+reads. Idles do not enter the deskew buffer, so an inserted idle is a bubble
+in that lane and a deleted idle costs nothing. The partition counts deleted
+and inserted idles for the REPORT command, and no other kind of deleted
+block.
 
-The write side drains from the time it sees the partition flushed until it
-writes the first marker after the flush. The partition's registered
-``dsk_align`` reaches it through one more two-stage ``sync_bit``
-synchronizer. While it drains, it deletes any block except a marker, at the
-same thresholds and with the same wait of 4 cycles. The deskew buffer drops
-every such block anyway: the flush drops all blocks, and the hunt that
-follows drops all blocks ahead of its marker, which is the first marker
-written after the flush, because the flush ends just after the last lane
-passed a marker and marker slots are at least 128 slots apart. A level that
-a held read side raised to the full 16 entries is back in the band about 40
-cycles after the flush begins.
+The deskew buffer drops every block that it reads while it is flushed or
+hunting before its marker, and only a marker that it reads ends that state.
+The write side also deletes such blocks, at the same thresholds and with the
+same wait of 4 cycles, so that a level that a held read side raised returns
+to the band before the next hunt measures the skew. It deletes any block
+except a marker while two conditions hold:
+
+* the deskew buffer's dropping state, a register that is 1 while the buffer
+  is flushed or hunting before its marker, reads 1 through a two-stage
+  ``sync_bit`` synchronizer into ``rx_clk``, and
+* every marker written into the elastic buffer has been read, as its view of
+  the read pointer shows.
+
+That view is the synchronized read pointer delayed by one more register and
+used through a registered flag, so it is three ``rx_clk`` cycles older than
+the dropping state's view. This is more than one ``core_clk`` cycle plus
+both crossing bounds of 470 ps, so the view never shows a marker read before
+the dropping state can show the hunt that took it. A block deleted under
+these conditions comes after every marker still in either buffer, so the
+deskew buffer reads no marker ahead of it, is still dropping when it reads
+it, and drops it. This holds for any timing of ``dsk_align`` and of the
+markers. A marker written while the state is 1 stops the deletions until it
+has been read.
 
 A deskew buffer that has one free entry or none stops its elastic read side,
 so the early lane's blocks can wait in the elastic buffer instead of
@@ -524,9 +537,9 @@ number sets the sequence, and the top raises an ALIGNED event.
 
 After a stop, and while any lane is down, the top holds ``dsk_align`` at 1.
 A partition keeps its deskew buffer empty while ``dsk_align`` is 1 and drops
-the blocks that its elastic read side delivers, and its elastic write side
-deletes any block except a marker while the level stands above the band
-(section 6). Every lane therefore keeps its elastic level in the band however
+the blocks that its elastic read side delivers, and while the level stands
+above the band its elastic write side deletes the blocks that the deskew
+buffer will drop (section 6). Every lane therefore keeps its elastic level in the band however
 long the top waits, and a level that a held read side raised returns to it. While flushed, the partition shows on ``dsk_marker`` whether a marker
 has arrived since the lane came up, and on ``dsk_data`` bits 15:8 the number
 of the last one.

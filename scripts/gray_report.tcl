@@ -42,7 +42,7 @@ set lane_crossings {
     reset_request_write {cells u_elastic.wr_request_q*}      {pins u_elastic.u_sync_wr_request.first_q*/D} u_elastic.wr_request_q*
     reset_acknowledge   {cells u_elastic.wr_ack_q*}          {pins u_elastic.u_sync_wr_ack.first_q*/D}     u_elastic.wr_ack_q*
     reset_request_read  {cells u_elastic.rd_request_q*}      {pins u_elastic.u_sync_rd_request.first_q*/D} u_elastic.rd_request_q*
-    flush_level         {cells u_deskew.align_q*}            {pins u_elastic.u_sync_flush.first_q*/D}      u_deskew.align_q*
+    dropping_state      {cells u_deskew.dropping_q*}         {pins u_elastic.u_sync_dropping.first_q*/D}   u_deskew.dropping_q*
     block_lock          {cells u_rx_align.locked_q*}         {pins u_elastic.u_sync_locked.first_q*/D}     u_rx_align.locked_q*
     idle_delete_toggle  {cells u_elastic.delete_toggle_q*}   {pins u_elastic.u_sync_delete.first_q*/D}     u_elastic.delete_toggle_q*
     overflow_toggle     {cells u_elastic.overflow_toggle_q*} {pins u_elastic.u_sync_overflow.first_q*/D}   u_elastic.overflow_toggle_q*

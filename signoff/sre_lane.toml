@@ -105,8 +105,8 @@ reason = "four-phase request and acknowledge of the elastic buffer's reset hands
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_deskew.align_q*"]
-reason = "flush level of the deskew buffer, which lets the elastic write side delete any block but a marker while the lane is flushed"
+from   = ["u_deskew.dropping_q*"]
+reason = "dropping state of the deskew buffer (flushed, or hunting before its marker), which lets the elastic write side delete blocks that the deskew buffer drops"
 
 [[crossing]]
 scheme = "synchroniser"

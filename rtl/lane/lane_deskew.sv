@@ -26,6 +26,7 @@ module lane_deskew #(
   input  logic        dsk_align,
 
   output logic        align,
+  output logic        dropping,
   output logic        overflow
 );
 
@@ -269,6 +270,20 @@ module lane_deskew #(
       passed_number_q <= in_payload[15:8];
     end
   end
+
+  // Registered copy of hunting without a stored marker, for the elastic
+  // write side, since the crossing needs a register as its source
+  logic dropping_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      dropping_q <= 1'b1;
+    end else begin
+      dropping_q <= hunting_next && !marker_stored_next;
+    end
+  end
+
+  assign dropping = dropping_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin

@@ -17,7 +17,7 @@ module lane_elastic #(
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        rd_stop,
-  input  logic        rd_flush,
+  input  logic        rd_dropping,
   output logic [63:0] rd_payload,
   output logic        rd_valid,
   output logic        rd_is_data,
@@ -101,7 +101,7 @@ module lane_elastic #(
   logic       rd_request_at_wr;
   logic [4:0] rd_gray_at_wr;
 
-  logic       flush_at_wr;
+  logic       dropping_at_wr;
 
   sync_bit u_sync_rd_request (
     .clk      (wr_clk),
@@ -109,10 +109,10 @@ module lane_elastic #(
     .data_out (rd_request_at_wr)
   );
 
-  sync_bit u_sync_flush (
+  sync_bit u_sync_dropping (
     .clk      (wr_clk),
-    .data_in  (rd_flush),
-    .data_out (flush_at_wr)
+    .data_in  (rd_dropping),
+    .data_out (dropping_at_wr)
   );
 
   for (genvar i = 0; i < 5; i++) begin : g_sync_rd_gray
@@ -203,26 +203,47 @@ module lane_elastic #(
 
   assign wr_full = (wr_gray_q == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]});
 
-  // While the core side holds the lane flushed, its deskew buffer drops every
-  // block but the markers, and the hunt that follows drops every block ahead
-  // of the next marker. Until that marker is written, any other block may
-  // therefore be deleted, so a level that a held read side raised is back in
-  // the band before the hunt measures the skew. The flush ends just after the
-  // last lane passed a marker, and marker slots are at least 128 apart, so the
-  // first marker written after the flush view falls is the hunted one.
-  logic drain_q;
+  // The deskew buffer drops every block it reads while rd_dropping is 1
+  // (flushed, or hunting before its marker), and that state ends only with a
+  // marker that it reads. A block that arrives while the write side sees
+  // rd_dropping at 1, with every marker written so far already read, is
+  // therefore dropped too and may be deleted. The read pointer for that test
+  // is taken three rx_clk cycles before rd_dropping, more than a core_clk
+  // cycle plus both 470 ps crossing bounds, so the view never shows a marker
+  // read before rd_dropping can show the hunt that took it.
+  logic [4:0] rd_pointer_seen_q;
+  logic [4:0] marker_pointer_q;
+  logic [4:0] seen_past_marker;
+  logic       marker_unread_q;
+  logic       marker_passed;
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      drain_q <= 1'b0;
-    end else if (flush_at_wr) begin
-      drain_q <= 1'b1;
-    end else if (wr_valid && wr_marker) begin
-      drain_q <= 1'b0;
+    if (!wr_rst_n || wr_busy_q) begin
+      rd_pointer_seen_q <= '0;
+    end else begin
+      rd_pointer_seen_q <= rd_pointer_at_wr_q;
     end
   end
 
-  assign deletable    = wr_idle || ((flush_at_wr || drain_q) && !wr_marker);
+  // The view trails the read pointer by at most seven entries and moves two
+  // a cycle at most, so seen_past_marker stays 9 or more while the marker is
+  // unread and reads 0 to 7 for some cycle once the view has passed it.
+  assign seen_past_marker = rd_pointer_seen_q - marker_pointer_q - 5'd1;
+  assign marker_passed    = (seen_past_marker < 5'd8);
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n || wr_busy_q) begin
+      marker_unread_q  <= 1'b0;
+      marker_pointer_q <= '0;
+    end else if (write && wr_marker) begin
+      marker_unread_q  <= 1'b1;
+      marker_pointer_q <= wr_pointer_q;
+    end else if (marker_passed) begin
+      marker_unread_q  <= 1'b0;
+    end
+  end
+
+  assign deletable    = wr_idle || (dropping_at_wr && !marker_unread_q && !wr_marker);
   assign delete_block = wr_valid && !wr_busy_q && deletable && delete_flag_q && (delete_wait_q == 2'd0);
   assign delete_idle  = delete_block && wr_idle;
   assign write        = wr_valid && !wr_busy_q && !delete_block && !wr_full;

@@ -112,6 +112,7 @@ module sre_lane #(
   logic        idle_deleted;
   logic        idle_inserted;
   logic        deskew_stop;
+  logic        deskew_dropping;
   logic        align;
 
   lane_elastic u_elastic (
@@ -124,7 +125,7 @@ module sre_lane #(
     .rd_clk           (core_clk),
     .rd_rst_n         (core_reset_n),
     .rd_stop          (deskew_stop),
-    .rd_flush         (align),
+    .rd_dropping      (deskew_dropping),
     .rd_payload       (elastic_payload),
     .rd_valid         (elastic_valid),
     .rd_is_data       (elastic_is_data),
@@ -161,6 +162,7 @@ module sre_lane #(
     .dsk_pop      (dsk_pop),
     .dsk_align    (dsk_align),
     .align        (align),
+    .dropping     (deskew_dropping),
     .overflow     (deskew_overflow)
   );
 
