@@ -1,5 +1,5 @@
 // ============================================================================
-// sre_lane_port_tb.sv   Readback and column contract at the partition
+// sre_lane_port_tb.sv   Readback, column and deskew contracts at the partition
 // ============================================================================
 
 `timescale 1ns/1fs
@@ -10,8 +10,8 @@ module sre_lane_port_tb;
   localparam int     DESKEW_DEPTH    = 28;
   localparam int     READBACK_SHIFTS = CHAIN_LENGTH + 2;
   localparam int     SLIP            = 23;
-  localparam int     MAX_REPORTS     = 40;
-  localparam longint WATCHDOG_EDGES  = 40000;
+  localparam int     MAX_REPORTS     = 100;
+  localparam longint WATCHDOG_EDGES  = 60000;
 
   // expected signature writes
   localparam int     WRITE_NONE      = 0;
@@ -40,9 +40,21 @@ module sre_lane_port_tb;
   end
 
   // rx at the same rate, a third of a cycle late
+  real rx_ppm   = 0.0;
+  real rx_delay = 0.0;
+  real rx_lag   = 1.0 / 3.0;
+
+  // A delay written to rx_delay stretches the next low phase once, which
+  // moves the rx phase. rx_ppm raises the rx rate.
   initial begin
     #(period_ns / 3.0);
-    forever #(period_ns / 2.0) rx_clk = !rx_clk;
+    forever begin
+      #(period_ns / (2.0 + 2.0e-6 * rx_ppm)) rx_clk = !rx_clk;
+      if (!rx_clk && rx_delay != 0.0) begin
+        #(rx_delay);
+        rx_delay = 0.0;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -112,6 +124,7 @@ module sre_lane_port_tb;
   logic [57:0] scrambler = '1;
   logic [65:0] carry     = '0;
   logic [65:0] link_queue [$];
+  longint      link_taken = 0;
 
   always @(posedge rx_clk) begin
     logic [65:0]  block;
@@ -120,7 +133,10 @@ module sre_lane_port_tb;
     logic         bit_out;
 
     block = IDLE_BLOCK;
-    if (link_queue.size() != 0) block = link_queue.pop_front();
+    if (link_queue.size() != 0) begin
+      block = link_queue.pop_front();
+      link_taken++;
+    end
 
     // s[n] = d[n] ^ s[n-39] ^ s[n-58], scrambler[57] holding s[n-1]
     for (int k = 0; k < 64; k++) begin
@@ -732,7 +748,400 @@ module sre_lane_port_tb;
     test_mode = 1'b0;
   endtask
 
-  int fill_counts [] = '{41, 42, 43, 44, 45};
+  // ---------------------------------------------------------------------------
+  // Deskew writes after a short align
+  // ---------------------------------------------------------------------------
+  // The host sends literal pairs, a dictionary block every few slots, an idle
+  // every IDLE_SPACING slots and markers at least MARKER_SPACING slots apart.
+  // It keeps one block at most in the link queue, so a block leaves the link
+  // at the first rx_clk edge after it is queued. A block queued in the cycle
+  // that ends at edge N is said to be sent at edge N.
+  localparam int MARKER_SPACING  = 132;
+  localparam int IDLE_SPACING    = 100;
+  localparam int CONTROL_SPACING = 9;
+  localparam int LEAD_EDGES      = 48;
+  localparam int HELD_EDGES      = 18;
+  localparam int FULL_EDGES      = 4;
+  localparam int HELD_LAG        = 13;
+  localparam int REFERENCE_SLOTS = 64;
+  localparam int RUN_LIMIT       = 3000;
+  localparam int LISTED_MISSES   = 2;
+
+  // The partition takes more than ARRIVAL_MARGIN cycles from rx_data to its
+  // deskew buffer, so a marker sent no earlier than ARRIVAL_MARGIN edges
+  // before the last edge that samples dsk_align at 1 is written after the
+  // flush and must be the hunted one.
+  localparam int ARRIVAL_MARGIN  = 8;
+
+  localparam int POP_NONE = 0;
+  localparam int POP_ANY  = 1;
+  localparam int POP_LAG  = 2;
+
+  // host
+  bit          host_feed        = 1'b0;
+  bit          host_second      = 1'b0;
+  int          host_idle_gap    = 0;
+  int          host_control_gap = 0;
+  logic [7:0]  host_index       = '0;
+  logic [7:0]  host_number      = 8'h80;
+  longint      host_pushed      = 0;
+  longint      host_marker_edge = -MARKER_SPACING;
+  longint      marker_arrival   = 0;
+  int          pop_mode         = POP_NONE;
+
+  // non-idle blocks from the marker M on, with the edge each was sent at
+  bit          tracking = 1'b0;
+  logic [65:0] reference        [$];
+  longint      reference_serial [$];
+  longint      reference_edge   [$];
+
+  // entries popped after the align, with the edge of each pop
+  bit          collecting = 1'b0;
+  logic [65:0] delivered      [$];
+  longint      delivered_edge [$];
+
+  // results by group
+  string       group_names [$];
+  int          runs_done   [string];
+  int          runs_failed [string];
+
+  always @(negedge core_clk) begin
+    if (collecting && dsk_valid === 1'b1) begin
+      delivered.push_back(dsk_data);
+      delivered_edge.push_back(edge_number - 1);
+    end
+  end
+
+  function automatic string signed_text(input longint value);
+    return $sformatf("%s%0d", (value < 0) ? "-" : "+", (value < 0) ? -value : value);
+  endfunction
+
+  function automatic bit is_marker(input logic [65:0] block);
+    return block[1:0] == 2'b10 && block[9:2] == 8'h4B;
+  endfunction
+
+  function automatic string block_text(input logic [65:0] block);
+    if (block[1:0] == 2'b01) return $sformatf("data %h", block[65:2]);
+    if (is_marker(block))    return $sformatf("marker %h", block[17:10]);
+    return $sformatf("control type %h, %h", block[9:2], block[65:10]);
+  endfunction
+
+  // single asks for a one-slot block, so that no pair is split by a marker
+  function automatic logic [65:0] host_block(input bit single);
+    host_idle_gap++;
+    if (host_second) begin
+      host_second = 1'b0;
+      return data_block();
+    end
+    if (host_idle_gap >= IDLE_SPACING) begin
+      host_idle_gap = 0;
+      return IDLE_BLOCK;
+    end
+    host_control_gap++;
+    if (single || host_control_gap >= CONTROL_SPACING) begin
+      host_control_gap = 0;
+      host_index++;
+      return {48'd0, host_index, 8'h55, 2'b10};
+    end
+    host_second = 1'b1;
+    return data_block();
+  endfunction
+
+  // one cycle of the host, its inputs sampled at edge_number + 1
+  task automatic host_cycle();
+    logic [65:0] block;
+    longint      sent;
+
+    sent = edge_number + 1;
+    if (host_feed && sent == marker_arrival && (link_queue.size() != 0 || host_second)) begin
+      fail($sformatf("marker for edge %0d not sent, %0d blocks queued, pair open %b", sent, link_queue.size(), host_second));
+    end
+    if (host_feed && link_queue.size() == 0) begin
+      if (sent == marker_arrival && !host_second) begin
+        send_marker(host_number);
+        host_marker_edge = sent;
+        host_number++;
+        host_idle_gap++;
+      end else begin
+        send(host_block(sent + 1 == marker_arrival));
+      end
+      block = link_queue[$];
+      if (tracking && block != IDLE_BLOCK) begin
+        reference.push_back(block);
+        reference_serial.push_back(host_pushed);
+      end
+      host_pushed++;
+    end
+
+    case (pop_mode)
+      POP_ANY: dsk_pop = dsk_count != 5'd0;
+      POP_LAG: dsk_pop = dsk_count >= 5'(HELD_LAG);
+      default: dsk_pop = 1'b0;
+    endcase
+
+    @(negedge core_clk);
+
+    while (reference_edge.size() < reference.size() && reference_serial[reference_edge.size()] < link_taken) begin
+      reference_edge.push_back(edge_number);
+    end
+  endtask
+
+  // flush and the hunt of a first marker, which the top pops
+  task automatic host_align();
+    case_name = "hunt ahead of the short aligns";
+    host_feed = 1'b1;
+    pop_mode  = POP_NONE;
+    dsk_align = 1'b1;
+    repeat (8) host_cycle();
+    dsk_align = 1'b0;
+    repeat (5) host_cycle();
+
+    marker_arrival = host_marker_edge + MARKER_SPACING;
+    if (marker_arrival <= edge_number + 2) marker_arrival = edge_number + 2;
+    for (int cycle = 0; cycle < RUN_LIMIT && dsk_marker !== 1'b1; cycle++) host_cycle();
+    if (dsk_marker !== 1'b1) begin
+      fail("no marker hunted");
+    end
+    pop_mode = POP_ANY;
+    repeat (8) host_cycle();
+  endtask
+
+  task automatic start_run(input string group, input string name);
+    if (!runs_done.exists(group)) begin
+      group_names.push_back(group);
+      runs_done[group]   = 0;
+      runs_failed[group] = 0;
+    end
+    case_name  = {group, ", ", name};
+    tracking   = 1'b0;
+    collecting = 1'b0;
+    reference.delete();
+    reference_serial.delete();
+    reference_edge.delete();
+    delivered.delete();
+    delivered_edge.delete();
+    sent_blocks.delete();
+    popped.delete();
+    host_feed = 1'b1;
+  endtask
+
+  // The entries popped must start at M and hold every later non-idle block
+  // sent. Blocks are matched on their payload, and the kinds are checked up
+  // to the first missing block, since a lost half shifts those behind it.
+  task automatic check_writes(input string group, input longint arrival);
+    int         index;
+    int         position;
+    int         missing;
+    bit         first;
+    logic [1:0] kind;
+    logic [7:0] number;
+
+    number  = (reference.size() != 0) ? reference[0][17:10] : 8'd0;
+    missing = 0;
+    if (reference.size() == 0 || !is_marker(reference[0])) begin
+      fail($sformatf("M not sent at edge %0d", arrival));
+      missing = reference.size();
+    end else if (delivered.size() == 0) begin
+      fail($sformatf("marker %h sent at edge %0d not hunted, nothing popped after the align", number, arrival));
+      missing = reference.size();
+    end else if (delivered[0] !== {KIND_MARKER, reference[0][65:2]}) begin
+      fail($sformatf("marker %h sent at edge %0d not hunted, the pop at edge %0d gave %h",
+                     number, arrival, delivered_edge[0], delivered[0]));
+      missing = reference.size();
+    end else begin
+      index = 0;
+      first = 1'b0;
+      foreach (delivered[k]) begin
+        position = index;
+        while (position < reference.size() && reference[position][65:2] !== delivered[k][63:0]) position++;
+        if (position == reference.size()) begin
+          fail($sformatf("the pop at edge %0d gave %h, not sent after marker %h or out of order",
+                         delivered_edge[k], delivered[k], number));
+          break;
+        end
+
+        // blocks passed over
+        while (index < position) begin
+          if (missing < LISTED_MISSES) begin
+            fail($sformatf("block %0d after marker %h (%s, sent at edge %0d) missing, the pop at edge %0d gave block %0d",
+                           index, number, block_text(reference[index]), reference_edge[index], delivered_edge[k], position));
+          end
+          missing++;
+          index++;
+        end
+
+        if (reference[index][1:0] == 2'b01) begin
+          kind  = first ? KIND_LIT_SECOND : KIND_LIT_FIRST;
+          first = !first;
+        end else begin
+          kind  = is_marker(reference[index]) ? KIND_MARKER : KIND_CONTROL;
+          first = 1'b0;
+        end
+        if (missing == 0 && delivered[k][65:64] !== kind) begin
+          fail($sformatf("the pop at edge %0d gave kind %0d, expected %0d", delivered_edge[k], delivered[k][65:64], kind));
+        end
+        index++;
+      end
+
+      // blocks never popped
+      while (index < reference.size()) begin
+        if (missing < LISTED_MISSES) begin
+          fail($sformatf("block %0d after marker %h (%s, sent at edge %0d) never popped",
+                         index, number, block_text(reference[index]), reference_edge[index]));
+        end
+        missing++;
+        index++;
+      end
+      if (missing != 0) begin
+        fail($sformatf("%0d blocks missing after marker %h", missing, number));
+      end
+    end
+
+    runs_done[group]++;
+    if (missing != 0) runs_failed[group]++;
+  endtask
+
+  // REFERENCE_SLOTS after M, and then pops until the link is quiet
+  task automatic finish_run(input string group, input longint arrival);
+    int quiet;
+
+    pop_mode = POP_ANY;
+    while (edge_number + 1 <= arrival + REFERENCE_SLOTS || host_second) host_cycle();
+    host_feed = 1'b0;
+    quiet     = 0;
+    while (quiet < QUIET_EDGES) begin
+      host_cycle();
+      quiet = (link_queue.size() == 0 && dsk_count == 5'd0 && !dsk_valid) ? quiet + 1 : 0;
+    end
+    tracking   = 1'b0;
+    collecting = 1'b0;
+    if (lane_status[1] !== 1'b0) begin
+      fail("elastic_overflow set after the align");
+    end
+    check_writes(group, arrival);
+  endtask
+
+  // rx_clk rising lag cycles after core_clk, from the next rx low phase
+  task automatic rx_move(input real lag);
+    real step;
+
+    step = lag - rx_lag;
+    if (step <= 0.0) step = step + 1.0;
+    rx_delay = step * period_ns;
+    rx_lag   = lag;
+    wait_cycles(4);
+  endtask
+
+  // M is sent at edge A - offset, and dsk_align is sampled at 1 at edges A
+  // to A + pulse - 1. The top pops freely, or with held set it keeps
+  // HELD_LAG entries as for a late lane and stops popping at A - HELD_EDGES,
+  // so the deskew stop holds the elastic read side and the elastic level
+  // rises above its band. Pops resume at A + pulse in both.
+  task automatic short_align_run(input string group, input bit held, input int offset, input int pulse);
+    longint arrival;
+    longint first_align;
+    longint last_align;
+    longint sent;
+    int     full;
+
+    start_run(group, $sformatf("M at A%s, %0d-cycle align", signed_text(-offset), pulse));
+    pop_mode    = held ? POP_LAG : POP_ANY;
+    arrival     = host_marker_edge + MARKER_SPACING;
+    if (arrival < edge_number + LEAD_EDGES - offset) arrival = edge_number + LEAD_EDGES - offset;
+    first_align = arrival + offset;
+    last_align  = first_align + pulse - 1;
+    if (arrival < last_align - ARRIVAL_MARGIN) begin
+      fail($sformatf("M sent %0d edges ahead of the last align edge, more than %0d", last_align - arrival, ARRIVAL_MARGIN));
+    end
+
+    marker_arrival = arrival;
+    full           = 0;
+    while (edge_number + 1 <= arrival || edge_number + 1 <= first_align + pulse) begin
+      sent      = edge_number + 1;
+      dsk_align = sent >= first_align && sent <= last_align;
+      tracking  = tracking || sent == arrival;
+      if (held && sent >= first_align - HELD_EDGES) pop_mode = POP_NONE;
+      if (sent >= first_align + pulse) pop_mode = POP_ANY;
+      if (held && sent <= first_align && dsk_count >= 5'(DESKEW_DEPTH - 1)) full++;
+      if (sent == first_align && lane_status[1] !== 1'b0) begin
+        fail("elastic_overflow set ahead of the align");
+      end
+      host_cycle();
+    end
+    collecting = 1'b1;
+    if (held && full < FULL_EDGES) begin
+      fail($sformatf("dsk_count at %0d or more for %0d edges ahead of the align, too few to raise the elastic level",
+                     DESKEW_DEPTH - 1, full));
+    end
+    finish_run(group, arrival);
+  endtask
+
+  // The lane is reset with dsk_align held, and it comes up at edge U, the
+  // first at which lane_status shows it up. dsk_align is last sampled at 1
+  // at edge U + release_delay, and M is sent at edge U + 2 + marker_delay,
+  // the first edge at which the host can send it without splitting a pair.
+  task automatic lane_up_run(input string group, input int release_delay, input int marker_delay);
+    longint up_edge;
+    longint arrival;
+    longint last_align;
+    longint sent;
+
+    start_run(group, $sformatf("M at U%s, released after U%s", signed_text(marker_delay + 2), signed_text(release_delay)));
+    pop_mode  = POP_NONE;
+    dsk_align = 1'b1;
+    repeat (4) host_cycle();
+
+    // rx reset, the deskew model paused while the lane is down
+    deskew_watch = 1'b0;
+    rx_rst_n     = 1'b0;
+    repeat (8) host_cycle();
+    rx_rst_n     = 1'b1;
+    markers_sent = 0;
+    for (int cycle = 0; cycle < RUN_LIMIT && lane_status[3] !== 1'b1; cycle++) host_cycle();
+    if (lane_status[3] !== 1'b1) begin
+      fail($sformatf("lane not up after the rx reset, lane_status %b", lane_status));
+    end
+    deskew_watch = 1'b1;
+
+    up_edge        = edge_number;
+    arrival        = up_edge + 2 + marker_delay;
+    last_align     = up_edge + release_delay;
+    marker_arrival = arrival;
+    if (arrival < host_marker_edge + MARKER_SPACING) begin
+      fail($sformatf("M sent %0d edges after the previous marker", arrival - host_marker_edge));
+    end
+    if (arrival < last_align - ARRIVAL_MARGIN) begin
+      fail($sformatf("M sent %0d edges ahead of the last align edge, more than %0d", last_align - arrival, ARRIVAL_MARGIN));
+    end
+
+    collecting = 1'b1;
+    while (edge_number + 1 <= (last_align > arrival ? last_align : arrival)) begin
+      sent      = edge_number + 1;
+      dsk_align = sent <= last_align;
+      tracking  = tracking || sent == arrival;
+      if (sent > last_align) pop_mode = POP_ANY;
+      host_cycle();
+    end
+    dsk_align = 1'b0;
+    finish_run(group, arrival);
+  endtask
+
+  // a few points of each sweep at another rx_clk
+  int clocking_held [] = '{0, 3, 4, 6};
+  int clocking_free [] = '{3, 5};
+  int clocking_up   [] = '{3, 7};
+
+  task automatic clocking_runs(input string rx_text);
+    foreach (clocking_held[o]) short_align_run({"short align, held read side, ", rx_text}, 1'b1, clocking_held[o], 2);
+    foreach (clocking_free[o]) short_align_run({"short align, free read side, ", rx_text}, 1'b0, clocking_free[o], 2);
+    foreach (clocking_up[r]) lane_up_run({"release as the lane comes up, ", rx_text}, clocking_up[r], 0);
+  endtask
+
+  int  fill_counts   [] = '{41, 42, 43, 44, 45};
+  int  pulses        [] = '{1, 2, 4};
+  int  marker_delays [] = '{0, 3};
+  int  release_steps [] = '{0, 3, 5, 6, 7, 9};
+  real rx_lags       [] = '{0.05, 0.9};
 
   initial begin
     int seed;
@@ -815,7 +1224,40 @@ module sre_lane_port_tb;
       fail("no block count of the sweep filled the elastic buffer exactly");
     end
     resting_case();
+
+    // short aligns
+    host_align();
+    foreach (pulses[p]) begin
+      for (int offset = 0; offset <= ARRIVAL_MARGIN + 1 - pulses[p]; offset++) begin
+        short_align_run("short align, held read side", 1'b1, offset, pulses[p]);
+      end
+    end
+    foreach (pulses[p]) begin
+      for (int offset = 0; offset <= ARRIVAL_MARGIN + 1 - pulses[p]; offset++) begin
+        short_align_run("short align, free read side", 1'b0, offset, pulses[p]);
+      end
+    end
+    foreach (marker_delays[m]) begin
+      foreach (release_steps[r]) begin
+        lane_up_run("release as the lane comes up", marker_delays[m] + release_steps[r], marker_delays[m]);
+      end
+    end
+
+    // the same at other rx_clk phases and rates
+    foreach (rx_lags[l]) begin
+      rx_move(rx_lags[l]);
+      clocking_runs($sformatf("rx_clk %0.2f cycle late", rx_lags[l]));
+    end
+    rx_move(1.0 / 3.0);
+    rx_ppm = 100.0;
+    clocking_runs("rx_clk at +100 ppm");
+    rx_ppm = 0.0;
+
     test_mode_case();
+
+    foreach (group_names[g]) begin
+      $display("%s: %0d runs, %0d with blocks missing", group_names[g], runs_done[group_names[g]], runs_failed[group_names[g]]);
+    end
 
     case_name    = "end";
     lane_watch   = 1'b0;
