@@ -236,20 +236,23 @@ flops of its clock that stand near it (specification, section 17.4), which
 capture 0 and shift like any other flop. Release 1.4 adds the flush
 synchronizer and drain flag of the elastic buffer, the hunt timer flag, the
 waiting REPORT count and, in the partition, the flops of one more spare
-group. The chain lengths of the built layouts are listed below.
+group. Release 1.5 adds the dropping-state register of the deskew buffer
+and, in the elastic buffer, its synchronizer, the older read pointer view
+and the last marker's position and flag. The chain lengths of the built
+layouts are listed below.
 
-=======================  ============  ============  ============  ============  ============
-Chain                    Clock         Release 1.1   Release 1.2   Release 1.3   Release 1.4
-=======================  ============  ============  ============  ============  ============
-partition K, chain 0     ``core_clk``  1,321         1,321         1,339         1,341
-partition K, chain 1     ``core_clk``  1,320         1,320         1,335         1,334
-partition K, chain 2     ``rx_clk_K``  808           808           820           820
-partition K, chain 3     ``rx_clk_K``  807           807           816           820
-top chain 0              ``core_clk``  1,620         1,626         1,687         1,685
-top chain 1              ``core_clk``  1,620         1,620         1,676         1,678
-top chain 2              ``core_clk``  1,620         1,620         1,647         1,652
-top chain 3              ``core_clk``  1,620         1,620         1,644         1,646
-=======================  ============  ============  ============  ============  ============
+=======================  ============  ============  ============  ============  ============  ============
+Chain                    Clock         Release 1.1   Release 1.2   Release 1.3   Release 1.4   Release 1.5
+=======================  ============  ============  ============  ============  ============  ============
+partition K, chain 0     ``core_clk``  1,321         1,321         1,339         1,341         1,340
+partition K, chain 1     ``core_clk``  1,320         1,320         1,335         1,334         1,335
+partition K, chain 2     ``rx_clk_K``  808           808           820           820           824
+partition K, chain 3     ``rx_clk_K``  807           807           816           820           821
+top chain 0              ``core_clk``  1,620         1,626         1,687         1,685         1,683
+top chain 1              ``core_clk``  1,620         1,620         1,676         1,678         1,680
+top chain 2              ``core_clk``  1,620         1,620         1,647         1,652         1,646
+top chain 3              ``core_clk``  1,620         1,620         1,644         1,646         1,648
+=======================  ============  ============  ============  ============  ============  ============
 
 4. Register map
 ===============

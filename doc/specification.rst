@@ -382,9 +382,9 @@ same wait of 4 cycles, so that a level that a held read side raised returns
 to the band before the next hunt measures the skew. It deletes any block
 except a marker while two conditions hold:
 
-* the deskew buffer's dropping state, a register that is 1 while the buffer
-  is flushed or hunting before its marker, reads 1 through a two-stage
-  ``sync_bit`` synchronizer into ``rx_clk``, and
+* the deskew buffer's dropping state, a register that is 1 from the cycle
+  after a flush or reset begins until the hunt stores its marker, reads 1
+  through a two-stage ``sync_bit`` synchronizer into ``rx_clk``, and
 * every marker written into the elastic buffer has been read, as its view of
   the read pointer shows.
 
