@@ -13,15 +13,17 @@ the chip places the SerDes PLL and reference-clock block. The design is
 given in the SRE Host-Link Restore Engine Specification, cited below as the
 specification, and the ports, registers and events in SRE Interface.
 
-These notes describe release 1.4, which mends four faults at the ports of
-release 1.3's RTL (``runs/port_mends.rst``) and lays out both levels again
-with release 1.3's flow, outlines, pins, macro placement and spare cells
+These notes describe release 1.5, which mends one fault of release 1.4's
+partition RTL (``runs/short_align.rst``) and lays out both levels again
+with release 1.4's flow, outlines, pins, macro placement and spare cells
 (section 13). Release 1.1 clocks the rarely loaded registers of both levels
 through clock gates (specification, section 3.1), release 1.2 adds the
-lane skew to the ALIGNED event (section 12), and release 1.3 adds the spare
-cells. Every figure names the run that gave it. Sections 5, 7 and 13 give
-release 1.4's figures, and its sign-off figures are in the README and in
-``runs/port_mends.rst``. Sections 1 to 4, 6 and 9 to 11 give the figures of
+lane skew to the ALIGNED event (section 12), release 1.3 adds the spare
+cells, and release 1.4 mends four faults at the ports. Every figure names
+the run that gave it. Sections 7 and 13 give release 1.5's figures, and
+section 5 those of release 1.4's RTL, whose reset paths release 1.5 did not
+change. The sign-off figures are in the README and in
+``runs/short_align.rst``. Sections 1 to 4, 6 and 9 to 11 give the figures of
 the ``make signoff`` run of release 1.1 at commit 014ec37, which were not
 measured again for later releases unless a section says so. The top sign-off
 and the partition sign-off are the sign-off runs of the two levels in a
@@ -283,7 +285,7 @@ the specification, section 20.2, and its SDC views carry them.
 =======
 
 The block has 36 scan chains, listed below with the lengths of the built
-layouts of release 1.4 (SRE Interface, section 3.8). Each chain holds the
+layouts of release 1.5 (SRE Interface, section 3.8). Each chain holds the
 spare flops of its clock that stand near it (section 13), 56 in a partition
 and 166 at the top. No chain mixes clock domains, so none has a lockup
 latch.
@@ -291,14 +293,14 @@ latch.
 =========================  ============================  ============  ==========
 ``scan_in``, ``scan_out``  Chain                         Clock         Flops
 =========================  ============================  ============  ==========
-bit 4K                     partition K, chain 0          ``core_clk``  1,341
-bit 4K+1                   partition K, chain 1          ``core_clk``  1,334
-bit 4K+2                   partition K, chain 2          ``rx_clk_K``  820
-bit 4K+3                   partition K, chain 3          ``rx_clk_K``  820
-bit 32                     top chain 0                   ``core_clk``  1,685
-bit 33                     top chain 1                   ``core_clk``  1,678
-bit 34                     top chain 2                   ``core_clk``  1,652
-bit 35                     top chain 3                   ``core_clk``  1,646
+bit 4K                     partition K, chain 0          ``core_clk``  1,340
+bit 4K+1                   partition K, chain 1          ``core_clk``  1,335
+bit 4K+2                   partition K, chain 2          ``rx_clk_K``  824
+bit 4K+3                   partition K, chain 3          ``rx_clk_K``  821
+bit 32                     top chain 0                   ``core_clk``  1,683
+bit 33                     top chain 1                   ``core_clk``  1,680
+bit 34                     top chain 2                   ``core_clk``  1,646
+bit 35                     top chain 3                   ``core_clk``  1,648
 =========================  ============================  ============  ==========
 
 The gated flops are in the chains, each in a chain of its gate's root
@@ -310,9 +312,9 @@ below that gate. Every gate is open while the chains shift (section 4).
 mode, and the chip holds both at 0 in operation. Each is a constant of its
 mode in the constraints, so neither carries a timed transition. The scan
 flops have an inverting output, so data inverts at every flop of a chain.
-A full load takes 1,685 shifts, 16.85 us at 10 ns. ``make scan-shift-top``
-shifted all 36 chains of the release 1.4 layouts with no wrong bit, in the
-clean ``make signoff`` run at commit ef22f14.
+A full load takes 1,683 shifts, 16.83 us at 10 ns. ``make scan-shift-top``
+shifted all 36 chains of the release 1.5 layouts with no wrong bit, in the
+clean ``make signoff`` run at commit 04bcb39.
 
 8. Views
 ========
@@ -323,7 +325,7 @@ unless both sign-off runs say PASS. A ``MANIFEST`` in ``build/handoff/``
 lists every file with its size, checksum, the commit and the run it came
 from. The text views (LEF, Liberty and SDC) are also committed, each with a
 first line that names its make target, and sign-off checks that they match
-the built ones. The views of release 1.4 are committed under
+the built ones. The views of release 1.5 are committed under
 ``views/sre_lane/`` and ``views/sre_top/``, and release 1.2's LEF views
 under ``views/release_1.2/``. The views are listed below.
 
@@ -501,11 +503,11 @@ that shows it.
   model's 10-entry elastic buffer overflows, and the design's 16-entry
   buffer is argued to absorb the two extra cycles but is not checked at
   that size (Model Checking of Lane Alignment and Order, section 4.9).
-* The alignment model does not model the draining write side of release
-  1.4, which deletes any block but a marker after a flush. Its overflow
-  results stay an upper bound, since the drain only lowers the levels, but
-  its runs were not repeated, because the model checker is not installed
-  on the build machine.
+* The alignment model does not model the write side's deletion of the
+  blocks that the deskew buffer drops (releases 1.4 and 1.5). Its overflow
+  results stay an upper bound, since those deletions only lower the levels,
+  but its runs were not repeated, because the model checker is not
+  installed on the build machine.
 * A REPORT that arrives while 255 REPORTs wait raises no event
   (SRE Interface, section 4.2). No test reaches that count.
 * The testbench's twelve runs take about 90 s together, over the 40 s that
@@ -565,8 +567,8 @@ order of the slot checks, which it left open before.
 ===============
 
 From release 1.3 both levels hold spare-cell groups (specification,
-section 17.4), laid out again for release 1.4 by the same plan: 28 groups
-in the partition and 83 at the top. The outlines, every pin's
+section 17.4), laid out again for release 1.5 by the same plan: 25 groups
+in the partition and 81 at the top. The outlines, every pin's
 layer and shape and the macro placement are release 1.2's, so the chip's
 floorplan and its connections to the block stand as they were. ``make
 abstract-check`` compares both levels' LEF abstracts with release 1.2's
@@ -583,7 +585,7 @@ each of AO21, NAND2, NOR2, NAND3, NOR3, OR2, XOR2 and BUFx4, with the tie
 cell ``spare_gNN_tie`` on the net ``spare_gNN_tie_lo``. The partition's
 spares are in every placement of it, under the placement's instance name.
 
-A metal-only change on release 1.4 takes its cells from the groups within
+A metal-only change on release 1.5 takes its cells from the groups within
 15 um (partition) or 25 um (top) of the logic that it changes:
 
 * It cuts each spare input that it uses off the tie net and wires it to the

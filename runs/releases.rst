@@ -13,7 +13,100 @@ newest first, and each table names the run that made its figures. The
 README gives the current release's targets and one row for every earlier
 release.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is commit ef22f14, the sources of its clean ``make signoff``:
+release 1.3 with four faults at the ports mended in the RTL. Both levels
+said SIGNOFF PASS in that run and at the release bars. Release 1.5
+supersedes it (``short_align.rst``). The section below is the README's
+section of that release, with its figures; the files and make targets that
+it names are those of commit ef22f14.
+
+Release 1.4 mends the faults below. No port, register or event word
+changed, and each fault has a test that failed on release 1.3's RTL and
+passes now (``runs/port_mends.rst``, section 2).
+
+* A ``col_valid`` sampled in the last shift cycle of a partition's
+  readback added a 1,027th shift. It is now ignored, as SRE Interface
+  section 3.5 gives.
+* A hunt whose last marker flag rose as the hunt timer reached 36 both
+  popped and started again, and ALIGNED read 36. The restart now wins.
+* A REPORT that came while an earlier REPORT's COUNTERS were being sampled
+  restarted that set. Every REPORT now gives its own eight COUNTERS,
+  lanes 0 to 7, after those of the earlier one.
+* After a hunt that started again, the skew figure could be up to 8 blocks
+  off, because a held elastic read side had raised the early lanes' levels
+  and only the host's idles brought them back. A flushed lane's write side
+  now deletes any block but a marker until the first marker after the
+  flush, so the levels are back in their band before the next hunt.
+
+The documents were also corrected where they were false or left an outcome
+open at the ports and resets (SRE Interface sections 3.4 to 3.6, 5.2, 5.3,
+6 and 7, specification sections 8, 13 and 14). The reset-busy handshake of
+specification section 14.3 is now described as the RTL runs it, and the
+minimum reset lengths of section 14.4 are derived from the pipelines that
+each reset clears.
+
+The scripts of earlier changes stay in the tree, outside the build and CI.
+The functional ECO stage (``flow/sre_top/functional_eco.tcl``,
+``flow/sre_top/eco_paths.tcl`` and ``scripts/eco_patch.py``) runs as ECO 1
+at commit 890b492, the release 1.2 commit, whose make rules and patches
+call it. The metal-only ECO stage ``flow/sre_top/metal_eco.tcl`` ran at
+commit a000aef, with its edit file ``runs/metal_trial/edits.txt``, on a
+development top of release 1.3 whose cells and nets the file names
+(``runs/spares.rst``, section 5).
+
+The table below gives each target of the specification with the figure
+that the clean ``make signoff`` at commit ef22f14 measured, and the check
+or make target that gave it. Figures that rest on the typical-only SRAM
+views are estimates. Utilization counts every placed instance over the
+core, which at the top is the L (specification, section 17.1).
+
+=================================  ==============  =========================  ==============================
+Target                             Limit           Measured                   Check in that run
+=================================  ==============  =========================  ==============================
+Dictionary shifts per 1,000 cyc.   >= 995          995.9                      sign-off bench, workload run
+Literal shifts per 1,000 cycles    >= 497          497.9                      sign-off bench, literal run
+Skew and ppm acceptance restore    bit-exact       bit-exact at 24 blocks     sign-off bench, skew run
+ALIGNED lane skew at 24 blocks     22 to 26        24, restarted 23 and 24    sign-off bench, skew run
+Column latency                     <= 7 cycles     6 cycles, both kinds       RTL assertion, every bench run
+Power, partition                   <= 6.0 mW       4.20 mW                    partition sign-off, power
+Power, whole block                 <= 150 mW       131.5 mW (est.)            top sign-off, power
+Partition setup / hold (SS / FF)   >= 0            +127.1 / +8.5 ps           partition sign-off, slack
+Partition utilization              58 +- 3%        59.5%                      ``make top-targets``
+Partition die area                 <= 4,850 um2    4,060.0 um2                partition sign-off, goals
+Partition IR drop                  <= 1.5%         0.29%                      partition sign-off, ir
+rx_clk skew / insertion, flat      80 / 350 ps     7.9 / 155.6 ps             ``make top-clocks``
+Gray pointer skew / worst bit      100 / 470 ps    10.3 / 143.1 ps            ``make gray-report``
+core_clk skew / insertion, flat    100 / 595 ps    65.6 / 514.5 ps (est.)     ``make top-clocks``
+Clock gates, enable setup / hold   >= 0            +13.5 / +90.2 ps           ``make clock-tree-report``
+Top setup / hold (SS / FF)         >= 0            +6.9 / +4.4 ps (est.)      top sign-off, slack
+Flat setup / hold (SS / FF)        >= 0            +3.3 / +5.6 ps (est.)      ``make top-flat``
+Top utilization                    52 +- 4%        52.1%                      ``make top-targets``
+Top die area                       <= 176,000 um2  163,259 um2                top sign-off, goals
+Top IR drop                        <= 1.5%         1.10%                      top sign-off, ir
+Channels                           <= 12 um        12.00 um                   ``make top-targets``
+SLVT share                         <= 35%          0.0%                       ``make top-targets``
+Scan shift, 36 chains              no wrong bit    no wrong bit               ``make scan-shift-top``
+Unknowns after reset, netlists     none            0 of 1,056 output bits     ``make xcheck-netlists``
+Spare reach, partition / top       15 / 25 um      12.0 / 24.8 um             ``make spare-check``
+Spare area, partition / top        1.5 to 4%       3.36% / 3.87%              ``make spare-check``
+Abstracts against release 1.2      equal           outline, 601 / 2,712 pins  ``make abstract-check``
+Mutants, partition (all / ctrl.)   85% / 70%       93.3% / 80.0%              partition sign-off, mutants
+Mutants, top (all / control)       85% / 70%       100% / 100%                top sign-off, mutants
+Coverage, partition (lines / br.)  90% / 90%       100% / 98.9%               partition sign-off, coverage
+Coverage, top (lines / branches)   90% / 90%       99.6% / 99.2%              top sign-off, coverage
+=================================  ==============  =========================  ==============================
+
+The top keeps less setup margin than release 1.3 (+6.9 against +24.2 ps),
+on the path from ``status_ready`` into the status queue
+(``runs/port_mends.rst``, section 3). The partition's mutants figure is that
+of the system testbench, which binds at the release bars. Port bench cases
+added after the run answer four of its six survivors
+(``runs/mutant_survivors.rst``, release 1.4).
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit e148aac: release 1.2's RTL laid out again on both
@@ -82,7 +175,7 @@ Coverage, partition (lines / br.)  90% / 90%       100% / 98.9%               pa
 Coverage, top (lines / branches)   90% / 90%       99.6% / 99.2%              top sign-off, coverage
 =================================  ==============  =========================  ==============================
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit 890b492: release 1.1 with ECO 1, which adds six scan
@@ -143,7 +236,7 @@ Coverage, partition (lines / br.)  90% / 90%       100% / 98.9%                p
 Coverage, top (lines / branches)   90% / 90%       99.6% / 99.2%               ECO top sign-off, coverage
 =================================  ==============  ==========================  ===================================
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit 1923481, the sources of the ``make signoff``
@@ -228,7 +321,7 @@ top        about 18,500    18,283    top sign-off, size
 block      about 183,000   85,627    top sign-off, all levels
 =========  ==============  ========  =====================================
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 21c9af3, the commit of the ``make signoff`` run
