@@ -20,16 +20,16 @@ sre_top,bench_cycles,10996
 sre_top,bench_dict_shifts_per_kcycle,995.9
 sre_top,bench_drift_blocks,201846
 sre_top,bench_literal_shifts_per_kcycle,497.9
-sre_top,cell_area_um2,5909.35
+sre_top,cell_area_um2,5875.57
 sre_top,core_area_um2,161248
 sre_top,die_area_um2,163259
 sre_top,excepted_endpoints,78
 sre_top,exceptions,8
-sre_top,hold_slack_ns,0.00439
+sre_top,hold_slack_ns,0.008068
 sre_top,max_delays_ns,10.941
 sre_top,period_ns,0.941
-sre_top,power_mw,131.468
-sre_top,setup_slack_ns,0.006905
-sre_top,synth_cells,18654
-sre_top,timed_endpoints,41189
-sre_top,wire_length_um,1.34379e+06
+sre_top,power_mw,130.354
+sre_top,setup_slack_ns,0.020274
+sre_top,synth_cells,18463
+sre_top,timed_endpoints,41181
+sre_top,wire_length_um,1.32341e+06
