@@ -61,6 +61,11 @@ lane, release 1.4       ef22f14  ``signoff``         +127.1  0         +8.5     
 top, release 1.4        ef22f14  ``signoff``         +6.9    0         +4.4     -         0    (52.1%)
 lane 1.4, release bars  9cd64b7  ``release``         +127.1  0         +8.5     -         0    2,297 (59.5%)
 top 1.4, release bars   26757d8  ``release``         +6.9    0         +4.4     -         0    (52.1%)
+lane 1.5, routed        bda5f3a  ``lane-final``      +103.9  0         +6.6     -         0    2,327 (59.4%)
+top 1.5, routed         bda5f3a  ``top-final``       +28.5   0         +9.5     -         0    (51.1%)
+lane, release 1.5       04bcb39  ``signoff``         +103.5  0         +6.6     -         0    2,294 (59.4%)
+top, release 1.5        04bcb39  ``signoff``         +20.3   0         +8.1     -         0    (51.1%)
+lane 1.5, release bars  194dedd  ``release``         +103.5  0         +6.6     -         0    2,294 (59.4%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the
@@ -84,3 +89,4 @@ runs that changed the design.
 * ``spares.rst``: the spare cells of release 1.3, their figures and cost, the top's IR map and the metal-only trial.
 * ``status_events.rst``: every event word compared with SRE Interface, the realignment case that it found, and mutant 110.
 * ``port_mends.rst``: release 1.4, four faults at the ports mended in the RTL and both levels laid out and signed off again.
+* ``short_align.rst``: release 1.5, the elastic write side's deletions after a short align mended and both levels laid out and signed off again.

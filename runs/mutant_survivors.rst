@@ -408,3 +408,63 @@ partition, control logic       16/20 (80.0%)       18/20 (90.0%)
 top, all modules               30/30 (100%)        not run again
 top, control logic             20/20 (100%)        not run again
 =============================  ==================  ==================
+
+Release 1.5
+===========
+
+The RTL of release 1.5 changed three partition files (``short_align.rst``),
+and the clean ``make signoff`` run at commit 04bcb39 drew the mutants of
+both levels again. With the port bench as the extra bench, two partition
+mutants survived, release 1.4's survivors 100 and 108 under new numbers:
+
+.. code-block:: text
+
+   survivor 101 (control): rtl/lane/lane_elastic.sv:153: the value after 'end else if (wr_ack_q) begin' inverted in 'end else if (rd_request_at_wr) begin', in the logic of u_elastic.wr_busy_q
+   survivor 109 (control): rtl/lane/lane_elastic.sv:153: the value after 'end else if (rd_request_at_wr) begin' stuck at 0, in the logic of u_elastic.wr_request_q
+
+Their reasons are those given above for release 1.1 and release 1.4: only
+a write reset shorter than the specified minimum reaches the states that
+they change.
+
+Five more mutants are caught by the port bench alone, so the system
+testbench, which binds at the release bars, leaves them standing. Four are
+release 1.4's survivors 10, 25, 90 and 101 (now 10, 25, 90 and 102). The
+fifth is new:
+
+.. code-block:: text
+
+   mutant 95 (control): rtl/lane/lane_elastic.sv:235: '!wr_rst_n' stuck at 1 in '!wr_rst_n || wr_busy_q', in the logic of u_elastic.marker_pointer_q
+
+It holds the marker flag at 0, so the write side deletes blocks behind an
+unread marker again, and the port bench's short-align runs catch it. The
+system testbench cannot, because the top ends every flush only after each
+lane has passed a marker.
+
+The table gives the shares of the run (``signoff_lane_full/mutants`` and
+``signoff_top_full/mutants``).
+
+=============================  ==================  ==================
+Level and draw                 System bench alone  With the port bench
+=============================  ==================  ==================
+partition, all modules         28/30 (93.3%)       30/30 (100%)
+partition, control logic       15/20 (75.0%)       18/20 (90.0%)
+top, all modules               29/30 (96.7%)       no port bench
+top, control logic             20/20 (100%)        no port bench
+=============================  ==================  ==================
+
+At the top one mutant survived, with 3 proved equivalent and 1 set aside
+by sign-off's rule for RAM pins:
+
+.. code-block:: text
+
+   survivor 33 (all): rtl/lane/lane_elastic.sv:235: '!wr_rst_n || wr_busy_q' stuck at 1 as the condition of 'if (!wr_rst_n || wr_busy_q) begin', in the logic of u_lane3.u_elastic.marker_pointer_q
+
+It is the partition's mutant 95 in one placement: the marker flag stays
+at 0, so lane 3 deletes blocks behind an unread marker while its deskew
+buffer is still dropping. That deletes a block the deskew buffer keeps only
+after a short flush whose hunted marker was already in the elastic buffer
+with the level above the band. The top ends each flush only after every
+lane has passed a marker, and the next marker is at least 128 slots away,
+so the system testbench cannot reach that case, and no test of the top
+answers this survivor. The port bench's short-align runs catch the same
+change in the partition.
