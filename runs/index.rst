@@ -66,6 +66,7 @@ top 1.5, routed         bda5f3a  ``top-final``       +28.5   0         +9.5     
 lane, release 1.5       04bcb39  ``signoff``         +103.5  0         +6.6     -         0    2,294 (59.4%)
 top, release 1.5        04bcb39  ``signoff``         +20.3   0         +8.1     -         0    (51.1%)
 lane 1.5, release bars  194dedd  ``release``         +103.5  0         +6.6     -         0    2,294 (59.4%)
+top 1.5, release bars   901c27f  ``release``         +20.3   0         +8.1     -         0    (51.1%)
 ======================  =======  ==================  ======  ========  =======  ========  ===  ================
 
 The top's overflow counts tracks over 70% of their capacity, which is the

@@ -147,5 +147,20 @@ The partition's control mutants share dropped by the new mutant 95, which
 only the port bench catches, and the top's share by the same change in one
 placement (``mutant_survivors.rst``, release 1.5).
 
-The partition was then run at the release bars on the same layouts against
-its recorded figures (commit 194dedd): SIGNOFF PASS in 29 checks.
+Both levels were then run at the release bars on the same layouts, by
+``signoff run --release`` for each level rather than one ``make release``.
+The partition's run started after its figures were recorded (commit
+194dedd) and said SIGNOFF PASS in 29 checks. The top's run started beside
+the top's full run, before that run had recorded its figures. Its record
+check ran after they were written and compared with them (commit 901c27f),
+its own figures equal them, and it said SIGNOFF PASS in 31 checks, both
+modes. ``make handoff`` passed 8 of 8 checks at the end of the clean run,
+and CI (``.ci/run`` with an empty home folder, 4 threads, clone at commit
+04bcb39) passed 9 of 9 steps.
+
+An earlier start of the same run, before the committed views had been
+rebuilt, was stopped when the partition's rebuilt check failed on them,
+and a sign-off process left over from it then stopped the next start,
+which shared its build folder. The run above used a new build folder. No
+figure comes from those two starts, nor from a first top release run that
+started before the top's views were built and failed its rebuilt check.
