@@ -554,7 +554,7 @@ LANE_DOWN the ALIGNED event names M + 1 or M + 2, with M the first marker
 that every lane passes after the cause, or after the lane is up again.
 
 The table assumes that each lane's number changes when the lane passes M.
-A stop raised by a marker slot (ALIGN_ERROR cause 2 or 3) can leave some
+A stop raised by a marker slot (ALIGN_ERROR cause 1, 2 or 3) can leave some
 lanes showing M's number already, and those lanes pass M without a change
 that the top can see, because a flushed lane shows only the number of the
 last marker that it passed. The flush then ends on M only when the lanes
@@ -563,9 +563,7 @@ lanes have still to pass M, the lanes hunt different markers, and the hunt
 starts again without an event after 36 cycles (specification, section 7.5).
 After such a stop ALIGNED therefore names M + 1 or M + 2 at any distance,
 and M + 2 when every lane of the stop slot carries M's number. This holds
-in every release. SRE Interface gave M + 1 for such a stop at a distance
-of 10 or more slots up to release 1.1, which the testbench's errors run
-found with a marker slot whose lane 4 alone carried the next number.
+in every release.
 
 With M + 2 every lane has passed marker M before the top counts markers,
 and the realignment takes one marker period more. Nothing else differs. The
