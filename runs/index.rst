@@ -88,6 +88,6 @@ runs that changed the design.
 * ``eco1.rst``: functional ECO 1 on the routed release 1.1 top, its patch, frozen check and figures before and after.
 * ``handoff_views.rst``: the SDC views written for one mode and corner, from sign-off's reference registers.
 * ``spares.rst``: the spare cells of release 1.3, their figures and cost, the top's IR map and the metal-only trial.
-* ``status_events.rst``: every event word compared with SRE Interface, the realignment case that it found, and mutant 110.
+* ``status_events.rst``: every event word compared with SRE Interface, the realignment cases that it and a partial marker slot found, and mutant 110.
 * ``port_mends.rst``: release 1.4, four faults at the ports mended in the RTL and both levels laid out and signed off again.
 * ``short_align.rst``: release 1.5, the elastic write side's deletions after a short align mended and both levels laid out and signed off again.

@@ -115,7 +115,49 @@ mutants check caught it in its control draw:
    110,control,caught,test=config,rtl/lane/lane_regs.sv:37:
    u_lane4.u_regs.g_expected[1].word_load stuck at 1
 
-5. Not checked
+5. Partial marker slot
+======================
+
+SRE Interface, section 5.4, widened the ALIGNED marker to M + 1 or M + 2
+at any distance only for a stop raised by a marker slot of cause 2 or 3. A
+partial marker slot (cause 1) leaves the lanes that carry the marker
+showing M's number in the same way, and the flush ends on the earliest
+lane's change whenever the latest lane at M is one of them. Section 5.4
+now names cause 1 with causes 2 and 3 (commit cf66454). The RTL, the
+testbench and the layouts did not change.
+
+The case was run once on a scratch copy of the testbench at cf66454, which
+added two partial marker slots to the errors run after its marker cases
+and was not kept (``signoff run signoff/sre_top.toml --only design,bench``,
+errors run failed, 22 of 23 items passed). In the first slot lanes 1 to 7
+carry the next marker's number and lane 0 a no-op, in the second every lane
+but lane 5, the run's late lane:
+
+.. code-block:: text
+
+   EVENT cycle 24063: number 60 ALIGN_ERROR lane 0 info 01fe
+   EVENT cycle 25088: number 61 ALIGNED lane 0 info 1152
+   NOTE  cycle 25088: ALIGNED after probe: a partial marker slot on lanes 1
+   to 7: marker 50 is 23 slots after slot 23976 with 0 idles between
+   EVENT cycle 25567: number 63 ALIGN_ERROR lane 0 info 01df
+   EVENT cycle 26090: number 64 ALIGNED lane 0 info 1054
+   NOTE  cycle 26090: ALIGNED after probe: a partial marker slot without
+   lane 5: marker 53 is 22 slots after slot 25477 with 0 idles between
+
+=======================================  ========  ===============  ========
+Stop slot                                Distance  Section 5.4 had  ALIGNED
+=======================================  ========  ===============  ========
+markers on lanes 1 to 7 (``01fe``)       23        M + 1            M + 2
+markers on every lane but 5 (``01df``)   22        M + 1            M + 1
+=======================================  ========  ===============  ========
+
+The testbench's event model still predicts the table's M + 1 for a partial
+marker slot at a distance of 10 or more, so it flagged the first case as an
+unexpected ALIGNED. No committed run sends a partial marker slot from the
+host, so the event model's rule for cause 1 is narrower than section 5.4
+and is not exercised.
+
+6. Not checked
 ==============
 
 SRE Interface, cause 9, makes a RESUME stale when a stop is raised in its
